@@ -1,0 +1,127 @@
+Integration notes
+=================
+
+Dereham-IRE is delivered as one hard macro, ``ire_top``, that holds eight
+hardened ``ire_part`` partitions. It sits in the NPU beside the dense matrix
+cores, with its input streams and APB facing the NPU fabric on the west. Its
+ports, registers and behaviour are given in the Interface specification, and
+its timing and floorplan in the Specification.
+
+No layout has been built yet. Every size and coordinate below is planned, and
+once the hand-off views exist, the LEF is the binding source for the outline,
+the pins and the blockages.
+
+Outline and port sides
+----------------------
+
+The planned die is about 462 x 370 um. Coordinates below are taken from its
+lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``s_axis_in_*``, ``s_axis_res_*``, ``s_axis_wgt_*``, ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[16:0]``
+   * - east
+     - ``m_axis_out_*``, ``irq``, ``scan_out[16:0]``
+   * - north
+     - none, abuts a matrix core
+   * - south
+     - none, abuts a matrix core
+
+The north and south edges carry no pins, so matrix cores can abut them
+directly.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional operation
+     - scan shift
+   * - ``clk``
+     - 1.0625 GHz (941 ps)
+     - 100 MHz
+   * - ``pclk``
+     - 200 MHz, asynchronous to ``clk``
+     - 100 MHz
+   * - ``rst_n``
+     - active low, asynchronous assertion
+     -
+   * - ``presetn``
+     - active low, asynchronous assertion
+     -
+
+The two resets may be applied in any order and may overlap, and both clocks
+must run while either reset is low. The minimum length of each reset is given
+in the Interface specification, section Clocks and resets. ``scan_en`` and
+``test_mode`` must be held at 0 in functional operation.
+
+Port timing
+-----------
+
+The port budgets are those of the Specification, section Top ports. The SoC's
+paths to the inputs may take 470 ps of the cycle (520 ps on the weight
+stream), its paths from the outputs may take 450 ps, and the APB ports have
+2.2 ns on each side. Delays count from the mean clock arrival at the port registers.
+The views assume that every input, the clocks included, is driven by a
+``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. These are
+assumptions for the integration, and a stronger load or a weaker driver on
+the SoC side must be timed again with the hand-off views.
+
+Keep-out and corridor
+---------------------
+
+A square of 30 x 30 um is kept free for the SoC's thermal sensor and process
+monitor. It spans x = 169.8 to 199.8 um and y = 206.8 to 236.8 um, centred at
+40 % of the die's width and 60 % of its height. The block places no cells and
+no M1 to M7 routing within 2 um of it. A corridor 4 um wide, from x = 169.8
+to 173.8 um, runs from the keep-out to the north edge and is kept free on M6
+and M7 for the sensor's nets. The block's M8 and M9 power straps pass over the
+keep-out and the corridor.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its top grid is a mesh on
+M8 and M9 and must be fed at a regular array of points on the M9 straps, at a
+pitch of 50 um in both directions and centred on the die, as the SoC's bumps
+would land. On the planned die that is 9 columns by 7 rows, 63 points. The
+block's static drop from those points to its cells is budgeted at 2.5 % of
+the supply (1.5 % in the top's grid and 1.0 % in each partition's), and any
+drop in the SoC's grid up to the feed points comes on top of it.
+
+The SRAM macros are counted at 2.0 mW for each 256x64, 1.2 mW for each
+128x64 and 0.4 mW for each 32x46 macro, 89.6 mW for all 64.
+
+Hand-off
+--------
+
+The build writes the hand-off views to ``build/handoff/`` (planned, not yet
+built).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the whole block, partitions merged in
+   * - LEF
+     - outline, pins, blockages for the keep-out and corridor, and the M9 supply straps
+   * - Liberty
+     - timing of the block's ports at the slow and fast corners
+   * - netlist
+     - Verilog of the top and of the partition
+   * - SPEF
+     - parasitics of the top and of the partition at each corner
+   * - SDC
+     - one file for each mode, ``func`` and ``shift``
+
+Every figure that rests on the SRAM macros, which have typical-only timing
+views and a stated power, is an estimate. That includes timing on paths
+through the macros, the block's power and its static drop.

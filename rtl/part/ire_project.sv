@@ -1,0 +1,176 @@
+module ire_project #(
+  parameter int unsigned N = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+  input  logic         psum_slot,
+  input  logic         pixel_valid,
+  output logic         pixel_take,
+  input  logic [15:0]  pixel_bitmap,
+  input  logic [127:0] pixel_values,
+  output logic         weight_read,
+  output logic [4:0]   weight_address,
+  input  logic [63:0]  weight_data,
+  input  logic         writeback_free,
+  output logic         writeback_reserve,
+  output logic         finish,
+  output logic [383:0] sums
+);
+
+  localparam int unsigned LANES = N / 2;
+  localparam int unsigned GROUPS = 16 / LANES;
+  localparam int unsigned GROUP_BITS = 24 * LANES;
+
+  // working pixel
+  logic         work_valid;
+  logic         work_first;
+  logic [15:0]  work_bitmap;
+  logic [127:0] work_values;
+
+  // read token for the next weight cycle
+  logic         issue_read;
+  logic         issue_high;
+  logic         issue_first;
+  logic         issue_last;
+  logic [3:0]   issue_channel;
+  logic [7:0]   issue_value;
+
+  // token in the lanes
+  logic         mac_valid;
+  logic         mac_first;
+  logic         mac_finish;
+  logic [7:0]   mac_value;
+  logic [63:0]  weight_word;
+
+  logic [GROUP_BITS-1:0] ring [GROUPS];
+  logic [GROUP_BITS-1:0] lane_sums;
+
+  logic [15:0]  rest;
+  logic [15:0]  lowest;
+  logic [3:0]   lowest_channel;
+  logic         rest_empty;
+  logic         second_due;
+  logic         take;
+
+  // find next set
+  assign rest = work_bitmap & (work_bitmap - 16'd1);
+  assign lowest = work_bitmap & ~rest;
+  assign rest_empty = rest == '0;
+
+  always_comb begin
+    lowest_channel = '0;
+    for (int e = 0; e < 16; e++) begin
+      lowest_channel = lowest_channel | ({4{lowest[e]}} & 4'(e));
+    end
+  end
+
+  // token choice in the partial-sum cycle, for the weight cycle after it; a pixel without
+  // nonzeros runs one product of value 0 on channel 0, so its sums come out as zeros
+  assign second_due = issue_read & !issue_high;
+  assign take = psum_slot & !second_due & work_valid & (!rest_empty | writeback_free);
+  assign writeback_reserve = take & rest_empty;
+  assign pixel_take = pixel_valid & !work_valid;
+
+  assign weight_read = issue_read;
+  assign weight_address = {issue_channel, issue_high};
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      work_valid <= 1'b0;
+      work_first <= 1'b0;
+      issue_read <= 1'b0;
+      issue_high <= 1'b0;
+      issue_first <= 1'b0;
+      issue_last <= 1'b0;
+      mac_valid <= 1'b0;
+      mac_first <= 1'b0;
+      mac_finish <= 1'b0;
+      finish <= 1'b0;
+    end else begin
+      if (pixel_take) begin
+        work_valid <= 1'b1;
+        work_first <= 1'b1;
+      end else if (take) begin
+        work_first <= 1'b0;
+        work_valid <= !rest_empty;
+      end
+
+      if (psum_slot) begin
+        mac_valid <= issue_read;
+        mac_first <= issue_first;
+        mac_finish <= issue_read & issue_high & issue_last;
+
+        if (second_due) begin
+          issue_high <= 1'b1;
+        end else if (take) begin
+          issue_read <= 1'b1;
+          issue_high <= 1'b0;
+          issue_first <= work_first;
+          issue_last <= rest_empty;
+        end else begin
+          issue_read <= 1'b0;
+        end
+      end
+
+      finish <= psum_slot & mac_finish;
+    end
+  end
+
+  // pixel and token data
+  always_ff @(posedge clk) begin
+    if (pixel_take) begin
+      work_bitmap <= pixel_bitmap;
+      work_values <= pixel_values;
+    end else if (take) begin
+      work_bitmap <= rest;
+      work_values <= {8'd0, work_values[127:8]};
+    end
+
+    if (take) begin
+      issue_channel <= lowest_channel;
+      issue_value <= work_values[7:0] & {8{work_bitmap != '0}};
+    end
+
+    if (psum_slot) begin
+      mac_value <= issue_value;
+      if (issue_read) begin
+        weight_word <= weight_data;
+      end
+    end
+  end
+
+  // lanes: bytes 0 to 3 of the word in the weight cycle, 4 to 7 in the next
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic signed [7:0]  weight;
+      logic signed [8:0]  value;
+      logic signed [16:0] product;
+      logic [23:0]        base;
+
+      weight = signed'(weight_word[8 * (LANES * psum_slot + lane) +: 8]);
+      value = signed'({1'b0, mac_value});
+      product = weight * value;
+      base = mac_first ? 24'd0 : ring[0][24 * lane +: 24];
+      lane_sums[24 * lane +: 24] = base + 24'(product);
+    end
+  end
+
+  // accumulators rotate by one group a product, so the group in front is always the one in the lanes
+  always_ff @(posedge clk) begin
+    if (mac_valid) begin
+      for (int group = 0; group < GROUPS - 1; group++) begin
+        ring[group] <= ring[group + 1];
+      end
+      ring[GROUPS - 1] <= lane_sums;
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      sums[GROUP_BITS * group +: GROUP_BITS] = ring[group];
+    end
+  end
+
+endmodule

@@ -1,0 +1,200 @@
+module ire_psum_store #(
+  parameter int unsigned PSUM_SLOTS = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+  input  logic         psum_slot,
+  input  logic         port_taken,
+  input  logic         reserve,
+  output logic         writeback_free,
+  input  logic         finish,
+  input  logic [383:0] sums,
+  output logic         store_enable,
+  output logic         store_write,
+  output logic [6:0]   store_address,
+  output logic [63:0]  store_write_data,
+  input  logic [63:0]  read_data,
+  input  logic         drain,
+  output logic         psum_valid,
+  output logic [47:0]  psum_data,
+  output logic         psum_ready
+);
+
+  localparam int unsigned WORDS = 6 * PSUM_SLOTS;
+  localparam logic [6:0] FIRST_ADDRESS = 7'd32;
+  localparam logic [6:0] LAST_ADDRESS = 7'(32 + WORDS - 1);
+  localparam logic [6:0] ALL_WORDS = 7'(WORDS);
+
+  // writeback buffer
+  logic         reserved;
+  logic         writeback_full;
+  logic [2:0]   writeback_word;
+  logic [383:0] writeback;
+
+  // store, a circular buffer of words
+  logic [6:0]   write_pointer;
+  logic [6:0]   read_pointer;
+  logic [6:0]   stored_words;
+
+  // staging register
+  logic [2:0]   words_requested;
+  logic [2:0]   words_received;
+  logic         read_pending;
+  logic         stage_full;
+  logic [383:0] stage;
+
+  // drain beats
+  logic         drain_delay;
+  logic [2:0]   beat;
+
+  logic         stage_idle;
+  logic         want_read;
+  logic         want_write;
+  logic         grant_read;
+  logic         grant_write;
+  logic         last_write;
+  logic         stage_loaded;
+  logic         bypass;
+  logic         store_used;
+
+  // a pixel goes straight to the staging register when nothing older waits in the store
+  assign stage_idle = !stage_full & !drain_delay & !psum_valid;
+  assign bypass = writeback_full & (writeback_word == '0) & stage_idle & (words_requested == '0)
+                  & (stored_words == '0);
+
+  // port arbitration: the staging load goes first, as it sets the drain rate; a pixel
+  // waits for the bypass rather than enter an empty store while the staging register drains
+  assign store_used = (stored_words != '0) | (words_requested != '0) | (writeback_word != '0);
+  assign want_read = stage_idle & (words_requested != 3'd6) & (stored_words != '0);
+  assign want_write = writeback_full & !bypass & (stored_words != ALL_WORDS) & (store_used | stage_full);
+  assign grant_read = psum_slot & !port_taken & want_read;
+  assign grant_write = psum_slot & !port_taken & want_write & !want_read;
+  assign last_write = grant_write & (writeback_word == 3'd5);
+  assign stage_loaded = read_pending & (words_received == 3'd5);
+
+  assign store_enable = grant_read | grant_write;
+  assign store_write = grant_write;
+  assign store_address = grant_write ? write_pointer : read_pointer;
+  assign store_write_data = writeback[64 * writeback_word +: 64];
+
+  assign writeback_free = !reserved;
+  assign psum_data = stage[47:0];
+
+  // writeback and store pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      reserved <= 1'b0;
+      writeback_full <= 1'b0;
+      writeback_word <= '0;
+      write_pointer <= FIRST_ADDRESS;
+      read_pointer <= FIRST_ADDRESS;
+      stored_words <= '0;
+    end else begin
+      if (reserve) begin
+        reserved <= 1'b1;
+      end else if (last_write || bypass) begin
+        reserved <= 1'b0;
+      end
+
+      if (finish) begin
+        writeback_full <= 1'b1;
+        writeback_word <= '0;
+      end else if (grant_write) begin
+        writeback_full <= !last_write;
+        writeback_word <= writeback_word + 1'b1;
+      end else if (bypass) begin
+        writeback_full <= 1'b0;
+      end
+
+      if (grant_write) begin
+        write_pointer <= (write_pointer == LAST_ADDRESS) ? FIRST_ADDRESS : write_pointer + 1'b1;
+        stored_words <= stored_words + 1'b1;
+      end
+      if (grant_read) begin
+        read_pointer <= (read_pointer == LAST_ADDRESS) ? FIRST_ADDRESS : read_pointer + 1'b1;
+        stored_words <= stored_words - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      writeback <= sums;
+    end
+  end
+
+  // staging load
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      words_requested <= '0;
+      words_received <= '0;
+      read_pending <= 1'b0;
+      stage_full <= 1'b0;
+      psum_ready <= 1'b0;
+    end else begin
+      read_pending <= grant_read;
+      psum_ready <= stage_loaded | bypass;
+
+      if (stage_loaded || bypass) begin
+        words_requested <= '0;
+        words_received <= '0;
+        stage_full <= 1'b1;
+      end else begin
+        if (grant_read) begin
+          words_requested <= words_requested + 1'b1;
+        end
+        if (read_pending) begin
+          words_received <= words_received + 1'b1;
+        end
+      end
+
+      if (drain) begin
+        stage_full <= 1'b0;
+      end
+    end
+  end
+
+  // a drain in progress runs to its end through a layer start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_delay <= 1'b0;
+      psum_valid <= 1'b0;
+      beat <= '0;
+    end else begin
+      drain_delay <= drain;
+      if (drain_delay) begin
+        psum_valid <= 1'b1;
+        beat <= '0;
+      end else if (psum_valid) begin
+        psum_valid <= beat != 3'd7;
+        beat <= beat + 1'b1;
+      end
+    end
+  end
+
+  // words enter at the top, beats leave at the bottom
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      stage <= {read_data, stage[383:64]};
+    end else if (psum_valid) begin
+      stage <= {48'd0, stage[383:48]};
+    end else if (bypass) begin
+      stage <= writeback;
+    end
+  end
+
+  // the top sends DRAIN only against a psum_ready credit
+  drain_needs_credit: assert property (
+    @(posedge clk) disable iff (!rst_n) drain |-> stage_full && !drain_delay && !psum_valid
+  );
+
+  finish_needs_reservation: assert property (
+    @(posedge clk) disable iff (!rst_n) finish |-> reserved && !writeback_full
+  );
+
+  reserve_needs_free_buffer: assert property (
+    @(posedge clk) disable iff (!rst_n) reserve |-> !reserved
+  );
+
+endmodule

@@ -27,6 +27,7 @@ module ire_project #(
   logic         work_first;
   logic [15:0]  work_bitmap;
   logic [127:0] work_values;
+  logic [3:0]   work_index;
 
   // read token for the next weight cycle
   logic         issue_read;
@@ -41,7 +42,8 @@ module ire_project #(
   logic         mac_first;
   logic         mac_finish;
   logic [7:0]   mac_value;
-  logic [63:0]  weight_word;
+  logic [8*LANES-1:0]  lane_weights;
+  logic [63:8*LANES]   upper_weights;
 
   logic [GROUP_BITS-1:0] ring [GROUPS];
   logic [GROUP_BITS-1:0] lane_sums;
@@ -52,6 +54,7 @@ module ire_project #(
   logic         rest_empty;
   logic         second_due;
   logic         take;
+  logic         choose;
 
   // find next set
   assign rest = work_bitmap & (work_bitmap - 16'd1);
@@ -68,7 +71,8 @@ module ire_project #(
   // token choice in the partial-sum cycle, for the weight cycle after it; a pixel without
   // nonzeros runs one product of value 0 on channel 0, so its sums come out as zeros
   assign second_due = issue_read & !issue_high;
-  assign take = psum_slot & !second_due & work_valid & (!rest_empty | writeback_free);
+  assign choose = psum_slot & !second_due;
+  assign take = choose & work_valid & (!rest_empty | writeback_free);
   assign writeback_reserve = take & rest_empty;
   assign pixel_take = pixel_valid & !work_valid;
 
@@ -123,25 +127,31 @@ module ire_project #(
     if (pixel_take) begin
       work_bitmap <= pixel_bitmap;
       work_values <= pixel_values;
+      work_index <= '0;
     end else if (take) begin
       work_bitmap <= rest;
-      work_values <= {8'd0, work_values[127:8]};
+      work_index <= work_index + 1'b1;
     end
 
-    if (take) begin
+    // only a taken token reads these, so they load without waiting for the take
+    if (choose) begin
       issue_channel <= lowest_channel;
-      issue_value <= work_values[7:0] & {8{work_bitmap != '0}};
+      issue_value <= work_values[8 * work_index +: 8] & {8{work_bitmap != '0}};
     end
 
+    // the word read in the weight cycle feeds lanes from its low half, then from its high half
     if (psum_slot) begin
       mac_value <= issue_value;
       if (issue_read) begin
-        weight_word <= weight_data;
+        lane_weights <= weight_data[8*LANES-1:0];
+        upper_weights <= weight_data[63:8*LANES];
       end
+    end else if (mac_valid) begin
+      lane_weights <= upper_weights;
     end
   end
 
-  // lanes: bytes 0 to 3 of the word in the weight cycle, 4 to 7 in the next
+  // lanes
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic signed [7:0]  weight;
@@ -149,7 +159,7 @@ module ire_project #(
       logic signed [16:0] product;
       logic [23:0]        base;
 
-      weight = signed'(weight_word[8 * (LANES * psum_slot + lane) +: 8]);
+      weight = signed'(lane_weights[8 * lane +: 8]);
       value = signed'({1'b0, mac_value});
       product = weight * value;
       base = mac_first ? 24'd0 : ring[0][24 * lane +: 24];

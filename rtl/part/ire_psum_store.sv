@@ -76,7 +76,18 @@ module ire_psum_store #(
   assign store_enable = grant_read | grant_write;
   assign store_write = grant_write;
   assign store_address = grant_write ? write_pointer : read_pointer;
-  assign store_write_data = writeback[64 * writeback_word +: 64];
+
+  // writeback word for the store
+  always_comb begin
+    case (writeback_word)
+      3'd0: store_write_data = writeback[63:0];
+      3'd1: store_write_data = writeback[127:64];
+      3'd2: store_write_data = writeback[191:128];
+      3'd3: store_write_data = writeback[255:192];
+      3'd4: store_write_data = writeback[319:256];
+      default: store_write_data = writeback[383:320];
+    endcase
+  end
 
   assign writeback_free = !reserved;
   assign psum_data = stage[47:0];

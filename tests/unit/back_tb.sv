@@ -1,7 +1,8 @@
-module back_tb;
+module back_tb #(
+  parameter int QUEUE_DEPTH = 4,
+  parameter int PSUM_SLOTS = 16
+);
 
-  localparam int QUEUE_DEPTH = 4;
-  localparam int PSUM_SLOTS = 16;
   localparam int CAPACITY = QUEUE_DEPTH + PSUM_SLOTS + 3;
 
   logic         clk = 1'b0;
@@ -213,8 +214,13 @@ module back_tb;
           end
           last_drain = cycle + 1;
           drain_at = cycle + 1;
-          draining = expected.pop_front();
-          void'(nonzeros.pop_front());
+          if (expected.size() == 0) begin
+            $error("psum_ready for a pixel never sent, cycle %0d", cycle);
+            errors++;
+          end else begin
+            draining = expected.pop_front();
+            void'(nonzeros.pop_front());
+          end
           drained++;
         end
 

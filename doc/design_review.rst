@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work for faults that could be shown by a
 concrete failing case, and the plan was then fixed. Rows R1 to R12 come from
 the first review of the plan and rows R13 to R17 from the review of the
-revised plan. Each row names the test or run that must cover it. Bench runs
-are selected by the plusarg ``+test=NAME``, and runs without a name given
+revised plan. Each row also names the test or run that covers the case. Bench
+runs are selected by the plusarg ``+test=NAME``, and runs without a name given
 here are named by what they do.
 
 .. list-table::
@@ -18,65 +18,65 @@ here are named by what they do.
      - fix, or reason for none
      - covering test or run
    * - R1
-     - With two pixels of slack, clustered zeros hold all eight partitions to the slowest. A partition with 11 nonzeros needs 44 projection cycles, its queue and buffers fill, and every partition runs at 44. A queueing model of the plan gave 36.0 cycles per pixel with independent zeros, 39.3 with runs of 8 pixels and up to 43.2 with a fixed density per channel.
+     - Lockstep stepping with two pixels of slack holds all eight partitions to the slowest when zeros cluster. At 11 nonzeros a partition spends 44 cycles projecting, fills its queue and both buffers, and the whole engine drops to 44 cycles a pixel. A queueing model of the plan measured 36.0 cycles a pixel for independent zeros, 39.3 for runs of 8 pixels and as much as 43.2 for a fixed density in each channel.
      - serious
-     - Steps have no fixed length. The sequencer issues a step as soon as every partition has room, and 32 cycles is the shortest step. At least four depthwise pixels queue ahead of the projection, sized by the cycle model with one cycle of margin.
-     - The workload run (``test=workload``) with zeros from the data for the rate figure, the bench run with independent zeros, and the cycle model's throughput cases.
+     - Steps vary in length, and the sequencer starts one whenever all partitions can take it, so the shortest step is 32 cycles. The projection has a queue of at least four depthwise pixels in front of it, whose depth the cycle model sets with a cycle of margin.
+     - The workload run (``test=workload``), whose zeros come from the data, for the rate figure, the bench run with independent zeros, and the cycle model's throughput cases.
    * - R2
-     - ``N = 6`` misses its own target, since both stages need 48 cycles against 46.7. ``N = 10`` needs 10 weights a cycle from an 8-weight word.
+     - With six lanes both the expansion and the projection need 48 cycles, above the 46.7 that the target allows. Ten lanes would need ten weights a cycle from a word of eight.
      - serious
-     - ``N`` is set at 8. A cell count away from the estimate corrects the planned size.
-     - The first synthesis's cell count at each level, reported with ``N``, and the workload run's rate figure.
+     - ``N`` is fixed at 8, and a cell count that differs from the estimate changes the planned size instead.
+     - The cell count of the first synthesis at each level, reported with ``N``, and the rate figure of the workload run.
    * - R3
-     - The last pixel of a row is written after the banks rotate, so it lands in the wrong bank and the depthwise stage later reads a stale slot. A row start needs 18 bank reads, not 9.
+     - Because the banks rotate before a row's last pixel is written, that pixel goes to the wrong bank and a later window reads an old slot. At the start of a row a window needs 18 bank reads, twice the 9 that were counted.
      - serious
-     - The bank index travels with each pixel, a fixed slot schedule shares each bank's port between late writes and reads, and the access count allows 18 reads at a row start.
-     - Bench runs at the maximum width and over many row turns, checked against the model, and an assertion that no bank is read and written in one cycle.
+     - Each pixel carries its bank number, late writes and reads share a bank's port by a fixed slot schedule, and the access count allows for 18 reads when a row starts.
+     - Bench runs at the maximum width with many row changes, compared with the model, and an assertion that a bank is never read and written in the same cycle.
    * - R4
-     - A start that crosses on a toggle synchronizer is created or lost by a reset of one domain alone. An APB reset in mid-layer flips the toggle back, a core reset alone re-reads an old toggle, and a start during a core reset is lost after an odd count of starts.
+     - A start carried by a toggle synchronizer can appear or vanish when one domain alone is reset. An APB reset during a layer returns the toggle to its old value, a core reset alone sees a stale toggle again, and a start written during a core reset is lost whenever an odd number of starts came before.
      - serious
-     - A four-phase request and acknowledge carries the start. A start written during a core reset is refused with ``apb_pslverr``.
-     - The bench's reset runs (``test=resets``): each reset alone in mid-layer, both together, and a start in the first cycle after each reset ends.
+     - The start crosses by a four-phase request and acknowledge, and a start written while the core is in reset is refused with ``apb_pslverr``.
+     - The bench's reset runs (``test=resets``), which reset each domain alone during a layer and both at once, and start a layer in the first cycle after each reset.
    * - R5
-     - At widths 1 and 2 a window reads a slot before it is written, and at height 1 the depthwise stage waits for a row 1 that does not exist.
+     - At widths 1 and 2 a window needs a slot that has not been written yet, and a layer of height 1 waits forever for its second row.
      - serious
-     - A row-complete flag for each bank holds the depthwise stage, a layer starts with ``min(H, 2) x W`` fill steps, and the rate is specified from width 3.
-     - Bench runs at widths 1, 2 and 3 and at heights 1 and 2.
+     - The depthwise stage waits for a flag on each bank that marks a finished row, a layer begins with ``min(H, 2) x W`` fill steps, and the rate applies from width 3.
+     - Bench runs with widths 1, 2 and 3 and with heights 1 and 2.
    * - R6
-     - The test ports do not match the chains. Sixteen top chains use all 64 partition chains and leave no port for the ``pclk`` registers, the partition has no ``test_mode``, and a ``scan_en`` registered at the boundary would change in the middle of a shift.
+     - The test ports and the chains disagree. The 16 top chains take up all 64 partition chains with no port left for the ``pclk`` registers, the partition lacks ``test_mode``, and a ``scan_en`` registered at the boundary would switch partway through a shift.
      - serious
-     - ``scan_in[16]`` and ``scan_out[16]`` carry the ``pclk`` chain, the partition has ``test_mode``, and the test controls cross the boundary as buffered nets timed in mode ``shift``.
-     - The scan shift simulation through every chain at both levels, and the early sign-off run in mode ``shift``.
+     - Chain 16 (``scan_in[16]``, ``scan_out[16]``) holds the ``pclk`` registers, ``test_mode`` is a partition port, and the test controls pass the boundary on buffered nets that are timed in mode ``shift``.
+     - The scan shift simulation of every chain at both levels, and the early sign-off run in mode ``shift``.
    * - R7
-     - A synchronous reset never reaches registers behind a closed clock gate, so queue valid bits and counters keep their power-up values and can raise a stray ``psum_valid``.
+     - Registers behind a closed clock gate miss the synchronous reset, so valid bits and counters in the queues start from their power-up state and can produce a false ``psum_valid``.
      - serious
-     - Each clock-gate wrapper ORs the reset into its enable.
-     - The four-state simulation after reset, and the netlist simulations from random start states.
+     - The clock-gate wrapper opens its gate whenever the reset is asserted.
+     - The four-state simulation from reset, and the netlist simulations from random start states.
    * - R8
-     - With the zero at code 0 for the linear projection and the residual, every negative output is clipped, which adds a ReLU that the layer does not have.
+     - If the projection and the residual also kept their zero at code 0, every negative output would be clipped, as if the layer ended in a ReLU that it does not have.
      - serious
-     - The input, residual and output carry 8-bit zero points, and the arithmetic stays signed until one final clamp.
-     - Model and bench cases with negative projection sums and nonzero zero points.
+     - Zero points of 8 bits apply to the input, the residual and the output, and the arithmetic is signed up to a single clamp at the end.
+     - Cases in the model and the bench with negative projection sums and zero points other than 0.
    * - R9
-     - A 24-bit bias added to an expansion sum can wrap, for example 8,000,000 plus 522,240.
+     - An expansion sum plus a 24-bit bias can overflow and wrap, for example 8,000,000 plus 522,240.
      - minor
-     - Bias adds saturate.
-     - A bench case at the extreme bias.
+     - Every bias add saturates.
+     - A bench case with the largest bias.
    * - R10
-     - A partition outline of 120 x 98 um leaves 0.095 um2 a cell at 53 %, against about 0.12 um2 plus growth from scan, clock tree and repair, so the placed design would reach 58 to 63 %.
+     - An outline of 120 x 98 um gives 0.095 um2 a cell at 53 %, while cells take about 0.12 um2 before scan, clock tree and repair add to them, so placement would end at 58 to 63 %.
      - serious
-     - The outline follows from the expected placed area, about 138 x 112 um, and the top grows to about 462 x 370 um.
-     - The floorplan check in CI (utilization of the placed design, aspect, channels and keep-out).
+     - The outline is derived from the expected placed area, which gives about 138 x 112 um for the partition and about 462 x 370 um for the top.
+     - The floorplan check in CI, which measures the placed design's utilization, aspect, channels and keep-out.
    * - R11
-     - The M6 to M7 corridor over TM removes the top's vias to the M5 straps beneath it, and neither level's drop analysis sees that part of TM.
+     - Where the M6 to M7 corridor crosses TM, the top loses its vias to the partition's M5 straps, and that area falls outside both levels' drop analyses.
      - minor
-     - The corridor runs from the keep-out's west end over TM's west column of row banks, whose M4 supply pins feed the grid from the sides.
-     - The floorplan check, which holds the corridor's place, and the top's drop run.
+     - The corridor starts at the keep-out's western edge and so crosses TM's western column of row banks, whose M4 supply pins feed the partition's grid from the sides.
+     - The floorplan check, which holds the corridor in place, and the top's drop run.
    * - R12
-     - The weight input leaves 391 ps to its first register, not 441 ps as the plan stated.
+     - With a 520 ps input delay the weight stream has 391 ps to its first register, while the plan gave 441 ps.
      - minor
-     - The text is corrected.
-     - The input port paths in the top's timing run.
+     - The figure is corrected.
+     - The top's timing run on the weight input paths.
    * - R13
      - A core reset during the start handshake leaves the request high, and the core reruns the aborted layer once it leaves reset.
      - serious
@@ -96,7 +96,7 @@ here are named by what they do.
      - A ``psum_ready`` level that is stale by the time the sequencer reads it lets the top drain a pixel that a partition has not finished.
      - serious
      - ``part_ready`` and ``psum_ready`` are one-cycle credit pulses, which the sequencer counts for each partition.
-     - The bench's back-pressure run, and an assertion that ``DRAIN`` is never sent while a partition's count of finished pixels is zero.
+     - The bench's back-pressure run, and assertions that the sequencer's counts stay in range and that a partition never receives ``DRAIN`` without a pixel ready to send.
    * - R17
      - An APB reset just after a start lets the core sample default or partly reset configuration values.
      - serious

@@ -56,10 +56,10 @@ Clocks and resets
      - active low, asynchronous assertion
      -
 
-The two resets may be applied in any order and may overlap, and both clocks
-must run while either reset is low. The minimum length of each reset is given
-in the Interface specification, section Clocks and resets. ``scan_en`` and
-``test_mode`` must be held at 0 in functional operation.
+The order of the resets and their minimum lengths are given in the Interface
+specification, section Clocks and resets. Both clocks must keep running while
+either reset is low. ``scan_en`` and ``test_mode`` must be held at 0 in
+functional operation.
 
 Port timing
 -----------
@@ -67,11 +67,11 @@ Port timing
 The port budgets are those of the Specification, section Top ports. The SoC's
 paths to the inputs may take 470 ps of the cycle (520 ps on the weight
 stream), its paths from the outputs may take 450 ps, and the APB ports have
-2.2 ns on each side. Delays count from the mean clock arrival at the port registers.
-The views assume that every input, the clocks included, is driven by a
-``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. These are
-assumptions for the integration, and a stronger load or a weaker driver on
-the SoC side must be timed again with the hand-off views.
+2.2 ns on each side. Delays count from the mean clock arrival at the port
+registers. The views assume that every input, the clocks included, is driven
+by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. These are
+assumptions for the integration, and a stronger load or a weaker driver on the
+SoC side must be timed again with the hand-off views.
 
 Keep-out and corridor
 ---------------------
@@ -79,9 +79,9 @@ Keep-out and corridor
 A square of 30 x 30 um is kept free for the SoC's thermal sensor and process
 monitor. It spans x = 169.8 to 199.8 um and y = 206.8 to 236.8 um, centred at
 40 % of the die's width and 60 % of its height. The block places no cells and
-no M1 to M7 routing within 2 um of it. A corridor 4 um wide, from x = 169.8
-to 173.8 um, runs from the keep-out to the north edge and is kept free on M6
-and M7 for the sensor's nets. The block's M8 and M9 power straps pass over the
+no M1 to M7 routing within 2 um of it. A corridor 4 um wide, from x = 169.8 to
+173.8 um, runs from the keep-out to the north edge and is kept free on M6 and
+M7 for the sensor's nets. The block's M8 and M9 power straps pass over the
 keep-out and the corridor.
 
 Power
@@ -91,12 +91,12 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its top grid is a mesh on
 M8 and M9 and must be fed at a regular array of points on the M9 straps, at a
 pitch of 50 um in both directions and centred on the die, as the SoC's bumps
 would land. On the planned die that is 9 columns by 7 rows, 63 points. The
-block's static drop from those points to its cells is budgeted at 2.5 % of
-the supply (1.5 % in the top's grid and 1.0 % in each partition's), and any
-drop in the SoC's grid up to the feed points comes on top of it.
+block's static drop from those points to its cells is budgeted at 2.5 % of the
+supply (1.5 % in the top's grid and 1.0 % in each partition's), and any drop
+in the SoC's grid up to the feed points comes on top of it.
 
-The SRAM macros are counted at 2.0 mW for each 256x64, 1.2 mW for each
-128x64 and 0.4 mW for each 32x46 macro, 89.6 mW for all 64.
+The SRAM macros are counted at 2.0 mW for each 256x64, 1.2 mW for each 128x64
+and 0.4 mW for each 32x46 macro, 89.6 mW for all 64.
 
 Hand-off
 --------

@@ -1,30 +1,30 @@
 Specification
 =============
 
-Dereham-IRE is a convolution engine for one inverted-residual layer of a phone
-NPU, built in ASAP7 for a core clock of 941 ps (1.0625 GHz) at the SS corner.
-A layer expands 16 input channels to 128 with a 1x1 convolution, applies
-ReLU6, runs a 3x3 depthwise convolution, applies ReLU6 again, projects the
-128 channels back to 16 with a second 1x1 convolution, requantizes and adds
-the residual. Weights are signed 8-bit values, activations are unsigned 8-bit
-values and every accumulator has 24 bits. The arithmetic, the register map,
-the weight format and the behaviour at the ports are binding as given in the
-Interface specification and are not repeated here.
+Dereham-IRE is a convolution engine that computes a single inverted-residual
+layer for the NPU of a phone. It is built in ASAP7 for a core clock of 941 ps
+(1.0625 GHz) at the SS corner. A layer expands 16 input channels to 128 with a
+1x1 convolution, applies ReLU6, runs a 3x3 depthwise convolution, applies
+ReLU6 again, projects the 128 channels back to 16 with a second 1x1
+convolution, requantizes and adds the residual. Weights are signed 8-bit
+values, activations are unsigned 8-bit values and every accumulator has 24
+bits. The arithmetic, the register map, the weight format and the behaviour at
+the ports are binding as given in the Interface specification and are not
+repeated here.
 
 The work is split over eight identical partitions, each of which owns 16 of
 the 128 expanded channels. A partition holds its own weights, expands every
 input pixel into its 16 channels, convolves them depthwise and multiplies the
 result by its share of the projection weights. Its output is a set of 16
-partial sums per pixel. The top level broadcasts input pixels, weights and
-commands to all eight partitions, adds their partial sums, requantizes the
-total, adds the residual and steps the partitions through the image row by
-row.
+partial sums per pixel. The top sends input pixels, weights and commands to
+all eight partitions at once, adds their partial sums, requantizes the total,
+adds the residual and steps the partitions through the image row by row.
 
 The activations that follow ReLU6 are about half zeros in typical layers. The
-partitions keep each expanded pixel as a 16-bit bitmap of its nonzero
-channels plus the packed nonzero values, and the projection steps through the
-nonzero values only. This is where the engine gains its rate, and it is also
-why the work per pixel differs between partitions.
+partitions keep each expanded pixel as a 16-bit bitmap of its nonzero channels
+plus the packed nonzero values, and the projection steps through the nonzero
+values only. This is where the engine gains its rate, and it is also why the
+work per pixel differs between partitions.
 
 Levels and names
 ----------------
@@ -51,19 +51,19 @@ Levels and names
    * - name
      - meaning
    * - ``clk``
-     - core clock, 941 ps in mode ``func`` and 10 ns in mode ``shift``
+     - core clock with a period of 941 ps in ``func`` and 10 ns in ``shift``
    * - ``pclk``
-     - APB clock at the top only, 5 ns in mode ``func`` and 10 ns in mode ``shift``, asynchronous to ``clk``
+     - APB clock of the top alone, asynchronous to ``clk``, with a period of 5 ns in ``func`` and 10 ns in ``shift``
    * - ``rst_n``
-     - core reset, active low, asynchronous at the top and synchronous at the partition
+     - active-low core reset, asynchronous at the top's pin and synchronous at each partition's pin
    * - ``presetn``
-     - APB reset, active low, asynchronous
+     - active-low APB reset, asynchronous
    * - ``func``
      - timing mode for functional operation, with ``scan_en`` and ``test_mode`` at 0
    * - ``shift``
      - timing mode for scan shift at 100 MHz
    * - ``N``
-     - expansion lanes per partition, a parameter of the RTL set to 8; the projection has ``N/2`` lanes
+     - expansion lanes per partition, an RTL parameter set to 8 (the projection has ``N/2`` lanes)
 
 The memories, synchronizers and clock gates stand behind wrappers in
 ``rtl/common``: ``ire_sram_256x64``, ``ire_sram_128x64`` and
@@ -76,19 +76,19 @@ Data flow
 
 A step produces one output pixel. Within a step each partition runs three
 stages side by side on different pixels. The expansion stage multiplies one
-input pixel by the 16 x 16 expansion weights on ``N`` lanes, requantizes, clamps
-with ReLU6 and encodes the 16 channels as a bitmap and packed values. The
-depthwise stage rebuilds the 3x3 window of one pixel for 16 channels from the
-row banks and convolves it on 9 multipliers. The projection stage multiplies
-each nonzero depthwise output by its row of 16 projection weights on ``N/2``
-lanes and adds the products into 16 partial sums.
+input pixel by the 16 x 16 expansion weights on ``N`` lanes, requantizes,
+clamps with ReLU6 and encodes the 16 channels as a bitmap and packed values.
+The depthwise stage rebuilds the 3x3 window of one pixel for 16 channels from
+the row banks and convolves it on 9 multipliers. The projection stage
+multiplies each nonzero depthwise output by its row of 16 projection weights
+on ``N/2`` lanes and adds the products into 16 partial sums.
 
-Four row banks hold the expanded rows. While the depthwise stage works on row
-``y`` it reads rows ``y-1``, ``y`` and ``y+1`` from three banks, and the expansion
-stage writes row ``y+2`` into the fourth. The roles rotate by one bank at each
-new row. Rows above and below the image are not stored and read as zeros. A
-layer of width ``W`` and height ``H`` therefore starts with ``min(H, 2) x W``
-fill steps, after which every step also yields an output pixel.
+Four row banks hold the expanded rows. The depthwise stage takes rows ``y-1``,
+``y`` and ``y+1`` of its window from three of the banks while the expansion
+stage fills the remaining bank with row ``y+2``. At each new row the roles
+move on by one bank. Rows above and below the image are not stored and read as
+zeros. A layer of width ``W`` and height ``H`` therefore starts with ``min(H,
+2) x W`` fill steps, after which every step also yields an output pixel.
 
 .. list-table:: Stage times at N = 8
    :header-rows: 1
@@ -104,78 +104,78 @@ fill steps, after which every step also yields an output pixel.
      - at most 32
    * - projection
      - one row of 16 weights for each nonzero input, on 4 lanes
-     - 4 per nonzero, 32 at half zeros
+     - 4 for each nonzero input, so 32 at half zeros
    * - drain
-     - 16 partial sums to the top, two a cycle
+     - two of the pixel's 16 sums per cycle to the top
      - 8
 
-The last pixel of a row is written after the banks have rotated, so each
-expanded pixel carries its bank index through the requantizer and the
-encoder. A bank has one port, which late writes and depthwise reads share by
-a fixed schedule of slots. A row-complete flag for each bank holds the
-depthwise stage until every slot that it will read has been written. At
-widths 1 and 2 the newest pixel that a window needs is still being expanded,
-so those widths stall and the rate is specified from width 3 up.
+Because the banks rotate before the last pixel of a row has been written,
+every expanded pixel takes the number of its destination bank along through
+the requantizer and the encoder. A bank has one port, which late writes and
+depthwise reads share by a fixed schedule of slots. Each bank also has a flag
+that is set once its row is complete, and the depthwise stage does not read a
+bank before its flag is set. At widths 1 and 2 the newest pixel that a window
+needs is still being expanded. Those widths therefore stall, and the rate
+applies to widths of 3 and more.
 
 Step schedule and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer in the top steps all eight partitions together, but a step has
-no fixed length. It issues the next step as soon as every partition has room
-for it. The 32 cycles of the expansion stage are the shortest possible step,
-and the projection time depends on the data, so a partition that falls behind
-on dense pixels makes up the time on sparse ones.
+no fixed length. A new step goes out in the first cycle in which all eight
+partitions can take it. The 32 cycles of the expansion stage are the shortest
+possible step, and the projection time depends on the data. A partition that
+falls behind on dense pixels makes up the time on sparse ones.
 
 Room is signalled by credits. Each partition has two step slots and returns a
 one-cycle ``part_ready`` pulse each time a slot frees. The sequencer keeps a
-step credit count for each partition and sends a step beat only when all
-eight counts are above zero. In the same way ``psum_ready`` pulses once for
-each finished pixel, the sequencer counts the finished pixels of each
-partition, and it sends ``DRAIN`` only when all eight counts are above zero.
-The rules at the ports are those of the Interface specification, section
-Steps. Pulses are used in place of levels because a level returned through
-the output and capture registers is several cycles old when the sequencer
-reads it, and a stale level can release a step or a drain that a partition
-has no room or no result for. The loop from a step beat to its returned
-credit passes the root, leaf, input, output and capture registers and takes
-well under the 32-cycle shortest step, so two slots keep every expansion
-stage busy.
+step credit count for each partition and sends a step beat only when all eight
+counts are above zero. Finished pixels are counted the same way. Each pixel
+that is ready to drain gives one ``psum_ready`` pulse, and the sequencer sends
+``DRAIN`` only when every partition's count of such pulses is above zero. The
+rules at the ports are those of the Interface specification, section Steps.
+Pulses are used in place of levels because a level returned through the output
+and capture registers is several cycles old when the sequencer reads it, and a
+stale level can release a step or a drain that a partition has no room or no
+result for. The loop from a step beat to its returned credit passes the root,
+leaf, input, output and capture registers and takes well under the 32-cycle
+shortest step, so two slots keep every expansion stage busy.
 
 Between the stages a partition buffers enough to let the eight partitions
 drift apart. At least four depthwise output pixels queue ahead of the
 projection, and finished partial sums wait in a store of 16 pixels until the
 slowest partition has finished the same pixel. The store is needed because
 zeros in real feature maps cluster. A channel tends to stay zero or nonzero
-over a region, so one partition can see a run of dense pixels while another
+over a region, and one partition can see a run of dense pixels while another
 sees sparse ones. The queue depth is set with the cycle model so that the rate
 has at least one cycle of margin.
 
 Rate and limits
 ~~~~~~~~~~~~~~~
 
-The target is one output pixel per ``256/N + 4`` cycles, 36 at ``N = 8``, on
-the reference layer of 16 input, 128 expanded and 16 output channels with
-about half of the expanded and depthwise activations zero. The measurement
-conditions are those of the Interface specification, section Layer
-operation.
+The engine must deliver an output pixel every ``256/N + 4`` cycles (36 cycles
+for ``N = 8``) on the reference layer, which has 16 channels in, 128 expanded
+and 16 out, when about half of its expanded and depthwise activations are
+zero. The measurement conditions are those of the Interface specification,
+section Layer operation.
 
-``N = 8`` is the only value in the accepted range of 6 to 10 at which both
-``N`` and ``N/2`` divide 16 and one 64-bit weight word feeds every lane. At
-``N = 6`` the expansion takes three passes of 16 cycles and each nonzero takes
-6 cycles on 3 projection lanes, so both stages need 48 cycles against a target
-of 46.7. At ``N = 10`` the lanes need 10 weights a cycle from an 8-weight word.
+Of the accepted values 6 to 10, only ``N = 8`` has both ``N`` and ``N/2``
+dividing 16 with one 64-bit weight word feeding every lane. With six lanes the
+expansion needs three passes of 16 cycles, and three projection lanes spend 6
+cycles on each nonzero, so both stages take 48 cycles where the target allows
+46.7. Ten lanes would need ten weights per cycle, but a word carries eight.
 
-An expanded pixel takes a slot of three bank words, which hold the 16-bit
-bitmap and up to 16 packed values. A 256-word bank therefore holds 85 pixels
-of a row, and the maximum width is set at 80.
+Each expanded pixel occupies three words of a bank, enough for its bitmap and
+at most 16 packed values. A bank of 256 words thus has room for 85 pixels of a
+row, and the maximum width is set at 80, within that room.
 
 The workload run of the testbench reports the figures that the sign-off goals
-judge: ``bench_expansion_lanes``, ``bench_pixel_cycles`` and the shares of zeros
-among the expanded and the depthwise activations (``bench_expanded_zero_pct``
-and ``bench_projection_zero_pct``), which must lie between 45 and 55 %. Its
-zeros come from the data, through a smooth random image, random weights and
-biases chosen for half zeros, so they cluster as in real layers. A second run
-draws the zeros independently for each pixel.
+judge: ``bench_expansion_lanes``, ``bench_pixel_cycles`` and the shares of
+zeros among the expanded and the depthwise activations
+(``bench_expanded_zero_pct`` and ``bench_projection_zero_pct``), which must
+lie between 45 and 55 %. Its zeros come from the data, through a smooth random
+image, random weights and biases chosen for half zeros, and they cluster as in
+real layers. A second run draws the zeros independently for each pixel.
 
 Memories
 --------
@@ -217,20 +217,29 @@ Memories
 Each partition holds 8 macros, 64 in all, and the top holds none. The top's
 output requantizer table (16 words of 46 bits) is kept in registers. The
 project writes the behavioural model of every macro, because the kit ships
-none for ``fakeram7_128x64``. The macros' timing views are typical only, so
-they carry a 10 % derate, and every figure that rests on them is an estimate.
+none for ``fakeram7_128x64``. Only typical timing views exist for the macros.
+They are derated by 10 %, and every figure that depends on them is an
+estimate.
 
 The projection weights use words 0 to 31 of their macro. Words 32 to 127 form
-the partial-sum store. A finished pixel's 16 sums of 24 bits take 384 bits,
-or six words, so the 96 words hold exactly 16 pixels. The store lives in this
-macro because registers for 16 pixels would cost about 6,000 flip-flops in
-each partition, and the macro's port has room for it. The projection reads
-two weight words in every four cycles, which leaves 16 free cycles in a
-32-cycle step for the six writes of a finished pixel and the six reads of a
-drain. A drain's beats leave at fixed cycles, so its reads take the port
-first and the projection waits for them.
+the partial-sum store, a circular buffer. A finished pixel's 16 sums of 24
+bits take 384 bits, or six words, and the 96 words hold exactly 16 pixels. The
+store lives in this macro because registers for 16 pixels would cost about
+6,000 flip-flops in each partition, and the macro's port has room for it. The
+port serves the projection and the store in alternate cycles. The projection
+needs two weight words in every four cycles, which is its half, and the store
+gets 16 cycles of a 32-cycle step for the six writes of a finished pixel and
+the six reads of the next one to drain.
 
-.. list-table:: Macro accesses per step at N = 8 (shortest step 32 cycles)
+A finished pixel waits in a writeback register until its six words are
+written. The oldest stored pixel is read ahead into a staging register, and
+``psum_ready`` pulses when it is complete there. A drain then sends its eight
+beats from the staging register at the fixed cycles that the interface gives,
+without touching the macro. When the store is empty and the staging register
+is free, a finished pixel goes straight from the writeback register to the
+staging register.
+
+.. list-table:: Macro accesses in one step, N = 8 (32 cycles at the shortest)
    :header-rows: 1
 
    * - memory
@@ -240,23 +249,23 @@ first and the projection waits for them.
      - 32
      - none while a layer runs
    * - depthwise taps
-     - 32, taps 0 to 4 and 5 to 8 of a channel in two words
+     - 32, two words per channel (taps 0 to 4, taps 5 to 8)
      - none while a layer runs
    * - biases and requantizer parameters
      - 32, 16 for the expansion and 16 for the depthwise stage
      - none while a layer runs
    * - projection weights
-     - 2 per nonzero, 16 at half zeros
+     - two per nonzero input, 16 at half zeros
      - none while a layer runs
    * - partial-sum store
      - 6 per drain
      - 6 per finished pixel
    * - row banks
-     - 9 over three banks, 18 at the start of a row
-     - 3, into the bank that the pixel's index names
+     - 9 from three banks, 18 when a row starts
+     - 3, to the bank named by the pixel's index
 
-The expansion weights, taps and biases are read in every cycle of the
-shortest step.
+In the shortest step the expansion weight, tap and bias macros are busy in
+every cycle.
 
 Timing plan
 -----------
@@ -265,11 +274,11 @@ Broadcast
 ~~~~~~~~~
 
 The broadcast carries input pixels, weight words and commands from the west
-edge to all eight partitions. It passes four registers, one cycle each, so a
-beat held in the port register reaches every partition's input register three
-cycles later, in the same cycle for all eight. The leaf registers are
-replicated for each partition and must not be merged by synthesis. The reset
-to the partitions takes the same root and leaf stages.
+edge to all eight partitions. It passes four registers, one cycle each, and a
+beat takes three cycles from the port register to the input register of each
+partition, the same for all eight. Each partition has its own copy of the leaf
+registers, and synthesis must keep the copies apart. The reset to the
+partitions takes the same root and leaf stages.
 
 .. list-table::
    :header-rows: 1
@@ -290,18 +299,18 @@ to the partitions takes the same root and leaf stages.
      - partition, beside its pin field
      -
 
-Partial sums return through the partition's output register, a capture
-register in the channel beside the pin field and a pipelined adder tree in
-the centre slot. The latency is equal for all eight partitions, so the tree
-adds beats of the same pixel. The credit pulses return through the same
-capture registers.
+On the way back, partial sums leave through the partition's output register,
+are caught by a capture register in the channel beside the pin field, and
+enter a pipelined adder tree in the centre slot. The latency is equal for all
+eight partitions, and the tree adds up beats of the same pixel. The credit
+pulses return through the same capture registers.
 
 Row-bank read path
 ~~~~~~~~~~~~~~~~~~
 
-Each window register is loaded from one of four banks through the 4:1
-rotation multiplexer, and the read must reach the register within the cycle
-of the access.
+Each window register is loaded from one of four banks through the 4:1 rotation
+multiplexer, and the read must reach the register within the cycle of the
+access.
 
 .. list-table::
    :header-rows: 1
@@ -320,16 +329,17 @@ of the access.
      - 671
 
 The banks' pin edges face a spine of about 20 um that holds the rotation
-multiplexers, the window registers and the depthwise array, so the wire is
-short. Because the access time comes from a typical-only view, this budget
-is an estimate.
+multiplexers, the window registers and the depthwise array, which keeps the
+wire short. Because the access time comes from a typical-only view, this
+budget is an estimate.
 
 Top ports
 ~~~~~~~~~
 
-Budgets at the top's ports are the specification's limits. Delays count from
-the mean clock arrival at the port registers, and every minimum delay is 0.
-The setup uncertainty of 30 ps is taken from the part that is left inside.
+Budgets at the top's ports are the specification's limits. Delays are measured
+from the mean arrival of the clock at the port registers, and every minimum
+delay is 0. The setup uncertainty of 30 ps is taken from the part that is left
+inside.
 
 .. list-table::
    :header-rows: 1
@@ -377,11 +387,12 @@ The setup uncertainty of 30 ps is taken from the part that is left inside.
 
 The stream budgets leave less than half a cycle, so the first and last
 register of every stream sit in the west and east strips beside their pins.
-Every stream port is registered, ``tready`` included, so each stream has a
-two-entry skid buffer at its port registers to take the beat that arrives in
+Because every stream port is registered, ``tready`` included, each stream has
+a two-entry skid buffer at its port registers to take the beat that arrives in
 the cycle after ``tready`` falls. The APB ports leave 2.77 ns, and the
 ``pclk`` registers can sit in the centre slot with the rest of the top's
-logic. In mode ``func`` ``scan_en`` and ``test_mode`` are held at 0 by case analysis.
+logic. In mode ``func`` ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis.
 
 The top's inputs are driven by a ``BUFx4_ASAP7_75t_R`` and its outputs carry a
 load of 10 fF. Both are assumptions for the SoC integration and are used at
@@ -391,13 +402,14 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's ports get 35 % of the period outside and 65 % inside, for
-inputs and outputs alike. In mode ``func`` that is an input or output delay
-of 329 ps and 612 ps inside, and in mode ``shift`` 3.5 ns and 6.5 ns. Delays
-count from the mean clock arrival at the partition's port registers, every
-minimum delay is 0, and the setup uncertainty is taken from the inside share.
-The partition's own runs use the top's driver and load. These budgets are
-fixed before the partition is hardened, and flat timing with extracted
-parasitics checks each port against them in all eight placements.
+inputs and outputs alike. In mode ``func`` that is an input or output delay of
+329 ps and 612 ps inside, and in mode ``shift`` 3.5 ns and 6.5 ns. Delays are
+measured from the mean arrival of the clock at the partition's port registers,
+every minimum delay is 0, and the setup uncertainty is taken from the inside
+share. The partition's own runs use the top's driver and load. These budgets
+are settled before the partition is hardened. Later, the flat timing run, with
+parasitics extracted at both levels, holds every port to them in each of the
+eight placements.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +428,7 @@ parasitics checks each port against them in all eight placements.
      - in
      - 329 ps
      - 3.5 ns
-     - from the top's reset pipeline
+     - last stage of the reset pipeline
    * - ``part_id[2:0]``
      - in
      - 329 ps
@@ -478,10 +490,10 @@ parasitics checks each port against them in all eight placements.
      - 3.5 ns
      - not registered
 
-In mode ``shift`` ``test_mode`` is held at 1 by case analysis, so the analysis
-sees open clock gates and resets taken straight from the pins. ``scan_en`` is
-left free in that mode, so its buffer tree is timed against the 6.5 ns inside
-share.
+In mode ``shift`` ``test_mode`` is held at 1 by case analysis, and the
+analysis sees open clock gates and resets taken straight from the pins.
+``scan_en`` is left free in that mode, so its buffer tree is timed against the
+6.5 ns inside share.
 
 Clock domains and resets
 ------------------------
@@ -490,9 +502,9 @@ The engine has two clock domains. The configuration registers, the interrupt
 registers and the APB logic run on ``pclk``. Everything else, including both
 levels' datapaths, runs on ``clk``. The behaviour that can be seen at the
 ports, each reset's minimum length and the outcome of every reset during a
-transfer are given in the Interface specification, sections Clocks and
-resets, Start handshake and Resets. This section gives the structure that
-produces that behaviour.
+transfer are given in the Interface specification, sections Clocks and resets,
+Start handshake and Resets. This section gives the structure that produces
+that behaviour.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -504,11 +516,11 @@ produces that behaviour.
    * - start request
      - ``pclk``
      - ``clk``
-     - ``ire_sync``, two stages, reset by the core reset
+     - ``ire_sync``, two stages, cleared by ``presetn`` itself
    * - start acknowledge
      - ``clk``
      - ``pclk``
-     - ``ire_sync``, two stages, reset by the APB reset
+     - ``ire_sync``, two stages, cleared by ``rst_n`` itself
    * - core reset state (``STATUS.CORE_RESET``)
      - ``rst_n``
      - ``pclk``
@@ -516,56 +528,62 @@ produces that behaviour.
    * - interrupt level (``IRQ_STATUS.DONE`` and ``IRQ_ENABLE.DONE``)
      - ``pclk``
      - ``clk``
-     - ``ire_sync``, two stages, then the ``irq`` output register
+     - ``ire_sync``, three stages, the last of which is the ``irq`` output register, cleared by ``presetn``
    * - ``WIDTH``, ``HEIGHT``, ``ZERO_POINT``, ``RELU6``
      - ``pclk``
      - ``clk``
      - held stable by the start handshake and sampled once per layer
 
-A start is a four-phase handshake. An accepted write to ``CTRL.START`` raises
-the request. When the core sees the synchronized request it samples the four
-configuration registers, waits three cycles and acknowledges only if the
-request is still high, and otherwise discards the sample. The wait covers the
-two synchronizer stages plus one cycle of uncertainty at the first stage, so
-a request that an APB reset cleared at or before the sample is seen low before
-the acknowledge. The APB side drops the request when it sees the
-acknowledge, and the core drops the acknowledge when the request is low and
-the layer is done. The paths from the configuration registers to the core's
-sample registers are bounded at 941 ps, less than the two synchronizer stages
-that the request passes, so the sample never catches a bit in transit.
-Configuration writes are refused while a layer runs, so the sampled values
-stay valid for the whole layer.
+The start handshake at the ports is given in the Interface specification,
+section Start handshake. It is built from two registers. The request register
+in the ``pclk`` domain is set by an accepted start, and cleared by the
+synchronized acknowledge, by the synchronized core reset and by the APB reset.
+The acknowledge register in the core is set at the end of the three-cycle wait
+if the synchronized request is still high, and cleared once that request is
+low and the layer is done.
 
-A reset of one domain alone can neither create nor lose a start. The APB side
-drops its request when it sees the synchronized core reset, and after a core
-reset the core accepts a request only once it has seen it low. The end of a
-layer reaches the ``pclk`` domain as the fall of the synchronized
-acknowledge. The APB side sets ``IRQ_STATUS.DONE`` on that fall only for a
-start that it raised itself since its own last reset, and only while
-``STATUS.CORE_RESET`` is 0, so a layer cut short by a core reset, or started
-before an APB reset, sets nothing.
+Each synchronizer is cleared by the reset of the domain that drives it, not by
+the reset of the domain it samples in. An APB reset therefore shows at the
+core as a falling request at once, and a sample taken while the configuration
+registers were being reset is discarded within the wait. A core reset clears
+the acknowledge at the APB side at once, while an APB reset alone leaves it,
+and ``STATUS.BUSY`` stays valid through an APB reset of a running layer. The
+paths from the configuration registers to the core's sample registers are
+bounded at 941 ps. That is well under the two synchronizer stages that the
+request passes, and the sample never catches a bit in transit.
 
-``rst_n`` enters a two-stage ``ire_reset_sync`` in the ``clk`` domain, whose output
-resets the top's registers synchronously. The synchronized reset then passes
-three registers to the partitions: the root register, a leaf register beside
-each partition's pin field and the partition's own input register. All eight
-partitions therefore leave reset in the same cycle, three cycles after the
-top. ``presetn`` enters its own two-stage ``ire_reset_sync`` in the ``pclk``
-domain. Each ``ire_clock_gate`` ORs the synchronous reset into its enable, so
-the registers behind a closed gate still see the reset.
+The core also keeps an armed flag, which the core reset clears and which is
+set when the synchronized request is seen low. A request is taken only while
+the flag is set. A request left over from before a core reset therefore never
+starts a layer. The end of a layer reaches the ``pclk`` domain as the fall of
+the synchronized acknowledge. The APB side sets ``IRQ_STATUS.DONE`` on that
+fall only for a start that it raised itself since its own last reset, and only
+while ``STATUS.CORE_RESET`` is 0. A layer cut short by a core reset, or
+started before an APB reset, sets nothing.
+
+``rst_n`` enters a two-stage ``ire_reset_sync`` in the ``clk`` domain, whose
+output resets the top's registers synchronously. Two more synchronizers of the
+same kind sit in the west and east strips and hold the stream ports'
+``tready`` and ``tvalid`` low from the moment ``rst_n`` falls. The
+synchronized reset passes three registers on its way to the partitions: a root
+register, one leaf register per partition in the channel by its pins, and the
+input register inside the partition. All eight partitions leave reset in the
+same cycle, three cycles after the top. ``presetn`` enters its own two-stage
+``ire_reset_sync`` in the ``pclk`` domain. Each ``ire_clock_gate`` opens while
+the synchronous reset is asserted, so that registers behind a gate that is
+otherwise closed are reset as well.
 
 Floorplan
 ---------
 
 All sizes in this section are planned. They are fixed after the first
-synthesis, from its cell counts, and every change is reported with its
-figure.
+synthesis, from its cell counts, and every change is reported with its figure.
 
-The top is a 3 x 3 grid of slots. The eight outer slots hold the partitions,
-and the centre slot holds the top's logic and the keep-out for the SoC's
-thermal sensor and process monitor. Channels run between the slots and
-between the slots and the die edges. The channels at the west and east die
-edges are the strips that hold the port registers.
+The top's die is divided into three rows of three slots. The eight outer slots
+hold the partitions, and the centre slot holds the top's logic and the area
+reserved for the SoC's thermal sensor and process monitor. Channels run
+between the slots and between the slots and the die edges. The channels at the
+west and east die edges are the strips that hold the port registers.
 
 .. list-table:: Derivation of the main sizes
    :header-rows: 1
@@ -607,10 +625,10 @@ edges are the strips that hold the port registers.
      - 40 % of 462, 60 % of 369.6
      - (184.8, 221.8) um
 
-Utilization counts cells, taps and macros over the core of the placed
-design. The partition's aspect follows from the top's: with vertical
-channels at the 12 um limit and a die 1.25 times as wide as tall, a partition
-of this area leaves horizontal channels of 8.4 um.
+Utilization counts cells, taps and macros over the core of the placed design.
+The partition's aspect follows from the top's: with vertical channels at the
+12 um limit and a die 1.25 times as wide as tall, a partition of this area
+leaves horizontal channels of 8.4 um.
 
 .. list-table:: Slots and orientations (north at the top)
    :header-rows: 1
@@ -632,47 +650,50 @@ of this area leaves horizontal channels of 8.4 um.
      - BM, MX
      - BR, R180
 
-Every partition has all 206 of its pins in one field in the lower half of its
-east edge, in bus order. Spread over the whole 56 um of that half, they would
-have a pitch of about 0.27 um.
-Mirroring turns that field toward the centre slot or toward a vertical
-channel beside it, so one pin plan serves all eight instances. TL and TM
-carry their buses down the channels on either side of TM. The channel east of
-TM, which serves both TM and TR, is the one away from the keep-out. North and south abut the SoC's matrix cores and carry no pins.
+A partition's 206 pins are grouped in bus order in a single field, placed in
+the southern half of its east edge. Spread over the whole 56 um of that half,
+they would have a pitch of about 0.27 um. Mirroring turns that field toward
+the centre slot or toward a vertical channel beside it, so one pin plan serves
+all eight instances. The buses of TL run down the channel west of TM, and
+those of TM down the channel east of it. That channel, which serves both TM
+and TR, is the one away from the keep-out. North and south abut the SoC's
+matrix cores and carry no pins.
 
-The keep-out is 30 x 30 um, from x = 169.8 to 199.8 um and y = 206.8 to
-236.8 um, in the upper left of the centre slot and about 10 um below TM. The
-top places a cell blockage and an M1 to M7 routing blockage over the keep-out
-plus 2 um on every side. A 4 um M6 to M7 blockage runs from the keep-out's west
-end (x = 169.8 to 173.8 um) to the north edge, as the corridor for the
-sensor's nets. The corridor crosses TM over its west column of row banks,
-whose M4 supply pins still feed that part of TM's grid from the sides.
+The keep-out is 30 x 30 um, from x = 169.8 to 199.8 um and y = 206.8 to 236.8
+um, in the north-west part of the centre slot. About 10 um separate its
+blocked margin from TM. Over the keep-out and a margin of 2 um around it, the
+top blocks placement and routing on M1 to M7. The corridor for the sensor's
+nets is a 4 um wide blockage on M6 and M7 that starts at the keep-out's
+western edge (x = 169.8 to 173.8 um) and ends at the north edge. The corridor
+crosses TM over its west column of row banks, whose M4 supply pins still feed
+that part of TM's grid from the sides.
 
-The partition routes on M1 to M5. The top routes signals on M2 to M7 and owns
-M6 and M7 over the partitions, except in the corridor. Inside a partition the
-four row banks form a 2 x 2 block at the west edge, with their pin edges
-facing the 20 um spine between its two columns. The expansion and
-projection arrays and their weight macros lie between the bank block and the
-pin edge, and the tap and bias macros sit beside the requantizers. Macros sit
-flush with the core edges, because rows under 14 um beside a macro get no
-taps from the stock tap insertion.
+Partitions use M1 to M5 for routing. The top routes its signals on M2 to M7,
+and above the partitions M6 and M7 belong to it outside the corridor. In each
+partition the row banks are placed as two columns of two at the west edge,
+with their pin edges facing the 20 um spine between the columns. The expansion
+and projection arrays and their weight macros fill the space from the bank
+block to the pin edge, and the tap and bias macros are placed next to the
+requantizers. Every macro is placed against a core edge, because a row segment
+shorter than 14 um beside a macro receives no taps from the stock tap
+insertion.
 
-The channels and edge strips are 12 um or 8.4 um wide, so their rows are
-also under 14 um. The top's floorplan script therefore places at least one tap
-in every row segment of the channels and strips, and stops with an error when
-a segment has none. Every cell must lie within 30 um of a tap of the same
-well.
+The channels and edge strips are 12 um or 8.4 um wide, and their rows are also
+under 14 um. The top's floorplan script therefore places at least one tap in
+every row segment of the channels and strips, and stops with an error when a
+segment has none. Every cell must lie within 30 um of a tap of the same well.
 
 Clock and power
 ---------------
 
-``clk`` enters on the west edge and runs a trunk to the centre slot, where it
-fans out to the top's registers and the eight partition clock pins. The top's
-tree drives each partition's pin earlier by that partition's insertion delay,
-taken from its timing views, so the leaf and capture registers are balanced
-with the registers behind the partition's ports. The macros' clock pins hang
-on the register tree at both levels. ``pclk`` has its own small tree to the
-``pclk`` registers in the centre slot.
+The ``clk`` pin is on the west edge. A trunk carries the clock to the centre
+slot, and the tree branches there to the top's own registers and to the clock
+pins of the eight partitions. Each partition's clock pin is reached earlier
+than the top's registers by that partition's insertion delay, as its timing
+views give it, so the clock arrives at the leaf and capture registers and at
+the partition's port registers together. At both levels the macros' clock pins
+are leaves of the same tree as the registers. ``pclk`` has its own small tree
+to the ``pclk`` registers in the centre slot.
 
 .. list-table:: Static drop budget
    :header-rows: 1
@@ -687,23 +708,23 @@ on the register tree at both levels. ``pclk`` has its own small tree to the
      - its M5 supply pins
    * - top
      - 1.5 %
-     - M8 and M9 mesh, dropping through M6 and M7 to the partitions' M5 pins and to its own rows
+     - M8 and M9 mesh, with M6 and M7 straps down to the partitions' M5 pins and the top's rows
      - points on the M9 straps
    * - sum
      - 2.5 %
      -
      -
 
-The two levels' drops add, so the 2.5 % limit is shared between them. Over the
-keep-out and the corridor the top's M8 and M9 straps pass over with no vias
-down. The top is fed at a regular array of points on its M9 straps at a
+The two levels' drops add, and the 2.5 % limit is shared between them. Over
+the keep-out and the corridor the top's M8 and M9 straps pass over with no
+vias down. The top is fed at a regular array of points on its M9 straps at a
 pitch of 50 um in both directions, centred on the die, as the SoC's bumps
 would land. On the planned die that is 9 columns by 7 rows, 63 points.
 
 Drop is computed with each macro's power added to its instance: 2.0 mW for
-each ``fakeram_256x64``, 1.2 mW for each ``fakeram7_128x64`` and 0.4 mW for each
-``fakeram_32x46``. A partition's macros draw 11.2 mW and all 64 draw 89.6 mW.
-These figures rest on the typical-only macro views and are estimates.
+each ``fakeram_256x64``, 1.2 mW for each ``fakeram7_128x64`` and 0.4 mW for
+each ``fakeram_32x46``. A partition's macros draw 11.2 mW and all 64 draw 89.6
+mW. These figures rest on the typical-only macro views and are estimates.
 
 Test
 ----
@@ -731,21 +752,22 @@ Test
 The 16 ``clk`` chains of the top use all 64 partition chains. A lockup latch
 is placed at every change of level along a chain, because the partition's
 clock pin is driven early and the two levels' registers are not balanced
-against each other. A synchronizer's first stage is never the last register
-of a chain. ``scan_en`` and ``test_mode`` reach the partitions as buffered nets,
-not through registers, so they cannot change in the middle of a shift.
-``test_mode`` makes every reset synchronizer pass its reset input straight
-through, so scan controls the resets, and holds the test pin of every clock
-gate, so every gate is open. The chains are stitched by location after the
-first global placement.
+against each other. A synchronizer's first stage is never the last register of
+a chain. ``scan_en`` and ``test_mode`` are distributed to the partitions by
+buffers only, with no register on the way, because a registered control would
+change partway through a shift. With ``test_mode`` at 1 each reset
+synchronizer hands its input directly to its output, which puts the resets
+under scan control, and the test pin of every clock gate holds the gate open.
+The chains are stitched by location after the first global placement.
 
 Size
 ----
 
-The estimates are 27,000 placed cells for a partition and 14,000 for the top,
-230,000 in all. They are counted at the first synthesis with ``N = 8``. No
-other ``N`` in the accepted range meets the rate, so a count away from the
-estimate corrects the planned sizes above and is reported with its figure.
-The design is neither padded nor cut to meet it. The sign-off configuration
-plans 54,000 cells for the partition and 28,000 for the top, twice these
-estimates. SLVT cells are at most 25 % of the cells at each level.
+A partition is estimated at 27,000 placed cells and the top at 14,000, which
+makes 230,000 cells in all. The counts are taken from the first synthesis with
+``N = 8``. Because that is the only value in the accepted range that reaches
+the rate, a count that differs from the estimate changes the planned sizes
+above and is reported with its figure, and no logic is added or removed to
+match it. The sign-off configuration plans 54,000 cells for the partition and
+28,000 for the top, twice these estimates. SLVT cells are at most 25 % of the
+cells at each level.

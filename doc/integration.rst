@@ -67,11 +67,11 @@ Port timing
 The port budgets are those of the Specification, section Top ports. The SoC's
 paths to the inputs may take 470 ps of the cycle (520 ps on the weight
 stream), its paths from the outputs may take 450 ps, and the APB ports have
-2.2 ns on each side. Delays count from the mean clock arrival at the port
-registers. The views assume that every input, the clocks included, is driven
-by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. These are
-assumptions for the integration, and a stronger load or a weaker driver on the
-SoC side must be timed again with the hand-off views.
+2.2 ns on each side. Delays are measured from the mean arrival of the clock at
+the port registers. The views assume that every input, the clocks included, is
+driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. These
+are assumptions for the integration, and a stronger load or a weaker driver on
+the SoC side must be timed again with the hand-off views.
 
 Keep-out and corridor
 ---------------------

@@ -548,9 +548,11 @@ core as a falling request at once, and a sample taken while the configuration
 registers were being reset is discarded within the wait. A core reset clears
 the acknowledge at the APB side at once, while an APB reset alone leaves it,
 and ``STATUS.BUSY`` stays valid through an APB reset of a running layer. The
-paths from the configuration registers to the core's sample registers are
-bounded at 941 ps. That is well under the two synchronizer stages that the
-request passes, and the sample never catches a bit in transit.
+release of such a clear cannot upset a synchronizer, because the same reset
+holds the signal that it carries low. The paths from the configuration
+registers to the core's sample registers are bounded at 941 ps. That is well
+under the two synchronizer stages that the request passes, and the sample
+never catches a bit in transit.
 
 The core also keeps an armed flag, which the core reset clears and which is
 set when the synchronized request is seen low. A request is taken only while

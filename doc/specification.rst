@@ -628,9 +628,9 @@ west and east die edges are the strips that hold the port registers.
      - (184.8, 221.8) um
 
 Utilization counts cells, taps and macros over the core of the placed design.
-The partition's aspect follows from the top's: with vertical channels at the
-12 um limit and a die 1.25 times as wide as tall, a partition of this area
-leaves horizontal channels of 8.4 um.
+The partition's aspect is chosen for the top's. With vertical channels at the
+12 um limit, a partition of this area and shape makes the top 1.25 times as
+wide as tall with horizontal channels of 8.4 um, inside the 12 um limit.
 
 .. list-table:: Slots and orientations (north at the top)
    :header-rows: 1
@@ -753,14 +753,15 @@ Test
 
 The 16 ``clk`` chains of the top use all 64 partition chains. A lockup latch
 is placed at every change of level along a chain, because the partition's
-clock pin is driven early and the two levels' registers are not balanced
-against each other. A synchronizer's first stage is never the last register of
-a chain. ``scan_en`` and ``test_mode`` are distributed to the partitions by
-buffers only, with no register on the way, because a registered control would
-change partway through a shift. With ``test_mode`` at 1 each reset
-synchronizer hands its input directly to its output, which puts the resets
-under scan control, and the test pin of every clock gate holds the gate open.
-The chains are stitched by location after the first global placement.
+clock pin is driven early and the two levels' registers are balanced against
+each other only at the partition's ports. A synchronizer's first stage is
+never the last register of a chain. ``scan_en`` and ``test_mode`` are
+distributed to the partitions by buffers only, with no register on the way,
+because a registered control would change partway through a shift. With
+``test_mode`` at 1 each reset synchronizer hands its input directly to its
+output, which puts the resets under scan control, and the test pin of every
+clock gate holds the gate open. The chains are stitched by location after the
+first global placement.
 
 Size
 ----

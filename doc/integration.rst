@@ -31,9 +31,6 @@ lower left corner.
    * - south
      - none, abuts a matrix core
 
-The north and south edges carry no pins, so matrix cores can abut them
-directly.
-
 Clocks and resets
 -----------------
 
@@ -64,7 +61,8 @@ functional operation.
 Port timing
 -----------
 
-The port budgets are those of the Specification, section Top ports. The SoC's
+The port budgets are those of the Specification, section Top ports. The block
+is timed at the SS corner (0.63 V, 100 C) and at a fast corner. The SoC's
 paths to the inputs may take 470 ps of the cycle (520 ps on the weight
 stream), its paths from the outputs may take 450 ps, and the APB ports have
 2.2 ns on each side. Delays are measured from the mean arrival of the clock at

@@ -286,6 +286,11 @@ outputs are sent as usual; ``STATUS.BUSY`` reads 1 until it is done, and
 not yet acknowledged is cancelled: the core sees the request fall before its
 3-cycle wait ends and discards its sample.
 
+A core reset that falls within 8 ``clk`` cycles after the last output beat of
+a layer races the report of that layer's end, so ``IRQ_STATUS.DONE`` may or
+may not be set by it. The order is free; every output beat before the reset
+was sent whole.
+
 Both resets together return the whole engine to its reset state.
 
 After ``rst_n`` rises, the streams accept beats from the ninth ``clk`` cycle
@@ -508,7 +513,8 @@ at the given address, when bit ``part_id`` of the mask is set.
 Test
 ----
 
-In mode ``shift`` ``scan_en`` and ``test_mode`` are 1. ``test_mode`` makes
+In mode ``shift`` ``test_mode`` is 1 and ``scan_en`` switches between shift
+(1) and capture (0); ``scan_en`` is timed in that mode. ``test_mode`` makes
 every reset synchronizer pass its reset input straight through and holds
 every clock gate open. Both are 0 in functional operation; the RTL ties
 ``scan_out`` to 0 and leaves ``scan_in`` unread, and the chains are stitched

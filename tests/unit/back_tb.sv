@@ -49,7 +49,6 @@ module back_tb #(
 
   // expected partial sums of every accepted pixel, oldest first
   logic [383:0] expected [$];
-  int           nonzeros [$];
 
   int errors = 0;
   int cycle = 0;
@@ -158,7 +157,6 @@ module back_tb #(
       // pixel transfer
       if (dw_valid && dw_ready) begin
         expected.push_back(project(dw_bitmap, dw_values));
-        nonzeros.push_back($countones(dw_bitmap));
         all_nonzeros.push_back($countones(dw_bitmap));
         accepted++;
         dw_valid <= 1'b0;
@@ -199,7 +197,6 @@ module back_tb #(
         layer_start <= 1'b1;
         dw_valid <= 1'b0;
         expected.delete();
-        nonzeros.delete();
         all_nonzeros.delete();
         finished = 0;
         credits = 0;
@@ -219,7 +216,6 @@ module back_tb #(
             errors++;
           end else begin
             draining = expected.pop_front();
-            void'(nonzeros.pop_front());
           end
           drained++;
         end

@@ -1,0 +1,150 @@
+module ire_front_expansion #(
+  parameter int unsigned N = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic [127:0] pixel,
+  output logic         ready,
+  input  logic         weight_write,
+  input  logic [6:0]   weight_address,
+  input  logic [63:0]  weight_data,
+  output logic         bias_read,
+  output logic [3:0]   bias_channel,
+  input  logic [45:0]  bias_word,
+  input  logic [7:0]   clamp,
+  output logic         out_valid,
+  output logic [3:0]   out_channel,
+  output logic [7:0]   out_value
+);
+
+  localparam int unsigned GROUPS = 16 / N;
+  localparam int unsigned CYCLES = 16 * GROUPS;
+  localparam int unsigned COUNT_WIDTH = $clog2(CYCLES);
+  localparam int unsigned LANE_WIDTH = $clog2(N);
+  localparam int unsigned GROUP_WIDTH = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+
+  logic                   busy;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [127:0]           pixel_held;
+  logic [63:0]            weight_word;
+
+  logic                   mac_valid;
+  logic                   mac_first;
+  logic                   mac_last;
+  logic [GROUP_WIDTH-1:0] mac_group;
+  logic [7:0]             mac_input;
+
+  logic signed [16:0]     product [N];
+  logic signed [20:0]     sum [N];
+  logic signed [20:0]     sum_next [N];
+  logic signed [20:0]     held [N];
+
+  logic                   issue_active;
+  logic [LANE_WIDTH:0]    issue_count;
+  logic [GROUP_WIDTH-1:0] issue_group;
+  logic [LANE_WIDTH-1:0]  issue_lane;
+
+  // step sequence, one weight word a cycle
+  assign ready = !busy || count == COUNT_WIDTH'(CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy  <= 1'b0;
+      count <= '0;
+    end else if (start) begin
+      busy  <= 1'b1;
+      count <= '0;
+    end else if (busy) begin
+      busy  <= count != COUNT_WIDTH'(CYCLES - 1);
+      count <= count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pixel_held <= pixel;
+    end
+  end
+
+  ire_sram_128x64 u_weights (
+    .clk        (clk),
+    .enable     (weight_write || busy),
+    .write      (weight_write),
+    .address    (weight_write ? weight_address : 7'(count)),
+    .write_data (weight_data),
+    .read_data  (weight_word)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_valid <= 1'b0;
+    end else begin
+      mac_valid <= busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mac_first <= count[3:0] == 4'd0;
+    mac_last  <= count[3:0] == 4'd15;
+    mac_group <= GROUP_WIDTH'(count >> 4);
+    mac_input <= pixel_held[8*count[3:0] +: 8];
+  end
+
+  // lanes
+  always_comb begin
+    for (int lane = 0; lane < N; lane++) begin
+      product[lane]  = $signed(weight_word[8*lane +: 8]) * $signed({1'b0, mac_input});
+      sum_next[lane] = (mac_first ? 21'sd0 : sum[lane]) + 21'(product[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_valid) begin
+      sum <= sum_next;
+    end
+    if (mac_valid && mac_last) begin
+      held <= sum_next;
+    end
+  end
+
+  // requantize the held group, one channel every other cycle, bias read one cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_active <= 1'b0;
+      issue_count  <= '0;
+      issue_group  <= '0;
+    end else if (mac_valid && mac_last) begin
+      issue_active <= 1'b1;
+      issue_count  <= (LANE_WIDTH+1)'(1);
+      issue_group  <= mac_group;
+    end else if (issue_active) begin
+      issue_active <= issue_count != '1;
+      issue_count  <= issue_count + 1'b1;
+    end
+  end
+
+  assign issue_lane = issue_count[LANE_WIDTH:1];
+
+  always_comb begin
+    bias_read    = (mac_valid && mac_last) || (issue_active && !issue_count[0]);
+    bias_channel = (mac_valid && mac_last) ? 4'(mac_group * N) : 4'(issue_group * N + issue_lane);
+  end
+
+  ire_front_requantizer #(
+    .SUM_WIDTH (21),
+    .TAG_WIDTH (4)
+  ) u_requantizer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (issue_active && issue_count[0]),
+    .in_tag     (4'(issue_group * N + issue_lane)),
+    .in_sum     (held[issue_lane]),
+    .parameters (bias_word),
+    .clamp      (clamp),
+    .out_valid  (out_valid),
+    .out_tag    (out_channel),
+    .out_value  (out_value)
+  );
+
+endmodule

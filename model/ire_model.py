@@ -97,13 +97,17 @@ class Result:
 
 # datapath
 
-def expand(weights, settings, image):
+def expansion_sums(weights, image):
     image = np.asarray(image, dtype=np.int64)
-    acc = np.einsum("yxc,jc->yxj", image, weights.expansion_weight) + weights.expansion_bias
+    return np.einsum("yxc,jc->yxj", image, weights.expansion_weight) + weights.expansion_bias
+
+
+def expand(weights, settings, image):
+    acc = expansion_sums(weights, image)
     return clamp(rq(sat24(acc), weights.expansion_multiplier, weights.expansion_shift), 0, settings.c_e)
 
 
-def depthwise(weights, settings, expanded):
+def depthwise_sums(weights, expanded):
     height, width, _ = expanded.shape
     padded = np.zeros((height + 2, width + 2, EXPANDED_CHANNELS), np.int64)
     padded[1:height + 1, 1:width + 1] = expanded
@@ -113,6 +117,11 @@ def depthwise(weights, settings, expanded):
             k = 3 * (dy + 1) + (dx + 1)
             window = padded[1 + dy:1 + dy + height, 1 + dx:1 + dx + width]
             acc += window * weights.taps[:, k]
+    return acc
+
+
+def depthwise(weights, settings, expanded):
+    acc = depthwise_sums(weights, expanded)
     return clamp(rq(sat24(acc), weights.depthwise_multiplier, weights.depthwise_shift), 0, settings.c_d)
 
 

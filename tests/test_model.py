@@ -7,6 +7,7 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import ire_cycle as cycle  # noqa: E402
 import ire_model as model  # noqa: E402
 
 
@@ -331,3 +332,40 @@ def test_case_files_match_model(tmp_path):
     for name in ("small_layer_weights.hex", "small_layer_pixels.hex", "small_layer_expected.hex"):
         with open(os.path.join(ROOT, "tests", "cases", name)) as committed, open(tmp_path / name) as fresh:
             assert committed.read() == fresh.read(), name
+
+
+# cycle model
+
+@pytest.mark.parametrize("nonzeros, overhead, expected", [
+    (0, 2, 32.0),
+    (7, 2, 32.0),
+    (8, 2, 34.0),
+    (8, 0, 32.0),
+    (9, 0, 36.0),
+])
+def test_cycle_model_uniform_density(nonzeros, overhead, expected):
+    timing = cycle.Timing(projection_overhead=overhead)
+    counts = np.full((80 * 3, cycle.PARTITIONS), nonzeros)
+    assert cycle.simulate(counts, 80, 3, 4, 16, timing) == expected
+
+
+def test_cycle_model_step_is_at_least_the_expansion():
+    timing = cycle.Timing(projection_overhead=0, depthwise_cycles=16)
+    counts = np.zeros((80 * 3, cycle.PARTITIONS), np.int64)
+    assert cycle.simulate(counts, 80, 3, 4, 16, timing) == 32.0
+
+
+def test_cycle_model_lockstep_follows_the_slowest_partition():
+    counts = np.full((80 * 3, cycle.PARTITIONS), 6)
+    counts[:, 5] = 10
+    assert cycle.simulate(counts, 80, 3, 8, 16, cycle.Timing(projection_overhead=0)) == 40.0
+
+
+def test_cycle_model_review_case_needs_both_buffers():
+    # two partial-sum slots keep the two groups within a few pixels of each other, so each half runs near
+    # the dense rate; a short queue does the same from the other side
+    timing = cycle.Timing(projection_overhead=0)
+    rate = cycle.simulate(cycle.review_nonzeros(), 80, 8, 8, 2, timing)
+    assert rate >= 38.0
+    assert cycle.simulate(cycle.review_nonzeros(), 80, 8, 8, 16, timing) < 33.5
+    assert cycle.simulate(cycle.review_nonzeros(), 80, 8, 2, 16, timing) > 35.0

@@ -1,6 +1,6 @@
 module ire_back #(
   parameter int unsigned N = 8,
-  parameter int unsigned QUEUE_DEPTH = 4,
+  parameter int unsigned QUEUE_DEPTH = 8,
   parameter int unsigned PSUM_SLOTS = 16
 ) (
   input  logic         clk,

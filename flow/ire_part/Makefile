@@ -1,0 +1,77 @@
+SELF := $(abspath $(lastword $(MAKEFILE_LIST)))
+ROOT := $(abspath $(dir $(SELF))/../..)
+include $(ROOT)/tools/flow.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 6
+WORK := $(ROOT)/build/part_flow
+RESULTS := $(WORK)/results/asap7/ire_part/base
+REPORTS := $(WORK)/reports/asap7/ire_part/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# cells that the platform bars, and the flops with Q, which have no scan twin;
+# synthesis also leaves out the scan flops, which layout then sizes freely
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+# synthesis at the slow corner, in the three threshold flavours the flow loads
+VT := L R SL
+SS_LIBS := $(foreach vt,$(VT), \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+MACROS := fakeram_256x64 fakeram7_128x64 fakeram_32x46
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+RTL ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/part/*.sv))
+CONSTRAINTS := $(ROOT)/constraints/ire_part.common.sdc $(ROOT)/constraints/ire_part.func.sdc $(ROOT)/constraints/ire_part.flow.sdc
+
+NETLIST := $(RESULTS)/1_2_yosys.v
+NETLIST_SDC := $(RESULTS)/1_2_yosys.sdc
+
+# the flow takes the netlist as made here: -o keeps it from running its own synthesis
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/ire_part/config.mk WORK_HOME=$(WORK) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+  -o $(NETLIST) -o $(NETLIST_SDC)
+
+.PHONY: synth floorplan place report clean
+synth: $(NETLIST) $(NETLIST_SDC)
+
+$(NETLIST): $(RTL) $(CONSTRAINTS) $(ROOT)/tools/synth.tcl
+	mkdir -p $(RESULTS) $(REPORTS) $(WORK)/logs
+	SYNTH_TOP=ire_part SYNTH_FILES="$(RTL)" SYNTH_SDC=$(ROOT)/constraints/ire_part.func.sdc \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_EXTRA_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(REPORTS) \
+	$(SYNTH_CMD) > $(WORK)/logs/synth.log 2>&1 || (tail -30 $(WORK)/logs/synth.log; exit 1)
+	mv $@.tmp $@
+	# a new netlist makes every later stage stale
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
+
+# the flow reads the layout SDC from the constraints folder, so that its own files are found
+$(NETLIST_SDC): $(CONSTRAINTS)
+	mkdir -p $(RESULTS)
+	echo "source $(ROOT)/constraints/ire_part.flow.sdc" > $@
+
+floorplan: synth
+	$(ORFS) floorplan
+	$(MAKE) -f $(SELF) $(RESULTS)/2_floorplan.def
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) -f $(SELF) $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def report
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
+
+report:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/report_place.tcl REPORT_MODE=func CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=3_report_func
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/report_place.tcl REPORT_MODE=shift CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=3_report_shift
+
+clean:
+	rm -rf $(WORK)/results/asap7/ire_part $(WORK)/logs/asap7/ire_part $(WORK)/reports/asap7/ire_part $(WORK)/objects/asap7/ire_part

@@ -1,0 +1,41 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME = ire_part
+export DESIGN_NICKNAME = ire_part
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/part/*.sv))
+export SDC_FILE = $(ROOT)/constraints/ire_part.flow.sdc
+
+# libraries and corners
+MACROS = fakeram_256x64 fakeram7_128x64 fakeram_32x46
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: 2633 sites by 427 rows, 0.54 um inside the die, so that the M4 straps end clear of the pins
+export DIE_AREA = 0 0 143.262 116.370
+export CORE_AREA = 0.540 0.540 142.722 115.830
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export EXPANSION_WEIGHTS ?= u_front.u_expansion.*
+export PROJECTION_WEIGHTS ?= u_back.*
+export DEPTHWISE_TAPS ?= *.u_taps.*
+export BIASES ?= *.u_biases.*
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SCAN_CHAINS = 8
+export SCAN_NO_TAIL ?= *sync*stage?0?*

@@ -1,0 +1,1422 @@
+`timescale 1ns/1ps
+
+module ire_tb;
+  import ire_tb_pkg::*;
+
+  localparam bit [11:0] ID = 12'h000;
+  localparam bit [11:0] HWCFG = 12'h004;
+  localparam bit [11:0] CTRL = 12'h008;
+  localparam bit [11:0] STATUS = 12'h00C;
+  localparam bit [11:0] IRQ_STATUS = 12'h010;
+  localparam bit [11:0] IRQ_ENABLE = 12'h014;
+  localparam bit [11:0] WIDTH = 12'h020;
+  localparam bit [11:0] HEIGHT = 12'h024;
+  localparam bit [11:0] ZERO_POINT = 12'h028;
+  localparam bit [11:0] RELU6 = 12'h02C;
+  localparam real PCLK_PERIOD = 5.0;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real clk_period = 0.941;
+  real clk_high = 0.471;
+  real pclk_phase = 1.0;
+  bit clocks_ready = 1'b0;
+
+  // design ports
+  logic [127:0] s_axis_in_tdata = '0;
+  logic s_axis_in_tvalid = 1'b0;
+  logic s_axis_in_tready;
+  logic s_axis_in_tlast = 1'b0;
+  logic [127:0] s_axis_res_tdata = '0;
+  logic s_axis_res_tvalid = 1'b0;
+  logic s_axis_res_tready;
+  logic s_axis_res_tlast = 1'b0;
+  logic [63:0] s_axis_wgt_tdata = '0;
+  logic s_axis_wgt_tvalid = 1'b0;
+  logic s_axis_wgt_tready;
+  logic s_axis_wgt_tlast = 1'b0;
+  logic [127:0] m_axis_out_tdata;
+  logic m_axis_out_tvalid;
+  logic m_axis_out_tready = 1'b0;
+  logic m_axis_out_tlast;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  ire_top dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .pclk (pclk),
+    .presetn (presetn),
+    .s_axis_in_tdata (s_axis_in_tdata),
+    .s_axis_in_tvalid (s_axis_in_tvalid),
+    .s_axis_in_tready (s_axis_in_tready),
+    .s_axis_in_tlast (s_axis_in_tlast),
+    .s_axis_res_tdata (s_axis_res_tdata),
+    .s_axis_res_tvalid (s_axis_res_tvalid),
+    .s_axis_res_tready (s_axis_res_tready),
+    .s_axis_res_tlast (s_axis_res_tlast),
+    .s_axis_wgt_tdata (s_axis_wgt_tdata),
+    .s_axis_wgt_tvalid (s_axis_wgt_tvalid),
+    .s_axis_wgt_tready (s_axis_wgt_tready),
+    .s_axis_wgt_tlast (s_axis_wgt_tlast),
+    .m_axis_out_tdata (m_axis_out_tdata),
+    .m_axis_out_tvalid (m_axis_out_tvalid),
+    .m_axis_out_tready (m_axis_out_tready),
+    .m_axis_out_tlast (m_axis_out_tlast),
+    .apb_paddr (apb_paddr),
+    .apb_psel (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq (irq),
+    .scan_en (scan_en),
+    .test_mode (test_mode),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  ire_random rng;
+  ire_random rng_in;
+  ire_random rng_res;
+  ire_random rng_out;
+  ire_random rng_wgt;
+  ire_model model;
+  ire_model plan;
+  ire_gen gen;
+  int seed = 1;
+  string test_name = "workload";
+
+  // edge counts, each as of the previous edge of its own clock
+  longint cycle = 0;
+  int rise_edges = 0;
+  int prst_edges = 0;
+  bit armed = 1'b0;
+  realtime core_change_time = 0.0;
+  realtime apb_rise_time = 0.0;
+
+  // stream sources and sink
+  bit [127:0] in_queue[$];
+  bit [127:0] res_queue[$];
+  bit [64:0] wgt_queue[$];
+  int in_gap = 0;
+  int res_gap = 0;
+  int res_stall_pct = 0;
+  int res_stall_max = 20;
+  int res_stall = 0;
+  int wgt_gap = 0;
+  int out_ready_pct = 100;
+  int out_stall_pct = 0;
+  int out_stall_max = 10;
+  int out_stall = 0;
+  bit gate_on_start = 1'b0;
+
+  // layer tracking
+  ire_layer layer;
+  bit layer_active = 1'b0;
+  bit layer_abandoned = 1'b0;
+  bit layer_started = 1'b0;
+  bit layer_done = 1'b0;
+  int in_count = 0;
+  int res_count = 0;
+  int out_count = 0;
+  longint first_out_cycle = 0;
+  longint last_out_cycle = 0;
+  longint start_cycle = 0;
+  longint started_cycle = 0;
+  longint progress_cycle = 0;
+  bit hold_valid = 1'b0;
+  bit [127:0] hold_data;
+  bit hold_last;
+  int wgt_beats = 0;
+  int wgt_first_edge = 0;
+
+  // irq against the register model: 0, 1, or 2 for either
+  int irq_expect = 2;
+  longint irq_deadline = 0;
+  bit irq_enabled = 1'b0;
+  bit irq_done = 1'b0;
+
+  function automatic void fail(string message);
+    $display("ERROR at %0.3f ns, clk cycle %0d: %s", $realtime, cycle, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  function automatic string hex(bit [127:0] value);
+    return $sformatf("%032x", value);
+  endfunction
+
+  initial begin : clocks
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.941;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    rng = new(seed);
+    rng_in = new(seed + 1000);
+    rng_res = new(seed + 2000);
+    rng_out = new(seed + 3000);
+    rng_wgt = new(seed + 4000);
+    model = new();
+    plan = new();
+    gen = new(rng);
+    clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    pclk_phase = real'(rng.range(100, 4900)) / 1000.0;
+    clocks_ready = 1'b1;
+    fork
+      forever begin
+        #(clk_period - clk_high) clk = 1'b1;
+        #(clk_high) clk = 1'b0;
+      end
+      begin
+        #(pclk_phase);
+        forever begin
+          pclk = 1'b1;
+          #(PCLK_PERIOD / 2.0);
+          pclk = 1'b0;
+          #(PCLK_PERIOD / 2.0);
+        end
+      end
+    join
+  end
+
+  // core side: checks, monitors, sources and sink
+  always @(posedge clk) begin : core_side
+    int edge_number;
+    bit [31:0] draw;
+    bit [64:0] beat;
+    edge_number = rst_n ? rise_edges + 1 : 0;
+    rise_edges <= edge_number;
+    cycle <= cycle + 1;
+
+    if (armed) begin
+      // quiet ports in and after reset
+      if (edge_number <= 8 && (s_axis_in_tready || s_axis_res_tready || s_axis_wgt_tready || m_axis_out_tvalid))
+        fail($sformatf("a tready or tvalid output is high at clk edge %0d after rst_n rose (0: rst_n low)", edge_number));
+      if (s_axis_wgt_tready && (s_axis_in_tready || s_axis_res_tready || m_axis_out_tvalid))
+        fail("s_axis_wgt_tready is high together with a layer's stream handshake");
+
+      // a running layer shows only while one may run
+      if (s_axis_in_tready || s_axis_res_tready || m_axis_out_tvalid) begin
+        if (!layer_active || layer_abandoned)
+          fail("s_axis_in_tready, s_axis_res_tready or m_axis_out_tvalid is high with no layer started");
+        else if (layer_done && cycle > last_out_cycle + 2)
+          fail("the layer's streams are still active after its last output beat");
+        if (!layer_started) begin
+          layer_started = 1'b1;
+          started_cycle = cycle;
+        end
+      end
+      if (m_axis_out_tvalid && layer_done)
+        fail("m_axis_out_tvalid is high after the layer's last output beat");
+
+      // irq
+      if (edge_number > 16 && irq_expect != 2 && cycle >= irq_deadline && irq !== irq_expect[0])
+        fail($sformatf("irq is %b, expected %0d from IRQ_STATUS and IRQ_ENABLE", irq, irq_expect));
+    end
+
+    if (edge_number > 0) begin
+      // weight beats
+      if (s_axis_wgt_tvalid && s_axis_wgt_tready) begin
+        if (layer_active && layer_started && !layer_abandoned && !layer_done)
+          fail("a weight beat is taken while a layer runs");
+        model.take_beat(s_axis_wgt_tdata, s_axis_wgt_tlast);
+        if (wgt_first_edge < 0) wgt_first_edge = edge_number;
+        wgt_beats++;
+      end
+
+      // input and residual beats
+      if (s_axis_in_tvalid && s_axis_in_tready) begin
+        if (!layer_active || layer_abandoned || in_count >= layer.pixels())
+          fail("an input pixel is taken beyond the layer's W x H");
+        else if (s_axis_in_tdata != layer.pixel[in_count])
+          fail("bench: input source out of step");
+        in_count++;
+        progress_cycle = cycle;
+      end
+      if (s_axis_res_tvalid && s_axis_res_tready) begin
+        if (!layer_active || layer_abandoned || res_count >= layer.pixels())
+          fail("a residual pixel is taken beyond the layer's W x H");
+        else if (s_axis_res_tdata != layer.residual[res_count])
+          fail("bench: residual source out of step");
+        res_count++;
+        progress_cycle = cycle;
+      end
+
+      // output beats against the model
+      if (m_axis_out_tvalid && m_axis_out_tready) begin
+        if (!layer_active || layer_abandoned || out_count >= layer.pixels()) begin
+          fail("an output beat is sent with no pixel of a layer left to send");
+        end else begin
+          if (!layer.computed) model.compute(layer);
+          if (m_axis_out_tdata !== layer.expected[out_count] || m_axis_out_tlast !== (out_count % layer.width == layer.width - 1))
+            fail($sformatf("output pixel %0d (row %0d, column %0d) of a %0dx%0d layer: seen tdata %s tlast %b, expected tdata %s tlast %b",
+                           out_count, out_count / layer.width, out_count % layer.width, layer.width, layer.height,
+                           hex(m_axis_out_tdata), m_axis_out_tlast,
+                           hex(layer.expected[out_count]), out_count % layer.width == layer.width - 1));
+          if (out_count == 0) first_out_cycle = cycle;
+          last_out_cycle = cycle;
+          out_count++;
+          progress_cycle = cycle;
+          if (out_count == layer.pixels()) begin
+            layer_done = 1'b1;
+            if (irq_expect == 0 && irq_enabled) irq_expect = 2;
+          end
+        end
+      end
+
+      // axi rules on the output
+      if (hold_valid && (!m_axis_out_tvalid || m_axis_out_tdata !== hold_data || m_axis_out_tlast !== hold_last))
+        fail("m_axis_out dropped tvalid or changed tdata or tlast before the beat transferred");
+      hold_valid = m_axis_out_tvalid && !m_axis_out_tready;
+      hold_data = m_axis_out_tdata;
+      hold_last = m_axis_out_tlast;
+
+      // input source
+      if (!s_axis_in_tvalid || s_axis_in_tready) begin
+        if (in_queue.size() > 0 && (!gate_on_start || layer_started) && !rng_in.chance(in_gap)) begin
+          draw = rng_in.next();
+          s_axis_in_tvalid <= 1'b1;
+          s_axis_in_tdata <= in_queue.pop_front();
+          s_axis_in_tlast <= draw[0];
+        end else begin
+          s_axis_in_tvalid <= 1'b0;
+        end
+      end
+
+      // residual source, with long stalls
+      if (!s_axis_res_tvalid || s_axis_res_tready) begin
+        if (res_stall > 0) begin
+          res_stall--;
+          s_axis_res_tvalid <= 1'b0;
+        end else if (res_stall_pct > 0 && rng_res.chance(res_stall_pct)) begin
+          res_stall = rng_res.range(20, res_stall_max);
+          s_axis_res_tvalid <= 1'b0;
+        end else if (res_queue.size() > 0 && (!gate_on_start || layer_started) && !rng_res.chance(res_gap)) begin
+          draw = rng_res.next();
+          s_axis_res_tvalid <= 1'b1;
+          s_axis_res_tdata <= res_queue.pop_front();
+          s_axis_res_tlast <= draw[1];
+        end else begin
+          s_axis_res_tvalid <= 1'b0;
+        end
+      end
+
+      // weight source
+      if (!s_axis_wgt_tvalid || s_axis_wgt_tready) begin
+        if (wgt_queue.size() > 0 && !rng_wgt.chance(wgt_gap)) begin
+          beat = wgt_queue.pop_front();
+          s_axis_wgt_tvalid <= 1'b1;
+          s_axis_wgt_tdata <= beat[63:0];
+          s_axis_wgt_tlast <= beat[64];
+        end else begin
+          s_axis_wgt_tvalid <= 1'b0;
+        end
+      end
+    end else begin
+      // the core's reset abandons the layer, the open packet and the bench's sources
+      if (layer_active && !layer_done) layer_abandoned = 1'b1;
+      model.abandon();
+      in_queue.delete();
+      res_queue.delete();
+      wgt_queue.delete();
+      s_axis_in_tvalid <= 1'b0;
+      s_axis_res_tvalid <= 1'b0;
+      s_axis_wgt_tvalid <= 1'b0;
+      hold_valid = 1'b0;
+      res_stall = 0;
+    end
+
+    // output sink
+    if (out_stall > 0) begin
+      out_stall--;
+      m_axis_out_tready <= 1'b0;
+    end else if (out_stall_pct > 0 && rng_out.chance(out_stall_pct)) begin
+      out_stall = rng_out.range(10, out_stall_max);
+      m_axis_out_tready <= 1'b0;
+    end else begin
+      m_axis_out_tready <= rng_out.chance(out_ready_pct);
+    end
+  end
+
+  // apb side: no wait states outside the reset window
+  always @(posedge pclk) begin : apb_side
+    int edge_number;
+    edge_number = presetn ? prst_edges + 1 : 0;
+    prst_edges <= edge_number;
+    if (armed && apb_psel && apb_penable) begin
+      if (edge_number <= 2 && apb_pready)
+        fail($sformatf("apb_pready is high at pclk edge %0d after presetn rose (0: presetn low)", edge_number));
+      if (edge_number > 2 && !apb_pready)
+        fail("apb_pready is low in an access phase outside the APB reset window");
+    end
+  end
+
+  // pclk edges from a time up to the current edge
+  function automatic int pclk_edges_since(realtime when);
+    return int'($floor(($realtime - when) / PCLK_PERIOD)) + 1;
+  endfunction
+
+  // apb master
+  task automatic apb_transfer(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata, output bit error, input bit now = 1'b0);
+    int waits;
+    if (!now) @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      waits++;
+      if (waits > 40) fail("an APB transfer never completed");
+    end while (apb_pready !== 1'b1);
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwdata <= rng.next();
+    if (error === 1'bx || (!write && ^rdata === 1'bx)) fail($sformatf("APB response to address 0x%03x is unknown", address));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, output bit error, input bit now = 1'b0);
+    apb_transfer(1'b0, address, 32'd0, data, error, now);
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, output bit error, input bit now = 1'b0);
+    bit [31:0] unused;
+    apb_transfer(1'b1, address, data, unused, error, now);
+  endtask
+
+  task automatic write_ok(bit [11:0] address, bit [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (error) fail($sformatf("a write of 0x%08x to 0x%03x is refused with apb_pslverr", data, address));
+  endtask
+
+  task automatic write_refused(bit [11:0] address, bit [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (!error) fail($sformatf("a write of 0x%08x to 0x%03x is taken, expected apb_pslverr", data, address));
+  endtask
+
+  task automatic read_value(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    apb_read(address, data, error);
+    if (error) fail($sformatf("a read of 0x%03x is refused with apb_pslverr", address));
+  endtask
+
+  task automatic read_expect(bit [11:0] address, bit [31:0] value);
+    bit [31:0] data;
+    read_value(address, data);
+    if (data !== value) fail($sformatf("register 0x%03x reads 0x%08x, expected 0x%08x", address, data, value));
+  endtask
+
+  task automatic read_status(output bit busy, output bit core_reset, input bit now = 1'b0);
+    bit [31:0] data;
+    bit error;
+    apb_read(STATUS, data, error, now);
+    if (error) fail("a read of STATUS is refused with apb_pslverr");
+    if (data[31:2] != 0) fail($sformatf("STATUS reads 0x%08x, with bits outside its fields", data));
+    busy = data[0];
+    core_reset = data[1];
+    if (pclk_edges_since(core_change_time) >= 5 && pclk_edges_since(apb_rise_time) >= 5 && core_reset != !rst_n)
+      fail($sformatf("STATUS.CORE_RESET is %b %0d pclk edges after rst_n became %b", core_reset, pclk_edges_since(core_change_time), rst_n));
+  endtask
+
+  task automatic expect_status(bit busy, bit core_reset);
+    bit seen_busy;
+    bit seen_core_reset;
+    read_status(seen_busy, seen_core_reset);
+    if (seen_busy != busy || seen_core_reset != core_reset)
+      fail($sformatf("STATUS reads BUSY %b CORE_RESET %b, expected %b %b", seen_busy, seen_core_reset, busy, core_reset));
+  endtask
+
+  // registers at their reset values
+  task automatic expect_defaults();
+    read_expect(ID, 32'h49524501);
+    read_expect(HWCFG, 32'h00050848);
+    read_expect(CTRL, 32'h0);
+    read_expect(IRQ_STATUS, 32'h0);
+    read_expect(IRQ_ENABLE, 32'h0);
+    read_expect(WIDTH, 32'h0);
+    read_expect(HEIGHT, 32'h0);
+    read_expect(ZERO_POINT, 32'h0);
+    read_expect(RELU6, 32'h0000FFFF);
+  endtask
+
+  task automatic set_irq_enable(bit value);
+    write_ok(IRQ_ENABLE, {31'(rng.next()), value});
+    irq_enabled = value;
+    irq_expect = irq_done & value;
+    irq_deadline = cycle + 6;
+  endtask
+
+  task automatic clear_done();
+    write_ok(IRQ_STATUS, 32'h1);
+    irq_done = 1'b0;
+    irq_expect = 0;
+    irq_deadline = cycle + 6;
+  endtask
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // a time away from the clock edges
+  task automatic off_clk_edge();
+    @(posedge clk);
+    #(clk_period * real'(rng.range(15, 85)) / 100.0);
+  endtask
+
+  task automatic off_pclk_edge();
+    @(posedge pclk);
+    #(PCLK_PERIOD * real'(rng.range(10, 90)) / 100.0);
+  endtask
+
+  // resets fall clear of their own clock's edges, so edge counts are exact
+  function automatic real edge_distance(real first, real period);
+    real offset;
+    offset = $realtime - first;
+    offset = offset - period * $floor(offset / period);
+    return offset < period - offset ? offset : period - offset;
+  endfunction
+
+  task automatic assert_core_reset();
+    while (edge_distance(clk_period - clk_high, clk_period) < 0.1) #0.05;
+    rst_n = 1'b0;
+    core_change_time = $realtime;
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_change_time = $realtime;
+  endtask
+
+  task automatic assert_apb_reset();
+    while (edge_distance(pclk_phase, PCLK_PERIOD) < 0.3) #0.1;
+    presetn = 1'b0;
+    irq_expect = 2;
+    irq_enabled = 1'b0;
+    irq_done = 1'b0;
+  endtask
+
+  task automatic release_apb_reset();
+    presetn = 1'b1;
+    apb_rise_time = $realtime;
+  endtask
+
+  // both resets from a random bench state and a random start time
+  task automatic power_on();
+    s_axis_in_tdata <= rng.wide();
+    s_axis_res_tdata <= rng.wide();
+    s_axis_wgt_tdata <= {rng.next(), rng.next()};
+    apb_paddr <= 12'(rng.next());
+    apb_pwdata <= rng.next();
+    apb_pwrite <= rng.chance(50);
+    #(real'(rng.range(0, 20000)) / 1000.0);
+    fork
+      begin
+        clk_cycles(32 + rng.range(0, 40));
+        #(clk_period * real'(rng.range(15, 85)) / 100.0);
+        release_core_reset();
+      end
+      begin
+        repeat (4 + rng.range(0, 8)) @(posedge pclk);
+        #(PCLK_PERIOD * real'(rng.range(10, 90)) / 100.0);
+        release_apb_reset();
+      end
+    join
+    clk_cycles(16);
+    repeat (3) @(posedge pclk);
+    armed = 1'b1;
+    irq_expect = 0;
+    irq_deadline = cycle + 6;
+  endtask
+
+  // layers
+  task automatic set_layer(ire_layer next);
+    layer = next;
+    layer_active = next != null;
+    layer_abandoned = 1'b0;
+    layer_started = 1'b0;
+    layer_done = 1'b0;
+    in_count = 0;
+    res_count = 0;
+    out_count = 0;
+  endtask
+
+  task automatic configure(ire_layer next);
+    write_ok(WIDTH, 32'(next.width));
+    write_ok(HEIGHT, 32'(next.height));
+    write_ok(ZERO_POINT, {16'd0, 8'(next.zo), 8'(next.zr)});
+    write_ok(RELU6, {16'd0, 8'(next.cd), 8'(next.ce)});
+  endtask
+
+  task automatic offer(ire_layer next);
+    foreach (next.pixel[i]) in_queue.push_back(next.pixel[i]);
+    foreach (next.residual[i]) res_queue.push_back(next.residual[i]);
+  endtask
+
+  task automatic start_layer(ire_layer next, bit queue = 1'b1);
+    bit error;
+    set_layer(next);
+    if (queue) offer(next);
+    irq_expect = irq_done & irq_enabled;
+    apb_write(CTRL, 32'h1, error);
+    if (error) fail($sformatf("a START of a %0dx%0d layer is refused with apb_pslverr", next.width, next.height));
+    start_cycle = cycle;
+  endtask
+
+  function automatic void check_progress(int idle_limit);
+    if (cycle > progress_cycle + idle_limit && cycle > start_cycle + idle_limit)
+      fail($sformatf("no progress for %0d cycles: %0d inputs, %0d residuals, %0d outputs of %0d taken",
+                     idle_limit, in_count, res_count, out_count, layer.pixels()));
+  endfunction
+
+  task automatic wait_outputs(int idle_limit = 4000, int count = 0);
+    if (count == 0) count = layer.pixels();
+    while (out_count < count) begin
+      @(posedge clk);
+      check_progress(idle_limit);
+    end
+  endtask
+
+  task automatic wait_inputs(int count, int idle_limit = 4000);
+    while (in_count < count) begin
+      @(posedge clk);
+      check_progress(idle_limit);
+    end
+  endtask
+
+  task automatic wait_started(int limit = 3000);
+    for (int waited = 0; !layer_started; waited++) begin
+      @(posedge clk);
+      if (waited > limit) fail($sformatf("no s_axis_in_tready or s_axis_res_tready within %0d cycles of START", limit));
+    end
+  endtask
+
+  // poll STATUS until BUSY falls
+  task automatic wait_idle(int polls = 300);
+    bit busy;
+    bit core_reset;
+    for (int i = 0; ; i++) begin
+      read_status(busy, core_reset);
+      if (!busy) break;
+      if (i >= polls) fail("STATUS.BUSY never falls");
+    end
+    if (layer_active && !layer_abandoned && layer_started && !layer_done)
+      fail($sformatf("STATUS.BUSY fell after %0d of %0d output beats", out_count, layer.pixels()));
+  endtask
+
+  task automatic finish_layer(bit expect_done = 1'b1, int idle_limit = 4000);
+    bit [31:0] data;
+    wait_outputs(idle_limit);
+    wait_idle();
+    read_value(IRQ_STATUS, data);
+    if (data !== {31'd0, expect_done})
+      fail($sformatf("IRQ_STATUS reads 0x%08x after the layer, expected DONE %b", data, expect_done));
+    irq_done = expect_done;
+    irq_expect = irq_done & irq_enabled;
+    irq_deadline = cycle + 6;
+    if (expect_done) begin
+      clk_cycles(8);
+      clear_done();
+      read_expect(IRQ_STATUS, 32'h0);
+    end
+    set_layer(null);
+  endtask
+
+  task automatic run_layer(ire_layer next, int idle_limit = 4000);
+    configure(next);
+    start_layer(next);
+    finish_layer(1'b1, idle_limit);
+  endtask
+
+  // weights
+  task automatic send(bit [64:0] beats[$]);
+    foreach (beats[i]) wgt_queue.push_back(beats[i]);
+  endtask
+
+  task automatic wait_weights(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (wgt_queue.size() > 0 || s_axis_wgt_tvalid) begin
+      @(posedge clk);
+      if (++waited > limit) fail($sformatf("weight beats still waiting after %0d cycles", limit));
+    end
+  endtask
+
+  task automatic load(bit noise = 1'b0);
+    bit [64:0] beats[$];
+    plan.packets(beats, rng, noise);
+    if (!noise) beats[beats.size() - 17][15:8] = 8'hFF;
+    send(beats);
+    wait_weights();
+    if (!model.complete()) fail("bench: weight load left words unwritten");
+    model.decode();
+    if (!model.same_params(plan)) fail("bench: weight packets do not decode to the planned weights");
+  endtask
+
+  function automatic ire_layer new_layer(int width, int height, bit smooth);
+    ire_layer next;
+    next = new(width, height);
+    if (smooth) begin
+      gen.smooth_image(next.pixel, width, height);
+      gen.smooth_image(next.residual, width, height);
+    end else begin
+      gen.random_image(next.pixel);
+      gen.random_image(next.residual);
+    end
+    next.zr = rng.range(0, 255);
+    next.zo = rng.range(0, 255);
+    next.ce = rng.range(1, 255);
+    next.cd = rng.range(1, 255);
+    return next;
+  endfunction
+
+  function automatic ire_layer same_config(ire_layer base);
+    ire_layer next;
+    next = new_layer(base.width, base.height, 1'b0);
+    next.zr = base.zr;
+    next.zo = base.zo;
+    next.ce = base.ce;
+    next.cd = base.cd;
+    return next;
+  endfunction
+
+  // weights drawn at random and tuned for half zeros on a sample layer
+  task automatic plan_weights(ire_layer sample);
+    plan = new();
+    gen.random_weights(plan, -128, 127);
+    gen.tune(plan, sample);
+  endtask
+
+  function automatic void report_zeros(string prefix, ire_layer done);
+    $display("FIGURE %sexpanded_zero_pct %0.1f", prefix, 100.0 * real'(done.e_zero) / real'(done.activations));
+    $display("FIGURE %sprojection_zero_pct %0.1f", prefix, 100.0 * real'(done.d_zero) / real'(done.activations));
+  endfunction
+
+  function automatic real pixel_cycles(ire_layer done);
+    return real'(last_out_cycle - first_out_cycle) / real'(done.pixels() - 1);
+  endfunction
+
+  // sustained reference layer with zeros from the data
+  task automatic test_workload();
+    ire_layer next;
+    bit [31:0] hwcfg;
+    power_on();
+    read_value(HWCFG, hwcfg);
+    $display("FIGURE expansion_lanes %0d", hwcfg[3:0]);
+    next = new_layer(24, 4, 1'b1);
+    next.ce = 230;
+    next.cd = 220;
+    plan_weights(next);
+    load();
+    set_irq_enable(1'b1);
+    run_layer(next);
+    $display("FIGURE pixel_cycles %0.2f", pixel_cycles(next));
+    report_zeros("", next);
+    $display("workload: %0dx%0d layer, first output %0d cycles after START, %0d output cycles",
+             next.width, next.height, first_out_cycle - start_cycle, last_out_cycle - first_out_cycle);
+  endtask
+
+  // zeros drawn independently for each pixel
+  task automatic test_independent();
+    ire_layer next;
+    power_on();
+    next = new_layer(16, 4, 1'b0);
+    next.ce = 255;
+    next.cd = 255;
+    plan_weights(next);
+    load();
+    run_layer(next);
+    $display("FIGURE independent_pixel_cycles %0.2f", pixel_cycles(next));
+    report_zeros("independent_", next);
+  endtask
+
+  // output back-pressure, a late residual stream, and the next layer offered early
+  task automatic test_stall();
+    ire_layer first;
+    ire_layer second;
+    power_on();
+    first = new_layer(10, 4, 1'b1);
+    plan_weights(first);
+    wgt_gap = 40;
+    load();
+    in_gap = 20;
+    res_gap = 30;
+    res_stall_pct = 3;
+    res_stall_max = 600;
+    out_ready_pct = 50;
+    out_stall_pct = 2;
+    out_stall_max = 300;
+    set_irq_enable(1'b1);
+    configure(first);
+    start_layer(first);
+    wait_inputs(first.pixels(), 5000);
+    second = new_layer(5, 3, 1'b0);
+    offer(second);
+    finish_layer(1'b1, 5000);
+    configure(second);
+    start_layer(second, 1'b0);
+    finish_layer(1'b1, 5000);
+    $display("stall: two layers with %0d and %0d pixels under back-pressure", first.pixels(), second.pixels());
+  endtask
+
+  // probe and full widths, short heights, saturation and negative sums
+  task automatic test_shapes();
+    ire_layer sample;
+    ire_layer next;
+    int shapes_a[7][2] = '{'{1, 1}, '{2, 1}, '{3, 1}, '{1, 2}, '{2, 2}, '{3, 2}, '{80, 2}};
+    int shapes_b[4][2] = '{'{80, 1}, '{3, 3}, '{1, 3}, '{2, 4}};
+    int saturated;
+    int negative;
+    power_on();
+    set_irq_enable(1'b1);
+
+    // extreme biases and requantizer corners on a third of the channels
+    sample = new_layer(8, 2, 1'b0);
+    plan_weights(sample);
+    for (int i = 0; i < 48; i++) begin
+      int j;
+      j = rng.range(0, CEXP - 1);
+      gen.corner(plan.be[j], plan.me[j], plan.se[j]);
+      j = rng.range(0, CEXP - 1);
+      gen.corner(plan.bd[j], plan.md[j], plan.sd[j]);
+    end
+    for (int i = 0; i < 6; i++) begin
+      int o;
+      o = rng.range(0, COUT - 1);
+      gen.corner(plan.bo[o], plan.mo[o], plan.so[o]);
+    end
+    load();
+    saturated = 0;
+    negative = 0;
+    foreach (shapes_a[i]) begin
+      next = new_layer(shapes_a[i][0], shapes_a[i][1], rng.chance(50));
+      if (i == 0) next.ce = 0;
+      run_layer(next);
+      saturated += next.saturations;
+    end
+
+    // negative projection sums with nonzero zero points
+    sample = new_layer(8, 2, 1'b1);
+    plan = new();
+    gen.random_weights(plan, -128, 127);
+    for (int o = 0; o < COUT; o++) begin
+      for (int j = 0; j < CEXP; j++) plan.wp[o][j] = rng.range(-128, 16);
+    end
+    gen.tune(plan, sample);
+    for (int o = 0; o < COUT; o++) plan.bo[o] = rng.range(-20000, 0);
+    load();
+    foreach (shapes_b[i]) begin
+      next = new_layer(shapes_b[i][0], shapes_b[i][1], 1'b1);
+      next.zo = rng.range(128, 255);
+      next.zr = rng.range(1, 60);
+      run_layer(next);
+      negative += next.negative_sums;
+      saturated += next.saturations;
+    end
+    $display("shapes: %0d layers, %0d output channels with a saturated bias add, %0d negative projection sums",
+             $size(shapes_a) + $size(shapes_b), saturated, negative);
+    if (negative == 0) fail("bench: no negative projection sum was drawn");
+  endtask
+
+  // weight stream corner cases
+  task automatic test_weights();
+    ire_layer next;
+    ire_layer later;
+    bit [64:0] beats[$];
+    bit busy;
+    bit core_reset;
+    int count_before;
+    power_on();
+    next = new_layer(6, 2, 1'b1);
+    plan_weights(next);
+    wgt_gap = 30;
+    load(1'b1);
+
+    // masks, reserved codes, words beyond depth, header-only packets
+    beats.push_back({1'b0, ire_model::header(0, 8'h00, 0)});
+    repeat (8) beats.push_back({1'b0, rng.next(), rng.next()});
+    beats[$][64] = 1'b1;
+    beats.push_back({1'b0, ire_model::header(1, 8'hA5, 4)});
+    for (int a = 4; a < 10; a++) beats.push_back({a == 9, rng.next(), rng.next()});
+    for (int m = 5; m < 8; m++) begin
+      beats.push_back({1'b0, ire_model::header(m, 8'hFF, rng.range(0, 20))});
+      repeat (4) beats.push_back({1'b0, rng.next(), rng.next()});
+      beats[$][64] = 1'b1;
+    end
+    beats.push_back({1'b0, ire_model::header(2, 8'hFF, 30)});
+    for (int a = 30; a < 35; a++) beats.push_back({a == 34, rng.next(), rng.next()});
+    beats.push_back({1'b0, ire_model::header(3, 8'hFF, 40)});
+    for (int a = 40; a < 43; a++) beats.push_back({a == 42, rng.next(), rng.next()});
+    beats.push_back({1'b0, ire_model::header(3, 8'h3C, 31)});
+    beats.push_back({1'b0, 18'(rng.next()), ire_model::param_word(rng.range(-3000, 3000), rng.range(1000, 9000), 18)});
+    beats.push_back({1'b1, rng.next(), rng.next()});
+    beats.push_back({1'b0, ire_model::header(4, 8'h00, 14)});
+    for (int a = 14; a < 18; a++) beats.push_back({a == 17, 18'(rng.next()), ire_model::param_word(rng.range(-4000, 4000), rng.range(1, 40), 18)});
+    beats.push_back({1'b0, ire_model::header(4, 8'hFF, 21)});
+    beats.push_back({1'b1, rng.next(), rng.next()});
+    beats.push_back({1'b1, ire_model::header(0, 8'hFF, 0)});
+    beats.push_back({1'b0, ire_model::header(2, 8'h81, 8)});
+    beats.push_back({1'b1, rng.next(), rng.next()});
+    beats.push_back({1'b0, ire_model::header(0, 8'hFF, 40)});
+    for (int a = 40; a < 43; a++) beats.push_back({a == 42, rng.next(), rng.next()});
+    count_before = model.words_dropped;
+    send(beats);
+    wait_weights();
+    $display("weights: %0d corner words dropped, %0d written in all", model.words_dropped - count_before, model.words_written);
+    if (model.words_dropped - count_before != 8 + 12 + 3 + 3 + 1 + 2 + 1) fail("bench: corner packets dropped an unplanned number of words");
+    set_irq_enable(1'b1);
+    run_layer(next);
+
+    // a packet offered while a layer runs waits for its end
+    next = same_config(next);
+    start_layer(next);
+    wait_started();
+    beats.delete();
+    beats.push_back({1'b0, ire_model::header(2, 8'h0F, 0)});
+    for (int a = 0; a < 4; a++) beats.push_back({a == 3, plan.word_of(2, 0, a) ^ 64'h0000_0000_0101_0101});
+    beats.push_back({1'b0, ire_model::header(4, 8'h00, 0)});
+    beats.push_back({1'b1, 18'd0, ire_model::param_word(rng.range(-100, 100), rng.range(1000, 9000), 19)});
+    count_before = wgt_beats;
+    send(beats);
+    finish_layer();
+    wait_weights();
+    if (wgt_beats != count_before + beats.size()) fail("bench: weight beats lost");
+    later = same_config(next);
+    run_layer(later);
+
+    // a start waits while a packet is open
+    beats.delete();
+    beats.push_back({1'b0, ire_model::header(1, 8'h03, 0)});
+    for (int a = 0; a < 32; a++) beats.push_back({a == 31, rng.next(), rng.next()});
+    for (int a = 0; a < 11; a++) wgt_queue.push_back(beats.pop_front());
+    wait_weights();
+    next = same_config(later);
+    start_layer(next);
+    clk_cycles(200);
+    if (layer_started) fail("a layer starts while a weight packet is open");
+    read_status(busy, core_reset);
+    if (!busy) fail("STATUS.BUSY is low while a start waits for an open weight packet");
+    send(beats);
+    wait_weights();
+    finish_layer();
+  endtask
+
+  // register map and access rules
+  task automatic test_apb();
+    ire_layer next;
+    bit [31:0] data;
+    bit [31:0] values[4];
+    bit [11:0] unmapped[6];
+    bit [31:0] bad_widths[3] = '{32'd0, 32'd81, 32'd127};
+    bit error;
+    power_on();
+    expect_defaults();
+    expect_status(1'b0, 1'b0);
+
+    // unmapped addresses
+    unmapped = '{12'h018, 12'h01C, 12'h030, 12'h420, 12'h824, 12'(rng.range(13, 1023) * 4)};
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, error);
+      if (!error || data !== 0) fail($sformatf("a read of unmapped 0x%03x gives 0x%08x pslverr %b", unmapped[i], data, error));
+    end
+
+    // low address bits are ignored
+    read_expect(12'h001, 32'h49524501);
+    read_expect(12'h007, 32'h00050848);
+    write_ok(12'h023, 32'hFFFF_FF85);
+    read_expect(WIDTH, 32'h05);
+
+    // read and write registers keep their fields only
+    values = '{rng.next(), rng.next(), rng.next(), rng.next()};
+    write_ok(WIDTH, values[0]);
+    write_ok(HEIGHT, values[1]);
+    write_ok(ZERO_POINT, values[2]);
+    write_ok(RELU6, values[3]);
+    write_ok(IRQ_ENABLE, 32'hFFFF_FFFE);
+    read_expect(WIDTH, values[0] & 32'h7F);
+    read_expect(HEIGHT, values[1] & 32'hFFF);
+    read_expect(ZERO_POINT, values[2] & 32'hFFFF);
+    read_expect(RELU6, values[3] & 32'hFFFF);
+    read_expect(IRQ_ENABLE, 32'h0);
+
+    // read-only registers and unmapped writes change nothing
+    apb_write(ID, rng.next(), error);
+    apb_write(HWCFG, rng.next(), error);
+    apb_write(STATUS, 32'hFFFF_FFFF, error);
+    apb_write(IRQ_STATUS, 32'hFFFF_FFFE, error);
+    if (error) fail("a write to IRQ_STATUS is refused");
+    foreach (unmapped[i]) write_refused(unmapped[i], 32'hFFFF_FFFF);
+    read_expect(ID, 32'h49524501);
+    read_expect(HWCFG, 32'h00050848);
+    expect_status(1'b0, 1'b0);
+    read_expect(IRQ_STATUS, 32'h0);
+    read_expect(WIDTH, values[0] & 32'h7F);
+    read_expect(HEIGHT, values[1] & 32'hFFF);
+    read_expect(ZERO_POINT, values[2] & 32'hFFFF);
+    read_expect(RELU6, values[3] & 32'hFFFF);
+
+    // refused starts and a write of 0 start nothing
+    set_layer(null);
+    write_ok(HEIGHT, 32'd3);
+    foreach (bad_widths[i]) begin
+      write_ok(WIDTH, bad_widths[i]);
+      write_refused(CTRL, 32'h1);
+      expect_status(1'b0, 1'b0);
+    end
+    write_ok(WIDTH, 32'd4);
+    write_ok(HEIGHT, 32'd0);
+    write_refused(CTRL, 32'h1);
+    expect_status(1'b0, 1'b0);
+    write_ok(HEIGHT, 32'd3);
+    apb_write(CTRL, 32'hFFFF_FFFE, error);
+    clk_cycles(100);
+    expect_status(1'b0, 1'b0);
+
+    // writes while busy, with the output held back
+    next = new_layer(3, 2, 1'b0);
+    plan_weights(next);
+    load();
+    set_irq_enable(1'b1);
+    configure(next);
+    out_ready_pct = 0;
+    start_layer(next);
+    expect_status(1'b1, 1'b0);
+    write_refused(WIDTH, 32'd7);
+    write_refused(HEIGHT, 32'd9);
+    write_refused(ZERO_POINT, 32'h1234);
+    write_refused(RELU6, 32'h4321);
+    write_refused(CTRL, 32'h1);
+    set_irq_enable(1'b0);
+    set_irq_enable(1'b1);
+    write_ok(IRQ_STATUS, 32'h1);
+    read_expect(IRQ_STATUS, 32'h0);
+    read_expect(WIDTH, 32'd3);
+    read_expect(HEIGHT, 32'd2);
+    read_expect(ZERO_POINT, {16'd0, 8'(next.zo), 8'(next.zr)});
+    read_expect(RELU6, {16'd0, 8'(next.cd), 8'(next.ce)});
+    read_expect(CTRL, 32'h0);
+    expect_status(1'b1, 1'b0);
+    out_ready_pct = 100;
+
+    // irq follows DONE and its enable
+    wait_outputs();
+    wait_idle();
+    read_expect(IRQ_STATUS, 32'h1);
+    irq_done = 1'b1;
+    irq_expect = 1;
+    irq_deadline = cycle + 6;
+    clk_cycles(10);
+    set_irq_enable(1'b0);
+    clk_cycles(10);
+    set_irq_enable(1'b1);
+    clk_cycles(10);
+    write_ok(IRQ_STATUS, 32'h0);
+    read_expect(IRQ_STATUS, 32'h1);
+    clk_cycles(10);
+    clear_done();
+    read_expect(IRQ_STATUS, 32'h0);
+    clk_cycles(10);
+    set_layer(null);
+
+    // DONE without the enable leaves irq low
+    set_irq_enable(1'b0);
+    next = same_config(next);
+    start_layer(next);
+    finish_layer();
+    set_irq_enable(1'b1);
+    next = same_config(next);
+    start_layer(next);
+    wait_outputs();
+    wait_idle();
+    read_expect(IRQ_STATUS, 32'h1);
+    irq_done = 1'b1;
+    set_irq_enable(1'b0);
+    clk_cycles(10);
+    set_irq_enable(1'b1);
+    clk_cycles(10);
+    clear_done();
+    clk_cycles(10);
+    set_layer(null);
+  endtask
+
+  // the first weight beat after rst_n rises is taken at the ninth clk edge
+  task automatic offer_weight_now(bit [64:0] beat);
+    wgt_first_edge = -1;
+    s_axis_wgt_tdata <= beat[63:0];
+    s_axis_wgt_tlast <= beat[64];
+    s_axis_wgt_tvalid <= 1'b1;
+  endtask
+
+  task automatic check_first_weight();
+    clk_cycles(12);
+    if (wgt_first_edge != 9)
+      fail($sformatf("the weight beat offered as rst_n rose is taken at clk edge %0d, expected 9", wgt_first_edge));
+  endtask
+
+  // the first apb transfer after presetn rises completes at the third pclk edge
+  task automatic check_first_apb();
+    bit busy;
+    bit core_reset;
+    read_status(busy, core_reset, 1'b1);
+    if (pclk_edges_since(apb_rise_time) != 3)
+      fail($sformatf("the APB transfer offered as presetn rose completes at pclk edge %0d, expected 3", pclk_edges_since(apb_rise_time)));
+  endtask
+
+  // clk cycles from the START write to the layer's first handshake
+  task automatic measure_handshake(ire_layer sample, output int span);
+    configure(sample);
+    start_layer(sample);
+    wait_started();
+    span = int'(started_cycle - start_cycle);
+    finish_layer();
+    $display("start handshake: %0d clk cycles from the START write to the first tready", span);
+  endtask
+
+  // core reset alone
+  task automatic test_reset_core();
+    ire_layer next;
+    ire_layer probe;
+    bit [64:0] beats[$];
+    bit error;
+    int span;
+    power_on();
+    next = new_layer(8, 3, 1'b1);
+    plan_weights(next);
+    load();
+    set_irq_enable(1'b1);
+
+    // in mid-traffic, at minimum length, a read in reset and a weight beat as it ends
+    in_gap = 20;
+    res_gap = 20;
+    out_ready_pct = 70;
+    configure(next);
+    start_layer(next);
+    wait_outputs(4000, rng.range(2, 10));
+    off_clk_edge();
+    assert_core_reset();
+    fork
+      begin
+        bit busy;
+        bit core_reset;
+        repeat (3) @(posedge pclk);
+        read_status(busy, core_reset);
+        if (pclk_edges_since(core_change_time) >= 5 && rst_n == 1'b0 && !core_reset) fail("STATUS.CORE_RESET is low in core reset");
+      end
+      #(32 * clk_period);
+    join
+    release_core_reset();
+    offer_weight_now({1'b0, ire_model::header(2, 8'h02, 6)});
+    beats.push_back({1'b1, plan.word_of(2, 1, 6) ^ 64'h0000_0000_0003_0000});
+    send(beats);
+    fork
+      check_first_weight();
+      begin
+        bit busy;
+        bit core_reset;
+        read_status(busy, core_reset);
+      end
+    join
+    clk_cycles(150);
+    expect_status(1'b0, 1'b0);
+    read_expect(IRQ_STATUS, 32'h0);
+    read_expect(WIDTH, 32'(next.width));
+    read_expect(HEIGHT, 32'(next.height));
+    read_expect(ZERO_POINT, {16'd0, 8'(next.zo), 8'(next.zr)});
+    read_expect(RELU6, {16'd0, 8'(next.cd), 8'(next.ce)});
+    read_expect(IRQ_ENABLE, 32'h1);
+    in_gap = 0;
+    res_gap = 0;
+    out_ready_pct = 100;
+    next = same_config(next);
+    start_layer(next);
+    finish_layer();
+
+    // an open packet abandoned by the reset keeps its written words
+    beats.delete();
+    beats.push_back({1'b0, ire_model::header(3, 8'h10, 2)});
+    for (int e = 2; e < 5; e++) beats.push_back({1'b0, 18'd0, ire_model::param_word(rng.range(-3000, 3000), rng.range(3000, 9000), 18)});
+    send(beats);
+    wait_weights();
+
+    // a start during core reset is refused
+    off_clk_edge();
+    assert_core_reset();
+    repeat (5) @(posedge pclk);
+    expect_status(1'b0, 1'b1);
+    write_refused(CTRL, 32'h1);
+    expect_status(1'b0, 1'b1);
+    off_clk_edge();
+    release_core_reset();
+    clk_cycles(150);
+    expect_status(1'b0, 1'b0);
+    beats.delete();
+    beats.push_back({1'b0, ire_model::header(3, 8'h10, 20)});
+    beats.push_back({1'b1, 18'd0, ire_model::param_word(rng.range(-3000, 3000), rng.range(3000, 9000), 18)});
+    send(beats);
+    wait_weights();
+    next = same_config(next);
+    start_layer(next);
+    finish_layer();
+
+    // a reset in each clk cycle of the start handshake
+    probe = new_layer(2, 1, 1'b0);
+    configure(probe);
+    measure_handshake(probe, span);
+    gate_on_start = 1'b1;
+    for (int k = 0; k <= span + 24; k++) begin
+      realtime written;
+      probe = same_config(probe);
+      start_layer(probe);
+      written = $realtime;
+      #(k * clk_period + clk_period * real'(rng.range(10, 90)) / 100.0);
+      assert_core_reset();
+      #(32 * clk_period);
+      release_core_reset();
+      offer_weight_now({1'b1, ire_model::header(5, 8'hFF, 0)});
+      check_first_weight();
+      clk_cycles(60);
+      expect_status(1'b0, 1'b0);
+      if (!layer_done) read_expect(IRQ_STATUS, 32'h0);
+      else clear_done();
+      set_layer(null);
+    end
+    gate_on_start = 1'b0;
+    next = same_config(next);
+    configure(next);
+    start_layer(next);
+    finish_layer();
+  endtask
+
+  // apb reset alone
+  task automatic test_reset_apb();
+    ire_layer next;
+    ire_layer probe;
+    int span;
+    int ran;
+    int cancelled;
+    power_on();
+    next = new_layer(8, 3, 1'b1);
+    plan_weights(next);
+    load();
+
+    // mid-layer, with a transfer held in its access phase across the release
+    set_irq_enable(1'b1);
+    configure(next);
+    start_layer(next);
+    wait_outputs(4000, rng.range(2, 8));
+    off_pclk_edge();
+    assert_apb_reset();
+    fork
+      begin
+        bit [31:0] data;
+        bit error;
+        repeat (2) @(posedge pclk);
+        apb_read(STATUS, data, error);
+        if (pclk_edges_since(apb_rise_time) != 3)
+          fail($sformatf("an APB transfer held across the release of presetn completes at pclk edge %0d after it, expected 3",
+                         pclk_edges_since(apb_rise_time)));
+        if (error || data[0] !== 1'b1) fail($sformatf("STATUS reads 0x%08x pslverr %b after an APB reset in mid-layer", data, error));
+      end
+      begin
+        #(4 * PCLK_PERIOD);
+        release_apb_reset();
+      end
+    join
+    irq_expect = 0;
+    irq_deadline = cycle + 6;
+    expect_defaults();
+    expect_status(1'b1, 1'b0);
+    write_refused(WIDTH, 32'd5);
+    write_refused(CTRL, 32'h1);
+    read_expect(WIDTH, 32'h0);
+    finish_layer(1'b0);
+
+    // mid-layer, with a transfer offered as presetn rises
+    next = same_config(next);
+    configure(next);
+    set_irq_enable(1'b1);
+    start_layer(next);
+    wait_outputs(4000, rng.range(1, 12));
+    off_pclk_edge();
+    assert_apb_reset();
+    #(4 * PCLK_PERIOD);
+    release_apb_reset();
+    check_first_apb();
+    irq_expect = 0;
+    irq_deadline = cycle + 6;
+    finish_layer(1'b0);
+    expect_defaults();
+
+    // a reset in each clk cycle of the start handshake: the layer runs on its sampled values or not at all
+    probe = new_layer(2, 1, 1'b0);
+    measure_handshake(probe, span);
+    gate_on_start = 1'b1;
+    ran = 0;
+    cancelled = 0;
+    for (int k = 0; k <= span + 24; k++) begin
+      probe = new_layer(2, 1, 1'b0);
+      configure(probe);
+      start_layer(probe);
+      #(k * clk_period + clk_period * real'(rng.range(10, 90)) / 100.0);
+      assert_apb_reset();
+      #(4 * PCLK_PERIOD);
+      release_apb_reset();
+      check_first_apb();
+      irq_expect = 0;
+      irq_deadline = cycle + 6;
+      wait_idle();
+      clk_cycles(60);
+      if (layer_started) begin
+        if (!layer_done) fail("a layer acknowledged before the APB reset did not finish");
+        ran++;
+      end else begin
+        if (in_count != 0 || res_count != 0 || out_count != 0) fail("bench: beats moved without a layer");
+        cancelled++;
+      end
+      read_expect(IRQ_STATUS, 32'h0);
+      read_expect(WIDTH, 32'h0);
+      in_queue.delete();
+      res_queue.delete();
+      set_layer(null);
+    end
+    gate_on_start = 1'b0;
+    $display("apb reset sweep: %0d layers ran on their sampled values, %0d starts were cancelled", ran, cancelled);
+    next = same_config(next);
+    configure(next);
+    start_layer(next);
+    finish_layer();
+  endtask
+
+  // both resets, in either order and overlapping
+  task automatic both_resets(int order);
+    realtime core_at;
+    realtime apb_at;
+    core_at = 0.0;
+    apb_at = order == 0 ? 0.3 : order == 1 ? real'(rng.range(1, 25)) : 0.0;
+    if (order == 2) core_at = real'(rng.range(1, 15));
+    fork
+      begin
+        #(core_at);
+        assert_core_reset();
+        #(32 * clk_period);
+        release_core_reset();
+        offer_weight_now({1'b1, ire_model::header(6, 8'hFF, 0)});
+        check_first_weight();
+      end
+      begin
+        #(apb_at);
+        assert_apb_reset();
+        #(4 * PCLK_PERIOD);
+        release_apb_reset();
+        check_first_apb();
+      end
+    join
+    irq_expect = 0;
+    irq_deadline = cycle + 6;
+  endtask
+
+  task automatic test_reset_both();
+    ire_layer next;
+    ire_layer probe;
+    int span;
+    power_on();
+    next = new_layer(6, 3, 1'b1);
+    plan_weights(next);
+    load();
+
+    // in mid-traffic, in three orders
+    for (int order = 0; order < 3; order++) begin
+      next = same_config(next);
+      configure(next);
+      set_irq_enable(1'b1);
+      out_ready_pct = 60;
+      start_layer(next);
+      wait_outputs(4000, rng.range(1, 8));
+      off_clk_edge();
+      both_resets(order);
+      out_ready_pct = 100;
+      clk_cycles(100);
+      expect_status(1'b0, 1'b0);
+      expect_defaults();
+      set_layer(null);
+      load();
+    end
+
+    // a reset in each clk cycle of the start handshake: no layer starts
+    probe = new_layer(2, 1, 1'b0);
+    configure(probe);
+    measure_handshake(probe, span);
+    gate_on_start = 1'b1;
+    for (int k = 0; k <= span + 24; k++) begin
+      probe = new_layer(2, 1, 1'b0);
+      configure(probe);
+      start_layer(probe);
+      #(k * clk_period + clk_period * real'(rng.range(10, 90)) / 100.0);
+      both_resets(0);
+      clk_cycles(60);
+      expect_status(1'b0, 1'b0);
+      read_expect(IRQ_STATUS, 32'h0);
+      read_expect(WIDTH, 32'h0);
+      set_layer(null);
+    end
+    gate_on_start = 1'b0;
+    load();
+    next = same_config(next);
+    configure(next);
+    start_layer(next);
+    finish_layer();
+  endtask
+
+  initial begin : main
+    realtime limit;
+    wait (clocks_ready);
+    limit = 400000.0;
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit));
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "independent": test_independent();
+      "stall": test_stall();
+      "shapes": test_shapes();
+      "weights": test_weights();
+      "apb": test_apb();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    clk_cycles(20);
+    $display("test %s, seed %0d: %0d clk cycles, %0.0f ns", test_name, seed, cycle, $realtime);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+module ire_skid_buffer #(
+  parameter int unsigned WIDTH = 128
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             port_valid,
+  input  logic [WIDTH-1:0] port_data,
+  output logic             port_ready,
+  output logic             push,
+  input  logic             accept_more,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  input  logic             pop,
+  output logic [1:0]       count
+);
+
+  logic [WIDTH-1:0] entry [2];
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       count_next;
+
+  assign push = port_valid & port_ready;
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= port_data;
+    end
+  end
+
+  // the ready output is a register, so it must already exclude the beat that may arrive with it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ready    <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      count         <= 2'd0;
+    end else begin
+      port_ready    <= accept_more & (count_next != 2'd2);
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ pop;
+      count         <= count_next;
+    end
+  end
+
+  assign head_valid = count != 2'd0;
+  assign head_data = entry[read_pointer];
+
+endmodule

@@ -18,9 +18,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: 2633 sites by 427 rows, 0.54 um inside the die, so that the M4 straps end clear of the pins
-export DIE_AREA = 0 0 143.262 116.370
-export CORE_AREA = 0.540 0.540 142.722 115.830
+# floorplan: 2690 sites by 437 rows, 0.54 um inside the die, so that the M4 straps end clear of the pins
+export DIE_AREA = 0 0 146.340 119.070
+export CORE_AREA = 0.540 0.540 145.800 118.530
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -37,7 +37,7 @@ module ire_sequencer #(
   logic [18:0]      pixels_left;
   logic [18:0]      drains_left;
   logic [1:0]       step_credit [PARTS];
-  logic [1:0]       psum_credit [PARTS];
+  logic [4:0]       psum_credit [PARTS];
   logic [PARTS-1:0] step_room;
   logic [PARTS-1:0] psum_waiting;
   logic [2:0]       drain_gap;
@@ -51,7 +51,7 @@ module ire_sequencer #(
 
   for (genvar p = 0; p < PARTS; p++) begin : gen_credit
     assign step_room[p] = step_credit[p] != 2'd0;
-    assign psum_waiting[p] = psum_credit[p] != 2'd0;
+    assign psum_waiting[p] = psum_credit[p] != 5'd0;
   end
 
   // issue
@@ -120,25 +120,27 @@ module ire_sequencer #(
   end
 
   // partition credits
+  // finished pixels can wait in a partition's partial-sum store of 16 while
+  // the output is held, so that count is wider than the step count
   for (genvar p = 0; p < PARTS; p++) begin : gen_credit_count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         step_credit[p] <= 2'd0;
-        psum_credit[p] <= 2'd0;
+        psum_credit[p] <= 5'd0;
       end else begin
         if (issue_layer) begin
           step_credit[p] <= 2'd2;
         end else begin
           step_credit[p] <= step_credit[p] - {1'b0, issue_step} + {1'b0, part_ready[p]};
         end
-        psum_credit[p] <= psum_credit[p] - {1'b0, issue_drain} + {1'b0, psum_ready[p]};
+        psum_credit[p] <= psum_credit[p] - {4'd0, issue_drain} + {4'd0, psum_ready[p]};
       end
     end
 
     step_credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
       !(part_ready[p] & (step_credit[p] == 2'd2) & ~issue_step));
     psum_credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
-      !(psum_ready[p] & (psum_credit[p] == 2'd3) & ~issue_drain));
+      !(psum_ready[p] & (&psum_credit[p]) & ~issue_drain));
   end
 
   // output path room and residual reservation

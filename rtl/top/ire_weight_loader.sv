@@ -35,7 +35,7 @@ module ire_weight_loader (
   // rest of an open packet and closes between packets while a start waits
   assign port_packet_open_next = port_push ? ~port_last : port_packet_open;
   assign accept_more = weights_idle & (~start_pending | port_packet_open_next);
-  assign weights_quiet = ~port_packet_open & ~head_valid & ~port_ready;
+  assign weights_quiet = ~port_packet_open & ~port_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

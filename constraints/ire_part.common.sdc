@@ -42,10 +42,9 @@ set_input_delay {*}$clock_words -min 0 [get_ports {part_id[*]}]
 set_output_delay {*}$clock_words -max $outside [get_ports {psum_valid psum_data[*] part_ready psum_ready}]
 set_output_delay {*}$clock_words -min 0 [get_ports {psum_valid psum_data[*] part_ready psum_ready}]
 
-# test controls and chains: scan_en and test_mode are held by case analysis in
-# func and shift, and left free only in the layout SDC; the chains carry the same
-# budget in every mode, but only shift uses it, since in func scan_en low keeps
-# the SI pins from being captured and holds scan_out at 0
+# test controls and chains: func holds scan_en and test_mode low by case
+# analysis and shift holds test_mode high, so scan_en and the chains are timed
+# in shift; the layout SDC leaves both free
 set_input_delay {*}$clock_words -max $outside [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$clock_words -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$clock_words -max $outside [get_ports {scan_out[*]}]

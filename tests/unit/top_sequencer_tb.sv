@@ -235,6 +235,7 @@ module top_sequencer_tb;
         pixel_valid <= 1'b1;
         pixel_data  <= 128'(pixel_next);
       end
+      check(!(residual_pop && residual_count == 2'd0), "residual pixel used before it arrived");
       begin
         int count;
         count = residual_count - residual_pop;
@@ -310,6 +311,7 @@ module top_sequencer_tb;
     run_layer(3, 5, 20, 70, 30, 20, 10, period);
     run_layer(7, 6, 1, 3, 100, 100, 100, period);
     run_layer(5, 4, 32, 60, 5, 5, 5, period);
+    run_layer(6, 4, 1, 3, 100, 2, 100, period);
 
     // rate with every stream ready: the top must not slow a 32-cycle step
     run_layer(10, 8, 32, 32, 100, 100, 100, period);

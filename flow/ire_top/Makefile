@@ -1,0 +1,89 @@
+SELF := $(abspath $(lastword $(MAKEFILE_LIST)))
+ROOT := $(abspath $(dir $(SELF))/../..)
+include $(ROOT)/tools/flow.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 4
+WORK := $(ROOT)/build/top_flow
+RESULTS := $(WORK)/results/asap7/ire_top/base
+REPORTS := $(WORK)/reports/asap7/ire_top/base
+LOGS := $(WORK)/logs/asap7/ire_top/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+PART_VIEWS ?= $(ROOT)/build/part_flow/results/asap7/ire_part/base
+PART_LEF ?= $(PART_VIEWS)/ire_part.lef
+PART_SLOW_LIB ?= $(PART_VIEWS)/ire_part_slow.lib
+PART_FAST_LIB ?= $(PART_VIEWS)/ire_part_fast.lib
+
+# cells that the platform bars, and the flops with Q, which have no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# synthesis at the slow corner, in the three threshold flavours the flow loads, with the
+# partition as its timing view
+VT := L R SL
+SS_LIBS := $(foreach vt,$(VT), \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_LEF)
+RTL ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
+CONSTRAINTS := $(ROOT)/constraints/ire_top.func.sdc
+
+NETLIST := $(RESULTS)/1_2_yosys.v
+NETLIST_SDC := $(RESULTS)/1_2_yosys.sdc
+
+# the flow takes the netlist as made here: -o keeps it from running its own synthesis
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/ire_top/config.mk WORK_HOME=$(WORK) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+  PART_LEF=$(PART_LEF) PART_SLOW_LIB=$(PART_SLOW_LIB) PART_FAST_LIB=$(PART_FAST_LIB) \
+  -o $(NETLIST) -o $(NETLIST_SDC)
+
+STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+
+.PHONY: synth floorplan place report images clean
+synth: $(NETLIST) $(NETLIST_SDC)
+
+$(NETLIST): $(RTL) $(CONSTRAINTS) $(PART_LEF) $(PART_SLOW_LIB) $(ROOT)/tools/synth.tcl
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	SYNTH_TOP=ire_top SYNTH_FILES="$(RTL)" SYNTH_SDC=$(CONSTRAINTS) \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_EXTRA_LIBS="$(PART_SLOW_LIB)" SYNTH_LEFS="$(LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(REPORTS) \
+	$(SYNTH_CMD) > $(LOGS)/synth.log 2>&1 || (tail -30 $(LOGS)/synth.log; exit 1)
+	mv $@.tmp $@
+	# a new netlist makes every later stage stale
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
+
+# the flow reads the constraints from their own folder, so that the files they source are found
+$(NETLIST_SDC): $(CONSTRAINTS)
+	mkdir -p $(RESULTS)
+	echo "source $(CONSTRAINTS)" > $@
+
+floorplan: synth
+	$(ORFS) floorplan
+	$(MAKE) -f $(SELF) $(foreach stage,$(filter 2_%,$(STAGES)),$(RESULTS)/$(stage).def)
+
+place: floorplan
+	$(ORFS) 3_3_place_gp
+	$(MAKE) -f $(SELF) $(foreach stage,$(filter 3_%,$(STAGES)),$(RESULTS)/$(stage).def) report
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
+
+report:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# pictures come from openroad, which reads the router's DEF
+images: $(RESULTS)/3_3_place_gp.def
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	SC_LEFS="$(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	PART_LEF=$(PART_LEF) IMAGE_DEF=$< IMAGE_DIR=$(WORK) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/ire_top/images.tcl
+
+clean:
+	rm -rf $(WORK)/results/asap7/ire_top $(WORK)/logs/asap7/ire_top $(WORK)/reports/asap7/ire_top $(WORK)/objects/asap7/ire_top

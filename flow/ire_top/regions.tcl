@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] outline.tcl]
+outline::from_database
+
+set block [ord::get_db_block]
+
+proc outline::is_register {inst} {
+  expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
+}
+
+proc outline::is_logic {inst} {
+  set master [$inst getMaster]
+  expr {[$master getType] eq "CORE" && ![$master isSequential]}
+}
+
+# registers that a net reaches forward through at most a few gates
+proc outline::registers_after {net levels} {
+  set found {}
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { return $found }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {$levels > 0 && [is_logic $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} { lappend found {*}[registers_after [$out getNet] [expr {$levels - 1}]] }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+# registers that drive a net backward through at most a few gates
+proc outline::registers_before {net levels} {
+  set found {}
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { return $found }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {$levels > 0 && [is_logic $inst]} {
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal]} { lappend found {*}[registers_before [$in getNet] [expr {$levels - 1}]] }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+proc outline::region {block name box members} {
+  lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    if {[$inst getGroup] ne "NULL"} { error "[$inst getName] would join $name and [[$inst getGroup] getName]" }
+    $group addInst $inst
+  }
+  puts "region $name: [llength $members] registers in $box"
+}
+
+# Leaf registers drive a partition's inputs and capture registers take its outputs, through at
+# most a buffer. Both sit in the channel beside the partition's pin field, which lies wherever
+# the partition's pins are after mirroring.
+set halo $outline::halo
+dict for {name slot} [outline::slots] {
+  set part [$block findInst $name]
+  set members {}
+  set pins_low 1e9
+  set pins_high -1e9
+  set pins_x 0
+  foreach iterm [$part getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      lappend members {*}[outline::registers_before $net 1]
+    } else {
+      lappend members {*}[outline::registers_after $net 1]
+    }
+    set box [$iterm getBBox]
+    set pins_low [expr {min($pins_low, [$box yMin])}]
+    set pins_high [expr {max($pins_high, [$box yMax])}]
+    set pins_x [$box xCenter]
+  }
+  set members [lsort -unique $members]
+  if {![llength $members]} { error "no leaf or capture registers found for $name" }
+
+  set part_box [$part getBBox]
+  set field_low [expr {max([ord::dbu_to_microns $pins_low] - 5.0, [ord::dbu_to_microns [$part_box yMin]])}]
+  set field_high [expr {min([ord::dbu_to_microns $pins_high] + 5.0, [ord::dbu_to_microns [$part_box yMax]])}]
+  set west_edge [ord::dbu_to_microns [$part_box xMin]]
+  set east_edge [ord::dbu_to_microns [$part_box xMax]]
+  lassign [lrange $slot 0 1] column row
+  # partitions that face each other across a channel take half of it each
+  if {abs($pins_x - [$part_box xMax]) < abs($pins_x - [$part_box xMin])} {
+    set width [expr {$column == 0 && $row == 1 ? $outline::channel_max : $outline::channel_x - 2 * $halo}]
+    if {$column == 1 && $row != 1} { set width [expr {$width / 2}] }
+    set box [list [expr {$east_edge + $halo}] $field_low [expr {$east_edge + $halo + $width}] $field_high]
+  } else {
+    set width [expr {$column == 2 && $row == 1 ? $outline::channel_max : $outline::channel_x - 2 * $halo}]
+    if {$column == 2 && $row != 1} { set width [expr {$width / 2}] }
+    set box [list [expr {$west_edge - $halo - $width}] $field_low [expr {$west_edge - $halo}] $field_high]
+  }
+  outline::region $block ${name}_channel [lmap value $box { format %.3f $value }] $members
+}
+
+# Stream port registers sit in the edge strips beside their pins, because the budgets leave less
+# than half a cycle inside. APB registers have 2.77 ns and stay with the logic in the centre.
+lassign [outline::core] core_x0 core_y0 core_x1 core_y1
+set strips [dict create west {} east {}]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![string match s_axis_* $name] && ![string match m_axis_* $name] && $name ne "irq"} continue
+  set side [expr {[string match m_axis_* $name] || $name eq "irq" ? "east" : "west"}]
+  if {[$port getIoType] eq "INPUT"} {
+    dict lappend strips $side {*}[outline::registers_after [$port getNet] 2]
+  } else {
+    dict lappend strips $side {*}[outline::registers_before [$port getNet] 2]
+  }
+}
+set strip_width [expr {$outline::channel_x - $halo - $core_x0}]
+outline::region $block west_strip [list $core_x0 $core_y0 [format %.3f [expr {$core_x0 + $strip_width}]] $core_y1] \
+  [lsort -unique [dict get $strips west]]
+outline::region $block east_strip [list [format %.3f [expr {$core_x1 - $strip_width}]] $core_y0 $core_x1 $core_y1] \
+  [lsort -unique [dict get $strips east]]

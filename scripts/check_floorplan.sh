@@ -29,7 +29,8 @@ while [ $# -gt 0 ]; do
 done
 
 # kit views
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+kit=$FLOW_HOME/platforms/asap7/lef
 lefs="$kit/asap7_tech_1x_201209.lef"
 for vt in R L SL; do lefs="$lefs $kit/asap7sc7p5t_28_${vt}_1x_220121a.lef"; done
 if [ $level = part ]; then
@@ -48,8 +49,8 @@ trap 'rm -f "$log"' EXIT
 "${OPENROAD_EXE:-openroad}" -exit -no_init -no_splash -threads 2 "$(dirname "$0")/check_floorplan_$level.tcl" > "$log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|NOT-YET|  )|^ire_(part|top): ' "$log"
+grep -E 'ERROR|^Error' "$log" | head -5 | sed 's/^/  log: /'
 if ! grep -qE "^ire_$level: [0-9]+ passed" "$log"; then
-  grep -E 'ERROR|Error' "$log" | head -5
   echo "FAIL run incomplete exit_$status"
   exit 2
 fi

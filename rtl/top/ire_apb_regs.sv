@@ -3,11 +3,15 @@ module ire_apb_regs (
   input  logic        apb_rst_n,
   input  logic        rst_n,
   input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] apb_pwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,

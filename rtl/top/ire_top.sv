@@ -2,11 +2,15 @@ module ire_top (
   input  logic [127:0] s_axis_in_tdata,
   input  logic         s_axis_in_tvalid,
   output logic         s_axis_in_tready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         s_axis_in_tlast,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [127:0] s_axis_res_tdata,
   input  logic         s_axis_res_tvalid,
   output logic         s_axis_res_tready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         s_axis_res_tlast,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0]  s_axis_wgt_tdata,
   input  logic         s_axis_wgt_tvalid,
   output logic         s_axis_wgt_tready,
@@ -30,7 +34,9 @@ module ire_top (
   input  logic         presetn,
   input  logic         scan_en,
   input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [16:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [16:0]  scan_out
 );
 
@@ -110,7 +116,9 @@ module ire_top (
   logic [47:0]  psum_data [8];
   logic         part_ready [8];
   logic         psum_ready [8];
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]   part_scan_out [8];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]   capture_psum_valid;
   logic [47:0]  capture_psum_data [8];
   logic [7:0]   capture_part_ready;
@@ -229,7 +237,9 @@ module ire_top (
     .head_valid  (pixel_valid),
     .head_data   (pixel_data),
     .pop         (pixel_pop),
+    /* verilator lint_off PINCONNECTEMPTY */
     .count       ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   ire_beat_limit u_in_limit (
@@ -289,7 +299,9 @@ module ire_top (
     .head_valid  (wgt_head_valid),
     .head_data   (wgt_head_data),
     .pop         (wgt_pop),
+    /* verilator lint_off PINCONNECTEMPTY */
     .count       ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   ire_weight_loader u_weight_loader (

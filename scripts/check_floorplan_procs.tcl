@@ -25,11 +25,14 @@ proc detail {name items {limit 8}} {
   if {[llength $items] > $limit} { puts "  $name: [expr {[llength $items] - $limit}] more" }
 }
 
-# A measurement that stops on an error is reported as a failure of its item.
+# A measurement that stops on an error, or ends without a verdict, fails its item.
 proc item {name expected body} {
+  set before [tcl::mathop::+ {*}[dict values $::check_counts]]
   if {[catch {uplevel 1 $body} message] == 1} {
     fail $name unmeasured $expected
     detail $name [list $message]
+  } elseif {[tcl::mathop::+ {*}[dict values $::check_counts]] == $before} {
+    fail $name unmeasured $expected
   }
 }
 
@@ -130,8 +133,8 @@ proc make_expand {settings value config} {
   return $value
 }
 
-# The routing layers that the flow gives signals, from MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
-# and a FASTROUTE_TCL of the design's own. Any other setting that names routing layers is
+# The routing layers that the flow gives signals and clocks, from MIN_ROUTING_LAYER,
+# MAX_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER and a FASTROUTE_TCL of the design's own. Any other setting that names routing layers is
 # reported as unparsed, because it could move them.
 proc routing_layers {config} {
   set settings [make_settings $config]
@@ -144,6 +147,11 @@ proc routing_layers {config} {
   }
   set low $layers(MIN_ROUTING_LAYER)
   set high $layers(MAX_ROUTING_LAYER)
+  if {[dict exists $settings MIN_CLK_ROUTING_LAYER]} {
+    lassign [dict get $settings MIN_CLK_ROUTING_LAYER] clock_low conditional
+    if {$conditional || ![regexp {^M\d+$} $clock_low]} { error "unparsed MIN_CLK_ROUTING_LAYER '$clock_low'" }
+    if {[layer_level $clock_low] < [layer_level $low]} { set low $clock_low }
+  }
 
   dict for {name entry} $settings {
     if {$name in {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FASTROUTE_TCL}} continue
@@ -163,12 +171,14 @@ proc routing_layers {config} {
     set found 0
     foreach line [split $text \n] {
       if {![regexp {^\s*set_routing_layers\M(.*)$} $line -> arguments]} continue
-      if {![regexp -- {-signal\s+(\S+)} $arguments -> range]} continue
-      set range [string map [list {$::env(MIN_ROUTING_LAYER)} $low {$::env(MAX_ROUTING_LAYER)} $high] $range]
-      if {![regexp {^(M\d+)-(M\d+)$} $range -> script_low script_high]} { error "unparsed set_routing_layers -signal in $script: $line" }
-      if {[layer_level $script_low] < [layer_level $low]} { set low $script_low }
-      if {[layer_level $script_high] > [layer_level $high]} { set high $script_high }
-      set found 1
+      foreach {-> kind range} [regexp -all -inline -- {-(signal|clock)\s+(\S+)} $arguments] {
+        set range [string map [list {$::env(MIN_ROUTING_LAYER)} $low {$::env(MAX_ROUTING_LAYER)} $high \
+                                    {$::env(MIN_CLK_ROUTING_LAYER)} $low] $range]
+        if {![regexp {^(M\d+)-(M\d+)$} $range -> script_low script_high]} { error "unparsed set_routing_layers -$kind in $script: $line" }
+        if {[layer_level $script_low] < [layer_level $low]} { set low $script_low }
+        if {[layer_level $script_high] > [layer_level $high]} { set high $script_high }
+        if {$kind eq "signal"} { set found 1 }
+      }
     }
     if {!$found} { error "$script sets no signal layers" }
   }

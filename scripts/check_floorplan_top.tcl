@@ -149,7 +149,7 @@ set keepout [list [expr {$keepout_x - 15.0}] [expr {$keepout_y - 15.0}] [expr {$
 lassign $keepout keepout_west keepout_south keepout_east keepout_north
 set margin [list [expr {$keepout_west - 2.0}] [expr {$keepout_south - 2.0}] [expr {$keepout_east + 2.0}] [expr {$keepout_north + 2.0}]]
 set corridor [list $keepout_west $keepout_north [expr {$keepout_west + 4.0}] $die_north]
-puts "  keep-out [box_text $keepout], blocked [box_text $margin], corridor [box_text $corridor]"
+puts "  keepout: [box_text $keepout], blocked [box_text $margin], corridor [box_text $corridor]"
 
 # coverage is judged 1 nm inside the region, for rounding to the database grid
 proc shrink {region} {

@@ -1,0 +1,26 @@
+{
+  "top": "ire_part",
+  "files": ["rtl/common/*.sv", "rtl/part/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ire_tb",
+    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ire_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ire_part/config.mk", "sdc": ["constraints/ire_part.func.sdc"]},
+  "goal": {"figure": "bench_pixel_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

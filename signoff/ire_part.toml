@@ -1,0 +1,54 @@
+include = "signoff/ire_part.limits.toml"
+design = "designs/ire_part.json"
+
+[files]
+synth = "build/part_flow/results/asap7/ire_part/base/1_2_yosys.v"
+def = "build/part_flow/results/asap7/ire_part/base/6_final.def"
+gds = "build/part_flow/results/asap7/ire_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ire_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ire_part.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+# partition budgets: 35 % of the period outside the partition, from the mean clock arrival
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.329]
+output_ns = [0.0, 0.329]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"

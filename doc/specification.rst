@@ -652,7 +652,7 @@ wide as tall with horizontal channels of 8.4 um, inside the 12 um limit.
      - BM, MX
      - BR, R180
 
-A partition's 206 pins are grouped in bus order in a single field, placed in
+A partition's 205 pins are grouped in bus order in a single field, placed in
 the southern half of its east edge. Spread over the whole 56 um of that half,
 they would have a pitch of about 0.27 um. Mirroring turns that field toward
 the centre slot or toward a vertical channel beside it, so one pin plan serves

@@ -1,0 +1,80 @@
+# Dereham-IRE: RTL checks, both levels' flows, own checks and the sign-off command
+include tools/flow.mk
+include tools/sim.mk
+-include tools/equiv.mk
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_PART := $(sort $(wildcard rtl/part/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL := $(RTL_COMMON) $(RTL_PART) $(RTL_TOP)
+MODELS := $(sort $(wildcard models/*.sv))
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+PART_RESULTS := build/part_flow/results/asap7/ire_part/base
+TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
+
+.PHONY: all ci lint unit fourstate model-test vt-share part-place part-views top-place \
+        floorplan-check floorplan-cases early signoff-bench signoff clean
+
+all: part-place part-views top-place
+
+ci:
+	bash scripts/ci.sh
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module ire_top $(RTL) $(MODELS) 2>&1 | tee build/lint.log | grep -E "^%(Error|Warning)" | head -50; \
+	! grep -q "^%Error" build/lint.log
+
+unit:
+	@mkdir -p build/unit
+	@fail=0; for bench in $(UNIT_BENCHES); do \
+	  name=$$(basename $$bench .sv); \
+	  if $(SIM_RUN) $(RTL) $(MODELS) $$bench $(SIM_TOP) $$name > build/unit/$$name.log 2>&1 && ! grep -q "FAIL" build/unit/$$name.log; then \
+	    echo "PASS $$name"; else echo "FAIL $$name (build/unit/$$name.log)"; fail=1; fi; \
+	done; exit $$fail
+
+fourstate:
+	@mkdir -p build/fourstate
+	$(SIM_RUN) $(RTL) $(MODELS) tests/fourstate/ire_part_fourstate_tb.sv $(SIM_TOP) ire_part_fourstate_tb > build/fourstate/part.log 2>&1; tail -1 build/fourstate/part.log | grep -qx "BENCH PASS"
+	$(SIM_RUN) $(RTL) $(MODELS) tests/fourstate/ire_top_fourstate_tb.sv $(SIM_TOP) ire_top_fourstate_tb > build/fourstate/top.log 2>&1; tail -1 build/fourstate/top.log | grep -qx "BENCH PASS"
+	@echo "four-state: no control output unknown after reset, at both levels"
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# layout
+part-place:
+	$(MAKE) -C flow/ire_part place
+
+part-views:
+	$(MAKE) -C flow/ire_part views
+
+top-place:
+	$(MAKE) -f flow/ire_top/Makefile place
+
+vt-share:
+	python3 scripts/vt_share.py $(PART_RESULTS)/3_place.def
+	python3 scripts/vt_share.py $(TOP_RESULTS)/3_place.def
+
+floorplan-check:
+	bash scripts/check_floorplan.sh part --def $(PART_RESULTS)/3_place.def --config flow/ire_part/config.mk --stage place --require-scan
+	bash scripts/check_floorplan.sh top --def $(TOP_RESULTS)/3_place.def --config flow/ire_top/config.mk --part-lef $(PART_RESULTS)/ire_part.lef --stage place
+
+floorplan-cases:
+	bash tests/check_floorplan_cases.sh
+
+# sign-off command
+early:
+	signoff run signoff/ire_part.toml --early $(PART_RESULTS)/3_place.def
+	signoff run signoff/ire_top.toml --early $(TOP_RESULTS)/3_place.def
+
+signoff-bench:
+	signoff run signoff/ire_part.toml --only lock,design,bench
+	signoff run signoff/ire_top.toml --only lock,design,bench
+
+signoff:
+	signoff run signoff/ire_part.toml
+	signoff run signoff/ire_top.toml
+
+clean:
+	rm -rf build/part_flow build/top_flow build/unit build/fourstate build/signoff

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# every check that CI runs, in order; a step that cannot run counts as failed
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -15 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+step lint make lint
+step model make model-test
+step unit make unit
+step fourstate make fourstate
+step signoff_part_bench signoff run signoff/ire_part.toml --only lock,design,bench
+step signoff_top_bench signoff run signoff/ire_top.toml --only lock,design,bench
+step part_place make part-place
+step part_equiv make equiv-part
+step part_views make part-views
+step top_place make top-place
+step part_early signoff run signoff/ire_part.toml --early build/part_flow/results/asap7/ire_part/base/3_place.def
+step top_early signoff run signoff/ire_top.toml --early build/top_flow/results/asap7/ire_top/base/3_place.def
+step floorplan_check make floorplan-check
+step floorplan_cases make floorplan-cases
+step vt_share make vt-share
+step vt_share_case bash -c '! python3 scripts/vt_share.py tests/cases/vt_share_over_limit.v'
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

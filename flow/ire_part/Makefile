@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   -o $(NETLIST) -o $(NETLIST_SDC)
 
-.PHONY: synth floorplan place report clean
+.PHONY: synth floorplan place report views clean
 synth: $(NETLIST) $(NETLIST_SDC)
 
 $(NETLIST): $(RTL) $(CONSTRAINTS) $(ROOT)/tools/synth.tcl
@@ -72,6 +72,26 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/report_place.tcl REPORT_MODE=func CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=3_report_func
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/report_place.tcl REPORT_MODE=shift CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=3_report_shift
+
+# views for the top, from the latest stage (VIEW_SOURCE), each corner in a session of its own
+VIEW_SOURCE ?= 3_place
+VIEW_SDC := $(RESULTS)/ire_part_views.sdc
+VIEW_LEF := $(RESULTS)/ire_part.lef
+VIEW_PINS := 205
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/views.tcl VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=$(VIEW_SDC)
+
+views: $(VIEW_LEF) $(RESULTS)/ire_part_slow.lib $(RESULTS)/ire_part_fast.lib
+	tclsh $(ROOT)/flow/ire_part/views_check.tcl $(VIEW_PINS) $^
+
+$(VIEW_SDC): $(ROOT)/constraints/ire_part.func.sdc $(ROOT)/constraints/ire_part.common.sdc $(ROOT)/flow/ire_part/view_sdc.tcl
+	mkdir -p $(RESULTS)
+	tclsh $(ROOT)/flow/ire_part/view_sdc.tcl $< $@
+
+$(VIEW_LEF) $(RESULTS)/ire_part_slow.lib &: $(RESULTS)/$(VIEW_SOURCE).odb $(VIEW_SDC) $(ROOT)/flow/ire_part/views.tcl
+	$(VIEW_RUN) CORNERS=slow VIEW_LIB=$(RESULTS)/ire_part_slow.lib VIEW_LEF=$(VIEW_LEF) RUN_LOG_NAME_STEM=views_slow
+
+$(RESULTS)/ire_part_fast.lib: $(RESULTS)/$(VIEW_SOURCE).odb $(VIEW_SDC) $(ROOT)/flow/ire_part/views.tcl
+	$(VIEW_RUN) CORNERS=fast VIEW_LIB=$@ RUN_LOG_NAME_STEM=views_fast
 
 clean:
 	rm -rf $(WORK)/results/asap7/ire_part $(WORK)/logs/asap7/ire_part $(WORK)/reports/asap7/ire_part $(WORK)/objects/asap7/ire_part

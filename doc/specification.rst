@@ -65,11 +65,11 @@ Levels and names
    * - ``N``
      - expansion lanes per partition, an RTL parameter set to 8 (the projection has ``N/2`` lanes)
 
-The memories, synchronizers and clock gates stand behind wrappers in
-``rtl/common``: ``ire_sram_256x64``, ``ire_sram_128x64`` and
-``ire_sram_32x46`` for the three macros, ``ire_sync`` for a two-stage level
-synchronizer, ``ire_reset_sync`` for a reset synchronizer with asynchronous
-assertion, and ``ire_clock_gate`` for the integrated clock gate.
+The memories and synchronizers stand behind wrappers in ``rtl/common``:
+``ire_sram_256x64``, ``ire_sram_128x64`` and ``ire_sram_32x46`` for the three
+macros, ``ire_sync`` for a level synchronizer, and ``ire_reset_sync`` for a
+reset synchronizer with asynchronous assertion. This version has no clock
+gates, so every register sees its synchronous reset directly.
 
 Data flow
 ---------
@@ -571,9 +571,7 @@ synchronized reset passes three registers on its way to the partitions: a root
 register, one leaf register per partition in the channel by its pins, and the
 input register inside the partition. All eight partitions leave reset in the
 same cycle, three cycles after the top. ``presetn`` enters its own two-stage
-``ire_reset_sync`` in the ``pclk`` domain. Each ``ire_clock_gate`` opens while
-the synchronous reset is asserted, so that registers behind a gate that is
-otherwise closed are reset as well.
+``ire_reset_sync`` in the ``pclk`` domain.
 
 Floorplan
 ---------

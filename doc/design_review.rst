@@ -50,8 +50,8 @@ here are named by what they do.
    * - R7
      - Registers behind a closed clock gate miss the synchronous reset, so valid bits and counters in the queues start from their power-up state and can produce a false ``psum_valid``.
      - serious
-     - The clock-gate wrapper opens its gate whenever the reset is asserted.
-     - The four-state simulation from reset, and the netlist simulations from random start states.
+     - This version gates no clock, so every register sees its reset directly. A clock gate added later must open whenever the reset is asserted.
+     - The four-state simulation from reset (``make fourstate``), and the netlist simulations from random start states.
    * - R8
      - If the projection and the residual also kept their zero at code 0, every negative output would be clipped, as if the layer ended in a ReLU that it does not have.
      - serious

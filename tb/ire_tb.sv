@@ -110,6 +110,7 @@ module ire_tb;
   bit armed = 1'b0;
   realtime core_change_time = 0.0;
   realtime apb_rise_time = 0.0;
+  realtime apb_done_time = 0.0;
 
   // stream sources and sink
   bit [127:0] in_queue[$];
@@ -126,6 +127,16 @@ module ire_tb;
   int out_stall_max = 10;
   int out_stall = 0;
   bit gate_on_start = 1'b0;
+  bit in_valid = 1'b0;
+  bit [127:0] in_data;
+  bit in_last;
+  bit res_valid = 1'b0;
+  bit [127:0] res_data;
+  bit res_last;
+  bit wgt_valid = 1'b0;
+  bit [63:0] wgt_data;
+  bit wgt_last;
+  bit out_ready = 1'b0;
 
   // layer tracking
   ire_layer layer;
@@ -289,44 +300,44 @@ module ire_tb;
       hold_last = m_axis_out_tlast;
 
       // input source
-      if (!s_axis_in_tvalid || s_axis_in_tready) begin
+      if (!in_valid || s_axis_in_tready) begin
         if (in_queue.size() > 0 && (!gate_on_start || layer_started) && !rng_in.chance(in_gap)) begin
           draw = rng_in.next();
-          s_axis_in_tvalid <= 1'b1;
-          s_axis_in_tdata <= in_queue.pop_front();
-          s_axis_in_tlast <= draw[0];
+          in_valid = 1'b1;
+          in_data = in_queue.pop_front();
+          in_last = draw[0];
         end else begin
-          s_axis_in_tvalid <= 1'b0;
+          in_valid = 1'b0;
         end
       end
 
       // residual source, with long stalls
-      if (!s_axis_res_tvalid || s_axis_res_tready) begin
+      if (!res_valid || s_axis_res_tready) begin
         if (res_stall > 0) begin
           res_stall--;
-          s_axis_res_tvalid <= 1'b0;
+          res_valid = 1'b0;
         end else if (res_stall_pct > 0 && rng_res.chance(res_stall_pct)) begin
           res_stall = rng_res.range(20, res_stall_max);
-          s_axis_res_tvalid <= 1'b0;
+          res_valid = 1'b0;
         end else if (res_queue.size() > 0 && (!gate_on_start || layer_started) && !rng_res.chance(res_gap)) begin
           draw = rng_res.next();
-          s_axis_res_tvalid <= 1'b1;
-          s_axis_res_tdata <= res_queue.pop_front();
-          s_axis_res_tlast <= draw[1];
+          res_valid = 1'b1;
+          res_data = res_queue.pop_front();
+          res_last = draw[1];
         end else begin
-          s_axis_res_tvalid <= 1'b0;
+          res_valid = 1'b0;
         end
       end
 
       // weight source
-      if (!s_axis_wgt_tvalid || s_axis_wgt_tready) begin
+      if (!wgt_valid || s_axis_wgt_tready) begin
         if (wgt_queue.size() > 0 && !rng_wgt.chance(wgt_gap)) begin
           beat = wgt_queue.pop_front();
-          s_axis_wgt_tvalid <= 1'b1;
-          s_axis_wgt_tdata <= beat[63:0];
-          s_axis_wgt_tlast <= beat[64];
+          wgt_valid = 1'b1;
+          wgt_data = beat[63:0];
+          wgt_last = beat[64];
         end else begin
-          s_axis_wgt_tvalid <= 1'b0;
+          wgt_valid = 1'b0;
         end
       end
     end else begin
@@ -336,9 +347,9 @@ module ire_tb;
       in_queue.delete();
       res_queue.delete();
       wgt_queue.delete();
-      s_axis_in_tvalid <= 1'b0;
-      s_axis_res_tvalid <= 1'b0;
-      s_axis_wgt_tvalid <= 1'b0;
+      in_valid = 1'b0;
+      res_valid = 1'b0;
+      wgt_valid = 1'b0;
       hold_valid = 1'b0;
       res_stall = 0;
     end
@@ -346,13 +357,27 @@ module ire_tb;
     // output sink
     if (out_stall > 0) begin
       out_stall--;
-      m_axis_out_tready <= 1'b0;
+      out_ready = 1'b0;
     end else if (out_stall_pct > 0 && rng_out.chance(out_stall_pct)) begin
       out_stall = rng_out.range(10, out_stall_max);
-      m_axis_out_tready <= 1'b0;
+      out_ready = 1'b0;
     end else begin
-      m_axis_out_tready <= rng_out.chance(out_ready_pct);
+      out_ready = rng_out.chance(out_ready_pct);
     end
+  end
+
+  // inputs change half a cycle after the edge, clear of the design's gated clocks
+  always @(negedge clk) begin : drive
+    s_axis_in_tvalid = in_valid;
+    s_axis_in_tdata = in_data;
+    s_axis_in_tlast = in_last;
+    s_axis_res_tvalid = res_valid;
+    s_axis_res_tdata = res_data;
+    s_axis_res_tlast = res_last;
+    s_axis_wgt_tvalid = wgt_valid;
+    s_axis_wgt_tdata = wgt_data;
+    s_axis_wgt_tlast = wgt_last;
+    m_axis_out_tready = out_ready;
   end
 
   // apb side: no wait states outside the reset window
@@ -368,22 +393,26 @@ module ire_tb;
     end
   end
 
-  // pclk edges from a time up to the current edge
+  // pclk edges from a time up to the edge that completed the last apb transfer
   function automatic int pclk_edges_since(realtime when);
-    return int'($floor(($realtime - when) / PCLK_PERIOD)) + 1;
+    return int'($floor((apb_done_time - when) / PCLK_PERIOD)) + 1;
   endfunction
 
   // apb master
   task automatic apb_transfer(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata, output bit error, input bit now = 1'b0);
     int waits;
-    if (!now) @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= wdata;
+    if (!now) begin
+      @(posedge pclk);
+      #(1.0);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #(1.0);
+    apb_penable = 1'b1;
     waits = 0;
     do begin
       @(posedge pclk);
@@ -392,10 +421,12 @@ module ire_tb;
     end while (apb_pready !== 1'b1);
     rdata = apb_prdata;
     error = apb_pslverr;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwdata <= rng.next();
+    apb_done_time = $realtime;
     if (error === 1'bx || (!write && ^rdata === 1'bx)) fail($sformatf("APB response to address 0x%03x is unknown", address));
+    #(1.0);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwdata = rng.next();
   endtask
 
   task automatic apb_read(bit [11:0] address, output bit [31:0] data, output bit error, input bit now = 1'b0);
@@ -527,12 +558,12 @@ module ire_tb;
 
   // both resets from a random bench state and a random start time
   task automatic power_on();
-    s_axis_in_tdata <= rng.wide();
-    s_axis_res_tdata <= rng.wide();
-    s_axis_wgt_tdata <= {rng.next(), rng.next()};
-    apb_paddr <= 12'(rng.next());
-    apb_pwdata <= rng.next();
-    apb_pwrite <= rng.chance(50);
+    in_data = rng.wide();
+    res_data = rng.wide();
+    wgt_data = {rng.next(), rng.next()};
+    apb_paddr = 12'(rng.next());
+    apb_pwdata = rng.next();
+    apb_pwrite = rng.chance(50);
     #(real'(rng.range(0, 20000)) / 1000.0);
     fork
       begin
@@ -589,8 +620,9 @@ module ire_tb;
 
   function automatic void check_progress(int idle_limit);
     if (cycle > progress_cycle + idle_limit && cycle > start_cycle + idle_limit)
-      fail($sformatf("no progress for %0d cycles: %0d inputs, %0d residuals, %0d outputs of %0d taken",
-                     idle_limit, in_count, res_count, out_count, layer.pixels()));
+      fail($sformatf("no progress for %0d cycles: %0d inputs, %0d residuals, %0d outputs of %0d taken, %0d weight beats, tready in %b res %b wgt %b, tvalid out %b",
+                     idle_limit, in_count, res_count, out_count, layer.pixels(), wgt_beats,
+                     s_axis_in_tready, s_axis_res_tready, s_axis_wgt_tready, m_axis_out_tvalid));
   endfunction
 
   task automatic wait_outputs(int idle_limit = 4000, int count = 0);
@@ -643,6 +675,7 @@ module ire_tb;
       clear_done();
       read_expect(IRQ_STATUS, 32'h0);
     end
+    $display("layer %0dx%0d: %0d output beats checked", layer.width, layer.height, out_count);
     set_layer(null);
   endtask
 
@@ -660,7 +693,7 @@ module ire_tb;
   task automatic wait_weights(int limit = 20000);
     int waited;
     waited = 0;
-    while (wgt_queue.size() > 0 || s_axis_wgt_tvalid) begin
+    while (wgt_queue.size() > 0 || wgt_valid) begin
       @(posedge clk);
       if (++waited > limit) fail($sformatf("weight beats still waiting after %0d cycles", limit));
     end
@@ -938,7 +971,12 @@ module ire_tb;
     expect_status(1'b0, 1'b0);
 
     // unmapped addresses
-    unmapped = '{12'h018, 12'h01C, 12'h030, 12'h420, 12'h824, 12'(rng.range(13, 1023) * 4)};
+    unmapped[0] = 12'h018;
+    unmapped[1] = 12'h01C;
+    unmapped[2] = 12'h030;
+    unmapped[3] = 12'h420;
+    unmapped[4] = 12'h824;
+    unmapped[5] = 12'(rng.range(13, 1023) * 4);
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], data, error);
       if (!error || data !== 0) fail($sformatf("a read of unmapped 0x%03x gives 0x%08x pslverr %b", unmapped[i], data, error));
@@ -1066,9 +1104,12 @@ module ire_tb;
   // the first weight beat after rst_n rises is taken at the ninth clk edge
   task automatic offer_weight_now(bit [64:0] beat);
     wgt_first_edge = -1;
-    s_axis_wgt_tdata <= beat[63:0];
-    s_axis_wgt_tlast <= beat[64];
-    s_axis_wgt_tvalid <= 1'b1;
+    wgt_data = beat[63:0];
+    wgt_last = beat[64];
+    wgt_valid = 1'b1;
+    s_axis_wgt_tdata = beat[63:0];
+    s_axis_wgt_tlast = beat[64];
+    s_axis_wgt_tvalid = 1'b1;
   endtask
 
   task automatic check_first_weight();
@@ -1239,7 +1280,9 @@ module ire_tb;
         if (pclk_edges_since(apb_rise_time) != 3)
           fail($sformatf("an APB transfer held across the release of presetn completes at pclk edge %0d after it, expected 3",
                          pclk_edges_since(apb_rise_time)));
-        if (error || data[0] !== 1'b1) fail($sformatf("STATUS reads 0x%08x pslverr %b after an APB reset in mid-layer", data, error));
+        if (error || data[0] !== 1'b1)
+          fail($sformatf("STATUS reads 0x%08x pslverr %b in the first transfer after an APB reset, with %0d of %0d output beats of an acknowledged layer sent",
+                         data, error, out_count, layer.pixels()));
       end
       begin
         #(4 * PCLK_PERIOD);

@@ -94,6 +94,7 @@ package ire_tb_pkg;
     int address;
     int words_dropped;
     int words_written;
+    int saturations;
 
     // layer parameters, decoded from the image or set by a generator
     int we[CEXP][CIN];
@@ -331,6 +332,7 @@ package ire_tb_pkg;
       longint sum;
       sum = be[j];
       for (int c = 0; c < CIN; c++) sum += we[j][c] * channel_of(beat, c);
+      if (sat24(sum) != sum) saturations++;
       return int'(clamp(rq(sat24(sum), me[j], se[j]), 0, ce));
     endfunction
 
@@ -368,6 +370,7 @@ package ire_tb_pkg;
           for (int j = 0; j < CEXP; j++) begin
             longint sum;
             sum = bd[j] + depth_sum(e_act, layer.width, layer.height, y, x, j);
+            if (sat24(sum) != sum) saturations++;
             d_act[(y * layer.width + x) * CEXP + j] = int'(clamp(rq(sat24(sum), md[j], sd[j]), 0, layer.cd));
           end
         end
@@ -385,12 +388,12 @@ package ire_tb_pkg;
       int e_act[];
       int d_act[];
       decode();
+      saturations = 0;
       expand_all(layer, e_act);
       depth_all(layer, e_act, d_act);
       layer.e_zero = 0;
       layer.d_zero = 0;
       layer.activations = layer.pixels() * CEXP;
-      layer.saturations = 0;
       layer.negative_sums = 0;
       for (int i = 0; i < layer.activations; i++) begin
         if (e_act[i] == 0) layer.e_zero++;
@@ -402,13 +405,14 @@ package ire_tb_pkg;
           longint y;
           longint out;
           sum = bo[o] + project_sum(d_act, i, o);
-          if (sat24(sum) != sum) layer.saturations++;
+          if (sat24(sum) != sum) saturations++;
           if (sum < 0) layer.negative_sums++;
           y = rq(sat24(sum), mo[o], so[o]);
           out = clamp(y + layer.zo + channel_of(layer.residual[i], o) - layer.zr, 0, 255);
           layer.expected[i][8*o +: 8] = 8'(out);
         end
       end
+      layer.saturations = saturations;
       layer.computed = 1;
     endfunction
   endclass
@@ -440,19 +444,42 @@ package ire_tb_pkg;
       end
     endfunction
 
-    static function void sort(ref longint values[]);
-      values.sort();
+    // shell sort: the built-in sort of one simulator orders longint as unsigned
+    static function void sort_values(ref longint values[]);
+      for (int gap = values.size() / 2; gap > 0; gap = gap / 2) begin
+        for (int i = gap; i < values.size(); i++) begin
+          longint value;
+          int k;
+          value = values[i];
+          k = i;
+          while (k >= gap && values[k - gap] > value) begin
+            values[k] = values[k - gap];
+            k = k - gap;
+          end
+          values[k] = value;
+        end
+      end
     endfunction
 
-    // bias at the median for half zeros, gain from the upper quartile
-    function void half_zero(ref longint values[], input int target, output int bias, output int multiplier, output int shift);
-      longint middle;
-      longint upper;
-      sort(values);
-      middle = values[values.size() / 2];
-      upper = values[(values.size() * 3) / 4];
-      bias = int'(ire_model::sat24(-middle));
-      scale(upper - middle, target, multiplier, shift);
+    // bias that zeros the lower half of the sums, split between distinct values and after rounding
+    function int half_zero(ref longint values[], input int target, input int want, output int bias, output int multiplier, output int shift);
+      int n;
+      int split;
+      longint boundary;
+      n = values.size();
+      sort_values(values);
+      scale(values[(n * 3) / 4] - values[n / 2], target, multiplier, shift);
+      split = -1;
+      for (int i = 1; i < n; i++) begin
+        if (values[i] != values[i - 1]) begin
+          if (split < 0 || (i > want ? i - want : want - i) < (split > want ? split - want : want - split)) split = i;
+        end
+      end
+      if (split < 0) split = 0;
+      boundary = shift > 0 ? 64'sd1 <<< (shift - 1) : 64'sd1;
+      boundary = (boundary + multiplier - 1) / multiplier;
+      bias = int'(ire_model::sat24(boundary - values[split]));
+      return split;
     endfunction
 
     function void smooth_image(ref bit [127:0] image[], input int width, int height);
@@ -497,31 +524,34 @@ package ire_tb_pkg;
       end
     endfunction
 
-    // biases from the layer's own data, for about half zeros in E and D
+    // biases from the layer's own data, for half zeros in E and D over all channels
     function void tune(ire_model model, ire_layer layer);
       int e_act[];
       int d_act[];
       longint values[];
       int n;
+      int zeros;
       n = layer.pixels();
       values = new[n];
+      zeros = 0;
       for (int j = 0; j < CEXP; j++) begin
         for (int i = 0; i < n; i++) values[i] = model.expand_sum(layer.pixel[i], j);
-        half_zero(values, 110, model.be[j], model.me[j], model.se[j]);
+        zeros += half_zero(values, 110, n * (j + 1) / 2 - zeros, model.be[j], model.me[j], model.se[j]);
       end
       model.expand_all(layer, e_act);
+      zeros = 0;
       for (int j = 0; j < CEXP; j++) begin
         for (int y = 0; y < layer.height; y++) begin
           for (int x = 0; x < layer.width; x++) values[y * layer.width + x] = model.depth_sum(e_act, layer.width, layer.height, y, x, j);
         end
-        half_zero(values, 110, model.bd[j], model.md[j], model.sd[j]);
+        zeros += half_zero(values, 110, n * (j + 1) / 2 - zeros, model.bd[j], model.md[j], model.sd[j]);
       end
       model.depth_all(layer, e_act, d_act);
       values = new[n * COUT];
       for (int i = 0; i < n; i++) begin
         for (int o = 0; o < COUT; o++) values[i * COUT + o] = model.project_sum(d_act, i, o);
       end
-      sort(values);
+      sort_values(values);
       for (int o = 0; o < COUT; o++) begin
         model.bo[o] = rng.range(-2000, 2000);
         scale(values[values.size() - 1] - values[0], 200, model.mo[o], model.so[o]);

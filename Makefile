@@ -35,8 +35,8 @@ unit:
 
 fourstate:
 	@mkdir -p build/fourstate
-	$(SIM_RUN) $(RTL) $(MODELS) tests/fourstate/ire_part_fourstate_tb.sv $(SIM_TOP) ire_part_fourstate_tb > build/fourstate/part.log 2>&1; tail -1 build/fourstate/part.log | grep -qx "BENCH PASS"
-	$(SIM_RUN) $(RTL) $(MODELS) tests/fourstate/ire_top_fourstate_tb.sv $(SIM_TOP) ire_top_fourstate_tb > build/fourstate/top.log 2>&1; tail -1 build/fourstate/top.log | grep -qx "BENCH PASS"
+	$(SIM_RUN) $(RTL) $(MODELS) tests/fourstate/ire_part_fourstate_tb.sv $(SIM_TOP) ire_part_fourstate_tb > build/fourstate/part.log 2>&1; tail -1 build/fourstate/part.log | grep -qx "BENCH PASS" && ! grep -q "ERROR\|BENCH FAIL" build/fourstate/part.log
+	$(SIM_RUN) $(RTL) $(MODELS) tests/fourstate/ire_top_fourstate_tb.sv $(SIM_TOP) ire_top_fourstate_tb > build/fourstate/top.log 2>&1; tail -1 build/fourstate/top.log | grep -qx "BENCH PASS" && ! grep -q "ERROR\|BENCH FAIL" build/fourstate/top.log
 	@echo "four-state: no control output unknown after reset, at both levels"
 
 model-test:

@@ -43,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(NETLIST) -o $(NETLIST_SDC)
 
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_place
 
 .PHONY: synth floorplan place report images clean
 synth: $(NETLIST) $(NETLIST_SDC)
@@ -69,14 +69,16 @@ floorplan: synth
 	$(MAKE) -f $(SELF) $(foreach stage,$(filter 2_%,$(STAGES)),$(RESULTS)/$(stage).def)
 
 place: floorplan
-	$(ORFS) 3_3_place_gp
+	$(ORFS) place
 	$(MAKE) -f $(SELF) $(foreach stage,$(filter 3_%,$(STAGES)),$(RESULTS)/$(stage).def) report
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
 
+# timing after global placement, and after buffering, setup repair and legalization
 report:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report_place.tcl REPORT_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_report_place_gp
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report_place.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report_place
 
 # pictures come from openroad, which reads the router's DEF
 images: $(RESULTS)/3_3_place_gp.def

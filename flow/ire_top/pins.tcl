@@ -24,10 +24,15 @@ proc outline::bus {names pattern} {
   set bits [lsearch -all -inline -glob $names $pattern]
   lsort -command {apply {{a b} { expr {[regsub {.*\[(\d+)\]} $a {\1}] - [regsub {.*\[(\d+)\]} $b {\1}]} }}} $bits
 }
-foreach bus {s_axis_in_tdata s_axis_res_tdata s_axis_wgt_tdata} {
-  set_io_pin_constraint -group -order -pin_names [outline::bus $west "$bus\\\[*"]
+
+# A stream's tvalid, tready and tlast stand in the middle of its data pins, because they reach
+# every register of its skid buffer.
+foreach {stream names} [list s_axis_in $west s_axis_res $west s_axis_wgt $west m_axis_out $east] {
+  set bits [outline::bus $names "${stream}_tdata\\\[*"]
+  set half [expr {[llength $bits] / 2}]
+  set controls [lmap suffix {tvalid tready tlast} { expr {"${stream}_$suffix"} }]
+  set_io_pin_constraint -group -order -pin_names [concat [lrange $bits 0 [expr {$half - 1}]] $controls [lrange $bits $half end]]
 }
-set_io_pin_constraint -group -order -pin_names [outline::bus $east "m_axis_out_tdata\\\[*"]
 set_io_pin_constraint -pin_names [lsearch -all -inline -glob $west s_axis_*] -region left:$middle
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -glob $west s_axis_*] -region left:*
 set_io_pin_constraint -pin_names [lsearch -all -inline -glob $east {[mi]*}] -region right:$middle

@@ -107,8 +107,10 @@ dict for {name slot} [outline::slots] {
 }
 
 # Stream port registers sit in the edge strips beside their pins, because the budgets leave less
-# than half a cycle inside. APB registers have 2.77 ns and stay with the logic in the centre.
+# than half a cycle inside. The strips stop level with the centre slot, where the stream pins are,
+# so that a skid buffer's registers stay within reach of its tvalid and tready.
 lassign [outline::core] core_x0 core_y0 core_x1 core_y1
+lassign [outline::slot_box 1 1] centre_x0 centre_y0 centre_x1 centre_y1
 set strips [dict create west {} east {}]
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -121,7 +123,17 @@ foreach port [$block getBTerms] {
   }
 }
 set strip_width [expr {$outline::channel_x - $halo - $core_x0}]
-outline::region $block west_strip [list $core_x0 $core_y0 [format %.3f [expr {$core_x0 + $strip_width}]] $core_y1] \
+outline::region $block west_strip [list $core_x0 $centre_y0 [format %.3f [expr {$core_x0 + $strip_width}]] $centre_y1] \
   [lsort -unique [dict get $strips west]]
-outline::region $block east_strip [list [format %.3f [expr {$core_x1 - $strip_width}]] $core_y0 $core_x1 $core_y1] \
+outline::region $block east_strip [list [format %.3f [expr {$core_x1 - $strip_width}]] $centre_y0 $core_x1 $centre_y1] \
   [lsort -unique [dict get $strips east]]
+
+# The rest of the top's registers, the APB side among them, stay in the centre slot. Without a
+# region the placer spreads them along the channels, up to 250 um from their loads.
+set inset [expr {2 * $halo}]
+set centre {}
+foreach inst [$block getInsts] {
+  if {[outline::is_register $inst] && [$inst getGroup] eq "NULL"} { lappend centre $inst }
+}
+outline::region $block centre [lmap value [list [expr {$centre_x0 + $inset}] [expr {$centre_y0 + $inset}] \
+  [expr {$centre_x1 - $inset}] [expr {$centre_y1 - $inset}]] { format %.3f $value }] $centre

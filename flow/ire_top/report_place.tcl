@@ -1,13 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+set stage $::env(REPORT_STAGE)
+load_design $stage.odb 2_floorplan.sdc
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)
 
 # timing at each corner, the slow one first
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
-    > $reports/3_place_setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 5 > $reports/3_place_hold_$corner.rpt
+    > $reports/${stage}_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 > $reports/${stage}_hold_$corner.rpt
   puts "corner $corner, worst setup and hold endpoints"
   report_checks -corner $corner -path_delay max -format end -group_path_count 3
   report_checks -corner $corner -path_delay min -format end -group_path_count 3
@@ -15,8 +16,8 @@ foreach corner {slow fast} {
 report_wns
 report_tns
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
-check_setup -verbose > $reports/3_place_check_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+check_setup -verbose > $reports/${stage}_check_setup.rpt
 
 # area and utilization over the core, with partitions and taps counted
 set block [ord::get_db_block]
@@ -52,3 +53,6 @@ foreach group [$block getGroups] {
   }
   puts "[$group getName]: [llength [$group getInsts]] registers, $outside outside their region"
 }
+
+# worst late path of each failing register, with its logic, wire and distance
+report_failing_paths -format tsv -scene slow -file $reports/${stage}_failing.tsv

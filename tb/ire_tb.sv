@@ -822,8 +822,9 @@ module ire_tb;
     ire_layer next;
     int shapes_a[7][2] = '{'{1, 1}, '{2, 1}, '{3, 1}, '{1, 2}, '{2, 2}, '{3, 2}, '{80, 2}};
     int shapes_b[4][2] = '{'{80, 1}, '{3, 3}, '{1, 3}, '{2, 4}};
-    int saturated;
+    int saturated[3];
     int negative;
+    int ties;
     power_on();
     set_irq_enable(1'b1);
 
@@ -843,13 +844,15 @@ module ire_tb;
       gen.corner(plan.bo[o], plan.mo[o], plan.so[o]);
     end
     load();
-    saturated = 0;
+    saturated = '{0, 0, 0};
     negative = 0;
+    ties = 0;
     foreach (shapes_a[i]) begin
       next = new_layer(shapes_a[i][0], shapes_a[i][1], rng.chance(50));
       if (i == 0) next.ce = 0;
       run_layer(next);
-      saturated += next.saturations;
+      foreach (saturated[k]) saturated[k] += next.saturations[k];
+      ties += next.negative_ties;
     end
 
     // negative projection sums with nonzero zero points
@@ -868,11 +871,13 @@ module ire_tb;
       next.zr = rng.range(1, 60);
       run_layer(next);
       negative += next.negative_sums;
-      saturated += next.saturations;
+      foreach (saturated[k]) saturated[k] += next.saturations[k];
+      ties += next.negative_ties;
     end
-    $display("shapes: %0d layers, %0d output channels with a saturated bias add, %0d negative projection sums",
-             $size(shapes_a) + $size(shapes_b), saturated, negative);
-    if (negative == 0) fail("bench: no negative projection sum was drawn");
+    $display("shapes: %0d layers, saturated bias adds %0d in expansion, %0d in depthwise, %0d in projection, %0d negative projection sums, %0d negative sums at a rounding tie",
+             $size(shapes_a) + $size(shapes_b), saturated[0], saturated[1], saturated[2], negative, ties);
+    if (negative == 0 || ties == 0 || saturated[0] == 0 || saturated[1] == 0 || saturated[2] == 0)
+      fail("bench: the shapes run drew no case of a corner it must cover");
   endtask
 
   // weight stream corner cases
@@ -1437,7 +1442,7 @@ module ire_tb;
   initial begin : main
     realtime limit;
     wait (clocks_ready);
-    limit = 400000.0;
+    limit = 60000.0;
     fork
       begin
         #(limit);

@@ -53,7 +53,8 @@ package ire_tb_pkg;
     int e_zero;
     int d_zero;
     int activations;
-    int saturations;
+    int saturations[3];
+    int negative_ties;
     int negative_sums;
 
     function new(int width, int height);
@@ -94,7 +95,8 @@ package ire_tb_pkg;
     int address;
     int words_dropped;
     int words_written;
-    int saturations;
+    int saturations[3];
+    int negative_ties;
 
     // layer parameters, decoded from the image or set by a generator
     int we[CEXP][CIN];
@@ -129,9 +131,10 @@ package ire_tb_pkg;
       return value;
     endfunction
 
-    static function longint rq(longint acc, int multiplier, int shift);
+    function longint rq(longint acc, int multiplier, int shift);
       longint product;
       product = acc * longint'(multiplier);
+      if (product < 0 && shift > 0 && (product & ((64'sd1 <<< shift) - 1)) == (64'sd1 <<< (shift - 1))) negative_ties++;
       if (shift > 0) product = product + (64'sd1 <<< (shift - 1));
       return product >>> shift;
     endfunction
@@ -332,7 +335,7 @@ package ire_tb_pkg;
       longint sum;
       sum = be[j];
       for (int c = 0; c < CIN; c++) sum += we[j][c] * channel_of(beat, c);
-      if (sat24(sum) != sum) saturations++;
+      if (sat24(sum) != sum) saturations[0]++;
       return int'(clamp(rq(sat24(sum), me[j], se[j]), 0, ce));
     endfunction
 
@@ -370,7 +373,7 @@ package ire_tb_pkg;
           for (int j = 0; j < CEXP; j++) begin
             longint sum;
             sum = bd[j] + depth_sum(e_act, layer.width, layer.height, y, x, j);
-            if (sat24(sum) != sum) saturations++;
+            if (sat24(sum) != sum) saturations[1]++;
             d_act[(y * layer.width + x) * CEXP + j] = int'(clamp(rq(sat24(sum), md[j], sd[j]), 0, layer.cd));
           end
         end
@@ -388,7 +391,8 @@ package ire_tb_pkg;
       int e_act[];
       int d_act[];
       decode();
-      saturations = 0;
+      saturations = '{0, 0, 0};
+      negative_ties = 0;
       expand_all(layer, e_act);
       depth_all(layer, e_act, d_act);
       layer.e_zero = 0;
@@ -405,7 +409,7 @@ package ire_tb_pkg;
           longint y;
           longint out;
           sum = bo[o] + project_sum(d_act, i, o);
-          if (sat24(sum) != sum) saturations++;
+          if (sat24(sum) != sum) saturations[2]++;
           if (sum < 0) layer.negative_sums++;
           y = rq(sat24(sum), mo[o], so[o]);
           out = clamp(y + layer.zo + channel_of(layer.residual[i], o) - layer.zr, 0, 255);
@@ -413,6 +417,7 @@ package ire_tb_pkg;
         end
       end
       layer.saturations = saturations;
+      layer.negative_ties = negative_ties;
       layer.computed = 1;
     endfunction
   endclass

@@ -31,7 +31,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
-synthesize -effort [setting SYNTH_EFFORT medium]
+
+# the inner stages guide the equivalence check and leave the netlist as it is
+set stages [setting SYNTH_STAGES [file join [file dirname $netlist] 1_2_stages]]
+file delete -force $stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $stages
 
 write_verilog -noattr $netlist
 report_cell_usage > $reports/synth_cells.txt

@@ -120,13 +120,14 @@ module ire_apb_regs (
 
   // response, decided in the setup phase
   // pready rises with the synchronized reset, so a setup phase in the last
-  // reset cycle must still load its response
+  // reset cycles must still load its response, and the reset must not clear
+  // it while that transfer waits in its access phase
   always_ff @(posedge pclk) begin
     if (setup_phase) begin
       apb_prdata    <= apb_pwrite ? 32'd0 : read_value;
       apb_pslverr   <= refused;
       write_allowed <= apb_pwrite & ~refused;
-    end else if (!apb_rst_n) begin
+    end else if (!apb_rst_n && !apb_psel) begin
       apb_prdata    <= 32'd0;
       apb_pslverr   <= 1'b0;
       write_allowed <= 1'b0;

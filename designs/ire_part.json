@@ -1,26 +1,68 @@
 {
   "top": "ire_part",
-  "files": ["rtl/common/*.sv", "rtl/part/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/part/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ire_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "tb/ire_tb_pkg.sv",
+      "tb/ire_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=independent +seed=2",
+      "+test=stall +seed=3",
+      "+test=stall +seed=11",
+      "+test=shapes +seed=4",
+      "+test=shapes +seed=10",
+      "+test=weights +seed=5",
+      "+test=apb +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_both +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ire_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram_32x46"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ire_part/config.mk", "sdc": ["constraints/ire_part.func.sdc"]},
-  "goal": {"figure": "bench_pixel_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ire_part/config.mk",
+    "sdc": [
+      "constraints/ire_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixel_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   -o $(NETLIST) -o $(NETLIST_SDC)
 
-.PHONY: synth floorplan place report views clean
+.PHONY: synth floorplan place report views images clean
 synth: $(NETLIST) $(NETLIST_SDC)
 
 $(NETLIST): $(RTL) $(CONSTRAINTS) $(ROOT)/tools/synth.tcl
@@ -92,6 +92,12 @@ $(VIEW_LEF) $(RESULTS)/ire_part_slow.lib &: $(RESULTS)/$(VIEW_SOURCE).odb $(VIEW
 
 $(RESULTS)/ire_part_fast.lib: $(RESULTS)/$(VIEW_SOURCE).odb $(VIEW_SDC) $(ROOT)/flow/ire_part/views.tcl
 	$(VIEW_RUN) CORNERS=fast VIEW_LIB=$@ RUN_LOG_NAME_STEM=views_fast
+
+# pictures come from openroad, which reads the router's DEF
+images: $(RESULTS)/3_place.def
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(filter-out %tech_1x_201209.lef,$(LEFS))" \
+	IMAGE_DEF=$< IMAGE_DIR=$(WORK) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/ire_part/images.tcl
 
 clean:
 	rm -rf $(WORK)/results/asap7/ire_part $(WORK)/logs/asap7/ire_part $(WORK)/reports/asap7/ire_part $(WORK)/objects/asap7/ire_part

@@ -45,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_place
 
-.PHONY: synth floorplan place report images clean
+.PHONY: synth floorplan place report images picture clean
 synth: $(NETLIST) $(NETLIST_SDC)
 
 $(NETLIST): $(RTL) $(CONSTRAINTS) $(PART_LEF) $(PART_SLOW_LIB) $(ROOT)/tools/synth.tcl
@@ -81,11 +81,20 @@ report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report_place.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report_place
 
 # pictures come from openroad, which reads the router's DEF
-images: $(RESULTS)/3_3_place_gp.def
-	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	SC_LEFS="$(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
-	PART_LEF=$(PART_LEF) IMAGE_DEF=$< IMAGE_DIR=$(WORK) QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/ire_top/images.tcl
+IMAGE_RUN = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  SC_LEFS="$(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+  PART_LEF=$(PART_LEF) IMAGE_DEF=$(RESULTS)/3_place.def QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/ire_top/images.tcl
+
+images: $(RESULTS)/3_place.def
+	$(foreach view,place grid,IMAGE_VIEW=$(view) IMAGE_WIDTH=2000 IMAGE_FILE=$(WORK)/top_$(view).png $(IMAGE_RUN) &&) true
+	IMAGE_VIEW=keepout IMAGE_WIDTH=1400 IMAGE_FILE=$(WORK)/top_keepout.png $(IMAGE_RUN)
+
+# the README's picture, 800 pixels wide; openroad leaves out cells under a pixel, so it draws
+# three times as wide and the picture is scaled down
+picture: $(RESULTS)/3_place.def
+	IMAGE_VIEW=place IMAGE_WIDTH=2400 IMAGE_FILE=$(WORK)/ire_top_wide.png $(IMAGE_RUN)
+	magick $(WORK)/ire_top_wide.png -resize 800x $(WORK)/ire_top.png
 
 clean:
 	rm -rf $(WORK)/results/asap7/ire_top $(WORK)/logs/asap7/ire_top $(WORK)/reports/asap7/ire_top $(WORK)/objects/asap7/ire_top

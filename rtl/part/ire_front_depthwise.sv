@@ -33,7 +33,10 @@ module ire_front_depthwise (
   logic               edge_right;
   logic               edge_top;
   logic               edge_bottom;
-  logic [45:0]        tap_word;
+  logic               tap_read;
+  logic [4:0]         tap_read_address;
+  logic [45:0]        tap_read_data;
+  logic [39:0]        tap_word;
 
   logic               multiply_valid;
   logic               multiply_second;
@@ -101,14 +104,22 @@ module ire_front_depthwise (
   assign advance = busy && count[0];
 
   // tap word 2e holds taps 0 to 4 of channel e, word 2e+1 taps 5 to 8
+  // each tap word is read a cycle ahead and registered, so the multipliers start from a register
+  assign tap_read         = shift || (busy && count != 5'd31);
+  assign tap_read_address = shift ? 5'd0 : count + 1'b1;
+
   ire_sram_32x46 u_taps (
     .clk        (clk),
-    .enable     (tap_write || busy),
+    .enable     (tap_write || tap_read),
     .write      (tap_write),
-    .address    (tap_write ? tap_address : count),
+    .address    (tap_write ? tap_address : tap_read_address),
     .write_data (tap_data),
-    .read_data  (tap_word)
+    .read_data  (tap_read_data)
   );
+
+  always_ff @(posedge clk) begin
+    tap_word <= tap_read_data[39:0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

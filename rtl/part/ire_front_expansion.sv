@@ -27,6 +27,9 @@ module ire_front_expansion #(
   logic                   busy;
   logic [COUNT_WIDTH-1:0] count;
   logic [127:0]           pixel_held;
+  logic                   weight_read;
+  logic [COUNT_WIDTH-1:0] weight_read_address;
+  logic [63:0]            weight_read_data;
   logic [63:0]            weight_word;
 
   logic                   mac_valid;
@@ -67,14 +70,22 @@ module ire_front_expansion #(
     end
   end
 
+  // each word is read a cycle ahead and registered, so the lanes start from a register
+  assign weight_read         = start || (busy && count != COUNT_WIDTH'(CYCLES - 1));
+  assign weight_read_address = start ? '0 : count + 1'b1;
+
   ire_sram_128x64 u_weights (
     .clk        (clk),
-    .enable     (weight_write || busy),
+    .enable     (weight_write || weight_read),
     .write      (weight_write),
-    .address    (weight_write ? weight_address : 7'(count)),
+    .address    (weight_write ? weight_address : 7'(weight_read_address)),
     .write_data (weight_data),
-    .read_data  (weight_word)
+    .read_data  (weight_read_data)
   );
+
+  always_ff @(posedge clk) begin
+    weight_word <= weight_read_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -14,25 +14,21 @@ module ire_front_requantizer #(
   output logic [7:0]           out_value
 );
 
-  logic [3:0]                 valid_stage;
-  logic [TAG_WIDTH-1:0]       tag_stage [4];
-  logic [5:0]                 shift_stage [3];
-  logic [15:0]                multiplier;
+  logic [3:0]           valid_stage;
+  logic [TAG_WIDTH-1:0] tag_stage [4];
+  logic [5:0]           shift_stage [3];
+  logic [15:0]          multiplier;
 
-  logic signed [24:0]         biased_wide;
-  logic signed [23:0]         biased;
-  logic signed [31:0]         partial_low_next;
-  logic signed [31:0]         partial_high_next;
-  logic signed [31:0]         partial_low;
-  logic signed [31:0]         partial_high;
-  logic signed [39:0]         product_next;
-  logic signed [39:0]         product;
-  logic signed [40:0]         doubled;
-  logic signed [40:0]         shifted;
-  logic                       negative;
-  logic                       overflow;
-  logic [8:0]                 low_bits;
-  logic [8:0]                 rounded;
+  logic signed [24:0]   biased_wide;
+  logic signed [23:0]   biased;
+  logic signed [27:0]   partial_next [4];
+  logic signed [27:0]   partial [4];
+  logic signed [39:0]   product_next;
+  logic signed [39:0]   product;
+  logic signed [40:0]   doubled;
+  logic signed [40:0]   shifted_next;
+  logic signed [40:0]   shifted;
+  logic [8:0]           rounded;
 
   // saturating bias add
   always_comb begin
@@ -50,21 +46,24 @@ module ire_front_requantizer #(
     tag_stage[0]   <= in_tag;
   end
 
-  // 24 x 16 multiply as two 24 x 8 halves
+  // 24 x 16 multiply as four 24 x 4 products, summed in the next stage
   always_comb begin
-    partial_low_next  = biased * $signed({1'b0, multiplier[7:0]});
-    partial_high_next = biased * $signed({1'b0, multiplier[15:8]});
+    for (int nibble = 0; nibble < 4; nibble++) begin
+      partial_next[nibble] = biased * $signed({1'b0, multiplier[4*nibble +: 4]});
+    end
   end
 
   always_ff @(posedge clk) begin
-    partial_low    <= partial_low_next;
-    partial_high   <= partial_high_next;
+    partial        <= partial_next;
     shift_stage[1] <= shift_stage[0];
     tag_stage[1]   <= tag_stage[0];
   end
 
   always_comb begin
-    product_next = 40'(partial_low) + $signed({partial_high, 8'd0});
+    product_next = 40'(partial[0])
+                 + 40'($signed({partial[1], 4'd0}))
+                 + 40'($signed({partial[2], 8'd0}))
+                 + $signed({partial[3], 12'd0});
   end
 
   always_ff @(posedge clk) begin
@@ -75,26 +74,24 @@ module ire_front_requantizer #(
 
   // rounding half up: shift 2p right by S, then add one and halve
   always_comb begin
-    doubled = {product, 1'b0};
-    shifted = doubled >>> shift_stage[2];
+    doubled      = {product, 1'b0};
+    shifted_next = doubled >>> shift_stage[2];
   end
 
   always_ff @(posedge clk) begin
-    negative     <= shifted[40];
-    overflow        <= |shifted[39:9];
-    low_bits     <= shifted[8:0];
+    shifted      <= shifted_next;
     tag_stage[3] <= tag_stage[2];
   end
 
   // clamp to 0..clamp
   always_comb begin
-    rounded = 9'(({1'b0, low_bits} + 10'd1) >> 1);
+    rounded = 9'(({1'b0, shifted[8:0]} + 10'd1) >> 1);
   end
 
   always_ff @(posedge clk) begin
-    if (negative) begin
+    if (shifted[40]) begin
       out_value <= 8'd0;
-    end else if (overflow || rounded > {1'b0, clamp}) begin
+    end else if ((|shifted[39:9]) || rounded > {1'b0, clamp}) begin
       out_value <= clamp;
     end else begin
       out_value <= rounded[7:0];

@@ -10,28 +10,31 @@ module ire_front_sparse_encoder (
   output logic [127:0] out_values
 );
 
-  logic [7:0]  value [16];
-  logic [3:0]  distance [16];
-  logic [15:0] bitmap;
-  logic [3:0]  zero_count;
-  logic [3:0]  zeros_below;
-  logic        complete;
-  logic        move;
+  logic [15:0]  bitmap;
+  logic [127:0] packed_values;
+  logic [3:0]   count;
+  logic [3:0]   position;
+  logic         nonzero;
+  logic         complete;
+  logic         move;
 
-  logic [7:0]  stage_value [5][16];
-  logic [3:0]  stage_distance [5][16];
-
-  // collect channels in order, with the number of zero channels below each
+  // channels arrive in order, so each nonzero goes straight to its packed place
   always_comb begin
-    zeros_below = (in_channel == 4'd0) ? 4'd0 : zero_count;
+    nonzero  = |in_value;
+    position = (in_channel == 4'd0) ? 4'd0 : count;
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      value[in_channel]    <= in_value;
-      bitmap[in_channel]   <= |in_value;
-      distance[in_channel] <= (|in_value) ? zeros_below : 4'd0;
-      zero_count           <= zeros_below + 4'((in_value == 8'd0));
+      bitmap[in_channel] <= nonzero;
+      count              <= position + 4'(nonzero);
+      for (int slot = 0; slot < 16; slot++) begin
+        if (nonzero && position == 4'(slot)) begin
+          packed_values[8*slot +: 8] <= in_value;
+        end else if (in_channel == 4'd0) begin
+          packed_values[8*slot +: 8] <= 8'd0;
+        end
+      end
     end
   end
 
@@ -47,32 +50,10 @@ module ire_front_sparse_encoder (
 
   assign move = complete && (!out_valid || out_ready);
 
-  // compaction: each nonzero moves down by its zero count, one bit per level, low bit first
-  always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      stage_value[0][position]    = value[position];
-      stage_distance[0][position] = distance[position];
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int position = 0; position < 16; position++) begin
-        stage_value[level+1][position]    = stage_distance[level][position][level] ? 8'd0 : stage_value[level][position];
-        stage_distance[level+1][position] = stage_distance[level][position][level] ? 4'd0 : stage_distance[level][position];
-        if (position + (1 << level) < 16) begin
-          if (stage_distance[level][position + (1 << level)][level]) begin
-            stage_value[level+1][position]    = stage_value[level+1][position] | stage_value[level][position + (1 << level)];
-            stage_distance[level+1][position] = stage_distance[level+1][position] | stage_distance[level][position + (1 << level)];
-          end
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (move) begin
       out_bitmap <= bitmap;
-      for (int position = 0; position < 16; position++) begin
-        out_values[8*position +: 8] <= stage_value[4][position];
-      end
+      out_values <= packed_values;
     end
   end
 

@@ -203,18 +203,19 @@ module front_tb;
     dw_ready <= ($urandom_range(0, 99) < ready_percent);
   end
 
+  // stimulus changes at the falling edge, away from the edge the design samples
   task automatic idle();
-    bcast_valid <= 1'b0;
-    bcast_kind  <= $urandom();
-    bcast_data  <= {$urandom(), $urandom(), $urandom(), $urandom()};
-    @(posedge clk);
+    bcast_valid = 1'b0;
+    bcast_kind  = 2'($urandom());
+    bcast_data  = {$urandom(), $urandom(), $urandom(), $urandom()};
+    @(negedge clk);
   endtask
 
   task automatic send(logic [1:0] kind, logic [127:0] data);
-    bcast_valid <= 1'b1;
-    bcast_kind  <= kind;
-    bcast_data  <= data;
-    @(posedge clk);
+    bcast_valid = 1'b1;
+    bcast_kind  = kind;
+    bcast_data  = data;
+    @(negedge clk);
   endtask
 
   task automatic send_weight(int memory, int address, logic [63:0] word, logic [7:0] mask);
@@ -225,7 +226,7 @@ module front_tb;
     data[74:72]  = 3'(memory);
     data[87:80]  = mask;
     if (memory == 1 && address < 32 && mask[PART]) begin
-      expected_proj.push_back(cycle + 3);
+      expected_proj.push_back(cycle + 2);
       expected_proj_word.push_back({5'(address), word});
     end
     send(2'd1, data);
@@ -235,8 +236,8 @@ module front_tb;
     logic [127:0] data;
     data       = fields;
     data[3:0]  = 4'(opcode);
-    if (opcode == 3) expected_drain.push_back(cycle + 3);
-    if (opcode == 1) expected_start.push_back(cycle + 3);
+    if (opcode == 3) expected_drain.push_back(cycle + 2);
+    if (opcode == 1) expected_start.push_back(cycle + 2);
     send(2'd2, data);
   endtask
 
@@ -380,9 +381,9 @@ module front_tb;
     bcast_kind  = '0;
     bcast_data  = '0;
     dw_ready    = 1'b0;
-    repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge clk);
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
     load_weights();
     run_layer(5, 4, 100, 0);
     run_layer(5, 4, 40, 30);

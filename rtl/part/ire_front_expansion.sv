@@ -158,4 +158,7 @@ module ire_front_expansion #(
     .out_value  (out_value)
   );
 
+  // a group's sums are held until its last channel enters the requantizer
+  assert property (@(posedge clk) disable iff (!rst_n) (mac_valid && mac_last) |-> (!issue_active || issue_count == '1));
+
 endmodule

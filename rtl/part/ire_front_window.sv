@@ -14,7 +14,7 @@ module ire_front_window (
   output logic [7:0]  values [9]
 );
 
-  // pixels as {values, bitmap}: columns left, centre, right and the next one, rows top to bottom
+  // each pixel is {values, bitmap}, in columns left, centre, right and next, rows top to bottom
   logic [143:0] pixel [4][3];
   logic [3:0]   pointer [9];
   logic         present [9];

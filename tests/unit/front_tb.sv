@@ -63,6 +63,7 @@ module front_tb;
   int           received = 0;
   int           ready_percent = 100;
   int           out_cycle [];
+  int           beat_cycle [];
   int           ready_pulses = 0;
   int           last_ready_cycle = -10;
   int           expected_drain [$];
@@ -101,6 +102,7 @@ module front_tb;
     expected_bitmap = new[width * height];
     expected_values = new[width * height];
     out_cycle       = new[width * height];
+    beat_cycle      = new[width * height];
     for (int p = 0; p < width * height; p++) begin
       for (int e = 0; e < 16; e++) begin
         longint sum = 0;
@@ -344,7 +346,10 @@ module front_tb;
       end
       if (credits > 0 && sent < steps && $urandom_range(0, 99) >= gap_percent) begin
         credits--;
-        if (sent < width * height) send(2'd0, inputs[sent]);
+        if (sent < width * height) begin
+          beat_cycle[sent] = cycle;
+          send(2'd0, inputs[sent]);
+        end
         else send_command(2, {$urandom(), $urandom(), $urandom(), $urandom()});
         sent++;
       end else if ($urandom_range(0, 19) == 0) begin
@@ -365,6 +370,15 @@ module front_tb;
     if (ready_pulses - first_pulses != sent) begin
       $error("layer %0d x %0d: %0d part_ready pulses for %0d steps", width, height, ready_pulses - first_pulses, sent);
       errors++;
+    end
+    begin
+      int shortest = 1 << 30;
+      for (int o = 0; o < width * height; o++) begin
+        int last = ((o / width + 1 < height) ? o / width + 1 : height - 1) * width + ((o % width + 1 < width) ? o % width + 1 : width - 1);
+        if (out_cycle[o] - beat_cycle[last] < shortest) shortest = out_cycle[o] - beat_cycle[last];
+      end
+      $display("layer %0d x %0d: at least %0d cycles from the beat of the last input pixel a depthwise pixel needs to its transfer",
+               width, height, shortest + 1);
     end
     if (width * height >= 8) begin
       $display("layer %0d x %0d: %0d steps, pixels %0d to %0d at %0.2f cycles each", width, height, steps,

@@ -40,6 +40,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_trunk.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # final report: M8 and M9 resistance for the drop analysis

@@ -34,6 +34,10 @@ foreach {stream names} [list s_axis_in $west s_axis_res $west s_axis_wgt $west m
   set_io_pin_constraint -group -order -pin_names [concat [lrange $bits 0 [expr {$half - 1}]] $controls [lrange $bits $half end]]
 }
 set_io_pin_constraint -pin_names [lsearch -all -inline -glob $west s_axis_*] -region left:$middle
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -glob $west s_axis_*] -region left:*
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -glob [lsearch -all -inline -not -exact $west rst_n] s_axis_*] -region left:*
 set_io_pin_constraint -pin_names [lsearch -all -inline -glob $east {[mi]*}] -region right:$middle
 set_io_pin_constraint -pin_names [lsearch -all -inline -glob $east scan_out*] -region right:*
+
+# rst_n enters level with the middle of the centre slot, below the keep-out, where its trunk to
+# the east strip crosses no blockage
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {($middle_bottom + $middle_top) / 2}]] -force_to_die_boundary

@@ -144,7 +144,7 @@ module ire_back #(
   );
 
   weight_write_between_reads: assert property (
-    @(posedge clk) disable iff (!rst_n) proj_wgt_write |-> psum_slot || !weight_read
+    @(posedge clk) disable iff (rst_n !== 1'b1) proj_wgt_write |-> psum_slot || !weight_read
   );
 
 endmodule

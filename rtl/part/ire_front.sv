@@ -353,6 +353,6 @@ module ire_front #(
     .out_values (dw_values)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(expansion_bias_read && depthwise_bias_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(expansion_bias_read && depthwise_bias_read));
 
 endmodule

@@ -159,6 +159,6 @@ module ire_front_expansion #(
   );
 
   // a group's sums are held until its last channel enters the requantizer
-  assert property (@(posedge clk) disable iff (!rst_n) (mac_valid && mac_last) |-> (!issue_active || issue_count == '1));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (mac_valid && mac_last) |-> (!issue_active || issue_count == '1));
 
 endmodule

@@ -96,6 +96,6 @@ module ire_front_prefetch (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) advance |-> ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance |-> ready);
 
 endmodule

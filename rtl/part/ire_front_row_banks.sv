@@ -56,6 +56,6 @@ module ire_front_row_banks (
   end
 
   // the slot schedule keeps reads and writes in separate cycles
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && |read_rows));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_enable && |read_rows));
 
 endmodule

@@ -68,6 +68,6 @@ module ire_front_sparse_encoder (
   end
 
   // a new pixel must not start while the last one waits for the output register
-  assert property (@(posedge clk) disable iff (!rst_n) (complete && !move) |-> !in_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (complete && !move) |-> !in_valid);
 
 endmodule

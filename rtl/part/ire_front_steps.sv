@@ -93,6 +93,6 @@ module ire_front_steps (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) step_valid |-> !(slot_valid[0] && slot_valid[1] && !take));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step_valid |-> !(slot_valid[0] && slot_valid[1] && !take));
 
 endmodule

@@ -69,6 +69,6 @@ module ire_front_window (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(shift && load_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(shift && load_valid));
 
 endmodule

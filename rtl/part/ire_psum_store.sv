@@ -197,15 +197,15 @@ module ire_psum_store #(
 
   // the top sends DRAIN only against a psum_ready credit
   drain_needs_credit: assert property (
-    @(posedge clk) disable iff (!rst_n) drain |-> stage_full && !drain_delay && !psum_valid
+    @(posedge clk) disable iff (rst_n !== 1'b1) drain |-> stage_full && !drain_delay && !psum_valid
   );
 
   finish_needs_reservation: assert property (
-    @(posedge clk) disable iff (!rst_n) finish |-> reserved && !writeback_full
+    @(posedge clk) disable iff (rst_n !== 1'b1) finish |-> reserved && !writeback_full
   );
 
   reserve_needs_free_buffer: assert property (
-    @(posedge clk) disable iff (!rst_n) reserve |-> !reserved
+    @(posedge clk) disable iff (rst_n !== 1'b1) reserve |-> !reserved
   );
 
 endmodule

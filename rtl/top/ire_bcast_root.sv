@@ -15,13 +15,13 @@ module ire_bcast_root (
   localparam logic [1:0] KIND_WEIGHT = 2'd1;
 
   // weight beats come only between layers and sequencer beats only during one
+  // the reset stage copies its input, so an unknown reset stays unknown
   always_ff @(posedge clk) begin
+    root_rst_n <= rst_n;
     if (!rst_n) begin
-      root_rst_n <= 1'b0;
       root_valid <= 1'b0;
       root_kind  <= 2'd0;
     end else begin
-      root_rst_n <= 1'b1;
       root_valid <= sequencer_valid | weight_valid;
       root_kind  <= sequencer_valid ? sequencer_kind : KIND_WEIGHT;
     end
@@ -31,6 +31,6 @@ module ire_bcast_root (
     root_data <= sequencer_valid ? sequencer_data : weight_data;
   end
 
-  single_source : assert property (@(posedge clk) disable iff (!rst_n) !(sequencer_valid & weight_valid));
+  single_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sequencer_valid & weight_valid));
 
 endmodule

@@ -20,15 +20,14 @@ module ire_leaf (
 
   // leaf and capture registers sit beside the partition's pin field
   always_ff @(posedge clk) begin
+    part_rst_n <= root_rst_n;
     if (!root_rst_n) begin
-      part_rst_n         <= 1'b0;
       bcast_valid        <= 1'b0;
       bcast_kind         <= 2'd0;
       capture_psum_valid <= 1'b0;
       capture_part_ready <= 1'b0;
       capture_psum_ready <= 1'b0;
     end else begin
-      part_rst_n         <= 1'b1;
       bcast_valid        <= root_valid;
       bcast_kind         <= root_kind;
       capture_psum_valid <= psum_valid;

@@ -13,7 +13,7 @@ module ire_out_fifo (
   output logic         output_taken
 );
 
-  logic [127:0] entry [2];
+  logic [1:0][127:0] entry;
   logic [1:0]   entry_last;
   logic         write_pointer;
   logic         read_pointer;
@@ -28,8 +28,12 @@ module ire_out_fifo (
   assign row_end = column == (width - 7'd1);
 
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      entry[write_pointer][16*result_index +: 16] <= result_data;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (result_valid && (write_pointer == 1'(slot)) && (result_index == 3'(index))) begin
+          entry[slot][16*index +: 16] <= result_data;
+        end
+      end
     end
     if (commit) begin
       entry_last[write_pointer] <= row_end;
@@ -74,6 +78,6 @@ module ire_out_fifo (
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(commit & (count == 2'd2) & ~load));
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(commit & (count == 2'd2) & ~load));
 
 endmodule

@@ -46,6 +46,6 @@ module ire_psum_tree (
     sum_odd  <= (pair_odd[0] + pair_odd[1]) + (pair_odd[2] + pair_odd[3]);
   end
 
-  lockstep : assert property (@(posedge clk) disable iff (!rst_n) (capture_valid == 8'd0) | (&capture_valid));
+  lockstep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (capture_valid == 8'd0) | (&capture_valid));
 
 endmodule

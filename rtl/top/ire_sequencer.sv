@@ -137,9 +137,9 @@ module ire_sequencer #(
       end
     end
 
-    step_credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    step_credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(part_ready[p] & (step_credit[p] == 2'd2) & ~issue_step));
-    psum_credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    psum_credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(psum_ready[p] & (&psum_credit[p]) & ~issue_drain));
   end
 

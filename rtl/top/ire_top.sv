@@ -283,7 +283,7 @@ module ire_top (
 
   assign s_axis_res_tready = res_ready & west_rst_n;
 
-  residual_present : assert property (@(posedge clk) disable iff (!core_rst_n) residual_pop |-> residual_valid);
+  residual_present : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) residual_pop |-> residual_valid);
 
   // weights
   ire_skid_buffer #(

@@ -28,7 +28,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # No M6 strap may cross the corridor, so M5 straps under it would be left unconnected and pdngen
 # stops (PDN-0179). A temporary M5 blockage over the corridor keeps them out. Its margin is just
 # over a VDD and VSS pair (0.312 um), because a wider one also takes the straps beside the corridor,
-# and the rails there then go more than two strap pitches without a via (PDN-0257). The rows under
+# and the rails there then go more than two strap pitches without a via. The rows under
 # the corridor are fed along their rails, and the blockage goes again after pdngen.
 set margin 0.4
 lassign $outline::corridor x0 y0 x1 y1

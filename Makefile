@@ -12,7 +12,7 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 
-.PHONY: all ci lint unit fourstate model-test vt-share part-place part-views top-place \
+.PHONY: all ci lint unit fourstate model-test vt-share part-place part-views top-place part-hygiene \
         floorplan-check floorplan-cases early signoff-bench signoff clean
 
 all: part-place part-views top-place
@@ -51,6 +51,16 @@ part-views:
 
 top-place:
 	$(MAKE) -f flow/ire_top/Makefile place
+
+# flow hygiene of the placed partition: constrained endpoints, legal cells and
+# macros, supplies in one piece
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ire_part/config.mk \
+  WORK_HOME=$(CURDIR)/build/part_flow NUM_CORES=4 DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*" \
+  -o $(CURDIR)/$(PART_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(PART_RESULTS)/1_2_yosys.sdc
+CHECK_SDC ?= $(CURDIR)/constraints/ire_part.func.sdc
+
+part-hygiene:
+	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl CHECK_STAGE=3_place CHECK_SDC=$(CHECK_SDC) RUN_LOG_NAME_STEM=3_check
 
 vt-share:
 	python3 scripts/vt_share.py $(PART_RESULTS)/3_place.def

@@ -28,10 +28,14 @@ step unit make unit
 step fourstate make fourstate
 step signoff_part_bench signoff run signoff/ire_part.toml --only lock,design,bench
 step signoff_top_bench signoff run signoff/ire_top.toml --only lock,design,bench
+step signoff_top_mutants signoff run signoff/ire_top.toml --only mutants --out build/signoff/ire_top.mutants
 step part_place make part-place
+step part_hygiene make part-hygiene
+step part_hygiene_case bash -c '! make part-hygiene CHECK_SDC=$PWD/tests/cases/hygiene_no_input_delay.sdc'
 step part_equiv make equiv-part
 step part_views make part-views
 step top_place make top-place
+step top_equiv make equiv-top
 step part_early signoff run signoff/ire_part.toml --early build/part_flow/results/asap7/ire_part/base/3_place.def
 step top_early signoff run signoff/ire_top.toml --early build/top_flow/results/asap7/ire_top/base/3_place.def
 step floorplan_check make floorplan-check

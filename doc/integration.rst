@@ -14,7 +14,8 @@ the pins and the blockages.
 Outline and port sides
 ----------------------
 
-The planned die is about 462 x 370 um. Coordinates below are taken from its
+The die is 486.97 x 389.61 um, set from the partition's outline of 146.34 x
+119.07 um (the plan had about 462 x 370 um). Coordinates below are taken from its
 lower left corner.
 
 .. list-table::
@@ -75,10 +76,10 @@ Keep-out and corridor
 ---------------------
 
 A square of 30 x 30 um is kept free for the SoC's thermal sensor and process
-monitor. It spans x = 169.8 to 199.8 um and y = 206.8 to 236.8 um, centred at
+monitor. It spans x = 179.79 to 209.79 um and y = 218.77 to 248.77 um, centred at
 40 % of the die's width and 60 % of its height. The block places no cells and
-no M1 to M7 routing within 2 um of it. A corridor 4 um wide, from x = 169.8 to
-173.8 um, runs from the keep-out to the north edge and is kept free on M6 and
+no M1 to M7 routing within 2 um of it. A corridor 4 um wide, from x = 179.79 to
+183.79 um, runs from the keep-out to the north edge and is kept free on M6 and
 M7 for the sensor's nets. The block's M8 and M9 power straps pass over the
 keep-out and the corridor.
 

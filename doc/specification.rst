@@ -625,6 +625,40 @@ west and east die edges are the strips that hold the port registers.
      - 40 % of 462, 60 % of 369.6
      - (184.8, 221.8) um
 
+.. list-table:: Sizes set from the first synthesis (RTL at commit 3a2e13e)
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - partition cell area
+     - 29,572 cells, 0.146 um2 a cell
+     - 4,327 um2
+   * - expected placed area
+     - 1.25 x 4,327 + 3,667
+     - 9,076 um2
+   * - partition core at 53 %
+     - 9,076 / 0.53, at the aspect of 138 x 112
+     - 145.26 x 117.99 um (2,690 sites by 437 rows)
+   * - partition die
+     - core plus 0.54 um on each side
+     - 146.34 x 119.07 um
+   * - top die
+     - three partitions and four channels of 11.99 um across, 1.25 times as wide as tall
+     - 486.97 x 389.61 um
+   * - horizontal channels
+     - (389.61 - 3 x 119.07) / 4, rounded to rows
+     - 8.1 um
+   * - keep-out
+     - centred at (194.79, 233.77) um
+     - x 179.79 to 209.79, y 218.77 to 248.77 um
+
+The planned figures above assumed 0.12 um2 a cell. The design came out with
+9.5 % more cells than the estimate and larger cells, so the outlines grew by
+about 5 % in each direction. The coordinates in the rest of this section are
+the planned ones; the floorplan scripts derive the real ones from the
+partition's abstract.
+
 Utilization counts cells, taps and macros over the core of the placed design.
 The partition's aspect is chosen for the top's. With vertical channels at the
 12 um limit, a partition of this area and shape makes the top 1.25 times as

@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   -o $(NETLIST) -o $(NETLIST_SDC)
 
-.PHONY: synth floorplan place report views images clean
+.PHONY: synth floorplan place report cts grt route final report_final views images clean
 synth: $(NETLIST) $(NETLIST_SDC)
 
 $(NETLIST): $(RTL) $(CONSTRAINTS) $(ROOT)/tools/synth.tcl
@@ -65,6 +65,25 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	$(MAKE) -f $(SELF) $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def report
+
+# the flow rebuilds earlier stages itself where they are stale
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+# 6_final.odb, .def (for the sign-off), .v, .spef and .gds, then the timing of both modes
+final:
+	$(ORFS) finish
+	$(MAKE) -f $(SELF) report_final
+
+report_final:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/report_final.tcl REPORT_MODE=func CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=6_report_func
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/report_final.tcl REPORT_MODE=shift CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=6_report_shift
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl

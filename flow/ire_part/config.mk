@@ -39,3 +39,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 8
 export SCAN_NO_TAIL ?= *sync*stage?0?*
+
+# clock tree: the SRAMs join the register tree after it is built, and repair
+# follows with the constraints read again (PART_SDC), both in the hooks
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export PART_SDC := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# repair margins; the top's flat timing reads hold inside the partition some ps worse
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing and finish; the SRAMs have no layout, so their cells stay empty in the GDS
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -728,7 +728,7 @@ def write_netlist(args, folder):
         executable = "openroad"
     else:
         lines.append(f"read_db {Path(args.odb).resolve()}")
-        # the router's database is not readable by openroad; the root Makefile exports the router as OPENROAD_EXE
+        # openroad can't read the router's database, so the router writes it, as the root Makefile exports it
         executable = os.environ.get("OPENROAD_EXE", "openroad")
     lines.append(f"write_verilog {target}")
     script.write_text("\n".join(lines) + "\n")
@@ -782,6 +782,8 @@ def main():
     library = read_liberty(libraries, masters)
 
     chains = read_chains(args.chains)
+    if not chains:
+        raise SystemExit(f"no chain in {args.chains}")
     scan_ins, scan_outs = module.bits(args.scan_in), module.bits(args.scan_out)
     for chain in chains:
         if f"{args.scan_in}[{chain}]" not in scan_ins or f"{args.scan_out}[{chain}]" not in scan_outs:

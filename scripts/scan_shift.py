@@ -781,6 +781,11 @@ def main():
     libraries = [PLATFORM / "lib" / "NLDM" / name.format(vt=FLAVOURS[flavour]) for flavour in sorted(flavours) for name in LIB_FILES]
     library = read_liberty(libraries, masters)
 
+    named = clocks + [item.split("=")[0] for item in args.hold]
+    missing = [port for port in named if module.directions.get(port) != "input"]
+    if missing:
+        raise SystemExit(f"{top} has no input {', '.join(missing)}")
+
     chains = read_chains(args.chains)
     if not chains:
         raise SystemExit(f"no chain in {args.chains}")

@@ -23,8 +23,10 @@ module ire_skid_buffer #(
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   // port registers
+  // a high ready means the slot at the write pointer is free, so it loads on
+  // ready alone and port_valid reaches only the pointers, not every data bit
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (port_ready) begin
       entry[write_pointer] <= port_data;
     end
   end

@@ -12,7 +12,7 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 
-.PHONY: all ci lint unit fourstate model-test vt-share part-place part-views part-view-typical top-place part-hygiene \
+.PHONY: all ci lint unit fourstate model-test vt-share part-place part-views part-view-typical top-place part-hygiene scan-shift-part scan-shift-cases \
         floorplan-check floorplan-cases early signoff-bench signoff clean
 
 all: part-place part-views top-place
@@ -71,6 +71,15 @@ CHECK_SDC ?= $(CURDIR)/constraints/ire_part.func.sdc
 
 part-hygiene:
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl CHECK_STAGE=3_place CHECK_SDC=$(CHECK_SDC) RUN_LOG_NAME_STEM=3_check
+
+# scan shift through every chain of the partition, from a stage's database
+SCAN_STAGE ?= 3_place
+scan-shift-part:
+	python3 scripts/scan_shift.py --odb $(PART_RESULTS)/$(SCAN_STAGE).odb \
+	  --chains $(PART_RESULTS)/scan_chains.txt --build build/scan/part_$(SCAN_STAGE)
+
+scan-shift-cases:
+	bash scripts/scan_shift_cases.sh
 
 vt-share:
 	python3 scripts/vt_share.py $(PART_RESULTS)/3_place.def

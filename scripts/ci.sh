@@ -33,6 +33,8 @@ step part_place make part-place
 step part_hygiene make part-hygiene
 step part_hygiene_case bash -c '! make part-hygiene CHECK_SDC=$PWD/tests/cases/hygiene_no_input_delay.sdc'
 step part_equiv make equiv-part
+step part_scan_shift make scan-shift-part
+step scan_shift_cases make scan-shift-cases
 step part_views make part-views
 step top_place make top-place
 step top_equiv make equiv-top

@@ -8,8 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.198 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M4 -width 0.120 -spacing 0.264 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.198 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M4 -width 0.120 -spacing 0.264 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}

@@ -4,8 +4,31 @@ patience = 3
 
 [files]
 synth = "build/top_flow/results/asap7/ire_top/base/1_2_yosys.v"
-def = "build/top_flow/results/asap7/ire_top/base/6_final.def"
+def = "build/top_flow/results/asap7/ire_top/base/3_place.def"
 gds = "build/top_flow/results/asap7/ire_top/base/6_final.gds"
+
+# The partitions' power, their SRAMs included, comes from their own run. The feed
+# points are the SoC's bumps, written by signoff/ire_top_sources.py from the layout.
+[power]
+workload = "+test=workload +seed=1"
+sources.VDD = [
+  ["M9", 48.070, 44.805], ["M9", 91.270, 44.805], ["M9", 145.270, 44.805], ["M9", 188.470, 44.805], ["M9", 242.470, 44.805], ["M9", 296.470, 44.805], ["M9", 339.670, 44.805], ["M9", 393.670, 44.805], ["M9", 447.670, 44.805],
+  ["M9", 48.070, 94.805], ["M9", 91.270, 94.805], ["M9", 145.270, 94.805], ["M9", 188.470, 94.805], ["M9", 242.470, 94.805], ["M9", 296.470, 94.805], ["M9", 339.670, 94.805], ["M9", 393.670, 94.805], ["M9", 447.670, 94.805],
+  ["M9", 48.070, 144.805], ["M9", 91.270, 144.805], ["M9", 145.270, 144.805], ["M9", 188.470, 144.805], ["M9", 242.470, 144.805], ["M9", 296.470, 144.805], ["M9", 339.670, 144.805], ["M9", 393.670, 144.805], ["M9", 447.670, 144.805],
+  ["M9", 48.070, 194.805], ["M9", 91.270, 194.805], ["M9", 145.270, 194.805], ["M9", 188.470, 194.805], ["M9", 242.470, 194.805], ["M9", 296.470, 194.805], ["M9", 339.670, 194.805], ["M9", 393.670, 194.805], ["M9", 447.670, 194.805],
+  ["M9", 48.070, 244.805], ["M9", 91.270, 244.805], ["M9", 145.270, 244.805], ["M9", 188.470, 244.805], ["M9", 242.470, 244.805], ["M9", 296.470, 244.805], ["M9", 339.670, 244.805], ["M9", 393.670, 244.805], ["M9", 447.670, 244.805],
+  ["M9", 48.070, 294.805], ["M9", 91.270, 294.805], ["M9", 145.270, 294.805], ["M9", 188.470, 294.805], ["M9", 242.470, 294.805], ["M9", 296.470, 294.805], ["M9", 339.670, 294.805], ["M9", 393.670, 294.805], ["M9", 447.670, 294.805],
+  ["M9", 48.070, 344.805], ["M9", 91.270, 344.805], ["M9", 145.270, 344.805], ["M9", 188.470, 344.805], ["M9", 242.470, 344.805], ["M9", 296.470, 344.805], ["M9", 339.670, 344.805], ["M9", 393.670, 344.805], ["M9", 447.670, 344.805],
+]
+sources.VSS = [
+  ["M9", 45.470, 44.805], ["M9", 88.670, 44.805], ["M9", 142.670, 44.805], ["M9", 196.670, 44.805], ["M9", 239.870, 44.805], ["M9", 293.870, 44.805], ["M9", 347.870, 44.805], ["M9", 391.070, 44.805], ["M9", 445.070, 44.805],
+  ["M9", 45.470, 94.805], ["M9", 88.670, 94.805], ["M9", 142.670, 94.805], ["M9", 196.670, 94.805], ["M9", 239.870, 94.805], ["M9", 293.870, 94.805], ["M9", 347.870, 94.805], ["M9", 391.070, 94.805], ["M9", 445.070, 94.805],
+  ["M9", 45.470, 144.805], ["M9", 88.670, 144.805], ["M9", 142.670, 144.805], ["M9", 196.670, 144.805], ["M9", 239.870, 144.805], ["M9", 293.870, 144.805], ["M9", 347.870, 144.805], ["M9", 391.070, 144.805], ["M9", 445.070, 144.805],
+  ["M9", 45.470, 194.805], ["M9", 88.670, 194.805], ["M9", 142.670, 194.805], ["M9", 196.670, 194.805], ["M9", 239.870, 194.805], ["M9", 293.870, 194.805], ["M9", 347.870, 194.805], ["M9", 391.070, 194.805], ["M9", 445.070, 194.805],
+  ["M9", 45.470, 244.805], ["M9", 88.670, 244.805], ["M9", 142.670, 244.805], ["M9", 196.670, 244.805], ["M9", 239.870, 244.805], ["M9", 293.870, 244.805], ["M9", 347.870, 244.805], ["M9", 391.070, 244.805], ["M9", 445.070, 244.805],
+  ["M9", 45.470, 294.805], ["M9", 88.670, 294.805], ["M9", 142.670, 294.805], ["M9", 196.670, 294.805], ["M9", 239.870, 294.805], ["M9", 293.870, 294.805], ["M9", 347.870, 294.805], ["M9", 391.070, 294.805], ["M9", 445.070, 294.805],
+  ["M9", 45.470, 344.805], ["M9", 88.670, 344.805], ["M9", 142.670, 344.805], ["M9", 196.670, 344.805], ["M9", 239.870, 344.805], ["M9", 293.870, 344.805], ["M9", 347.870, 344.805], ["M9", 391.070, 344.805], ["M9", 445.070, 344.805],
+]
 
 [[mode]]
 name = "func"
@@ -31,7 +54,7 @@ model = ["models/fakeram_32x46.sv"]
 name = "ire_part"
 lef = "build/part_flow/results/asap7/ire_part/base/ire_part.lef"
 gds = "build/part_flow/results/asap7/ire_part/base/6_final.gds"
-lib = { slow = "build/part_flow/results/asap7/ire_part/base/ire_part_slow.lib", fast = "build/part_flow/results/asap7/ire_part/base/ire_part_fast.lib" }
+lib = { slow = "build/part_flow/results/asap7/ire_part/base/ire_part_slow.lib", fast = "build/part_flow/results/asap7/ire_part/base/ire_part_fast.lib", typical = "build/part_flow/results/asap7/ire_part/base/ire_part_typical.lib" }
 report = "build/signoff/ire_part/report.json"
 
 # the SoC's drive and load at every port, and the budgets of mode shift: the
@@ -70,3 +93,74 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops, lockup latches and chains are put in after placement"
+
+# crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.start_request", "u_layer_ctrl.start_acknowledge"]
+reason = "start request into clk and acknowledge into pclk, each through a two-stage ire_sync cleared by the reset of the domain that drives it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.irq_level"]
+stages = 3
+reason = "interrupt level, one pclk register, into a three-stage ire_sync whose last stage is the irq output register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.width", "u_apb_regs.height", "u_apb_regs.zero_point", "u_apb_regs.relu6"]
+to = ["u_layer_ctrl.width", "u_layer_ctrl.height", "u_layer_ctrl.residual_zero", "u_layer_ctrl.output_zero", "u_layer_ctrl.expansion_clamp", "u_layer_ctrl.depthwise_clamp"]
+reason = "configuration words, refused for writes while the request is high, sampled once per layer under the synchronized request and discarded if it falls within the three-cycle wait"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage", "u_west_reset_sync.stage", "u_east_reset_sync.stage", "u_apb_regs.u_core_state_sync.stage", "u_apb_regs.u_acknowledge_sync.stage"]
+modes = ["func"]
+reason = "rst_n clears the three clk reset synchronizers, the pclk reset synchronizer that gives STATUS.CORE_RESET, and the acknowledge synchronizer, which carries a signal that the same reset holds low"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage", "u_layer_ctrl.u_request_sync.stage", "u_irq_sync.stage"]
+modes = ["func"]
+reason = "presetn clears the pclk reset synchronizer and the request and interrupt synchronizers, whose inputs the same reset holds low"
+
+# Synthesis builds the test bypass of u_apb_reset_sync as an OA222 that also holds the
+# consensus term (~presetn | ~stage[1]). With test_mode at 0 that term never decides the
+# output, so presetn reaches these registers only through the synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_apb_regs.start_request", "u_apb_regs.acknowledged", "u_apb_regs.done", "u_apb_regs.done_enable", "u_apb_regs.irq_level", "u_apb_regs.width", "u_apb_regs.height", "u_apb_regs.zero_point", "u_apb_regs.relu6", "u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr", "u_apb_regs.write_allowed"]
+modes = ["func"]
+reason = "a redundant consensus term of the pclk reset synchronizer's bypass gate, which test_mode at 0 leaves without effect on the synchronous APB reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode hands both resets straight to the registers of their domains, so the tester drives them as scan-controlled inputs, bounded by one shift period"
+
+# scan chains through the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "the partitions' scan inputs reach only their scan flops' scan data pins, which scan_en at 0 deselects"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.scan_out"]
+to = ["scan_lockup_*"]
+modes = ["func"]
+reason = "a partition gates its scan outputs with scan_en, so they stay 0 with scan_en at 0"
+
+[[crossing]]
+scheme = "other"
+from = ["u_part*.scan_out"]
+to = ["scan_lockup_*"]
+modes = ["shift"]
+reason = "shift path from a partition's last chain register on clk into the top's lockup latch on clk; the partition's view is written with scan_en held at 0, so it gives scan_out no clock arc"

@@ -164,3 +164,24 @@ from = ["u_part*.scan_out"]
 to = ["scan_lockup_*"]
 modes = ["shift"]
 reason = "shift path from a partition's last chain register on clk into the top's lockup latch on clk; the partition's view is written with scan_en held at 0, so it gives scan_out no clock arc"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that scan stitching puts at every change of level along a chain, because the partitions' clock pins are driven early"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word aligned, and bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field reaches above bit 15, and bits outside the fields ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_in_tlast", "s_axis_res_tlast"]
+reason = "the pixel and residual streams' tlast is accepted and not used"

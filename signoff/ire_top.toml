@@ -89,10 +89,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops, lockup latches and chains are put in after placement"
+reason = "the scan flops, lockup latches and chains are put in after placement; the chains pass through the partitions' scan inputs, which the RTL ties to 0 and which the partition's own proof shows unread with scan_en at 0"
 
 # crossings between clk and pclk
 [[crossing]]

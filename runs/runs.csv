@@ -7,3 +7,16 @@ top-place-regions,aa5e544,ire_top,3_place,-81.0,-152.6,,,,,16091,edge strips cut
 top-place-trunk,818cd74,ire_top,3_place,-45.3,-51.7,,,,,16013,reset trunk of four kept buffers
 ci-92ca018-part,92ca018,ire_part,3_place,34.4,0,-5.8,,,,32649,clean clone; hold at FF before the tree; 28328 cells synthesized
 ci-92ca018-top,92ca018,ire_top,3_place,-23.1,-32.2,9.6,,,,27205,clean clone; 16013 cells synthesized; one path from s_axis_in_tvalid
+part-sram-leaf,d675317,ire_part,4_cts,28.6,0,10.1,,,8754,,SRAM clock pins on the nearest leaf net; bank 2 clocked 90 ps after its registers; hooks not yet committed; not routed
+part-first,fc458b7,ire_part,4_cts,37.5,0,10.1,,,,,each SRAM clock pin on a BUFx12f of its own; 408 hold buffers
+part-first,fc458b7,ire_part,5_1_grt,23.2,0,10.6,0,,8810,,271 hold buffers more
+part-first,fc458b7,ire_part,5_route,,,,,0,8810,,
+part-first,fc458b7,ire_part,6_final,32.6,0,10.8,,0,8810,31243,cells without taps and fill; area with macros
+part-first,fc458b7,ire_part,signoff,36.8,0,10.4,,0,,31243,FAIL ir 2.34 % (at most 1); port_buffers on scan_en and scan_out; unread test_mode; mutants; gatesim reset_core
+part-grid54,7283a3b,ire_part,3_place,8.4,0,4.7,,,8700,32694,hold with the ideal clock; cells with taps
+part-grid54,7283a3b,ire_part,4_cts,22.5,0,10.0,,,8747,,skew 12.9 ps; 414 hold buffers
+part-grid54,7283a3b,ire_part,5_1_grt,26.1,0,11.1,0,,8797,,410 hold buffers more
+part-grid54,7283a3b,ire_part,5_route,,,,,0,8797,,
+part-grid54,7283a3b,ire_part,6_final,32.8,0,9.7,,0,8797,31160,cells without taps and fill; area with macros
+part-grid54,7283a3b,ire_part,signoff,38.9,0,9.4,,0,,31160,ir 0.73 %; FAIL mutants; structure (test_mode listed since); record
+part-grid54,380937e,ire_part,signoff,38.9,0,9.4,,0,,31160,same layout with test_mode listed; SIGNOFF OPEN with mutants pending; ir 0.73 %; figures recorded in runs/signoff.csv

@@ -23,6 +23,7 @@ module ire_tb;
   real clk_period = 0.941;
   real clk_high = 0.471;
   real pclk_phase = 1.0;
+  real pclk_period = 5.0;
   bit clocks_ready = 1'b0;
 
   // design ports
@@ -110,6 +111,7 @@ module ire_tb;
   bit armed = 1'b0;
   realtime core_change_time = 0.0;
   realtime apb_rise_time = 0.0;
+  realtime apb_fall_time = 0.0;
   realtime apb_done_time = 0.0;
 
   // stream sources and sink
@@ -158,6 +160,10 @@ module ire_tb;
   int wgt_beats = 0;
   int wgt_first_edge = 0;
 
+  // clk edge after rst_n rose of each transfer, plus 100000 for residual and 200000 for output beats
+  bit log_edges = 1'b0;
+  int edge_log[$];
+
   // irq against the register model: 0, 1, or 2 for either
   int irq_expect = 2;
   longint irq_deadline = 0;
@@ -198,10 +204,12 @@ module ire_tb;
       begin
         #(pclk_phase);
         forever begin
+          real period;
+          period = pclk_period;
           pclk = 1'b1;
-          #(PCLK_PERIOD / 2.0);
+          #(period / 2.0);
           pclk = 1'b0;
-          #(PCLK_PERIOD / 2.0);
+          #(period / 2.0);
         end
       end
     join
@@ -260,6 +268,7 @@ module ire_tb;
           fail("bench: input source out of step");
         in_count++;
         progress_cycle = cycle;
+        if (log_edges) edge_log.push_back(edge_number);
       end
       if (s_axis_res_tvalid && s_axis_res_tready) begin
         if (!layer_active || layer_abandoned || res_count >= layer.pixels())
@@ -268,6 +277,7 @@ module ire_tb;
           fail("bench: residual source out of step");
         res_count++;
         progress_cycle = cycle;
+        if (log_edges) edge_log.push_back(100000 + edge_number);
       end
 
       // output beats against the model
@@ -285,6 +295,7 @@ module ire_tb;
           last_out_cycle = cycle;
           out_count++;
           progress_cycle = cycle;
+          if (log_edges) edge_log.push_back(200000 + edge_number);
           if (out_count == layer.pixels()) begin
             layer_done = 1'b1;
             if (irq_expect == 0 && irq_enabled) irq_expect = 2;
@@ -396,6 +407,13 @@ module ire_tb;
   // pclk edges from a time up to the edge that completed the last apb transfer
   function automatic int pclk_edges_since(realtime when);
     return int'($floor((apb_done_time - when) / PCLK_PERIOD)) + 1;
+  endfunction
+
+  // the core sees a request through two flip-flops, samples at the next edge and waits 3 cycles
+  function automatic realtime sixth_clk_edge(realtime raised);
+    real first;
+    first = $ceil((raised - (clk_period - clk_high) - 0.001) / clk_period);
+    return (clk_period - clk_high) + (first + 5.0) * clk_period;
   endfunction
 
   // apb master
@@ -546,6 +564,7 @@ module ire_tb;
   task automatic assert_apb_reset();
     while (edge_distance(pclk_phase, PCLK_PERIOD) < 0.3) #0.1;
     presetn = 1'b0;
+    apb_fall_time = $realtime;
     irq_expect = 2;
     irq_enabled = 1'b0;
     irq_done = 1'b0;
@@ -821,7 +840,7 @@ module ire_tb;
     ire_layer sample;
     ire_layer next;
     int shapes_a[7][2] = '{'{1, 1}, '{2, 1}, '{3, 1}, '{1, 2}, '{2, 2}, '{3, 2}, '{80, 2}};
-    int shapes_b[4][2] = '{'{80, 1}, '{3, 3}, '{1, 3}, '{2, 4}};
+    int shapes_b[6][2] = '{'{80, 1}, '{3, 3}, '{1, 3}, '{2, 4}, '{3, 11}, '{1, 21}};
     int saturated[3];
     int negative;
     int ties;
@@ -1104,6 +1123,18 @@ module ire_tb;
     clear_done();
     clk_cycles(10);
     set_layer(null);
+
+    // a 1 x 1 layer ends before a slow pclk side takes its request back
+    next = new_layer(1, 1, 1'b0);
+    configure(next);
+    pclk_period = 40 * PCLK_PERIOD;
+    @(posedge pclk);
+    start_layer(next);
+    finish_layer();
+    pclk_period = PCLK_PERIOD;
+    @(posedge pclk);
+    next = same_config(next);
+    run_layer(next);
   endtask
 
   // the first weight beat after rst_n rises is taken at the ninth clk edge
@@ -1140,6 +1171,53 @@ module ire_tb;
     span = int'(started_cycle - start_cycle);
     finish_layer();
     $display("start handshake: %0d clk cycles from the START write to the first tready", span);
+  endtask
+
+  // the same layer started at the same clk edge after two core resets moves every beat at the same edges
+  task automatic check_repeatable(ire_layer sample);
+    int seen[2][$];
+    configure(sample);
+    for (int trial = 0; trial < 2; trial++) begin
+      off_clk_edge();
+      assert_core_reset();
+      clk_cycles(32);
+      #(clk_period * 0.3);
+
+      // the resets end on edges of either parity since time 0
+      if (cycle % 2 != trial) begin
+        @(posedge clk);
+        #(clk_period * 0.3);
+      end
+      release_core_reset();
+
+      // a START held back by an open packet begins when the packet closes at a chosen edge
+      offer_weight_now({1'b0, ire_model::header(5, 8'hFF, 0)});
+      gate_on_start = 1'b1;
+      edge_log.delete();
+      log_edges = 1'b1;
+      repeat (4) @(posedge pclk);
+      start_layer(sample);
+      while (rise_edges < 199) begin
+        @(posedge clk);
+        #(clk_period * 0.1);
+      end
+      if (layer_started) fail("a layer starts while a weight packet is open");
+      wgt_queue.push_back({1'b1, rng.next(), rng.next()});
+      finish_layer();
+      log_edges = 1'b0;
+      gate_on_start = 1'b0;
+      seen[trial] = edge_log;
+    end
+    if (seen[0].size() != 3 * sample.pixels() || seen[1].size() != seen[0].size())
+      fail($sformatf("bench: %0d and %0d transfers logged for a layer of %0d pixels", seen[0].size(), seen[1].size(), sample.pixels()));
+    foreach (seen[0][i]) begin
+      if (seen[0][i] != seen[1][i])
+        fail($sformatf("transfer %0d of the same layer (%s) is at clk edge %0d after one core reset and at %0d after another",
+                       i, seen[0][i] >= 200000 ? "output" : seen[0][i] >= 100000 ? "residual" : "input",
+                       seen[0][i] % 100000, seen[1][i] % 100000));
+    end
+    $display("repeatable: %0d transfers of a %0dx%0d layer at the same clk edges after two core resets, the last at edge %0d",
+             seen[0].size(), sample.width, sample.height, seen[0][$] % 100000);
   endtask
 
   // core reset alone
@@ -1251,6 +1329,9 @@ module ire_tb;
       set_layer(null);
     end
     gate_on_start = 1'b0;
+    check_repeatable(same_config(next));
+    check_repeatable(new_layer(2, 4, 1'b0));
+    check_repeatable(new_layer(16, 2, 1'b0));
     next = same_config(next);
     configure(next);
     start_layer(next);
@@ -1264,6 +1345,8 @@ module ire_tb;
     int span;
     int ran;
     int cancelled;
+    real latest_cancelled;
+    real earliest_ran;
     power_on();
     next = new_layer(8, 3, 1'b1);
     plan_weights(next);
@@ -1325,11 +1408,18 @@ module ire_tb;
     gate_on_start = 1'b1;
     ran = 0;
     cancelled = 0;
-    for (int k = 0; k <= span + 24; k++) begin
+    latest_cancelled = 0.0;
+    earliest_ran = 1.0e6;
+    for (int k = 0; k <= span + 24 + 7; k++) begin
+      realtime raised;
+      realtime latest;
       probe = new_layer(2, 1, 1'b0);
       configure(probe);
       start_layer(probe);
-      #(k * clk_period + clk_period * real'(rng.range(10, 90)) / 100.0);
+      raised = apb_done_time;
+      latest = sixth_clk_edge(raised);
+      if (k <= span + 24) #(k * clk_period + clk_period * real'(rng.range(10, 90)) / 100.0);
+      else #(raised + (4.2 + 0.3 * (k - span - 25)) * clk_period - $realtime);
       assert_apb_reset();
       #(4 * PCLK_PERIOD);
       release_apb_reset();
@@ -1340,9 +1430,14 @@ module ire_tb;
       clk_cycles(60);
       if (layer_started) begin
         if (!layer_done) fail("a layer acknowledged before the APB reset did not finish");
+        if (apb_fall_time < latest - 0.001)
+          fail($sformatf("a START ran although presetn fell %0.3f ns after the request rose, before the sixth clk edge at %0.3f ns, where the core can acknowledge at the earliest",
+                         apb_fall_time - raised, latest - raised));
+        earliest_ran = apb_fall_time - raised < earliest_ran ? apb_fall_time - raised : earliest_ran;
         ran++;
       end else begin
         if (in_count != 0 || res_count != 0 || out_count != 0) fail("bench: beats moved without a layer");
+        latest_cancelled = apb_fall_time - raised > latest_cancelled ? apb_fall_time - raised : latest_cancelled;
         cancelled++;
       end
       read_expect(IRQ_STATUS, 32'h0);
@@ -1352,7 +1447,8 @@ module ire_tb;
       set_layer(null);
     end
     gate_on_start = 1'b0;
-    $display("apb reset sweep: %0d layers ran on their sampled values, %0d starts were cancelled", ran, cancelled);
+    $display("apb reset sweep: %0d layers ran on their sampled values, %0d starts were cancelled; presetn fell %0.2f clk cycles after the request at the latest cancel, %0.2f at the earliest run",
+             ran, cancelled, latest_cancelled / clk_period, earliest_ran / clk_period);
     next = same_config(next);
     configure(next);
     start_layer(next);

@@ -93,7 +93,7 @@ report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/report_place.tcl REPORT_MODE=shift CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=3_report_shift
 
 # views for the top, from the latest stage (VIEW_SOURCE), each corner in a session of its own
-VIEW_SOURCE ?= 3_place
+VIEW_SOURCE ?= 6_final
 VIEW_SDC := $(RESULTS)/ire_part_views.sdc
 VIEW_LEF := $(RESULTS)/ire_part.lef
 VIEW_PINS := 205
@@ -101,6 +101,9 @@ VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/views.tcl VIEW_SOURCE=$(
 
 views: $(VIEW_LEF) $(RESULTS)/ire_part_slow.lib $(RESULTS)/ire_part_fast.lib
 	tclsh $(ROOT)/flow/ire_part/views_check.tcl $(VIEW_PINS) $^
+
+$(RESULTS)/6_final.odb:
+	$(MAKE) -f $(SELF) final
 
 $(VIEW_SDC): $(ROOT)/constraints/ire_part.func.sdc $(ROOT)/constraints/ire_part.common.sdc $(ROOT)/flow/ire_part/view_sdc.tcl
 	mkdir -p $(RESULTS)

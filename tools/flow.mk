@@ -5,3 +5,6 @@ export OPENROAD_EXE ?= /usr/local/bin/laypnr
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 SYNTH_EXE ?= /usr/local/bin/gatesyn
 SYNTH_CMD = $(SYNTH_EXE) $(abspath $(TOOLS_DIR))/synth.tcl
+
+# the router's own settings, which layout hooks source where the variable is set
+export ROUTER_SETTINGS_TCL ?= $(abspath $(TOOLS_DIR))/router_settings.tcl

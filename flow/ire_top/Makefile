@@ -3,20 +3,26 @@ ROOT := $(abspath $(dir $(SELF))/../..)
 include $(ROOT)/tools/flow.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS := 4
+THREADS := 6
 WORK := $(ROOT)/build/top_flow
 RESULTS := $(WORK)/results/asap7/ire_top/base
 REPORTS := $(WORK)/reports/asap7/ire_top/base
 LOGS := $(WORK)/logs/asap7/ire_top/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-PART_VIEWS ?= $(ROOT)/build/part_flow/results/asap7/ire_part/base
+# The partition's views, chain list and GDS are copied from its flow (make part-views), so that
+# one layout of the top sees one version of them while the partition's flow runs on.
+PART_SOURCE ?= $(ROOT)/build/part_flow/results/asap7/ire_part/base
+PART_VIEWS ?= $(WORK)/part_views
+PART_FILES := ire_part.lef ire_part_slow.lib ire_part_fast.lib 6_final.gds scan_chains.txt
 PART_LEF ?= $(PART_VIEWS)/ire_part.lef
 PART_SLOW_LIB ?= $(PART_VIEWS)/ire_part_slow.lib
 PART_FAST_LIB ?= $(PART_VIEWS)/ire_part_fast.lib
 
-# cells that the platform bars, and the flops with Q, which have no scan twin
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# cells that the platform bars, and the flops with Q, which have no scan twin;
+# synthesis also leaves out the scan flops, which layout then sizes freely
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
 
 # synthesis at the slow corner, in the three threshold flavours the flow loads, with the
 # partition as its timing view
@@ -31,6 +37,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART_LEF)
 RTL ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
 CONSTRAINTS := $(ROOT)/constraints/ire_top.func.sdc
+FLOW_CONSTRAINTS := $(ROOT)/constraints/ire_top.flow.sdc
 
 NETLIST := $(RESULTS)/1_2_yosys.v
 NETLIST_SDC := $(RESULTS)/1_2_yosys.sdc
@@ -39,30 +46,37 @@ NETLIST_SDC := $(RESULTS)/1_2_yosys.sdc
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/ire_top/config.mk WORK_HOME=$(WORK) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
-  PART_LEF=$(PART_LEF) PART_SLOW_LIB=$(PART_SLOW_LIB) PART_FAST_LIB=$(PART_FAST_LIB) \
+  PART_VIEWS=$(PART_VIEWS) PART_LEF=$(PART_LEF) PART_SLOW_LIB=$(PART_SLOW_LIB) PART_FAST_LIB=$(PART_FAST_LIB) \
   -o $(NETLIST) -o $(NETLIST_SDC)
 
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_place
 
-.PHONY: synth floorplan place report images picture clean
+.PHONY: part-views synth floorplan place report cts grt route final images picture clean
+part-views:
+	mkdir -p $(PART_VIEWS)
+	cd $(PART_SOURCE) && cp -p $(PART_FILES) $(PART_VIEWS)/
+	cd $(PART_VIEWS) && md5sum $(PART_FILES) > views.md5 && cat views.md5
+
 synth: $(NETLIST) $(NETLIST_SDC)
 
 $(NETLIST): $(RTL) $(CONSTRAINTS) $(PART_LEF) $(PART_SLOW_LIB) $(ROOT)/tools/synth.tcl
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	SYNTH_TOP=ire_top SYNTH_FILES="$(RTL)" SYNTH_SDC=$(CONSTRAINTS) \
 	SYNTH_LIBS="$(SS_LIBS)" SYNTH_EXTRA_LIBS="$(PART_SLOW_LIB)" SYNTH_LEFS="$(LEFS)" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
 	SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(REPORTS) \
 	$(SYNTH_CMD) > $(LOGS)/synth.log 2>&1 || (tail -30 $(LOGS)/synth.log; exit 1)
 	mv $@.tmp $@
 	# a new netlist makes every later stage stale
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
 
-# the flow reads the constraints from their own folder, so that the files they source are found
-$(NETLIST_SDC): $(CONSTRAINTS)
+# the flow reads the layout constraints from their own folder, so that the files they source are found
+$(NETLIST_SDC): $(CONSTRAINTS) $(FLOW_CONSTRAINTS)
 	mkdir -p $(RESULTS)
-	echo "source $(CONSTRAINTS)" > $@
+	echo "source $(FLOW_CONSTRAINTS)" > $@
+	# the flow is told that this file is old, so the stages that read the constraints go here
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -72,13 +86,33 @@ place: floorplan
 	$(ORFS) place
 	$(MAKE) -f $(SELF) $(foreach stage,$(filter 3_%,$(STAGES)),$(RESULTS)/$(stage).def) report
 
+# the flow rebuilds earlier stages itself where they are stale
+cts:
+	$(ORFS) cts
+	$(MAKE) -f $(SELF) report-4_cts
+
+grt:
+	$(ORFS) grt
+	$(MAKE) -f $(SELF) report-5_1_grt
+
+route:
+	$(ORFS) route
+
+# 6_final.odb, .def (for the sign-off), .v, .spef and the GDS with the partitions merged, then
+# the timing of both modes
+final:
+	$(ORFS) finish
+	$(MAKE) -f $(SELF) report-6_final-func report-6_final-shift
+
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
 
 # timing after global placement, and after buffering, setup repair and legalization
-report:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report_place.tcl REPORT_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_report_place_gp
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report_place.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report_place
+report: report-3_3_place_gp report-3_place
+
+report-%:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report.tcl REPORT_STAGE=$(word 1,$(subst -, ,$*)) \
+	  REPORT_MODE=$(word 2,$(subst -, ,$*)) CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=report_$*
 
 # pictures come from openroad, which reads the router's DEF
 IMAGE_RUN = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

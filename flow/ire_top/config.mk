@@ -6,10 +6,10 @@ export DESIGN_NICKNAME = ire_top
 export PLATFORM = asap7
 
 export VERILOG_FILES = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
-export SDC_FILE = $(ROOT)/constraints/ire_top.func.sdc
+export SDC_FILE = $(ROOT)/constraints/ire_top.flow.sdc
 
-# the partition enters as its abstract and timing views, from the partition's flow
-PART_VIEWS ?= $(ROOT)/build/part_flow/results/asap7/ire_part/base
+# the partition enters as its abstract and timing views, copied from the partition's flow
+PART_VIEWS ?= $(ROOT)/build/top_flow/part_views
 PART_LEF ?= $(PART_VIEWS)/ire_part.lef
 PART_SLOW_LIB ?= $(PART_VIEWS)/ire_part_slow.lib
 PART_FAST_LIB ?= $(PART_VIEWS)/ire_part_fast.lib
@@ -26,7 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_FAST_LIB)
 # floorplan, sized from the partition's outline
 export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl $(PART_LEF) die)
 export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl $(PART_LEF) core)
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/keepout.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -37,11 +37,33 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_PART_CHAINS ?= $(PART_VIEWS)/scan_chains.txt
+export SCAN_NO_TAIL ?= *sync*stage?0?*
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_trunk.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree: repair follows with the constraints read again (TOP_SDC) in the hook
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL ?= $(FLOW_DIR)/cts_repair.tcl
+export TOP_SDC := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 16
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+
+# the partitions' layout joins the top's in the GDS; their SRAMs have none
+export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # final report: M8 and M9 resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

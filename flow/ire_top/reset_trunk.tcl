@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] router_settings.tcl]
+
 source [file join [file dirname [info script]] outline.tcl]
 outline::from_database
 

@@ -225,8 +225,8 @@ module ire_tb;
     cycle <= cycle + 1;
 
     if (armed) begin
-      // quiet ports in and after reset
-      if (edge_number <= 8 && (s_axis_in_tready || s_axis_res_tready || s_axis_wgt_tready || m_axis_out_tvalid))
+      // quiet ports in and after reset; test mode skips the reset synchronizers
+      if (edge_number <= (test_mode ? 0 : 8) && (s_axis_in_tready || s_axis_res_tready || s_axis_wgt_tready || m_axis_out_tvalid))
         fail($sformatf("a tready or tvalid output is high at clk edge %0d after rst_n rose (0: rst_n low)", edge_number));
       if (s_axis_wgt_tready && (s_axis_in_tready || s_axis_res_tready || m_axis_out_tvalid))
         fail("s_axis_wgt_tready is high together with a layer's stream handshake");
@@ -990,6 +990,8 @@ module ire_tb;
     bit [11:0] unmapped[6];
     bit [31:0] bad_widths[3] = '{32'd0, 32'd81, 32'd127};
     bit error;
+    bit busy;
+    bit core_reset;
     power_on();
     expect_defaults();
     expect_status(1'b0, 1'b0);
@@ -1133,6 +1135,24 @@ module ire_tb;
     finish_layer();
     pclk_period = PCLK_PERIOD;
     @(posedge pclk);
+    next = same_config(next);
+    run_layer(next);
+
+    // test mode hands rst_n straight through, so STATUS.CORE_RESET falls in the first read after it rises
+    test_mode = 1'b1;
+    off_clk_edge();
+    assert_core_reset();
+    clk_cycles(32);
+    expect_status(1'b0, 1'b1);
+    @(posedge pclk);
+    #(1.0);
+    while (edge_distance(clk_period - clk_high, clk_period) < 0.1) #0.05;
+    release_core_reset();
+    read_status(busy, core_reset, 1'b1);
+    if (core_reset) fail("STATUS.CORE_RESET reads 1 in test mode, in a read that began after rst_n rose");
+    clk_cycles(40);
+    test_mode = 1'b0;
+    clk_cycles(10);
     next = same_config(next);
     run_layer(next);
   endtask

@@ -31,17 +31,17 @@ here are named by what they do.
      - Because the banks rotate before a row's last pixel is written, that pixel goes to the wrong bank and a later window reads an old slot. At the start of a row a window needs 18 bank reads, twice the 9 that were counted.
      - serious
      - Each pixel carries its bank number, late writes and reads share a bank's port by a fixed slot schedule, and the access count allows for 18 reads when a row starts.
-     - Bench runs at the maximum width with many row changes, compared with the model, and an assertion that a bank is never read and written in the same cycle.
+     - The bench's shape runs (``test=shapes``) at the maximum width with many row changes, compared with the model, and an assertion in the row banks that a bank is never read and written in the same cycle.
    * - R4
      - A start carried by a toggle synchronizer can appear or vanish when one domain alone is reset. An APB reset during a layer returns the toggle to its old value, a core reset alone sees a stale toggle again, and a start written during a core reset is lost whenever an odd number of starts came before.
      - serious
      - The start crosses by a four-phase request and acknowledge, and a start written while the core is in reset is refused with ``apb_pslverr``.
-     - The bench's reset runs (``test=resets``), which reset each domain alone during a layer and both at once, and start a layer in the first cycle after each reset.
+     - The bench's reset runs (``test=reset_core``, ``test=reset_apb``, ``test=reset_both``), which reset each domain alone during a layer and both at once, and start a layer in the first cycle after each reset.
    * - R5
      - At widths 1 and 2 a window needs a slot that has not been written yet, and a layer of height 1 waits forever for its second row.
      - serious
      - The depthwise stage waits for a flag on each bank that marks a finished row, a layer begins with ``min(H, 2) x W`` fill steps, and the rate applies from width 3.
-     - Bench runs with widths 1, 2 and 3 and with heights 1 and 2.
+     - The bench's shape runs (``test=shapes``), with widths 1, 2, 3 and 80 and heights 1 to 4, 11 and 21.
    * - R6
      - The test ports and the chains disagree. The 16 top chains take up all 64 partition chains with no port left for the ``pclk`` registers, the partition lacks ``test_mode``, and a ``scan_en`` registered at the boundary would switch partway through a shift.
      - serious
@@ -56,22 +56,22 @@ here are named by what they do.
      - If the projection and the residual also kept their zero at code 0, every negative output would be clipped, as if the layer ended in a ReLU that it does not have.
      - serious
      - Zero points of 8 bits apply to the input, the residual and the output, and the arithmetic is signed up to a single clamp at the end.
-     - Cases in the model and the bench with negative projection sums and zero points other than 0.
+     - The model's checks (``tests/test_model.py``) and the bench's shape runs, with negative projection sums and zero points other than 0.
    * - R9
      - An expansion sum plus a 24-bit bias can overflow and wrap, for example 8,000,000 plus 522,240.
      - minor
      - Every bias add saturates.
-     - A bench case with the largest bias.
+     - The bench's shape runs, which saturate each of the three bias adds, and the model's checks.
    * - R10
      - An outline of 120 x 98 um gives 0.095 um2 a cell at 53 %, while cells take about 0.12 um2 before scan, clock tree and repair add to them, so placement would end at 58 to 63 %.
      - serious
-     - The outline is derived from the expected placed area, which gives about 138 x 112 um for the partition and about 462 x 370 um for the top.
-     - The floorplan check in CI, which measures the placed design's utilization, aspect, channels and keep-out.
+     - The outline is derived from the expected placed area. With the first synthesis's 29,572 cells it is 146.34 x 119.07 um for the partition and 486.97 x 389.61 um for the top.
+     - The floorplan check in CI (``make floorplan-check``), which measures the placed design's utilization, aspect, channels and keep-out, and the sign-off's placement figures.
    * - R11
      - Where the M6 to M7 corridor crosses TM, the top loses its vias to the partition's M5 straps, and that area falls outside both levels' drop analyses.
      - minor
      - The corridor starts at the keep-out's western edge and so crosses TM's western column of row banks, whose M4 supply pins feed the partition's grid from the sides.
-     - The floorplan check, which holds the corridor in place, and the top's drop run.
+     - The floorplan check, which holds the corridor in place, and the top's sign-off drop check.
    * - R12
      - With a 520 ps input delay the weight stream has 391 ps to its first register, while the plan gave 441 ps.
      - minor
@@ -81,24 +81,24 @@ here are named by what they do.
      - A core reset during the start handshake leaves the request high, and the core reruns the aborted layer once it leaves reset.
      - serious
      - A core reset cancels every earlier start. The APB side drops its request when it sees the synchronized core reset, and after the reset the core must see the request low before it accepts one.
-     - The bench's reset runs (``test=resets``).
+     - The bench's run ``test=reset_core``, which sweeps a core reset over every cycle of the handshake and checks that no layer starts by itself.
    * - R14
      - Port, leaf and capture registers sit in channel and edge-strip rows under 14 um, which get no well taps.
      - serious
      - The top's floorplan places at least one tap in every row segment and stops with an error when a segment has none.
-     - The tap check in the top's floorplan script, and the sign-off placement check.
+     - The tap check in the top's floorplan script (``tapcell.tcl``), the floorplan check's tap item, and the sign-off placement check.
    * - R15
      - With partial sums buffered for only two pixels, no queue depth meets the rate when zeros cluster.
      - serious
      - A partial-sum store of 16 pixels uses the 96 spare words of the projection weight macro.
-     - The cycle model's clustered-zero case and the workload run (``test=workload``).
+     - The cycle model's clustered-zero cases, including this one (``python3 model/ire_cycle.py --report``), and the workload run (``test=workload``).
    * - R16
      - A ``psum_ready`` level that is stale by the time the sequencer reads it lets the top drain a pixel that a partition has not finished.
      - serious
      - ``part_ready`` and ``psum_ready`` are one-cycle credit pulses, which the sequencer counts for each partition.
-     - The bench's back-pressure run, and assertions that the sequencer's counts stay in range and that a partition never receives ``DRAIN`` without a pixel ready to send.
+     - The bench's back-pressure runs (``test=stall``), and assertions that the sequencer's counts stay in range and that a partition never receives ``DRAIN`` without a pixel ready to send.
    * - R17
      - An APB reset just after a start lets the core sample default or partly reset configuration values.
      - serious
      - The core samples, waits three cycles and acknowledges only if the request is still high. Configuration writes are refused while a layer runs.
-     - The bench's reset runs (``test=resets``).
+     - The bench's run ``test=reset_apb``, which sweeps an APB reset over the start handshake and checks that no layer starts on default values.

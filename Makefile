@@ -12,7 +12,7 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 
-.PHONY: all ci lint unit fourstate model-test vt-share part-place part-views part-view-typical top-place part-hygiene scan-shift-part scan-shift-cases \
+.PHONY: all ci lint unit fourstate model-test vt-share part-place part-views top-place part-hygiene scan-shift-part scan-shift-cases \
         floorplan-check floorplan-cases early signoff-bench signoff clean
 
 all: part-place part-views top-place
@@ -46,18 +46,11 @@ model-test:
 part-place:
 	$(MAKE) -C flow/ire_part place
 
-part-views:
-	$(MAKE) -C flow/ire_part views
-	$(MAKE) part-view-typical
-
-# the typical view, which the sign-off command reads for power and clock slew,
-# in a session of its own like the others
+# the partition's views for the top: from placement in CI, from the routed
+# database (PART_VIEW_SOURCE=6_final) for the full build
 PART_VIEW_SOURCE ?= 3_place
-part-view-typical:
-	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ire_part/views.tcl VIEW_SOURCE=$(PART_VIEW_SOURCE) \
-	  VIEW_SDC=$(CURDIR)/$(PART_RESULTS)/ire_part_views.sdc CORNERS=typical \
-	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  VIEW_LIB=$(CURDIR)/$(PART_RESULTS)/ire_part_typical.lib RUN_LOG_NAME_STEM=views_typical
+part-views:
+	$(MAKE) -C flow/ire_part views VIEW_SOURCE=$(PART_VIEW_SOURCE)
 
 top-place:
 	$(MAKE) -f flow/ire_top/Makefile place

@@ -99,8 +99,8 @@ VIEW_LEF := $(RESULTS)/ire_part.lef
 VIEW_PINS := 205
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_part/views.tcl VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=$(VIEW_SDC)
 
-views: $(VIEW_LEF) $(RESULTS)/ire_part_slow.lib $(RESULTS)/ire_part_fast.lib
-	tclsh $(ROOT)/flow/ire_part/views_check.tcl $(VIEW_PINS) $^
+views: $(VIEW_LEF) $(RESULTS)/ire_part_slow.lib $(RESULTS)/ire_part_fast.lib $(RESULTS)/ire_part_typical.lib
+	tclsh $(ROOT)/flow/ire_part/views_check.tcl $(VIEW_PINS) $(VIEW_LEF) $(RESULTS)/ire_part_slow.lib $(RESULTS)/ire_part_fast.lib
 
 $(RESULTS)/6_final.odb:
 	$(MAKE) -f $(SELF) final
@@ -114,6 +114,10 @@ $(VIEW_LEF) $(RESULTS)/ire_part_slow.lib &: $(RESULTS)/$(VIEW_SOURCE).odb $(VIEW
 
 $(RESULTS)/ire_part_fast.lib: $(RESULTS)/$(VIEW_SOURCE).odb $(VIEW_SDC) $(ROOT)/flow/ire_part/views.tcl
 	$(VIEW_RUN) CORNERS=fast VIEW_LIB=$@ RUN_LOG_NAME_STEM=views_fast
+
+# the typical view serves the top's power and clock-slew checks
+$(RESULTS)/ire_part_typical.lib: $(RESULTS)/$(VIEW_SOURCE).odb $(VIEW_SDC) $(ROOT)/flow/ire_part/views.tcl
+	$(VIEW_RUN) CORNERS=typical VIEW_LIB=$@ RUN_LOG_NAME_STEM=views_typical
 
 # pictures come from openroad, which reads the router's DEF
 images: $(RESULTS)/3_place.def

@@ -17,6 +17,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan: 2690 sites by 437 rows, 0.54 um inside the die, so that the M4 straps end clear of the pins
 export DIE_AREA = 0 0 146.340 119.070

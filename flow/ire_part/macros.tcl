@@ -36,8 +36,29 @@ proc place_fixed {name x y orient} {
   set x [expr {$core_west + floor(($x - $core_west) / $site_width + 1e-6) * $site_width}]
   set y [expr {$core_south + floor(($y - $core_south) / $row_height + 1e-6) * $row_height}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
-  puts "macros.tcl: $name at [format {%.3f %.3f} $x $y] $orient"
+
+  # place_macro puts the pins on their tracks, which can lift a macro up to a
+  # track past the core's north or east edge; step it back by a row or a site
+  set inst [$block findInst $name]
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  if {[$box yMax] > [$core yMax]} {
+    set y [expr {$y - $row_height}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set box [$inst getBBox]
+  }
+  if {[$box xMax] > [$core xMax]} {
+    set x [expr {$x - $site_width}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] > [$core yMax] || [$box xMax] > [$core xMax]} {
+    error "macros.tcl: $name still reaches past the core"
+  }
+  $inst setPlacementStatus FIRM
+  puts "macros.tcl: $name at [format {%.3f %.3f} [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] $orient"
 }
 
 proc expect {kind names count} {

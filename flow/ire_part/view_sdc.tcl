@@ -1,6 +1,8 @@
 # tclsh view_sdc.tcl FUNC.sdc OUT.sdc writes one file from the func constraints, with the
 # files they source from the constraints folder inlined and every set_driving_cell left out.
-# The timing model would otherwise count the driver of clk into every arc.
+# The timing model would otherwise count the driver of clk into every arc. The test
+# controls' case analysis is left out too, so the views time scan_in and scan_out,
+# which the top's lockup latches and chains need.
 
 proc inline {path} {
   set file [open $path]
@@ -13,6 +15,8 @@ proc inline {path} {
     } elseif {[regexp {^\s*set_driving_cell\s} $line]} {
       append text "# left out of the views: $line\n"
       incr ::dropped
+    } elseif {[regexp {^\s*set_case_analysis\s.*scan_en} $line]} {
+      append text "# left out of the views, so that they carry the scan arcs: $line\n"
     } else {
       append text $line \n
     }

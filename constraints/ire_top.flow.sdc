@@ -6,12 +6,7 @@ unset_case_analysis [get_ports scan_en]
 # The scan ports and scan_en are timed against the share of mode shift inside the die, 6.47 ns,
 # because the chains and the scan_en tree cross it. Mode shift holds them to that at sign-off,
 # and their hold checks stay as in shift.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core_clock -max 0 $core_scan_in
-set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_input_delay {*}$apb_clock -max 0 [get_ports {scan_in[16]}]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$core_clock -max 0 $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 set_output_delay {*}$apb_clock -max 0 [get_ports {scan_out[16]}]

@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_place
 
-.PHONY: part-views synth floorplan place report cts grt route final images picture clean
+.PHONY: part-views synth floorplan place report cts grt route final scan-check images picture clean
 part-views:
 	mkdir -p $(PART_VIEWS)
 	cd $(PART_SOURCE) && cp -p $(PART_FILES) $(PART_VIEWS)/
@@ -114,20 +114,28 @@ report-%:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report.tcl REPORT_STAGE=$(word 1,$(subst -, ,$*)) \
 	  REPORT_MODE=$(word 2,$(subst -, ,$*)) CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=report_$*
 
+# the chains traced in the database against their list; the same check with two scan inputs
+# swapped must fail
+CHECK_STAGE ?= 6_final
+scan-check:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/scan_check.tcl CHECK_STAGE=$(CHECK_STAGE) RUN_LOG_NAME_STEM=scan_check
+	! $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/scan_check.tcl CHECK_STAGE=$(CHECK_STAGE) CHECK_FAULT=1 RUN_LOG_NAME_STEM=scan_check_fault
+
 # pictures come from openroad, which reads the router's DEF
+IMAGE_STAGE ?= 6_final
 IMAGE_RUN = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   SC_LEFS="$(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
-  PART_LEF=$(PART_LEF) IMAGE_DEF=$(RESULTS)/3_place.def QT_QPA_PLATFORM=offscreen \
+  PART_LEF=$(PART_LEF) IMAGE_DEF=$(RESULTS)/$(IMAGE_STAGE).def QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/ire_top/images.tcl
 
-images: $(RESULTS)/3_place.def
-	$(foreach view,place grid,IMAGE_VIEW=$(view) IMAGE_WIDTH=2000 IMAGE_FILE=$(WORK)/top_$(view).png $(IMAGE_RUN) &&) true
+images: $(RESULTS)/$(IMAGE_STAGE).def
+	$(foreach view,place route grid,IMAGE_VIEW=$(view) IMAGE_WIDTH=2000 IMAGE_FILE=$(WORK)/top_$(view).png $(IMAGE_RUN) &&) true
 	IMAGE_VIEW=keepout IMAGE_WIDTH=1400 IMAGE_FILE=$(WORK)/top_keepout.png $(IMAGE_RUN)
 
-# the README's picture, 800 pixels wide; openroad leaves out cells under a pixel, so it draws
-# three times as wide and the picture is scaled down
-picture: $(RESULTS)/3_place.def
-	IMAGE_VIEW=place IMAGE_WIDTH=2400 IMAGE_FILE=$(WORK)/ire_top_wide.png $(IMAGE_RUN)
+# the README's picture of the routed top, 800 pixels wide; openroad leaves out cells and wires
+# under a pixel, so it draws three times as wide and the picture is scaled down
+picture: $(RESULTS)/$(IMAGE_STAGE).def
+	IMAGE_VIEW=route IMAGE_WIDTH=2400 IMAGE_FILE=$(WORK)/ire_top_wide.png $(IMAGE_RUN)
 	magick $(WORK)/ire_top_wide.png -resize 800x $(WORK)/ire_top.png
 
 clean:

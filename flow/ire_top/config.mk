@@ -46,6 +46,10 @@ export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_trunk.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# repair margins: the stream inputs lost 25 to 30 ps from the global routes to extraction
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
+
 # clock tree: repair follows with the constraints read again (TOP_SDC) in the hook
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL ?= $(FLOW_DIR)/cts_repair.tcl

@@ -8,6 +8,7 @@ set hidden {}
 set area {}
 switch $::env(IMAGE_VIEW) {
   place { set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9} }
+  route { set hidden {M1 M8 M9 V1 V8} }
   grid { set hidden {M1 M2 M3 M4 V1 V2 V3 V4} }
   keepout {
     set hidden {M8 M9 V8}

@@ -9,8 +9,11 @@ proc outline::obstruct {block layer box} {
   odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
 }
 
-# thermal sensor keep-out: no cells and no M1 to M7 wires within its margin
-create_blockage -region $outline::keepout_blockage
+# thermal sensor keep-out: no cells and no M1 to M7 wires within its margin. The cells keep a
+# row and 0.54 um further off, so that wires to pins beside the keep-out have their
+# spacing to it; clock wires with their wide spacing broke it at the east edge.
+lassign $outline::keepout_blockage x0 y0 x1 y1
+create_blockage -region [list [expr {$x0 - 0.54}] [expr {$y0 - 0.27}] [expr {$x1 + 0.54}] [expr {$y1 + 0.27}]]
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   outline::obstruct $block [$tech findLayer $name] $outline::keepout_blockage
 }

@@ -60,7 +60,7 @@ set cell_area 0.0
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]]} continue
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set used [expr {$used + $area}]
   if {[$master getType] eq "CORE"} {

@@ -20,3 +20,17 @@ part-grid54,7283a3b,ire_part,5_route,,,,,0,8797,,
 part-grid54,7283a3b,ire_part,6_final,32.8,0,9.7,,0,8797,31160,cells without taps and fill; area with macros
 part-grid54,7283a3b,ire_part,signoff,38.9,0,9.4,,0,,31160,ir 0.73 %; FAIL mutants; structure (test_mode listed since); record
 part-grid54,380937e,ire_part,signoff,38.9,0,9.4,,0,,31160,same layout with test_mode listed; SIGNOFF OPEN with mutants pending; ir 0.73 %; figures recorded in runs/signoff.csv
+top-cts-regions,bf6613e~,ire_top,4_cts,4.4,0,,,,,,regions kept through the tree; west strip registers up to 100 ps after the centre's mean; 1447 hold buffers; hold at SS 20.1 (FF not recorded)
+top-cts-noregions,bf6613e~,ire_top,4_cts,11.8,0,7.2,,,3324,21145,regions removed before the tree; clk registers 443 to 464 ps; partitions within 8 ps of their channels
+top-grt-reserve,bf6613e~,ire_top,5_1_grt,,,,4112,,,,platform reserve of 25 %; GRT-0232 at the west strip beside u_part3
+top-grt-xtalk,bf6613e~,ire_top,5_1_grt,-208.7,-6045.8,-9.5,0,,3972,29363,no reserve; the router's crosstalk buffering added 7752 buffers
+top-grt-packed-pins,bf6613e,ire_top,5_1_grt,-118.8,-261.1,5.4,0,,3422,22343,crosstalk buffering off; second repair after global routing
+top-route-packed-pins,bf6613e,ire_top,5_route,,,,,1151,,,302 west pins packed into 20 um; violations at the channel mouth beside them
+top-route-keepout,7f6ec90~,ire_top,5_route,,,,,7,,,pins spread; clock wires against the keep-out's blockage
+top-final-nomargin,7f6ec90~,ire_top,6_final,-15.3,-89.1,6.9,0,0,3494,23107,cells clear of the keep-out; 15 stream inputs 25 to 30 ps worse than at global routing
+top-final-margin,7f6ec90~,ire_top,6_final,22.4,0,10.9,0,0,3487,23254,repair margins 30 and 10 ps; partition views without scan arcs; shift met
+top-final,7f6ec90,ire_top,3_place,-452.2,-22147.0,10.1,,,3199,20460,partition views with scan arcs (lef a71d7b96 slow 3659b4af fast 002f5c8a gds 83f21719 chains fe440e5d)
+top-final,7f6ec90,ire_top,4_cts,-139.2,-9082.8,10.4,,,3317,21462,746 hold buffers
+top-final,7f6ec90,ire_top,5_1_grt,21.9,0,9.8,0,,3488,23234,about 2000 hold buffers more
+top-final,7f6ec90,ire_top,5_route,,,,,0,3488,23234,
+top-final,7f6ec90,ire_top,6_final,12.2,0,10.4,0,0,3488,23234,func at both corners from the extraction; shift met with the lockup latches borrowing; scan-check 17 of 17 and its fault case fails; area is the top's own cells

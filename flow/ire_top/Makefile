@@ -14,7 +14,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # one layout of the top sees one version of them while the partition's flow runs on.
 PART_SOURCE ?= $(ROOT)/build/part_flow/results/asap7/ire_part/base
 PART_VIEWS ?= $(WORK)/part_views
-PART_FILES := ire_part.lef ire_part_slow.lib ire_part_fast.lib 6_final.gds scan_chains.txt
+PART_FILES := ire_part.lef ire_part_slow.lib ire_part_fast.lib 6_final.gds 6_final.v scan_chains.txt
 PART_LEF ?= $(PART_VIEWS)/ire_part.lef
 PART_SLOW_LIB ?= $(PART_VIEWS)/ire_part_slow.lib
 PART_FAST_LIB ?= $(PART_VIEWS)/ire_part_fast.lib
@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_place
 
-.PHONY: part-views synth floorplan place report cts grt route final scan-check images picture clean
+.PHONY: part-views synth floorplan place report cts grt route final scan-check scan-shift images picture clean
 part-views:
 	mkdir -p $(PART_VIEWS)
 	cd $(PART_SOURCE) && cp -p $(PART_FILES) $(PART_VIEWS)/
@@ -120,6 +120,12 @@ CHECK_STAGE ?= 6_final
 scan-check:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/scan_check.tcl CHECK_STAGE=$(CHECK_STAGE) RUN_LOG_NAME_STEM=scan_check
 	! $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/scan_check.tcl CHECK_STAGE=$(CHECK_STAGE) CHECK_FAULT=1 RUN_LOG_NAME_STEM=scan_check_fault
+
+# the project's scan shift simulation of all 17 chains, through the partitions' netlist
+scan-shift:
+	python3 $(ROOT)/scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --netlist $(PART_VIEWS)/6_final.v \
+	  --chains $(RESULTS)/scan_chains.txt --top ire_top --build $(WORK)/scan_shift \
+	  --clock clk --clock pclk --hold presetn=1 --threads $(THREADS)
 
 # pictures come from openroad, which reads the router's DEF
 IMAGE_STAGE ?= 6_final

@@ -48,7 +48,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/top_flow/results/asap7/ire_top/base/1_2_yosys.v"
-def = "build/top_flow/results/asap7/ire_top/base/3_place.def"
+def = "build/top_flow/results/asap7/ire_top/base/6_final.def"
 gds = "build/top_flow/results/asap7/ire_top/base/6_final.gds"
 
 # The partitions' power, their SRAMs included, comes from their own run. The feed
@@ -89,7 +89,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, "u_part*/scan_in*" = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops, lockup latches and chains are put in after placement; the chains pass through the partitions' scan inputs, which the RTL ties to 0 and which the partition's own proof shows unread with scan_en at 0"

@@ -12,10 +12,10 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 
-.PHONY: all ci lint unit fourstate model-test vt-share part-place part-views top-place part-hygiene scan-shift-part scan-shift-cases \
+.PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-cases \
         floorplan-check floorplan-cases early signoff-bench signoff clean
 
-all: part-place part-views top-place
+all: part-place part-final part-views top-place top-final
 
 ci:
 	bash scripts/ci.sh
@@ -42,18 +42,22 @@ fourstate:
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-# layout
+# layout: the partition to GDS and its views, then the top, which copies the
+# partition's views, chain list, netlist and GDS into its own folder
 part-place:
 	$(MAKE) -C flow/ire_part place
 
-# the partition's views for the top: from placement in CI, from the routed
-# database (PART_VIEW_SOURCE=6_final) for the full build
-PART_VIEW_SOURCE ?= 3_place
+part-final:
+	$(MAKE) -C flow/ire_part route final
+
 part-views:
-	$(MAKE) -C flow/ire_part views VIEW_SOURCE=$(PART_VIEW_SOURCE)
+	$(MAKE) -C flow/ire_part views
 
 top-place:
-	$(MAKE) -f flow/ire_top/Makefile place
+	$(MAKE) -f flow/ire_top/Makefile part-views place
+
+top-final:
+	$(MAKE) -f flow/ire_top/Makefile cts grt route final
 
 # flow hygiene of the placed partition: constrained endpoints, legal cells and
 # macros, supplies in one piece

@@ -26,20 +26,22 @@ step lint make lint
 step model make model-test
 step unit make unit
 step fourstate make fourstate
-step signoff_part_bench signoff run signoff/ire_part.toml --only lock,design,bench
-step signoff_top_bench signoff run signoff/ire_top.toml --only lock,design,bench
-step signoff_top_mutants signoff run signoff/ire_top.toml --only mutants --out build/signoff/ire_top.mutants
+step signoff_part_bench signoff run signoff/ire_part.toml --only lock,design,bench --out build/signoff/ci_part_bench
+step signoff_part_mutants signoff run signoff/ire_part.toml --only mutants --out build/signoff/ci_part_mutants
+step signoff_top_bench signoff run signoff/ire_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
+step signoff_top_mutants signoff run signoff/ire_top.toml --only mutants --out build/signoff/ci_top_mutants
 step part_place make part-place
 step part_hygiene make part-hygiene
 step part_hygiene_case bash -c '! make part-hygiene CHECK_SDC=$PWD/tests/cases/hygiene_no_input_delay.sdc'
 step part_equiv make equiv-part
 step part_scan_shift make scan-shift-part
 step scan_shift_cases make scan-shift-cases
+step part_final make part-final
 step part_views make part-views
 step top_place make top-place
 step top_equiv make equiv-top
-step part_early signoff run signoff/ire_part.toml --early build/part_flow/results/asap7/ire_part/base/3_place.def
-step top_early signoff run signoff/ire_top.toml --early build/top_flow/results/asap7/ire_top/base/3_place.def
+step part_early signoff run signoff/ire_part.toml --early build/part_flow/results/asap7/ire_part/base/3_place.def --out build/signoff/ci_part_early
+step top_early signoff run signoff/ire_top.toml --early build/top_flow/results/asap7/ire_top/base/3_place.def --out build/signoff/ci_top_early
 step floorplan_check make floorplan-check
 step floorplan_cases make floorplan-cases
 step vt_share make vt-share

@@ -136,6 +136,53 @@ note ""
 note [format "setup worst slack %8.1f ps, TNS %10.1f ps  %s" $setup [total_negative_slack -max] [verdict [expr {$setup >= 0}]]]
 note [format "hold  worst slack %8.1f ps, TNS %10.1f ps  %s" $hold [total_negative_slack -min] [verdict [expr {$hold >= 0}]]]
 
+# leaf pins of each port's net inside the instance: the port buffers beside the pin field
+set ports [lsort -dictionary [lmap pin [get_pins u_part0/*] { if {[get_name $pin] eq "clk"} continue; get_name $pin }]]
+foreach instance $instances {
+  foreach port $ports {
+    set direction [get_property [get_pins $instance/$port] direction]
+    set leaves {}
+    set net [get_nets -quiet $instance/$port]
+    if {$net ne ""} {
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin is_hierarchical] || ![string match $instance/* [get_full_name $pin]]} continue
+        if {[get_property $pin direction] eq $direction} { lappend leaves $pin }
+      }
+    }
+    set port_leaves($instance,$port) $leaves
+  }
+}
+
+# worst paths across the partition boundary, searched to the registers that the port
+# buffers feed. This comes before any query of pin timing, because OpenSTA crashed in
+# find_timing_paths after those on this design.
+set into {}
+set out_of {}
+foreach key [array names port_leaves] {
+  foreach pin $port_leaves($key) {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if {[get_full_name $end] eq [get_full_name $pin]} continue
+      if {[get_property $pin direction] eq "input"} { lappend into $end } else { lappend out_of $end }
+    }
+  }
+}
+note ""
+note "worst paths across the partition boundary"
+foreach label {into "out of"} ends [list $into $out_of] {
+  foreach check {setup hold} side {max min} {
+    set file $out_dir/boundary_[lindex $label end]_$check.rpt
+    report_checks -to $ends -path_delay $side -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $file
+    foreach path [find_timing_paths -to $ends -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      set start_level [expr {[regexp {^(u_part[0-7])/} $start -> scope] ? $scope : "top"}]
+      set end_level [expr {[regexp {^(u_part[0-7])/} $end -> scope] ? $scope : "top"}]
+      set crosses [expr {$start_level ne $end_level ? "" : " (stays on one level)"}]
+      note [format "  %-6s %-5s %8.1f ps  %s -> %s%s" $label $check [get_property $path slack] $start $end $crosses]
+    }
+  }
+}
+
 # mean clock arrival at each instance's registers, the SRAMs left out
 proc latency {pin} {
   set early [get_property $pin arrival_min_rise]
@@ -208,22 +255,11 @@ proc worst_required {pin} {
 #   clock's lead over the instance's mean, at most 0.35 T, which is T - uncertainty -
 #   (required time at the pin - mean); ready is the arrival at the pin from the same mean
 # Both are taken at the leaf pin of the port buffer next to the partition's pin.
-set ports [lsort -dictionary [lmap pin [get_pins u_part0/*] { if {[get_name $pin] eq "clk"} continue; get_name $pin }]]
 foreach instance $instances {
   foreach port $ports {
     set bus [regsub {\[\d+\]$} $port ""]
-    set net [get_nets -quiet $instance/$port]
     set direction [get_property [get_pins $instance/$port] direction]
-    set leaves {}
-    if {$net ne ""} {
-      foreach pin [get_pins -of_objects $net] {
-        if {[get_property $pin is_hierarchical]} continue
-        if {![string match $instance/* [get_full_name $pin]]} continue
-        if {$direction eq "input" && [get_property $pin direction] eq "input"} { lappend leaves $pin }
-        if {$direction eq "output" && [get_property $pin direction] eq "output"} { lappend leaves $pin }
-      }
-    }
-    set port_leaves($instance,$port) $leaves
+    set leaves $port_leaves($instance,$port)
     set used ""
     set ready ""
     foreach pin $leaves {
@@ -283,48 +319,6 @@ foreach instance $instances {
       set status [verdict [expr {$margin >= 0}]]
     }
     note [format "%-8s %-12s %-3s %4d  %-16s %9.1f %9.1f %9s  %s" $instance $bus $short $count $port $used $margin $ready_text $status]
-  }
-}
-
-# worst paths across the partition boundary: the port buffers in order of slack, each with
-# the worst path to the endpoint it feeds. On this design OpenSTA crashed in
-# find_timing_paths -through a partition pin and in a path's points property.
-note ""
-note "worst paths across the partition boundary"
-foreach direction {input output} label {into "out of"} {
-  foreach check {setup hold} side {max min} {
-    set ranked {}
-    foreach key [array names port_leaves] {
-      foreach pin $port_leaves($key) {
-        if {[get_property $pin direction] ne $direction} continue
-        set slack [get_property $pin slack_$side]
-        if {![string is double -strict $slack] || abs($slack) > 1e20} continue
-        lappend ranked [list $slack $pin]
-      }
-    }
-    set file $out_dir/boundary_[lindex $label end]_$check.rpt
-    close [open $file w]
-    set shown {}
-    foreach item [lsort -real -index 0 $ranked] {
-      if {[llength $shown] >= 5} break
-      lassign $item slack pin
-      set endpoint ""
-      foreach end [get_fanout -from $pin -endpoints_only -flat] {
-        set end_slack [get_property $end slack_$side]
-        if {[get_full_name $end] eq [get_full_name $pin] || ![string is double -strict $end_slack]} continue
-        if {$endpoint eq "" || $end_slack < $worst_end} { set endpoint $end; set worst_end $end_slack }
-      }
-      if {$endpoint eq "" || [get_full_name $endpoint] in $shown} continue
-      lappend shown [get_full_name $endpoint]
-      set path [lindex [find_timing_paths -to $endpoint -path_delay $side] 0]
-      set start [get_full_name [get_property $path startpoint]]
-      set start_level [expr {[regexp {^(u_part[0-7])/} $start -> level] ? $level : "top"}]
-      set end_level [expr {[regexp {^(u_part[0-7])/} [get_full_name $endpoint] -> level] ? $level : "top"}]
-      set crosses [expr {$start_level ne $end_level ? "" : " (worst path to it stays on one level)"}]
-      report_checks -to $endpoint -path_delay $side -fields {slew cap fanout} -digits 1 >> $file
-      note [format "  %-6s %-5s %8.1f ps  %s -> %s%s" $label $check [get_property $path slack] \
-        $start [get_full_name $endpoint] $crosses]
-    }
   }
 }
 

@@ -5,3 +5,10 @@ source [file join [file dirname [info script]] ire_part.common.sdc]
 # synchronizers' bypasses are on; scan_en stays free, since it switches between
 # shift and capture and its own paths are timed in this mode
 set_case_analysis 1 [get_ports test_mode]
+
+# scan ports: 65 % of the period outside, because scan_en reaches the partition
+# only after the top's own input delay and buffer tree, and the top's lockup
+# latches, open in the clock's low phase, launch scan_in and take scan_out
+set scan_outside [expr {0.65 * $period}]
+set_input_delay {*}$clock_words -max $scan_outside [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$clock_words -max $scan_outside [get_ports {scan_out[*]}]

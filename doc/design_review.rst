@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work for faults that could be shown by a
 concrete failing case, and the plan was then fixed. Rows R1 to R12 come from
 the first review of the plan and rows R13 to R17 from the review of the
-revised plan. Each row also names the test or run that covers the case. Bench
+revised plan. Row R18 is a budget that the first flat timing run showed to be
+wrong by construction, changed after the partition was hardened. Each row also names the test or run that covers the case. Bench
 runs are selected by the plusarg ``+test=NAME``, and runs without a name given
 here are named by what they do.
 
@@ -102,3 +103,8 @@ here are named by what they do.
      - serious
      - The core samples, waits three cycles and acknowledges only if the request is still high. Configuration writes are refused while a layer runs.
      - The bench's run ``test=reset_apb``, which sweeps an APB reset over the start handshake and checks that no layer starts on default values.
+   * - R18
+     - The first flat timing run held the partition's scan ports in mode ``shift`` to 35 % of the period outside, as every other port. ``scan_en`` arrived at the partitions 3.8 to 4.5 ns after the mean clock, since the top's own port already takes 3.5 ns, and the lockup latches launched ``scan_in`` at about 5.1 ns and took ``scan_out`` about 5 ns before the edge, against 3.5 ns. Every shift path still had 250 ps or more of slack.
+     - minor
+     - The scan ports' shift budget is 65 % outside and 35 % inside, which the partition's ports, one buffer and a scan flop deep, meet with ease; the partition's shift constraints and its sign-off configuration carry it.
+     - The flat timing run in mode ``shift`` (``scripts/flat_timing.sh``) and the partition's sign-off in mode ``shift``.

@@ -403,7 +403,8 @@ Partition port budgets
 
 The partition's ports get 35 % of the period outside and 65 % inside, for
 inputs and outputs alike. In mode ``func`` that is an input or output delay of
-329 ps and 612 ps inside, and in mode ``shift`` 3.5 ns and 6.5 ns. Delays are
+329 ps and 612 ps inside, and in mode ``shift`` 3.5 ns and 6.5 ns, except for
+the scan ports, whose shift budget is given below. Delays are
 measured from the mean arrival of the clock at the partition's port registers,
 every minimum delay is 0, and the setup uncertainty is taken from the inside
 share. The partition's own runs use the top's driver and load. These budgets
@@ -472,7 +473,7 @@ eight placements.
    * - ``scan_en``
      - in
      - 0 by case analysis
-     - 3.5 ns
+     - 6.5 ns
      - buffered net, not registered
    * - ``test_mode``
      - in
@@ -482,18 +483,25 @@ eight placements.
    * - ``scan_in[7:0]``
      - in
      - no path
-     - 3.5 ns
+     - 6.5 ns
      - not registered
    * - ``scan_out[7:0]``
      - out
      - constant 0
-     - 3.5 ns
+     - 6.5 ns
      - not registered
 
 In mode ``shift`` ``test_mode`` is held at 1 by case analysis, and the
 analysis sees open clock gates and resets taken straight from the pins.
-``scan_en`` is left free in that mode, so its buffer tree is timed against the
-6.5 ns inside share.
+``scan_en`` is left free in that mode, so its buffer tree is timed.
+
+The scan ports take 65 % of the shift period outside, 6.5 ns, and 3.5 ns
+inside. The first flat timing run showed that 35 % cannot hold for them:
+``scan_en`` reaches a partition only after the top's own input delay of 3.5 ns
+and its buffer tree (3.8 to 4.5 ns), and the top's lockup latches, which open
+in the clock's low phase, launch ``scan_in`` at about 5.1 ns and take
+``scan_out`` about 5 ns before the next edge. Inside the partition these ports
+meet one buffer and a scan flop, which need well under 3.5 ns.
 
 Clock domains and resets
 ------------------------

@@ -127,6 +127,17 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set period [get_property [get_clocks clk] period]
 set budget [expr {$outside_share * $period}]
 
+# in shift the scan ports take 65 % outside: scan_en reaches a partition after
+# the top's own 35 % input delay and its buffer tree, and a lockup latch that
+# opens at the falling edge launches scan_in and captures scan_out
+set scan_share [expr {[info exists ::env(FLAT_SCAN_OUTSIDE)] ? $::env(FLAT_SCAN_OUTSIDE) : 0.65}]
+proc bus_budget {bus} {
+  if {$::mode eq "shift" && $bus in {scan_en scan_in scan_out}} {
+    return [expr {$::scan_share * $::period}]
+  }
+  return $::budget
+}
+
 # slack
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/hold.rpt
@@ -251,6 +262,7 @@ proc worst_required {pin} {
 
 # partition ports against their budget
 # input: latest arrival at the pin, from the instance's mean clock arrival, at most 0.35 T
+#   (0.65 T for the scan ports in shift)
 # output: from the pin to the top's capture register, setup included and less the capture
 #   clock's lead over the instance's mean, at most 0.35 T, which is T - uncertainty -
 #   (required time at the pin - mean); ready is the arrival at the pin from the same mean
@@ -292,6 +304,7 @@ foreach instance $instances {
 
 note ""
 note [format "partition ports, budget %.1f ps outside (%.0f %% of %.0f ps)" $budget [expr {100 * $outside_share}] $period]
+if {$mode eq "shift"} { note [format "scan ports in shift: budget %.1f ps outside (%.0f %%)" [bus_budget scan_in] [expr {100 * $scan_share}]] }
 note "input: latest arrival at the pin after the instance's mean clock arrival"
 note "output: pin to the top's capture register, setup included, after the capture clock's lead over the mean"
 note [format "%-8s %-12s %-3s %4s  %-16s %9s %9s %9s  %s" instance bus dir bits "worst port" used margin ready status]
@@ -311,7 +324,7 @@ foreach instance $instances {
       note [format "%-8s %-12s %-3s %4d  %-16s %9s %9s %9s  %s" $instance $bus $short $count $port - - - $status]
       continue
     }
-    set margin [expr {$budget - $used}]
+    set margin [expr {[bus_budget $bus] - $used}]
     set ready_text [expr {$ready eq "" ? "-" : [format %.1f $ready]}]
     if {[dict exists $unbudgeted $bus]} {
       set status "none ([dict get $unbudgeted $bus], timed all the same)"

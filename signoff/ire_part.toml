@@ -31,6 +31,13 @@ model = ["models/fakeram_32x46.sv"]
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
+# in shift the scan ports take 65 % of the period outside (see the specification's budgets)
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

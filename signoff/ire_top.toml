@@ -83,6 +83,13 @@ modes = ["shift"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.45]
 
+# in mode func scan_en holds every scan data pin deselected, so the SDC gives
+# the stitched scan inputs no outside delay there; their budget is shift's
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -150,20 +157,6 @@ from = ["scan_in"]
 to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "the partitions' scan inputs reach only their scan flops' scan data pins, which scan_en at 0 deselects"
-
-[[crossing]]
-scheme = "static"
-from = ["u_part*.scan_out"]
-to = ["scan_lockup_*"]
-modes = ["func"]
-reason = "a partition gates its scan outputs with scan_en, so they stay 0 with scan_en at 0"
-
-[[crossing]]
-scheme = "other"
-from = ["u_part*.scan_out"]
-to = ["scan_lockup_*"]
-modes = ["shift"]
-reason = "shift path from a partition's last chain register on clk into the top's lockup latch on clk; the partition's view is written with scan_en held at 0, so it gives scan_out no clock arc"
 
 # structure
 [[allow]]

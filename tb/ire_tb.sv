@@ -772,6 +772,13 @@ module ire_tb;
     return real'(last_out_cycle - first_out_cycle) / real'(done.pixels() - 1);
   endfunction
 
+  // the specified rate holds from width 3 up, with every stream ready and about half zeros
+  function automatic void check_rate(ire_layer done);
+    if (pixel_cycles(done) > 36.0)
+      fail($sformatf("%0.2f clk cycles per output pixel on a %0dx%0d layer with every stream ready, above the specified 36",
+                     pixel_cycles(done), done.width, done.height));
+  endfunction
+
   // sustained reference layer with zeros from the data
   task automatic test_workload();
     ire_layer next;
@@ -788,6 +795,7 @@ module ire_tb;
     run_layer(next);
     $display("FIGURE pixel_cycles %0.2f", pixel_cycles(next));
     report_zeros("", next);
+    check_rate(next);
     $display("workload: %0dx%0d layer, first output %0d cycles after START, %0d output cycles",
              next.width, next.height, first_out_cycle - start_cycle, last_out_cycle - first_out_cycle);
   endtask
@@ -804,6 +812,7 @@ module ire_tb;
     run_layer(next);
     $display("FIGURE independent_pixel_cycles %0.2f", pixel_cycles(next));
     report_zeros("independent_", next);
+    check_rate(next);
   endtask
 
   // output back-pressure, a late residual stream, and the next layer offered early
@@ -897,6 +906,115 @@ module ire_tb;
              $size(shapes_a) + $size(shapes_b), saturated[0], saturated[1], saturated[2], negative, ties);
     if (negative == 0 || ties == 0 || saturated[0] == 0 || saturated[1] == 0 || saturated[2] == 0)
       fail("bench: the shapes run drew no case of a corner it must cover");
+  endtask
+
+  // sums that requantize to just above 2^17 in channels 9 and 10 of every partition
+  function automatic void plan_requantizer_corner();
+    for (int p = 0; p < PARTS; p++) begin
+      int j;
+      j = 16 * p + 9;
+      for (int c = 0; c < CIN; c++) plan.we[j][c] = c == 0;
+      plan.be[j] = 131072;
+      plan.me[j] = 1;
+      plan.se[j] = 1;
+      for (int k = 0; k < 9; k++) plan.tap[j][k] = k == 4;
+      plan.bd[j] = 0;
+      plan.md[j] = 1;
+      plan.sd[j] = 0;
+      j = 16 * p + 10;
+      for (int k = 0; k < 9; k++) plan.tap[j][k] = k == 4;
+      plan.bd[j] = 131072;
+      plan.md[j] = 1;
+      plan.sd[j] = 1;
+    end
+  endfunction
+
+  // input taken ahead of the output while m_axis_out_tready is held low
+  task automatic hold_output(int quiet, int limit);
+    int taken;
+    longint since;
+    out_ready_pct = 0;
+    taken = in_count;
+    since = cycle;
+    for (int waited = 0; cycle < since + quiet; waited++) begin
+      @(posedge clk);
+      if (in_count != taken) begin
+        taken = in_count;
+        since = cycle;
+      end
+      if (waited > limit) fail($sformatf("input still taken %0d cycles into an output stall", limit));
+    end
+    $display("output stall: %0d input pixels taken, %0d output beats sent, input stopped %0d cycles before the stall ended",
+             in_count, out_count, quiet);
+    out_ready_pct = 100;
+    progress_cycle = cycle;
+  endtask
+
+  // dense values, requantizer corners, a full partial-sum store, the report of a layer's end and the largest height
+  task automatic test_limits();
+    ire_layer sample;
+    ire_layer next;
+    bit busy;
+    bit core_reset;
+    power_on();
+    set_irq_enable(1'b1);
+
+    // every expanded and depthwise value nonzero, so each partition packs all 16
+    sample = new_layer(12, 3, 1'b0);
+    sample.ce = 240;
+    sample.cd = 250;
+    plan = new();
+    gen.random_weights(plan, -128, 127);
+    plan_requantizer_corner();
+    gen.tune(plan, sample, 1'b1);
+    plan_requantizer_corner();
+    gen.tune_output(plan, sample);
+    load();
+    run_layer(sample);
+    if (sample.e_zero != 0 || sample.d_zero != 0)
+      fail($sformatf("bench: the dense layer has %0d zeros in E and %0d in D", sample.e_zero, sample.d_zero));
+
+    // a long output stall early in a full-width layer fills every buffer
+    next = new_layer(80, 6, 1'b0);
+    next.ce = sample.ce;
+    next.cd = sample.cd;
+    configure(next);
+    start_layer(next);
+    wait_outputs(4000, 2);
+    hold_output(2000, 40000);
+    finish_layer();
+
+    // a core reset well after the last output beat leaves the layer reported done
+    next = new_layer(80, 1, 1'b0);
+    next.ce = sample.ce;
+    next.cd = sample.cd;
+    configure(next);
+    start_layer(next);
+    wait_outputs();
+    clk_cycles(rng.range(28, 36));
+    off_clk_edge();
+    assert_core_reset();
+    #(32 * clk_period);
+    release_core_reset();
+    clk_cycles(20);
+    read_status(busy, core_reset);
+    if (busy) fail("STATUS.BUSY reads 1 after a core reset that began 29 cycles or more after the layer's last output beat");
+    read_expect(IRQ_STATUS, 32'h1);
+    irq_done = 1'b1;
+    irq_expect = 1;
+    irq_deadline = cycle + 6;
+    clear_done();
+    set_layer(null);
+
+    // the largest height, one pixel wide
+    next = new_layer(1, 4095, 1'b0);
+    next.ce = sample.ce;
+    next.cd = sample.cd;
+    run_layer(next);
+    next = new_layer(3, 2, 1'b0);
+    next.ce = sample.ce;
+    next.cd = sample.cd;
+    run_layer(next);
   endtask
 
   // weight stream corner cases
@@ -1558,7 +1676,7 @@ module ire_tb;
   initial begin : main
     realtime limit;
     wait (clocks_ready);
-    limit = 60000.0;
+    limit = test_name == "limits" ? 900000.0 : 60000.0;
     fork
       begin
         #(limit);
@@ -1575,6 +1693,7 @@ module ire_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "limits": test_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     clk_cycles(20);

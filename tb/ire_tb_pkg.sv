@@ -529,10 +529,18 @@ package ire_tb_pkg;
       end
     endfunction
 
-    // biases from the layer's own data, for half zeros in E and D over all channels
-    function void tune(ire_model model, ire_layer layer);
+    // bias that puts the smallest sum at low codes or above, so that no value is zero
+    function void lift(ref longint values[], input int low, output int bias, output int multiplier, output int shift);
+      longint least;
+      sort_values(values);
+      scale(values[values.size() - 1] - values[0], 200, multiplier, shift);
+      least = ((longint'(low) <<< shift) + multiplier - 1) / multiplier;
+      bias = int'(ire_model::sat24(least - values[0]));
+    endfunction
+
+    // biases from the layer's own data, for half zeros in E and D over all channels, or for none
+    function void tune(ire_model model, ire_layer layer, bit dense = 1'b0);
       int e_act[];
-      int d_act[];
       longint values[];
       int n;
       int zeros;
@@ -541,7 +549,8 @@ package ire_tb_pkg;
       zeros = 0;
       for (int j = 0; j < CEXP; j++) begin
         for (int i = 0; i < n; i++) values[i] = model.expand_sum(layer.pixel[i], j);
-        zeros += half_zero(values, 110, n * (j + 1) / 2 - zeros, model.be[j], model.me[j], model.se[j]);
+        if (dense) lift(values, 20, model.be[j], model.me[j], model.se[j]);
+        else zeros += half_zero(values, 110, n * (j + 1) / 2 - zeros, model.be[j], model.me[j], model.se[j]);
       end
       model.expand_all(layer, e_act);
       zeros = 0;
@@ -549,8 +558,20 @@ package ire_tb_pkg;
         for (int y = 0; y < layer.height; y++) begin
           for (int x = 0; x < layer.width; x++) values[y * layer.width + x] = model.depth_sum(e_act, layer.width, layer.height, y, x, j);
         end
-        zeros += half_zero(values, 110, n * (j + 1) / 2 - zeros, model.bd[j], model.md[j], model.sd[j]);
+        if (dense) lift(values, 20, model.bd[j], model.md[j], model.sd[j]);
+        else zeros += half_zero(values, 110, n * (j + 1) / 2 - zeros, model.bd[j], model.md[j], model.sd[j]);
       end
+      tune_output(model, layer);
+    endfunction
+
+    // output scale from the spread of the projection sums
+    function void tune_output(ire_model model, ire_layer layer);
+      int e_act[];
+      int d_act[];
+      longint values[];
+      int n;
+      n = layer.pixels();
+      model.expand_all(layer, e_act);
       model.depth_all(layer, e_act, d_act);
       values = new[n * COUT];
       for (int i = 0; i < n; i++) begin

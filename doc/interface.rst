@@ -123,7 +123,7 @@ Ports of ``ire_top``
      - 17
      - in, out
      - ``clk``, ``pclk``
-     - scan chains 0 to 15 (``clk``) and 16 (``pclk``); ``scan_out`` is 0 outside scan shift
+     - scan chains 0 to 15 (``clk``) and 16 (``pclk``); ``scan_out`` is 0 while ``scan_en`` is 0
 
 All AXI4-Stream ports follow the AXI4-Stream rules: a beat transfers in a
 cycle in which ``tvalid`` and ``tready`` are both high, and a source must not
@@ -444,7 +444,7 @@ partial sums beat by beat.
    * - ``scan_in``, ``scan_out``
      - 8
      - in, out
-     - scan chains; ``scan_out`` is 0 outside scan shift
+     - scan chains; ``scan_out`` is 0 while ``test_mode`` is 0
 
 Broadcast beats
 ~~~~~~~~~~~~~~~

@@ -59,9 +59,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-# the pin plan keeps test_mode for the top's scan wiring
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "this version has no clock gate and a synchronous reset with no test bypass, so nothing inside the partition reads test_mode"

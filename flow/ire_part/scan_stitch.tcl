@@ -68,7 +68,14 @@ for {set i 0} {$i < $chain_count} {incr i} {
   lappend chains $chain
 }
 
-set scan_enable [[[lindex $flops 0 0] findITerm SE] getNet]
+# scan_out is held low outside test mode by an AND with test_mode, which is
+# static in every mode, so no timing path runs from scan_en to scan_out
+set test_port [$block findBTerm test_mode]
+set test_net [$test_port getNet]
+if {$test_net eq "NULL"} {
+  set test_net [odb::dbNet_create $block test_mode]
+  $test_port connect $test_net
+}
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set sizes {}
@@ -85,7 +92,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
     incr position
   }
 
-  # scan_out is held low outside shift: an AND with scan_en replaces the tie cell
+  # the AND with test_mode replaces the tie cell
   set out [output_net "scan_out\[$i\]"]
   set tie [$out getFirstOutput]
   if {$tie ne "NULL"} {
@@ -95,7 +102,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
   }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$i"]
   [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm B] connect $test_net
   [$gate findITerm Y] connect $out
   set tail [[lindex $chain end] getBBox]
   $gate setLocation [$tail xMin] [$tail yMin]

@@ -40,7 +40,8 @@
       "+test=apb +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_apb +seed=8",
-      "+test=reset_both +seed=9"
+      "+test=reset_both +seed=9",
+      "+test=limits +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -146,10 +146,12 @@ and ``irq`` rises if ``IRQ_ENABLE.DONE`` is set.
 
 The input, residual and output streams are independent. Output pixel
 ``(y, x)`` needs input pixels up to ``(min(y+1, H-1), min(x+1, W-1))`` and its
-own residual pixel. The engine takes input pixels ahead of the output by up to
-two rows and a few pixels, and stops taking them (``s_axis_in_tready`` low)
-when its internal buffers are full. The residual stream must therefore be
-offered without waiting for input pixels more than two rows ahead of it.
+own residual pixel. The engine needs input pixels up to two rows and a few
+pixels ahead of an output to produce it, and takes more as its row banks,
+queues and partial-sum stores allow (about three and a half rows at width 80)
+before it stops taking them (``s_axis_in_tready`` low). The residual stream
+must therefore be offered without waiting for input pixels more than two rows
+ahead of it.
 Back-pressure on ``m_axis_out_tready`` stops the engine without loss; so does
 a residual pixel that arrives late. The layer's results do not depend on the
 timing of any stream.
@@ -286,9 +288,10 @@ outputs are sent as usual; ``STATUS.BUSY`` reads 1 until it is done, and
 not yet acknowledged is cancelled: the core sees the request fall before its
 3-cycle wait ends and discards its sample.
 
-A core reset that falls within 8 ``clk`` cycles after the last output beat of
-a layer races the report of that layer's end, so ``IRQ_STATUS.DONE`` may or
-may not be set by it. The order is free; every output beat before the reset
+A core reset that falls within 5 ``pclk`` cycles after the last output beat
+of a layer races the report of that layer's end, which crosses into the
+``pclk`` domain through a synchronizer, so ``IRQ_STATUS.DONE`` may or may not
+be set by it. The order is free; every output beat before the reset
 was sent whole.
 
 Both resets together return the whole engine to its reset state.

@@ -598,6 +598,7 @@ module ire_tb;
     join
     clk_cycles(16);
     repeat (3) @(posedge pclk);
+    $asserton;
     armed = 1'b1;
     irq_expect = 0;
     irq_deadline = cycle + 6;
@@ -1675,6 +1676,9 @@ module ire_tb;
 
   initial begin : main
     realtime limit;
+    // the design's assertions judge a state that reset has set up, so they
+    // stay off until the first reset has reached every register
+    $assertoff;
     wait (clocks_ready);
     limit = test_name == "limits" ? 900000.0 : 60000.0;
     fork

@@ -41,6 +41,9 @@ equiv-top: EQUIV_LIBS = $(EQUIV_CELL_LIBS) $(EQUIV_PART_RESULTS)/ire_part_slow.l
 equiv-top: EQUIV_ODB = $(EQUIV_TOP_RESULTS)/3_place.odb
 equiv-top: EQUIV_CLOCKS := clk pclk
 equiv-top: EQUIV_JOB := "control_rule: off"
+# the chains feed the partitions' scan inputs, which the RTL ties low; the
+# partition's own proof shows them unread with scan_en at 0
+equiv-top: EQUIV_TIE_LOW := u_part*/scan_in*
 
 , := ,
 equiv_list = [$(subst $() ,$(,) ,$(foreach item,$(1),'$(item)'))]
@@ -56,7 +59,7 @@ define equiv_run
 	  --threads $(EQUIV_THREADS) --remove-port scan_out --findings in/ref.findings -o in/ref.v \
 	  $(EQUIV_RTL) > out/ref.log 2>&1 || { tail -20 out/ref.log; exit 1; }
 	cd $(1) && EQUIV_ODB=$(EQUIV_ODB) EQUIV_NETLIST=in/net.v EQUIV_REMOVE_PORTS=scan_out \
-	  $(EQUIV_PNR_EXE) -exit -no_splash -threads $(EQUIV_THREADS) $(EQUIV_TOOLS)/equiv_netlist.tcl \
+	  EQUIV_TIE_LOW="$(EQUIV_TIE_LOW)" $(EQUIV_PNR_EXE) -exit -no_splash -threads $(EQUIV_THREADS) $(EQUIV_TOOLS)/equiv_netlist.tcl \
 	  > out/netlist.log 2>&1 || { tail -20 out/netlist.log; exit 1; }
 	$(2)
 	cp -r $(dir $(EQUIV_ODB))1_2_stages $(1)/in/stages

@@ -52,13 +52,10 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_clock -max 2200 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# The chains are read in mode shift alone. Here scan_en holds every scan multiplexer on its data
-# input, and the heads of the chains are timed from the port's own clock edge.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay {*}$core_clock -max 0 $core_scan_in
-set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_input_delay {*}$apb_clock -max 0 [get_ports {scan_in[16]}]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[16]}]
+# In functional operation scan_en is 0, so every scan multiplexer takes its data input and the
+# chains' inputs carry nothing; the equivalence checks of both levels hold scan_in free with
+# scan_en at 0 and find it unread. The chains are timed in mode shift.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # The resets assert asynchronously and are synchronized where they are received, so each path
 # is bounded by one period of the receiving clock instead of a recovery check, with no hold check.

@@ -116,7 +116,8 @@ proc make_settings {path} {
 # make references that the check can resolve: the file's own plain settings and the kit's folders
 proc make_expand {settings value config} {
   set config_folder [file dirname [file normalize $config]]
-  regsub -all {\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)} $value $config_folder value
+  set pattern {\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)}
+  regsub -all $pattern $value $config_folder value
   for {set pass 0} {$pass < 8 && [regexp {\$[({]([A-Za-z_][A-Za-z0-9_]*)[)}]} $value -> name]} {incr pass} {
     if {[dict exists $settings $name] && ![lindex [dict get $settings $name] 1]} {
       set replacement [lindex [dict get $settings $name] 0]
@@ -128,6 +129,8 @@ proc make_expand {settings value config} {
       error "cannot resolve \$($name) in $value"
     }
     set value [string map [list "\$($name)" $replacement "\${$name}" $replacement] $value]
+    # a setting such as FLOW_DIR brings the config file's own folder in with it
+    regsub -all $pattern $value $config_folder value
   }
   if {[string first "\$" $value] >= 0} { error "cannot resolve $value" }
   return $value

@@ -12,7 +12,7 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 
-.PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-cases \
+.PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-cases own-checks \
         floorplan-check floorplan-cases early signoff-bench signoff clean
 
 all: part-place part-final part-views top-place top-final
@@ -98,9 +98,21 @@ signoff-bench:
 	signoff run signoff/ire_part.toml --only lock,design,bench
 	signoff run signoff/ire_top.toml --only lock,design,bench
 
-signoff:
+# the whole build from a clean checkout, the sign-off command at both levels and
+# the project's own checks on the final layouts; every step must pass
+signoff: all
 	signoff run signoff/ire_part.toml
 	signoff run signoff/ire_top.toml
+	$(MAKE) own-checks
+
+own-checks: fourstate
+	$(MAKE) scan-shift-part SCAN_STAGE=6_final
+	$(MAKE) -f flow/ire_top/Makefile scan-shift
+	bash scripts/check_floorplan.sh part --def $(PART_RESULTS)/6_final.def --config flow/ire_part/config.mk --stage final --require-scan
+	bash scripts/check_floorplan.sh top --def $(TOP_RESULTS)/6_final.def --config flow/ire_top/config.mk --part-lef $(PART_RESULTS)/ire_part.lef --stage final
+	python3 scripts/vt_share.py $(PART_RESULTS)/6_final.def
+	python3 scripts/vt_share.py $(TOP_RESULTS)/6_final.def
+	bash scripts/flat_timing.sh
 
 clean:
 	rm -rf build/part_flow build/top_flow build/unit build/fourstate build/signoff

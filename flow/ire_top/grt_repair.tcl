@@ -5,6 +5,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper
 global_route -start_incremental
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 estimate_parasitics -global_routing

@@ -17,3 +17,9 @@ set_input_delay {*}$apb_clock -max 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 set_max_delay 6470 -from [get_ports {scan_en scan_in[*]}]
 set_max_delay 6470 -to [get_ports {scan_out[*]}]
+
+# Partition inputs: the leaf registers must reach every partition input within 35 % of the
+# period after the partition's mean clock arrival, which the partition's timing view does not
+# check. The bound counts from the leaf register's clock pin, which the tree balances with the
+# partition's mean; repair's own margin and 50 ps here cover the extraction and that skew.
+set_max_delay [expr {0.35 * 941 - 50}] -ignore_clock_latency -to [get_pins {u_part*/bcast_* u_part*/rst_n}]

@@ -87,12 +87,36 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its top grid is a mesh on
-M8 and M9 and must be fed at a regular array of points on the M9 straps, at a
-pitch of 50 um in both directions and centred on the die, as the SoC's bumps
-would land. On the planned die that is 9 columns by 7 rows, 63 points. The
-block's static drop from those points to its cells is budgeted at 2.5 % of the
-supply (1.5 % in the top's grid and 1.0 % in each partition's), and any drop
-in the SoC's grid up to the feed points comes on top of it.
+M8 and M9, and its supply pins are the M9 straps: 2 um wide, running north to
+south, with ``VDD`` and ``VSS`` alternating every 3 um. The SoC must feed them
+from bumps at sites 50 um apart in both directions, in an array centred on the
+die (9 columns by 7 rows, 63 sites, on the planned die). Each site holds a
+``VDD`` bump 12.5 um west of the site and a ``VSS`` bump 12.5 um east of it.
+
+Each bump must land on the die through a pad of at least 16 x 16 um that
+joins every M9 strap of its own rail under it along the pad's whole height,
+which is two or three straps. The block's static drop has been computed for
+that feed. Because M9 is thin (0.4 ohm a square), a bump that joins a single
+strap at one point raised the drop in the top's grid from 1.25 % to 2.0 % of
+the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bump sites
+     - 50 um pitch in x and y, array centred on the die
+   * - ``VDD`` bump
+     - 12.5 um west of each site
+   * - ``VSS`` bump
+     - 12.5 um east of each site
+   * - pad
+     - 16 x 16 um or larger, on every M9 strap of its rail beneath it
+
+The block's static drop from those pads to its cells is budgeted at 2.5 % of
+the supply (1.5 % in the top's grid and 1.0 % in each partition's), and any
+drop in the SoC's grid up to the pads comes on top of it.
 
 The SRAM macros are counted at 2.0 mW for each 256x64, 1.2 mW for each 128x64
 and 0.4 mW for each 32x46 macro, 89.6 mW for all 64.

@@ -34,3 +34,19 @@ top-final,7f6ec90,ire_top,4_cts,-139.2,-9082.8,10.4,,,3317,21462,746 hold buffer
 top-final,7f6ec90,ire_top,5_1_grt,21.9,0,9.8,0,,3488,23234,about 2000 hold buffers more
 top-final,7f6ec90,ire_top,5_route,,,,,0,3488,23234,
 top-final,7f6ec90,ire_top,6_final,12.2,0,10.4,0,0,3488,23234,func at both corners from the extraction; shift met with the lockup latches borrowing; scan-check 17 of 17 and its fault case fails; area is the top's own cells
+top-ir-band,dc59729~,ire_top,signoff,,,,,,,,grid rebuilt by pdngen on the routed top of 7f6ec90: M6 band over the partitions' middles; M7 5.4 um; M8 and M9 2.0 um at 7.2 um; bumps as 16 um pads on the sites; ir VDD 1.34 % VSS 1.46 %
+top-ir-rows,dc59729~,ire_top,signoff,,,,,,,,same with M8 at 6.056 um over the partition rows and M9 at 6.0 um; ir VDD 1.20 % VSS 1.19 %
+top-ir-oldviews,dc59729~,ire_top,5_1_grt,32.9,0,11.3,0,,3443,22837,partition views of top-final; port buffers after the placement's repair
+top-ir-oldviews,dc59729~,ire_top,6_final,9.6,0,11.6,,0,3443,22837,func at both corners; shift met
+top-ports-place,e02b704~,ire_top,5_1_grt,23.3,0,10.1,0,,,,partition views of cf988bc; port buffers after the placement's repair and kept
+top-ports-place,e02b704~,ire_top,6_final,-3.3,-6.1,10.4,,0,,,stream inputs into u_res_buffer; ir VDD 1.25 % VSS 1.19 % with pads; 2.03 % and 1.91 % with one point a bump
+top-ports-place-margin,e02b704~,ire_top,6_final,-57.6,-146.6,10.7,,0,,,same with a setup margin of 40 ps; grt 15.9 ps
+top-ports-pin,e02b704~,ire_top,5_1_grt,-25.0,-28.3,9.9,0,,3484,22878,kept port buffers moved to their pins; stopped before routing
+top-ports-before,e02b704~,ire_top,5_1_grt,-36.7,-134.8,10.5,,,,,port buffers ahead of the placement's repair and free to be sized; stopped before routing
+top-ports-grt,e02b704~,ire_top,6_final,-10.5,-19.7,10.7,,0,,,port buffers after the last repair at global routing; grt 19.0 ps; ir VDD 1.25 %
+top-ports-margin50,e02b704~,ire_top,5_1_grt,-35.3,-631.9,5.0,,,,,setup margin of 50 ps; stopped before routing
+top-ir,dc59729,ire_top,3_place,-165.9,-590.1,11.5,,,3138,19992,partition views of cf988bc (lef a71d7b96 slow 101425c7 fast 1b69eeed gds 423dd657 chains fe440e5d)
+top-ir,dc59729,ire_top,4_cts,-50.3,-1963.9,10.0,,,3303,21264,
+top-ir,dc59729,ire_top,5_1_grt,-29.8,-734.5,10.0,0,,3454,22623,26 port buffers added and 534 kept after the last repair
+top-ir,dc59729,ire_top,5_route,,,,,0,3454,22623,
+top-ir,dc59729,ire_top,6_final,-14.6,-22.8,10.0,,0,3454,22623,func misses at SS on four top endpoints; shift met; flat timing 327 of 328 with every partition port in budget (bcast_data 102.9 ps); ir VDD 1.25 % VSS 1.11 % with the partitions at 51.07 mW

@@ -54,7 +54,7 @@ those nets again:
 
 ``port_buffers.tcl`` now runs after the last repair, inside the incremental
 routing of ``grt_repair.tcl``. A port that reaches a single buffer keeps it,
-and the 25 others (``rst_n``, the ``scan_out`` gates, ``scan_in``, ``scan_en``,
+and the 26 others (``rst_n``, the ``scan_out`` gates, ``scan_in``, ``scan_en``,
 ``test_mode`` and a few APB and stream ports that repair had given an inverter
 or several loads) get a ``BUFx4f`` at the pin. Buffers and port nets are then
 kept from change. A script that traces every port of the final netlist found

@@ -98,11 +98,20 @@ M7 at 4.1 % and 2.9 % of their tracks when M7 was at 5.4 um everywhere.
 Unchecked
 ---------
 
-The partition was rebuilt while this ran, and its own sign-off report still
-belongs to the GDS before that, so ``ir`` of the top counts the partitions
-with only their Liberty power until the partition's sign-off runs again. The
-runs above gave each partition its last sign-off power (51.07 mW) with
-``power.macro_mw`` in a copy of the configuration; the project's
-configuration has no such entry. The new grid has not been through the
+The partition was rebuilt while this ran, and until its sign-off ran again
+its report belonged to the GDS before that, so the runs above gave each
+partition its last sign-off power (51.07 mW) with ``power.macro_mw`` in a copy
+of the configuration. Once the partition's new report was written, the
+project's own configuration read the same drop on the final layout
+(``signoff run signoff/ire_top.toml --only grid,power,ir``), with each
+partition at the 51.05 mW of its own run and 420.9 mW in all:
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed, 411 s
+    VDD  Percentage drop  : 1.25 %
+    VSS  Percentage drop  : 1.11 %
+
+The new grid has not been through the
 sign-off's DRC deck: the band's 0.096 um M6 spacing is the one the 5.4 um
 pairs already used, and the M8 and M9 straps keep 1.0 um at 2.0 um width.

@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_place
 
-.PHONY: part-views synth floorplan place report cts grt route final scan-check scan-shift images picture clean
+.PHONY: part-views synth floorplan place report cts grt route final eco scan-check scan-shift images picture clean
 part-views:
 	mkdir -p $(PART_VIEWS)
 	cd $(PART_SOURCE) && cp -p $(PART_FILES) $(PART_VIEWS)/
@@ -103,6 +103,16 @@ route:
 final:
 	$(ORFS) finish
 	$(MAKE) -f $(SELF) report-6_final-func report-6_final-shift
+
+# A setup repair on the extraction of 6_final, with only new and resized cells legalized and
+# their nets routed again. It writes 7_eco.* beside 6_final and leaves those as they are.
+ECO_SETUP_MARGIN ?= 10
+eco:
+	rm -f $(RESULTS)/7_eco.*
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/eco.tcl CONSTRAINTS_DIR=$(ROOT)/constraints \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_LOG_NAME_STEM=7_eco
+	$(ORFS) -f $(ROOT)/flow/ire_top/eco.mk eco-gds
+	$(MAKE) -f $(SELF) report-7_eco-func report-7_eco-shift
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl

@@ -7,7 +7,7 @@ set stage $::env(REPORT_STAGE)
 set reports $::env(REPORTS_DIR)
 set corners {slow fast}
 
-if {[string match 6_* $stage]} {
+if {[string match {[67]_*} $stage]} {
   set mode $::env(REPORT_MODE)
   set name ${stage}_$mode
   source $::env(SCRIPTS_DIR)/read_liberty.tcl

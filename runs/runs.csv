@@ -50,3 +50,4 @@ top-ir,dc59729,ire_top,4_cts,-50.3,-1963.9,10.0,,,3303,21264,
 top-ir,dc59729,ire_top,5_1_grt,-29.8,-734.5,10.0,0,,3454,22623,26 port buffers added and 534 kept after the last repair
 top-ir,dc59729,ire_top,5_route,,,,,0,3454,22623,
 top-ir,dc59729,ire_top,6_final,-14.6,-22.8,10.0,,0,3454,22623,func misses at SS on four top endpoints; shift met; flat timing 327 of 328 with every partition port in budget (bcast_data 102.9 ps); ir VDD 1.25 % VSS 1.11 % with the partitions at 51.07 mW
+top-eco,cfd2c30,ire_top,7_eco,10.8,0.0,10.0,,0,3454,22623,setup ECO on 6_final of top-ir: 17 cells resized (16 to a faster Vt) and none added; 68 nets routed again; func and shift met at both corners from the extraction; not yet signed off

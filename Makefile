@@ -57,7 +57,7 @@ top-place:
 	$(MAKE) -f flow/ire_top/Makefile part-views place
 
 top-final:
-	$(MAKE) -f flow/ire_top/Makefile cts grt route final
+	$(MAKE) -f flow/ire_top/Makefile cts grt route final eco
 
 # flow hygiene of the placed partition: constrained endpoints, legal cells and
 # macros, supplies in one piece
@@ -109,9 +109,9 @@ own-checks: fourstate
 	$(MAKE) scan-shift-part SCAN_STAGE=6_final
 	$(MAKE) -f flow/ire_top/Makefile scan-shift
 	bash scripts/check_floorplan.sh part --def $(PART_RESULTS)/6_final.def --config flow/ire_part/config.mk --stage final --require-scan
-	bash scripts/check_floorplan.sh top --def $(TOP_RESULTS)/6_final.def --config flow/ire_top/config.mk --part-lef $(PART_RESULTS)/ire_part.lef --stage final
+	bash scripts/check_floorplan.sh top --def $(TOP_RESULTS)/7_eco.def --config flow/ire_top/config.mk --part-lef $(PART_RESULTS)/ire_part.lef --stage final
 	python3 scripts/vt_share.py $(PART_RESULTS)/6_final.def
-	python3 scripts/vt_share.py $(TOP_RESULTS)/6_final.def
+	python3 scripts/vt_share.py $(TOP_RESULTS)/7_eco.def
 	bash scripts/flat_timing.sh
 
 clean:

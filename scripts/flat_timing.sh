@@ -56,24 +56,24 @@ done
 # top: the routed layout once it exists, before that the latest stage with estimated parasitics
 top_stage=${TOP_STAGE:-}
 if [ -z "$top_stage" ]; then
-  for stage in 6_final 5_route 5_1_grt 4_cts 3_place; do
+  for stage in 7_eco 6_final 5_route 5_1_grt 4_cts 3_place; do
     if [ -e "$top_results/$stage.odb" ]; then top_stage=$stage; break; fi
   done
 fi
 top_stage=${top_stage:-6_final}
 clock_tree=1
 [ "$top_stage" = 3_place ] && clock_tree=0
-if [ "$top_stage" = 6_final ]; then
-  top_label="routed (6_final), extracted parasitics"
-  top_netlist=${TOP_NETLIST:-$top_results/6_final.v}
-  if [ ! -e "$top_netlist" ] && [ -e "$top_results/6_final.odb" ]; then
-    top_netlist=$build/top/6_final.v
-    run_router "$build/top/export.log" EXPORT_ODB="$top_results/6_final.odb" EXPORT_NETLIST="$top_netlist" ||
+if [ "$top_stage" = 6_final ] || [ "$top_stage" = 7_eco ]; then
+  top_label="routed ($top_stage), extracted parasitics"
+  top_netlist=${TOP_NETLIST:-$top_results/$top_stage.v}
+  if [ ! -e "$top_netlist" ] && [ -e "$top_results/$top_stage.odb" ]; then
+    top_netlist=$build/top/$top_stage.v
+    run_router "$build/top/export.log" EXPORT_ODB="$top_results/$top_stage.odb" EXPORT_NETLIST="$top_netlist" ||
       echo "the router could not write $top_netlist, see $build/top/export.log"
   fi
   for corner in slow fast; do
-    spef=$top_results/6_final_$corner.spef
-    [ -e "$spef" ] || spef=$top_results/6_final.spef
+    spef=$top_results/${top_stage}_$corner.spef
+    [ -e "$spef" ] || spef=$top_results/$top_stage.spef
     override=TOP_SPEF_${corner^^}
     top_spef[$corner]=${!override:-$spef}
   done

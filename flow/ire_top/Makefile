@@ -132,8 +132,9 @@ scan-check:
 	! $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/scan_check.tcl CHECK_STAGE=$(CHECK_STAGE) CHECK_FAULT=1 RUN_LOG_NAME_STEM=scan_check_fault
 
 # the project's scan shift simulation of all 17 chains, through the partitions' netlist
+SCAN_STAGE ?= 7_eco
 scan-shift:
-	python3 $(ROOT)/scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --netlist $(PART_VIEWS)/6_final.v \
+	python3 $(ROOT)/scripts/scan_shift.py --netlist $(RESULTS)/$(SCAN_STAGE).v --netlist $(PART_VIEWS)/6_final.v \
 	  --chains $(RESULTS)/scan_chains.txt --top ire_top --build $(WORK)/scan_shift \
 	  --clock clk --clock pclk --hold presetn=1 --threads $(THREADS)
 

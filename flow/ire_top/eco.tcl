@@ -45,11 +45,6 @@ remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -start_incremental
 
-# slew and load first, on the extraction: the port buffers put in after the last
-# repair can sit far from the chain ends that drive them
-repair_design
-slack_line "slew repaired"
-
 # repair on the extraction, with the flow's hold margin at both corners
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 slack_line repaired

@@ -51,3 +51,5 @@ top-ir,dc59729,ire_top,5_1_grt,-29.8,-734.5,10.0,0,,3454,22623,26 port buffers a
 top-ir,dc59729,ire_top,5_route,,,,,0,3454,22623,
 top-ir,dc59729,ire_top,6_final,-14.6,-22.8,10.0,,0,3454,22623,func misses at SS on four top endpoints; shift met; flat timing 327 of 328 with every partition port in budget (bcast_data 102.9 ps); ir VDD 1.25 % VSS 1.11 % with the partitions at 51.07 mW
 top-eco,cfd2c30,ire_top,7_eco,10.8,0.0,10.0,,0,3454,22623,setup ECO on 6_final of top-ir: 17 cells resized (16 to a faster Vt) and none added; 68 nets routed again; func and shift met at both corners from the extraction; not yet signed off
+signoff-part-0337700,0337700,ire_part,signoff,45.8,0,10.0,,0,17425,31118,SIGNOFF PASS: ir 0.73 %; 29 of 30 mutants; coverage 100 %; 51.05 mW; utilization 51.3 %
+top-eco-slew,f4eb968,ire_top,7_eco,9.7,0,10.0,,0,3454,22625,ECO repairs slew first: two load buffers on the scan-out port buffers' inputs (0.59 ns before)

@@ -3,6 +3,8 @@ ROOT := $(abspath $(dir $(SELF))/../..)
 include $(ROOT)/tools/flow.mk
 
 FLOW_HOME ?= /opt/orfs/flow
+# the Python that holds the klayout module, as the machine names it
+PYTHON_EXE ?= $(error PYTHON_EXE must name a Python with the klayout module)
 THREADS := 6
 WORK := $(ROOT)/build/top_flow
 RESULTS := $(WORK)/results/asap7/ire_top/base
@@ -56,6 +58,9 @@ STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_
 part-views:
 	mkdir -p $(PART_VIEWS)
 	cd $(PART_SOURCE) && cp -p $(PART_FILES) $(PART_VIEWS)/
+	# the partition's via cells are renamed, so that the GDS merge keeps them apart from the top's
+	$(PYTHON_EXE) $(ROOT)/flow/ire_top/part_gds.py $(PART_SOURCE)/6_final.gds $(PART_VIEWS)/6_final.gds ire_part_
+	touch -r $(PART_SOURCE)/6_final.gds $(PART_VIEWS)/6_final.gds
 	cd $(PART_VIEWS) && md5sum $(PART_FILES) > views.md5 && cat views.md5
 
 synth: $(NETLIST) $(NETLIST_SDC)

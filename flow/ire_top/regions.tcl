@@ -58,7 +58,9 @@ proc outline::region {block name box members} {
     if {[$inst getGroup] ne "NULL"} { error "[$inst getName] would join $name and [[$inst getGroup] getName]" }
     $group addInst $inst
   }
-  puts "region $name: [llength $members] registers in $box"
+  set registers 0
+  foreach inst $members { if {[outline::is_register $inst]} { incr registers } }
+  puts "region $name: $registers registers and [expr {[llength $members] - $registers}] gates in $box"
 }
 
 # Leaf registers drive a partition's inputs and capture registers take its outputs, through at
@@ -122,6 +124,40 @@ foreach port [$block getBTerms] {
     dict lappend strips $side {*}[outline::registers_before [$port getNet] 2]
   }
 }
+# The gates that feed an output port register's data input, two levels back, join it in the
+# strip. Left free, the placer put the output FIFO's 128 data multiplexers in the channel south
+# of u_part5, halfway between the FIFO's entries in the centre slot and its port register in the
+# east strip, and m_axis_out_tready's load enable then ran some 400 um out and back through that
+# channel: the routed top missed setup by 3.8 ps there (run record "Top output FIFO: its
+# multiplexers in the east strip"). The entries
+# launch at the clock edge and can take the long wire; the enable, half a period late, cannot.
+proc outline::logic_before {inst levels} {
+  set found {}
+  if {$levels == 0} { return $found }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_register $inst] && [[$iterm getMTerm] getName] ne "D"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set gate [$driver getInst]
+      if {![is_logic $gate] || [$gate getGroup] ne "NULL"} continue
+      if {[llength [$net getITerms]] > 2} continue
+      lappend found $gate {*}[logic_before $gate [expr {$levels - 1}]]
+    }
+  }
+  lsort -unique $found
+}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {(![string match s_axis_* $name] && ![string match m_axis_* $name] && $name ne "irq") || [$port getIoType] ne "OUTPUT"} continue
+  set side [expr {[string match m_axis_* $name] || $name eq "irq" ? "east" : "west"}]
+  foreach register [outline::registers_before [$port getNet] 1] {
+    dict lappend strips $side {*}[outline::logic_before $register 2]
+  }
+}
+
 set strip_width [expr {$outline::channel_x - $halo - $core_x0}]
 outline::region $block west_strip [list $core_x0 $centre_y0 [format %.3f [expr {$core_x0 + $strip_width}]] $centre_y1] \
   [lsort -unique [dict get $strips west]]

@@ -111,7 +111,10 @@ final:
 
 # A setup repair on the extraction of 6_final, with only new and resized cells legalized and
 # their nets routed again. It writes 7_eco.* beside 6_final and leaves those as they are.
-ECO_SETUP_MARGIN ?= 10
+# The margin of 40 ps covers the flat analysis: there the mean clock arrival, from which the
+# port budgets count, takes in the partitions' registers and lies 17 ps later than in the
+# top's own analysis, and a weight input that met by 13.8 ps here missed by 3.0 ps flat.
+ECO_SETUP_MARGIN ?= 40
 eco:
 	rm -f $(RESULTS)/7_eco.*
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/eco.tcl CONSTRAINTS_DIR=$(ROOT)/constraints \

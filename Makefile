@@ -13,7 +13,7 @@ PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 
 .PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-cases own-checks \
-        floorplan-check floorplan-cases early signoff-bench signoff clean
+        floorplan-check floorplan-cases early signoff-bench signoff blackbox-markers blackbox-markers-cases clean
 
 all: part-place part-final part-views top-place top-final
 
@@ -103,13 +103,25 @@ signoff-bench:
 signoff: all
 	signoff run signoff/ire_part.toml
 	signoff run signoff/ire_top.toml
+	$(MAKE) blackbox-markers
 	$(MAKE) own-checks
+
+# stand-in for the top's DRC rule M4.W.3, which the sign-off judges at the top without the
+# SRAMs' LEF pins (signoff/pending): every marker must be a partition's grid via on an SRAM pin
+SRAM_LEFS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram_32x46,--macro-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+blackbox-markers:
+	python3 scripts/check_blackbox_markers.py --violations build/signoff/ire_top/drc/violations.txt --rule M4.W.3 \
+	  --top-def $(TOP_RESULTS)/7_eco.def --part-def $(PART_RESULTS)/6_final.def --part-lef $(PART_RESULTS)/ire_part.lef $(SRAM_LEFS)
+
+blackbox-markers-cases:
+	bash tests/check_blackbox_markers_cases.sh
 
 own-checks: fourstate
 	$(MAKE) scan-shift-part SCAN_STAGE=6_final
 	$(MAKE) -f flow/ire_top/Makefile scan-shift
 	bash scripts/check_floorplan.sh part --def $(PART_RESULTS)/6_final.def --config flow/ire_part/config.mk --stage final --require-scan
-	bash scripts/check_floorplan.sh top --def $(TOP_RESULTS)/7_eco.def --config flow/ire_top/config.mk --part-lef $(PART_RESULTS)/ire_part.lef --stage final
+	# the final DEF is written without the routing blockages, so the top's check reads the database
+	bash scripts/check_floorplan.sh top --odb $(TOP_RESULTS)/7_eco.odb --config flow/ire_top/config.mk --part-lef $(PART_RESULTS)/ire_part.lef --stage final
 	python3 scripts/vt_share.py $(PART_RESULTS)/6_final.def
 	python3 scripts/vt_share.py $(TOP_RESULTS)/7_eco.def
 	bash scripts/flat_timing.sh

@@ -30,6 +30,9 @@ step signoff_part_bench signoff run signoff/ire_part.toml --only lock,design,ben
 step signoff_part_mutants signoff run signoff/ire_part.toml --only mutants --out build/signoff/ci_part_mutants
 step signoff_top_bench signoff run signoff/ire_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
 step signoff_top_mutants signoff run signoff/ire_top.toml --only mutants --out build/signoff/ci_top_mutants
+# coverage joins CI from RTL freeze on
+step signoff_part_coverage signoff run signoff/ire_part.toml --only coverage --out build/signoff/ci_part_coverage
+step signoff_top_coverage signoff run signoff/ire_top.toml --only coverage --out build/signoff/ci_top_coverage
 step part_place make part-place
 step part_hygiene make part-hygiene
 step part_hygiene_case bash -c '! make part-hygiene CHECK_SDC=$PWD/tests/cases/hygiene_no_input_delay.sdc'
@@ -40,6 +43,7 @@ step part_final make part-final
 step part_views make part-views
 step top_place make top-place
 step top_equiv make equiv-top
+step blackbox_markers_cases make blackbox-markers-cases
 step part_early signoff run signoff/ire_part.toml --early build/part_flow/results/asap7/ire_part/base/3_place.def --out build/signoff/ci_part_early
 step top_early signoff run signoff/ire_top.toml --early build/top_flow/results/asap7/ire_top/base/3_place.def --out build/signoff/ci_top_early
 step floorplan_check make floorplan-check

@@ -271,13 +271,14 @@ proc scan_source {iterm} {
   return none
 }
 
-# the scan_out port that a flop's output reaches through at most four cells that are not flops
+# the scan_out port that a flop's output reaches through at most twelve cells that are not flops:
+# the final layout puts the test_mode gate, hold buffers and repair buffers on that path
 proc scan_output {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
   }
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {

@@ -53,3 +53,11 @@ top-ir,dc59729,ire_top,6_final,-14.6,-22.8,10.0,,0,3454,22623,func misses at SS 
 top-eco,cfd2c30,ire_top,7_eco,10.8,0.0,10.0,,0,3454,22623,setup ECO on 6_final of top-ir: 17 cells resized (16 to a faster Vt) and none added; 68 nets routed again; func and shift met at both corners from the extraction; not yet signed off
 signoff-part-0337700,0337700,ire_part,signoff,45.8,0,10.0,,0,17425,31118,SIGNOFF PASS: ir 0.73 %; 29 of 30 mutants; coverage 100 %; 51.05 mW; utilization 51.3 %
 top-eco-slew,f4eb968,ire_top,7_eco,9.7,0,10.0,,0,3454,22625,ECO repairs slew first: two load buffers on the scan-out port buffers' inputs (0.59 ns before)
+top-rebuild,e286805,ire_top,7_eco,1.0,0.0,9.8,,0,,,make all from a clean build folder on a new machine; ECO (margin 10 ps) left +1.0 ps at SS
+signoff-part-rebuild,e286805,ire_part,signoff,45.8,0,10.0,,0,17425,31118,SIGNOFF PASS again on the rebuilt partition; figures as signoff-part-0337700
+top-repeaters,21d499d,ire_top,7_eco,-3.8,-20.0,9.9,,0,3420,22380,scan-out repeaters and renamed partition vias; -3.6 ps after ECO repair on u_out_fifo.out_data; the router's longer-repair settings gave the same
+top-decks,21d499d,ire_top,signoff,-3.8,-20.0,9.9,,0,3420,22380,signoff --only lvs drc electrical levels: lvs and electrical pass but for their pending rows (short and slew gone); stopped in drc for the next layout
+top-fifo-mux,4a70acf,ire_top,7_eco,13.8,0.0,8.9,,0,3481,22372,303 gates join the east strip; +28.0 ps after global routing; ECO with margin 10 ps changed nothing; flat 327 of 328 (-3.0 ps on s_axis_wgt_tdata[56])
+top-eco-margin,6926817,ire_top,7_eco,40.7,0.0,8.9,,0,3481,22372,ECO margin 40 ps: 12 cells changed and 32 nets routed again with 0 violations
+flat-6926817,6926817,both,flat,,,,,,,,flat timing 328 of 328 in func and shift at SS and FF; every partition port within its budget
+signoff-top-6926817,6926817,ire_top,signoff,40.3,0,9.2,,0,189730,22372,SIGNOFF OPEN: 28 passed; drc open on rule M4.W.3 (tool: row; own stand-in passes 4105 of 4105); lvs clean; ir VDD 1.25 % VSS 1.11 %; 421.05 mW; record written

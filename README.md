@@ -11,7 +11,7 @@ weights and output, and APB3 for configuration.
 
 ![The routed top level: eight partitions around the centre slot](doc/images/ire_top.png)
 
-The routed top (`make -f flow/ire_top/Makefile picture`): the eight
+The routed top of commit 6926817 after its ECO (`make -f flow/ire_top/Makefile picture IMAGE_STAGE=7_eco`): the eight
 partitions in their slots and orientations, the top's logic in the centre slot
 with the keep-out at its upper left, the M6 to M9 grid, and the channels that
 carry the broadcast and the partial sums.

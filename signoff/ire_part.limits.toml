@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 53 % utilization of the frozen design's cells, taps and macros
+[[goal]]
+figure = "die_area_um2"
+min = 16550
+max = 17050

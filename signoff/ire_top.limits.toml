@@ -64,3 +64,8 @@ max = 55
 figure = "bench_projection_zero_pct"
 min = 45
 max = 55
+
+# three partitions at 53 % and channels of at most 12 um, 1.25 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 187000

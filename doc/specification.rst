@@ -667,6 +667,40 @@ about 5 % in each direction. The coordinates in the rest of this section are
 the planned ones; the floorplan scripts derive the real ones from the
 partition's abstract.
 
+.. list-table:: Sizes set from the final layout (RTL frozen at commit c125629)
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - measured content
+     - cells 5,050.3, taps 74.6 and macros 3,667.5 um2 in the final layout of commit 6926817
+     - 8,792.4 um2
+   * - utilization of that layout
+     - 8,792.4 / (145.26 x 117.99)
+     - 51.3 %
+   * - partition core at 53 %
+     - 8,792.4 / 0.53 = 16,589 um2, at the aspect of 145.26 x 117.99
+     - 142.884 x 116.10 um (2,646 sites by 430 rows), 53.0 %
+   * - partition die
+     - core plus 0.54 um on each side
+     - 143.964 x 117.18 um, 16,870 um2
+   * - top die
+     - three partitions and four channels of 11.988 um across, 1.25 times as wide as tall
+     - 479.844 x 383.94 um, 184,231 um2
+   * - horizontal channels
+     - (383.94 - 3 x 117.18) / 4, rounded to rows
+     - 8.1 um
+   * - keep-out
+     - centred at (191.94, 230.36) um
+     - x 176.94 to 206.94, y 215.36 to 245.36 um
+
+The first outline was set from an expected placed area of 9,076 um2, which
+the design did not reach: its final layout held 8,792 um2 and stood at 51.3 %.
+The outline is now derived from that measured content by
+``flow/ire_part/outline.tcl``, and the top follows from the partition's
+abstract. The final layout must lie within half a point of 53 %.
+
 Utilization counts cells, taps and macros over the core of the placed design.
 The partition's aspect is chosen for the top's. With vertical channels at the
 12 um limit, a partition of this area and shape makes the top 1.25 times as

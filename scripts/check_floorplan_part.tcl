@@ -18,9 +18,9 @@ item outline rectangle {
 }
 
 # Utilization counts cells, taps and macros, but no fill or decap (class CORE SPACER).
-# The final layout may not pass 53 %; 0.5 point is allowed because the planned core, rounded to
-# whole microns, already gives 53.3 %. After placement, before the clock tree and repair, the
-# figure only has to lie within 5 points of the target.
+# The final layout must lie within half a point of 53 % on either side: the outline is set
+# from the measured content, and repair moves the cell area by a few tenths of a point. After
+# placement, before the clock tree and repair, the figure only has to lie within 5 points.
 set stage [setting FLOORPLAN_STAGE final]
 item utilization 53% {
   set area 0.0
@@ -33,10 +33,10 @@ item utilization 53% {
   set percent [expr {100.0 * $area / $core_area}]
   set figure [format %.2f%% $percent]
   switch $stage {
-    final { judge utilization [expr {$percent <= 53.5}] $figure "<=53.5%" }
+    final { judge utilization [expr {abs($percent - 53.0) <= 0.5}] $figure "52.5%-53.5%" }
     place {
       judge utilization [expr {abs($percent - 53.0) <= 5.0}] $figure "48%-58%"
-      detail utilization [list "placement stage: the final layout is held to 53.5 %"]
+      detail utilization [list "placement stage: the final layout is held to 52.5 % to 53.5 %"]
     }
     default { error "FLOORPLAN_STAGE is '$stage', not place or final" }
   }

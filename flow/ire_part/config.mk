@@ -19,9 +19,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: 2690 sites by 437 rows, 0.54 um inside the die, so that the M4 straps end clear of the pins
-export DIE_AREA = 0 0 146.340 119.070
-export CORE_AREA = 0.540 0.540 145.800 118.530
+# floorplan: the outline at 53 % of the measured content
+export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl die)
+export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

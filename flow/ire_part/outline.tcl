@@ -1,0 +1,33 @@
+# tclsh outline.tcl die|core prints that area for make.
+# The outline holds the measured content of the frozen design at 53 %. Content is the
+# cells, taps and macros of the final layout of commit 6926817 (146.34 x 119.07 um), which
+# reached 51.3 % there; the aspect stays that of the first outline, which the top's
+# channels were derived for.
+
+set content 8792.35
+set utilization 0.53
+set aspect [expr {145.26 / 117.99}]
+set site_width 0.054
+set row_height 0.27
+
+# core inside the die, so that the M4 straps end clear of the pins
+set margin 0.54
+
+set core_area [expr {$content / $utilization}]
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+switch [lindex $argv 0] {
+  die { puts [format "0 0 %.3f %.3f" $die_width $die_height] }
+  core { puts [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] }
+  report {
+    puts [format "core %d sites x %d rows, %.3f x %.3f um, %.1f um2, %.2f %%" $sites $rows $core_width $core_height \
+      [expr {$core_width * $core_height}] [expr {100 * $content / ($core_width * $core_height)}]]
+    puts [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+  }
+  default { error "usage: tclsh outline.tcl die|core|report" }
+}

@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
   -o $(NETLIST) -o $(NETLIST_SDC)
 
-.PHONY: synth floorplan place report cts grt route final report_final views images clean
+.PHONY: synth floorplan place report cts grt route final report_final views images picture clean
 synth: $(NETLIST) $(NETLIST_SDC)
 
 $(NETLIST): $(RTL) $(CONSTRAINTS) $(ROOT)/tools/synth.tcl
@@ -120,10 +120,17 @@ $(RESULTS)/ire_part_typical.lib: $(RESULTS)/$(VIEW_SOURCE).odb $(VIEW_SDC) $(ROO
 	$(VIEW_RUN) CORNERS=typical VIEW_LIB=$@ RUN_LOG_NAME_STEM=views_typical
 
 # pictures come from openroad, which reads the router's DEF
+IMAGE_RUN = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(filter-out %tech_1x_201209.lef,$(LEFS))" \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/ire_part/images.tcl
+
 images: $(RESULTS)/3_place.def
-	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(filter-out %tech_1x_201209.lef,$(LEFS))" \
-	IMAGE_DEF=$< IMAGE_DIR=$(WORK) QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -threads $(THREADS) -exit $(ROOT)/flow/ire_part/images.tcl
+	IMAGE_DEF=$< IMAGE_VIEW=place IMAGE_WIDTH=1600 IMAGE_FILE=$(WORK)/ire_part_place.png $(IMAGE_RUN)
+
+# the README's picture of the routed partition, drawn three times as wide and scaled down,
+# because openroad leaves out what is under a pixel
+picture: $(RESULTS)/6_final.def
+	IMAGE_DEF=$< IMAGE_VIEW=route IMAGE_WIDTH=1500 IMAGE_FILE=$(WORK)/ire_part_wide.png $(IMAGE_RUN)
+	magick $(WORK)/ire_part_wide.png -resize 500x $(WORK)/ire_part.png
 
 clean:
 	rm -rf $(WORK)/results/asap7/ire_part $(WORK)/logs/asap7/ire_part $(WORK)/reports/asap7/ire_part $(WORK)/objects/asap7/ire_part

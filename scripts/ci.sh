@@ -50,6 +50,7 @@ step floorplan_check make floorplan-check
 step floorplan_cases make floorplan-cases
 step vt_share make vt-share
 step vt_share_case bash -c '! python3 scripts/vt_share.py tests/cases/vt_share_over_limit.v'
+step vt_share_fill_case bash -c '! python3 scripts/vt_share.py tests/cases/vt_share_diluted.def'
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -7,6 +7,10 @@ import sys
 FLAVOURS = {"SL": "slvt", "L": "lvt", "R": "rvt", "SRAM": "sram"}
 CELL = re.compile(r"_ASAP7_75t_(SRAM|SL|L|R)$")
 
+# fill, decap and tap cells carry no logic, and a DEF holds over a hundred thousand of
+# them, which would dilute the share
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
 
 def cells_of_verilog(text):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
@@ -33,9 +37,12 @@ def main():
     names = cells_of_def(text) if args.netlist.endswith(".def") else cells_of_verilog(text)
     counts = {flavour: 0 for flavour in FLAVOURS.values()}
     skipped = set()
+    physical = 0
     for name in names:
         match = CELL.search(name)
-        if match:
+        if match and PHYSICAL.match(name):
+            physical += 1
+        elif match:
             counts[FLAVOURS[match[1]]] += 1
         elif name not in ("module", "input", "output", "wire", "assign", "inout", "reg", "endmodule"):
             skipped.add(name)
@@ -46,6 +53,7 @@ def main():
         return 2
     share = 100.0 * counts["slvt"] / total
     print(f"cells {total} " + " ".join(f"{key} {value}" for key, value in counts.items()))
+    print(f"fill, decap and tap cells left out {physical}")
     print(f"other masters (macros, blocks) {len(skipped)}: {' '.join(sorted(skipped)[:12])}")
     print(f"FIGURE slvt_share_pct {share:.2f}")
     if share > args.limit:

@@ -6,18 +6,18 @@ ire_part,bench_independent_pixel_cycles,33.37
 ire_part,bench_independent_projection_zero_pct,50
 ire_part,bench_pixel_cycles,34.26
 ire_part,bench_projection_zero_pct,50
-ire_part,cell_area_um2,5050.34
-ire_part,core_area_um2,17139.2
-ire_part,die_area_um2,17424.7
+ire_part,cell_area_um2,5040.28
+ire_part,core_area_um2,16588.8
+ire_part,die_area_um2,16869.7
 ire_part,excepted_endpoints,0
 ire_part,exceptions,2
-ire_part,hold_slack_ns,0.010024
+ire_part,hold_slack_ns,0.008683
 ire_part,period_ns,0.941
-ire_part,power_mw,51.0483
-ire_part,setup_slack_ns,0.045797
+ire_part,power_mw,51.037
+ire_part,setup_slack_ns,0.040945
 ire_part,synth_cells,28320
 ire_part,timed_endpoints,35721
-ire_part,wire_length_um,206201
+ire_part,wire_length_um,204263
 ire_top,bench_expanded_zero_pct,50
 ire_top,bench_expansion_lanes,8
 ire_top,bench_independent_expanded_zero_pct,50

@@ -100,11 +100,8 @@ signoff-bench:
 
 # the whole build from a clean checkout, the sign-off command at both levels and
 # the project's own checks on the final layouts; every step must pass
-signoff: all
-	signoff run signoff/ire_part.toml
-	signoff run signoff/ire_top.toml
-	$(MAKE) blackbox-markers
-	$(MAKE) own-checks
+signoff:
+	bash scripts/signoff_all.sh
 
 # stand-in for the top's DRC rule M4.W.3, which the sign-off judges at the top without the
 # SRAMs' LEF pins (signoff/pending): every marker must be a partition's grid via on an SRAM pin

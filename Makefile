@@ -11,9 +11,10 @@ MODELS := $(sort $(wildcard models/*.sv))
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
+include flow/handoff/handoff.mk
 
 .PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-cases own-checks \
-        floorplan-check floorplan-cases early signoff-bench signoff blackbox-markers blackbox-markers-cases clean
+        floorplan-check floorplan-cases views views-check views-cases early signoff-bench signoff blackbox-markers blackbox-markers-cases clean
 
 all: part-place part-final part-views top-place top-final
 
@@ -88,6 +89,13 @@ floorplan-check:
 
 floorplan-cases:
 	bash tests/check_floorplan_cases.sh
+
+# hand-off views of both levels, their check, and the cases it must fail on
+views: handoff
+
+views-check: handoff-check
+
+views-cases: handoff-cases
 
 # sign-off command
 early:

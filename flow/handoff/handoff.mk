@@ -1,0 +1,75 @@
+# hand-off views of both levels in build/handoff, from the final layouts
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_THREADS := 4
+HANDOFF_DIR := $(CURDIR)/flow/handoff
+PART_STAGE ?= 6_final
+TOP_STAGE ?= 7_eco
+PART_HANDOFF := $(HANDOFF)/ire_part
+TOP_HANDOFF := $(HANDOFF)/ire_top
+MODES := func shift
+
+# the router's sessions run under each level's flow, which names the corners' libraries
+HANDOFF_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+PART_HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ire_part/config.mk \
+  WORK_HOME=$(CURDIR)/build/part_flow NUM_CORES=$(HANDOFF_THREADS) DONT_USE_CELLS="$(HANDOFF_DONT_USE)" \
+  -o $(CURDIR)/$(PART_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(PART_RESULTS)/1_2_yosys.sdc
+TOP_HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ire_top/config.mk \
+  WORK_HOME=$(CURDIR)/build/top_flow NUM_CORES=$(HANDOFF_THREADS) DONT_USE_CELLS="$(HANDOFF_DONT_USE)" \
+  PART_LEF=$(CURDIR)/$(PART_HANDOFF)/ire_part.lef \
+  PART_SLOW_LIB=$(CURDIR)/$(PART_HANDOFF)/ire_part_ss.lib PART_FAST_LIB=$(CURDIR)/$(PART_HANDOFF)/ire_part_ff.lib \
+  -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: handoff handoff-part handoff-top handoff-manifest handoff-check handoff-cases
+
+handoff: handoff-part handoff-top
+	$(MAKE) --no-print-directory handoff-manifest
+
+# partition: the flow's own views, each corner from a session of its own
+handoff-part:
+	$(MAKE) -C flow/ire_part views VIEW_SOURCE=$(PART_STAGE) THREADS=$(HANDOFF_THREADS)
+	mkdir -p $(PART_HANDOFF) $(HANDOFF_WORK)/ire_part
+	cp $(PART_RESULTS)/$(PART_STAGE).odb $(PART_HANDOFF)/ire_part.odb
+	cp $(PART_RESULTS)/$(PART_STAGE).gds $(PART_HANDOFF)/ire_part.gds
+	cp $(PART_RESULTS)/$(PART_STAGE).v $(PART_HANDOFF)/ire_part.v
+	cp $(PART_RESULTS)/$(PART_STAGE).spef $(PART_HANDOFF)/ire_part.spef
+	cp $(PART_RESULTS)/ire_part.lef $(PART_HANDOFF)/ire_part.lef
+	cp $(PART_RESULTS)/ire_part_slow.lib $(PART_HANDOFF)/ire_part_ss.lib
+	cp $(PART_RESULTS)/ire_part_fast.lib $(PART_HANDOFF)/ire_part_ff.lib
+	cp $(PART_RESULTS)/ire_part_views.sdc $(HANDOFF_WORK)/ire_part/views.sdc
+	$(foreach mode,$(MODES),($(PART_HANDOFF_FLOW) run RUN_SCRIPT=$(HANDOFF_DIR)/clock_reference.tcl \
+	  HANDOFF_ODB=$(CURDIR)/$(PART_HANDOFF)/ire_part.odb HANDOFF_SPEF=$(CURDIR)/$(PART_HANDOFF)/ire_part.spef \
+	  HANDOFF_SDC=$(CURDIR)/constraints/ire_part.$(mode).sdc HANDOFF_CLOCKS=$(CURDIR)/$(HANDOFF_WORK)/ire_part/clocks.$(mode) \
+	  RUN_LOG_NAME_STEM=handoff_clocks_$(mode) > $(HANDOFF_WORK)/ire_part/clocks.$(mode).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/ire_part/clocks.$(mode).log; exit 1)) &&) true
+	$(foreach mode,$(MODES),tclsh $(HANDOFF_DIR)/standalone_sdc.tcl constraints/ire_part.$(mode).sdc \
+	  $(HANDOFF_WORK)/ire_part/clocks.$(mode) $(PART_HANDOFF)/ire_part.$(mode).sdc &&) true
+
+# top: the database, GDS, netlist and SPEF of the last stage, and its views timed with the
+# partition's views of the same corner
+handoff-top: handoff-part
+	mkdir -p $(TOP_HANDOFF) $(HANDOFF_WORK)/ire_top
+	cp $(TOP_RESULTS)/$(TOP_STAGE).odb $(TOP_HANDOFF)/ire_top.odb
+	cp $(TOP_RESULTS)/$(TOP_STAGE).gds $(TOP_HANDOFF)/ire_top.gds
+	cp $(TOP_RESULTS)/$(TOP_STAGE).v $(TOP_HANDOFF)/ire_top.v
+	cp $(TOP_RESULTS)/$(TOP_STAGE).spef $(TOP_HANDOFF)/ire_top.spef
+	tclsh flow/ire_part/view_sdc.tcl constraints/ire_top.func.sdc $(HANDOFF_WORK)/ire_top/views.sdc
+	$(TOP_HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ire_part/views.tcl VIEW_SOURCE=$(TOP_STAGE) \
+	  VIEW_SDC=$(CURDIR)/$(HANDOFF_WORK)/ire_top/views.sdc CORNERS=slow VIEW_LIB=$(CURDIR)/$(TOP_HANDOFF)/ire_top_ss.lib \
+	  VIEW_LEF=$(CURDIR)/$(TOP_HANDOFF)/ire_top.lef RUN_LOG_NAME_STEM=handoff_views_slow > $(HANDOFF_WORK)/ire_top/views_slow.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/ire_top/views_slow.log; exit 1)
+	$(TOP_HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ire_part/views.tcl VIEW_SOURCE=$(TOP_STAGE) \
+	  VIEW_SDC=$(CURDIR)/$(HANDOFF_WORK)/ire_top/views.sdc CORNERS=fast VIEW_LIB=$(CURDIR)/$(TOP_HANDOFF)/ire_top_ff.lib \
+	  RUN_LOG_NAME_STEM=handoff_views_fast > $(HANDOFF_WORK)/ire_top/views_fast.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/ire_top/views_fast.log; exit 1)
+	$(foreach mode,$(MODES),($(TOP_HANDOFF_FLOW) run RUN_SCRIPT=$(HANDOFF_DIR)/clock_reference.tcl \
+	  HANDOFF_ODB=$(CURDIR)/$(TOP_HANDOFF)/ire_top.odb HANDOFF_SPEF=$(CURDIR)/$(TOP_HANDOFF)/ire_top.spef \
+	  HANDOFF_SDC=$(CURDIR)/constraints/ire_top.$(mode).sdc HANDOFF_CLOCKS=$(CURDIR)/$(HANDOFF_WORK)/ire_top/clocks.$(mode) \
+	  RUN_LOG_NAME_STEM=handoff_clocks_$(mode) > $(HANDOFF_WORK)/ire_top/clocks.$(mode).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/ire_top/clocks.$(mode).log; exit 1)) &&) true
+	$(foreach mode,$(MODES),tclsh $(HANDOFF_DIR)/standalone_sdc.tcl constraints/ire_top.$(mode).sdc \
+	  $(HANDOFF_WORK)/ire_top/clocks.$(mode) $(TOP_HANDOFF)/ire_top.$(mode).sdc &&) true
+
+handoff-manifest:
+	python3 $(HANDOFF_DIR)/manifest.py --handoff $(HANDOFF) --part-stage $(PART_STAGE) --top-stage $(TOP_STAGE) \
+	  --output $(HANDOFF)/manifest.tsv

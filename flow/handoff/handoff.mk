@@ -73,3 +73,17 @@ handoff-top: handoff-part
 handoff-manifest:
 	python3 $(HANDOFF_DIR)/manifest.py --handoff $(HANDOFF) --part-stage $(PART_STAGE) --top-stage $(TOP_STAGE) \
 	  --output $(HANDOFF)/manifest.tsv
+
+# the check of the views: ports of each interface, each with the clock of its registers
+VIEWS_TOLERANCE ?= 2.0
+VIEWS_PORTS_PART := bcast_data[0]:clk bcast_kind[0]:clk psum_data[0]:clk part_ready:clk scan_in[0]:clk scan_en:clk scan_out[0]:clk
+VIEWS_PORTS_TOP := s_axis_in_tdata[0]:clk s_axis_wgt_tdata[0]:clk apb_pwdata[0]:pclk apb_prdata[0]:pclk \
+  m_axis_out_tdata[0]:clk s_axis_in_tready:clk scan_en:clk scan_out[0]:clk
+VIEWS_CHECK = python3 scripts/check_views.py --handoff $(HANDOFF) --tolerance $(VIEWS_TOLERANCE) --jobs $(HANDOFF_THREADS) \
+  --flow-home $(FLOW_HOME) --router $(OPENROAD_EXE) --python $(PYTHON_EXE) \
+  --view-sdc ire_part=$(HANDOFF_WORK)/ire_part/views.sdc --ports ire_part="$(VIEWS_PORTS_PART)" \
+  --view-sdc ire_top=$(HANDOFF_WORK)/ire_top/views.sdc --ports ire_top="$(VIEWS_PORTS_TOP)" \
+  --part-views build/top_flow/part_views
+
+handoff-check:
+	$(VIEWS_CHECK) --work build/views_check

@@ -1,0 +1,464 @@
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CORNERS = {"ss": "SS", "ff": "FF"}
+MODES = ("func", "shift")
+SRAMS = ("fakeram_256x64", "fakeram7_128x64", "fakeram_32x46")
+KINDS = {"input": ("setup", "hold"), "output": ("c2o_max", "c2o_min")}
+LABELS = {"setup": "setup", "hold": "hold", "c2o_max": "clock-to-output late", "c2o_min": "clock-to-output early"}
+# the sign of a difference (Liberty less layout) that makes the view pessimistic
+PESSIMISTIC = {"setup": 1, "hold": 1, "c2o_max": 1, "c2o_min": -1}
+
+results = []
+
+
+def report(ok, item, detail):
+    results.append(ok)
+    print(f"{'PASS' if ok else 'FAIL'} {item} {detail}", flush=True)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def kit_liberty(flow_home, corner):
+    """The corner's cell libraries as the platform names them, in the three threshold flavours."""
+    folder = pathlib.Path(flow_home) / "platforms/asap7/lib/NLDM"
+    groups = (("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
+              ("SIMPLE", "211120.lib.gz"), ("SEQ", "220123.lib"))
+    return [str(folder / f"asap7sc7p5t_{group}_{vt}_{CORNERS[corner]}_nldm_{date}")
+            for vt in ("LVT", "RVT", "SLVT") for group, date in groups]
+
+
+def kit_lefs(flow_home):
+    folder = pathlib.Path(flow_home) / "platforms/asap7/lef"
+    return [str(folder / "asap7_tech_1x_201209.lef")] + [str(folder / f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
+
+
+def parse_lines(path):
+    """Lines of a session's output as lists of words; None if the session stopped before 'done'."""
+    try:
+        lines = [line.split() for line in open(path) if line.strip()]
+    except OSError:
+        return None
+    if not lines or lines[-1] != ["done"]:
+        return None
+    return lines[:-1]
+
+
+class Sessions:
+    """Runs the tools' sessions side by side, and keeps a timing session's output under the hash
+    of its inputs, so that a case that changes one view repeats only the sessions that read it."""
+
+    def __init__(self, work, jobs, args):
+        self.work = work
+        self.pool = concurrent.futures.ThreadPoolExecutor(max_workers=jobs)
+        self.args = args
+        self.hashes = {}
+
+    def file_hash(self, path):
+        path = os.path.realpath(path)
+        if path not in self.hashes:
+            self.hashes[path] = sha256(path) if os.path.isfile(path) else "missing"
+        return self.hashes[path]
+
+    def digest(self, paths, extra):
+        digest = hashlib.sha256(extra.encode())
+        for path in paths:
+            digest.update(f"{os.path.realpath(path)} {self.file_hash(path)}\n".encode())
+        return digest.hexdigest()[:24]
+
+    def run(self, name, command, env, output, cache_inputs=None):
+        def job():
+            log = self.work / f"{name}.log"
+            cached = None
+            if cache_inputs is not None:
+                settings = {name: " ".join(os.path.realpath(word) if os.path.exists(word) else word for word in value.split())
+                            for name, value in env.items() if name != "VIEWS_OUT"}
+                key = self.digest(cache_inputs, json.dumps([command, sorted(settings.items())]))
+                cached = self.args.cache / f"{key}.out"
+                if cached.is_file():
+                    output.write_bytes(cached.read_bytes())
+                    return log, "cached"
+            output.unlink(missing_ok=True)
+            try:
+                with open(log, "w") as file:
+                    code = subprocess.run(command, env={**os.environ, **env}, stdout=file, stderr=subprocess.STDOUT,
+                                          timeout=self.args.timeout).returncode
+            except subprocess.TimeoutExpired:
+                return log, "timed out"
+            except OSError as error:
+                return log, f"did not start ({error})"
+            if code == 0 and cached is not None and parse_lines(output) is not None:
+                cached.parent.mkdir(parents=True, exist_ok=True)
+                cached.write_bytes(output.read_bytes())
+            return log, f"exit {code}"
+        return self.pool.submit(job)
+
+
+def netlist_ports(lines):
+    return {words[1]: words[2] for words in lines if words[0] == "port"}
+
+
+def compare_pins(item, reference, found, what):
+    extra = sorted(set(found) - set(reference))
+    lacking = sorted(set(reference) - set(found))
+    turned = sorted(name for name in set(found) & set(reference) if found[name] != reference[name])
+    problems = []
+    if lacking:
+        problems.append(f"lacks {len(lacking)}: {' '.join(lacking[:6])}")
+    if extra:
+        problems.append(f"has {len(extra)} the netlist lacks: {' '.join(extra[:6])}")
+    if turned:
+        problems.append(f"{len(turned)} of another direction: {' '.join(turned[:6])}")
+    if problems:
+        report(False, item, f"{what}: " + "; ".join(problems))
+    else:
+        report(True, item, f"{what}: the netlist's {len(reference)} ports, same directions")
+
+
+def log_lines(log, begin, end):
+    """Warnings and errors that a session printed between two of its markers."""
+    inside = False
+    found = []
+    for line in open(log, errors="replace"):
+        if line.startswith(f"@@ {begin}"):
+            inside = True
+        elif line.startswith(f"@@ {end}"):
+            inside = False
+        elif inside and re.match(r"\s*(\[?WARNING|\[?ERROR|Warning|Error)", line, re.IGNORECASE):
+            found.append(line.strip())
+    return found
+
+
+def check_level(level, args, sessions):
+    folder = args.handoff / level
+    work = args.work / level
+    work.mkdir(parents=True, exist_ok=True)
+    files = {
+        "odb": folder / f"{level}.odb", "gds": folder / f"{level}.gds", "lef": folder / f"{level}.lef",
+        "ss": folder / f"{level}_ss.lib", "ff": folder / f"{level}_ff.lib", "netlist": folder / f"{level}.v",
+        "spef": folder / f"{level}.spef", "func": folder / f"{level}.func.sdc", "shift": folder / f"{level}.shift.sdc",
+    }
+    view_sdc = args.view_sdc[level]
+    ports = args.ports[level].split()
+
+    # every view there
+    lacking = [str(path) for path in [*files.values(), view_sdc] if not path.is_file() or path.stat().st_size == 0]
+    report(not lacking, f"{level}.files", f"missing or empty: {' '.join(lacking)}" if lacking else f"{len(files)} views and the views' SDC")
+    if lacking:
+        return
+
+    # manifest
+    manifest = args.handoff / "manifest.tsv"
+    rows = {}
+    if manifest.is_file():
+        for line in open(manifest):
+            words = line.rstrip("\n").split("\t")
+            if line.startswith("#") or words[0] == "file":
+                continue
+            if len(words) < 6:
+                rows = None
+                break
+            rows[words[0]] = (words[4], words[5])
+    if not rows:
+        report(False, f"{level}.manifest", f"{manifest} is missing or has an unparsed line")
+    else:
+        stale = [path.name for path in files.values()
+                 if rows.get(f"{level}/{path.name}") != (str(path.stat().st_size), sessions.file_hash(path))]
+        report(not stale, f"{level}.manifest", f"size or SHA-256 differs: {' '.join(stale)}" if stale else "size and SHA-256 of every view as listed")
+
+    # the sessions: layout tool, KLayout, timing tool
+    flow_home = args.flow_home
+    extra_libs = {corner: [str(pathlib.Path(flow_home) / f"platforms/asap7/lib/NLDM/{name}.lib") for name in SRAMS] for corner in CORNERS}
+    extra_lefs = [str(pathlib.Path(flow_home) / f"platforms/asap7/lef/{name}.lef") for name in SRAMS]
+    if level == "ire_top":
+        part = args.handoff / "ire_part"
+        extra_libs = {corner: [str(part / f"ire_part_{corner}.lib")] for corner in CORNERS}
+        extra_lefs = [str(part / "ire_part.lef")]
+    router = [args.router, "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/check_views_layout.tcl")]
+    sta = [args.sta, "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/check_views_timing.tcl")]
+    timing_script = str(ROOT / "scripts/check_views_timing.tcl")
+
+    jobs = {}
+    out = {}
+    out["lef"] = work / "lef.out"
+    jobs["lef"] = sessions.run(f"{level}/lef", router, {"VIEWS_TOP": level, "VIEWS_LEF": str(files["lef"]),
+                               "VIEWS_KIT_LEFS": " ".join(kit_lefs(flow_home) + extra_lefs), "VIEWS_OUT": str(out["lef"])}, out["lef"])
+    out["odb"] = work / "odb.out"
+    jobs["odb"] = sessions.run(f"{level}/odb", router, {"VIEWS_TOP": level, "VIEWS_ODB": str(files["odb"]),
+                               "VIEWS_OUT": str(out["odb"])}, out["odb"])
+    out["gds"] = work / "gds.out"
+    jobs["gds"] = sessions.run(f"{level}/gds", [args.python, str(ROOT / "scripts/check_views_gds.py"), str(files["gds"]), level,
+                               str(out["gds"])], {}, out["gds"])
+    for corner in CORNERS:
+        liberty = kit_liberty(flow_home, corner) + extra_libs[corner]
+        common = {"VIEWS_LIBERTY": " ".join(liberty), "VIEWS_NETLIST": str(files["netlist"]), "VIEWS_TOP": level,
+                  "VIEWS_SPEF": str(files["spef"]), "VIEWS_PORTS": " ".join(ports)}
+        name = f"layout_{corner}"
+        out[name] = work / f"{name}.out"
+        jobs[name] = sessions.run(f"{level}/{name}", sta, {**common, "VIEWS_ROLE": "layout", "VIEWS_SDC": str(view_sdc),
+                                  "VIEWS_OUT": str(out[name])}, out[name],
+                                  cache_inputs=liberty + [str(files["netlist"]), str(files["spef"]), str(view_sdc), timing_script])
+        for mode in MODES:
+            name = f"sdc_{mode}_{corner}"
+            out[name] = work / f"{name}.out"
+            jobs[name] = sessions.run(f"{level}/{name}", sta, {**common, "VIEWS_ROLE": "sdc", "VIEWS_SDC": str(files[mode]),
+                                      "VIEWS_PORTS": "", "VIEWS_OUT": str(out[name])}, out[name],
+                                      cache_inputs=liberty + [str(files["netlist"]), str(files["spef"]), str(files[mode]), timing_script])
+
+    def finish(name):
+        log, state = jobs[name].result()
+        lines = parse_lines(out[name])
+        if lines is None:
+            report(False, f"{level}.{name}", f"the session stopped without a result ({state}, see {log})")
+        return lines, log
+
+    # netlist by the timing tool, in the layout sessions
+    reference = None
+    layout = {}
+    for corner in CORNERS:
+        lines, log = finish(f"layout_{corner}")
+        if lines is None:
+            continue
+        layout[corner] = lines
+        if reference is None:
+            reference = netlist_ports(lines)
+            report(bool(reference), f"{level}.netlist", f"{files['netlist'].name} read and linked as {level}, {len(reference)} ports")
+        problems = log_lines(log, "spef begin", "spef end")
+        report(not problems, f"{level}.spef.{corner}", "; ".join(problems[:3]) if problems else f"{files['spef'].name} read on the netlist")
+
+    # LEF and database by the layout tool
+    for name, what in (("lef", "LEF abstract"), ("odb", "database")):
+        lines, log = finish(name)
+        if lines is None:
+            continue
+        named = [words[1] for words in lines if words[0] == "name"]
+        if named != [level]:
+            report(False, f"{level}.{name}", f"{what} holds no {level} (found {named})")
+            continue
+        pins = {words[1]: words[3].lower() for words in lines if words[0] == "pin" and words[2] == "SIGNAL"}
+        supplies = sorted(words[1] for words in lines if words[0] == "pin" and words[2] in ("POWER", "GROUND"))
+        size = [float(value) for words in lines if words[0] == "size" for value in words[1:3]]
+        out[f"{name}_size"] = size
+        report(True, f"{level}.{name}", f"{what} read, {size[0]:.3f} x {size[1]:.3f} um, {len(pins)} signal pins, supplies {' '.join(supplies)}")
+        if supplies != ["VDD", "VSS"]:
+            report(False, f"{level}.{name}-supplies", f"supply pins {supplies}, expected VDD and VSS")
+        if reference:
+            compare_pins(f"{level}.{name}-pins", reference, pins, what)
+
+    # GDS by KLayout
+    lines, log = finish("gds")
+    if lines is not None:
+        tops = [words[1:] for words in lines if words[0] == "tops"]
+        box = [float(value) for words in lines if words[0] == "bbox" for value in words[1:5]]
+        if tops != [[level]] or not box:
+            report(False, f"{level}.gds", f"top cells {tops}, expected {level} alone")
+        elif "lef_size" in out:
+            width, height = out["lef_size"]
+            inside = box[0] >= -0.001 and box[1] >= -0.001 and box[2] <= width + 0.001 and box[3] <= height + 0.001
+            report(inside, f"{level}.gds", f"top cell {level}, drawn from ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um, "
+                   f"{'inside' if inside else 'outside'} the abstract's {width:.3f} x {height:.3f}")
+
+    # standalone SDC of each mode, read on the netlist and SPEF
+    for mode in MODES:
+        text = files[mode].read_text()
+        sourced = [line for line in text.splitlines() if re.match(r"\s*source\s", line)]
+        report(not sourced, f"{level}.sdc-{mode}", f"sources {sourced[0].strip()}" if sourced else f"{files[mode].name} sources no file")
+        for corner in CORNERS:
+            lines, log = finish(f"sdc_{mode}_{corner}")
+            if lines is None:
+                continue
+            problems = log_lines(log, "sdc begin", "sdc end")
+            slack = {words[1]: words[2] for words in lines if words[0] == "slack"}
+            report(not problems, f"{level}.sdc-{mode}.{corner}",
+                   "; ".join(problems[:3]) if problems else f"read without a warning; worst setup slack {slack.get('max')} ps, hold {slack.get('min')} ps")
+
+    # Liberty: read back alone in a wrapper, its pins, and its timing against the layout's
+    for corner in CORNERS:
+        if corner not in layout or not reference:
+            report(False, f"{level}.liberty.{corner}", "no layout timing to compare with")
+            continue
+        lines = layout[corner]
+        clocks = [value for words in lines if words[0] == "clock" for value in words[1:3]]
+        loads = [value for words in lines if words[0] == "load" for value in words[1:3]]
+        wrapper = work / f"wrapper_{corner}.v"
+        write_wrapper(wrapper, files["netlist"], level)
+        name = f"liberty_{corner}"
+        out[name] = work / f"{name}.out"
+        jobs[name] = sessions.run(f"{level}/{name}", sta, {
+            "VIEWS_ROLE": "liberty", "VIEWS_LIBERTY": str(files[corner]), "VIEWS_NETLIST": str(wrapper),
+            "VIEWS_TOP": "views_wrapper", "VIEWS_PORTS": " ".join(ports), "VIEWS_CLOCKS": " ".join(clocks),
+            "VIEWS_LOADS": " ".join(loads), "VIEWS_DERATES": ";".join(derates(view_sdc)), "VIEWS_OUT": str(out[name])}, out[name])
+        view, log = finish(name)
+        if view is None:
+            continue
+        problems = log_lines(log, "sdc begin", "sdc end")
+        report(not problems, f"{level}.liberty.{corner}", "; ".join(problems[:3]) if problems
+               else f"{files[corner].name} read and linked in a wrapper")
+        compare_pins(f"{level}.liberty-pins.{corner}", reference, netlist_ports(view), f"Liberty {corner.upper()}")
+
+        measured = {(words[1], words[2]): words[3] for words in lines if words[0] == "measure"}
+        modelled = {(words[1], words[2]): words[3] for words in view if words[0] == "measure"}
+        for pair in ports:
+            port = pair.split(":")[0]
+            direction = reference.get(port)
+            if direction not in KINDS:
+                report(False, f"{level}.{corner}.{port}", f"no such port in the netlist, or of direction {direction}")
+                continue
+            for kind in KINDS[direction]:
+                item = f"{level}.{corner}.{kind}.{port}"
+                have, want = modelled.get((port, kind)), measured.get((port, kind))
+                if have in (None, "none") or want in (None, "none"):
+                    report(False, item, f"{LABELS[kind]}: Liberty {have}, layout {want}")
+                    continue
+                difference = float(have) - float(want)
+                allowance = 0.0
+                if kind.startswith("c2o") and difference * PESSIMISTIC[kind] > 0:
+                    load = float(dict(zip(loads[::2], loads[1::2])).get(port, 0))
+                    step = load_step(files[corner], port, load)
+                    if step is None:
+                        report(False, item, f"{LABELS[kind]}: no rising_edge table of {port} in {files[corner].name} spans {load} fF")
+                        continue
+                    allowance = step * max([1.0] + [float(word) for line in derates(view_sdc)
+                                                    for word in line.split() if re.fullmatch(r"[\d.]+", word)])
+                side = "pessimistic" if difference * PESSIMISTIC[kind] > 0 else "optimistic"
+                note = f" + {allowance:.2f} ps between the table's loads" if allowance else ""
+                report(abs(difference) <= args.tolerance + allowance, item,
+                       f"{LABELS[kind]} Liberty {float(have):.2f} ps, layout {float(want):.2f} ps, {difference:+.2f} ps {side} "
+                       f"(tolerance {args.tolerance} ps{note})")
+
+    # the partition views that the top was laid out with are the ones handed off
+    if level == "ire_top" and args.part_views:
+        listed = args.part_views / "views.md5"
+        pairs = {"ire_part.lef": "ire_part.lef", "ire_part_slow.lib": "ire_part_ss.lib", "ire_part_fast.lib": "ire_part_ff.lib",
+                 "6_final.v": "ire_part.v"}
+        sums = {}
+        if listed.is_file():
+            for line in open(listed):
+                words = line.split()
+                if len(words) == 2:
+                    sums[words[1]] = words[0]
+        differ = []
+        for used, handed in pairs.items():
+            path = args.handoff / "ire_part" / handed
+            actual = hashlib.md5(path.read_bytes()).hexdigest() if path.is_file() else "missing"
+            if sums.get(used) != actual:
+                differ.append(handed)
+        report(bool(sums) and not differ, "ire_top.partition-views",
+               f"differ from those the top was laid out with ({listed}): {' '.join(differ) or 'list unread'}" if differ or not sums
+               else "LEF, Liberty and netlist of the partition equal those the top was laid out with")
+
+
+def load_step(liberty, pin, load):
+    """The largest change, at the least clock slew, of the pin's clock-to-output tables between the two
+    table loads around its load: the most that linear interpolation can miss a delay that rises with load."""
+    text = liberty.read_text()
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        variables = re.findall(r"variable_\d\s*:\s*(\w+)", body)
+        indices = [[float(value) for value in index.split(",")] for index in re.findall(r'index_\d\("([^"]*)"\)', body)]
+        templates[name] = dict(zip(variables, indices))
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        return None
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    block = text[start:end]
+    capacitance = float(re.search(r"^\s*capacitance\s*:\s*([\d.]+)", block, re.M).group(1))
+    total = capacitance + load
+    steps = []
+    for group in block.split("timing()")[1:]:
+        if not re.search(r"timing_type\s*:\s*rising_edge", group):
+            continue
+        for template, values in re.findall(r"cell_(?:rise|fall)\((\w+)\)\s*\{\s*values\(\s*\"([^\"]*)\"", group):
+            loads = templates.get(template, {}).get("total_output_net_capacitance")
+            if not loads or not loads[0] <= total <= loads[-1]:
+                return None
+            row = [float(value) for value in values.split(",")]
+            above = next(index for index, point in enumerate(loads) if point >= total)
+            below = max(above - 1, 0)
+            steps.append(abs(row[above] - row[below]))
+    return max(steps) if steps else None
+
+
+def derates(path):
+    """The SDC's derates that hold for every cell and net, which the timing model leaves out of its delays."""
+    found = []
+    for line in open(path):
+        line = line.split("#")[0].strip()
+        if re.fullmatch(r"set_timing_derate(\s+-[a-z_]+)*\s+[\d.]+(\s+-[a-z_]+)*", line):
+            found.append(line)
+    return found
+
+
+def write_wrapper(path, netlist, level):
+    """A module with the netlist's ports around one instance of the view's cell."""
+    text = open(netlist).read()
+    match = re.search(rf"\bmodule\s+{re.escape(level)}\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    if not match:
+        raise SystemExit(f"check_views.py: no module {level} in {netlist}")
+    declarations = re.findall(r"^\s*(input|output|inout)\s+(\[\s*\d+\s*:\s*\d+\s*\]\s*)?([\w$]+)\s*;", match.group(2), re.M)
+    names = [name for _, _, name in declarations]
+    with open(path, "w") as file:
+        file.write(f"module views_wrapper ({', '.join(names)});\n")
+        for direction, width, name in declarations:
+            file.write(f"  {direction} {width or ''}{name};\n")
+        connections = ",\n    ".join(f".{name}({name})" for name in names)
+        file.write(f"  {level} u_view (\n    {connections});\nendmodule\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", type=pathlib.Path, default=pathlib.Path("build/handoff"))
+    parser.add_argument("--work", type=pathlib.Path, default=pathlib.Path("build/views_check"))
+    parser.add_argument("--cache", type=pathlib.Path, help="folder of timing sessions' results by their inputs (default WORK/cache)")
+    parser.add_argument("--level", action="append", choices=("ire_part", "ire_top"))
+    parser.add_argument("--view-sdc", action="append", default=[], help="LEVEL=PATH, the SDC the Liberty was written from")
+    parser.add_argument("--ports", action="append", default=[], help="LEVEL=PORT:CLOCK ...")
+    parser.add_argument("--part-views", type=pathlib.Path, help="the partition views the top was laid out with")
+    parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--router", default=os.environ.get("OPENROAD_EXE"))
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--python", default=os.environ.get("PYTHON_EXE"))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+    if not args.router or not args.python:
+        raise SystemExit("check_views.py: the layout tool (OPENROAD_EXE) and PYTHON_EXE must be named")
+    args.view_sdc = {level: pathlib.Path(path) for level, path in (entry.split("=", 1) for entry in args.view_sdc)}
+    args.ports = dict(entry.split("=", 1) for entry in args.ports)
+    levels = args.level or ["ire_part", "ire_top"]
+    for level in levels:
+        if level not in args.view_sdc or level not in args.ports:
+            raise SystemExit(f"check_views.py: {level} needs --view-sdc and --ports")
+
+    args.work.mkdir(parents=True, exist_ok=True)
+    args.cache = args.cache or args.work / "cache"
+    sessions = Sessions(args.work, args.jobs, args)
+    for level in levels:
+        check_level(level, args, sessions)
+    passed = results.count(True)
+    failed = results.count(False)
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed or not passed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -89,8 +89,9 @@ class Sessions:
                             for name, value in env.items() if name != "VIEWS_OUT"}
                 key = self.digest(cache_inputs, json.dumps([command, sorted(settings.items())]))
                 cached = self.args.cache / f"{key}.out"
-                if cached.is_file():
+                if cached.is_file() and cached.with_suffix(".log").is_file():
                     output.write_bytes(cached.read_bytes())
+                    log.write_bytes(cached.with_suffix(".log").read_bytes())
                     return log, "cached"
             output.unlink(missing_ok=True)
             try:
@@ -104,6 +105,7 @@ class Sessions:
             if code == 0 and cached is not None and parse_lines(output) is not None:
                 cached.parent.mkdir(parents=True, exist_ok=True)
                 cached.write_bytes(output.read_bytes())
+                cached.with_suffix(".log").write_bytes(log.read_bytes())
             return log, f"exit {code}"
         return self.pool.submit(job)
 
@@ -308,7 +310,8 @@ def check_level(level, args, sessions):
         problems = log_lines(log, "sdc begin", "sdc end")
         report(not problems, f"{level}.liberty.{corner}", "; ".join(problems[:3]) if problems
                else f"{files[corner].name} read and linked in a wrapper")
-        compare_pins(f"{level}.liberty-pins.{corner}", reference, netlist_ports(view), f"Liberty {corner.upper()}")
+        compare_pins(f"{level}.liberty-ports.{corner}", reference, netlist_ports(view), f"Liberty {corner.upper()} as linked")
+        compare_pins(f"{level}.liberty-pins.{corner}", reference, liberty_pins(files[corner]), f"Liberty {corner.upper()}'s pin groups")
 
         measured = {(words[1], words[2]): words[3] for words in lines if words[0] == "measure"}
         modelled = {(words[1], words[2]): words[3] for words in view if words[0] == "measure"}
@@ -360,6 +363,16 @@ def check_level(level, args, sessions):
         report(bool(sums) and not differ, "ire_top.partition-views",
                f"differ from those the top was laid out with ({listed}): {' '.join(differ) or 'list unread'}" if differ or not sums
                else "LEF, Liberty and netlist of the partition equal those the top was laid out with")
+
+
+def liberty_pins(path):
+    """Pin groups of the Liberty's text and their directions, bus members included."""
+    text = path.read_text()
+    pins = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', text, re.M):
+        direction = re.search(r"direction\s*:\s*(\w+)", text[match.end():match.end() + 400])
+        pins[match.group(1)] = direction.group(1) if direction else "none"
+    return pins
 
 
 def load_step(liberty, pin, load):

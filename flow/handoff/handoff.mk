@@ -87,3 +87,7 @@ VIEWS_CHECK = python3 scripts/check_views.py --handoff $(HANDOFF) --tolerance $(
 
 handoff-check:
 	$(VIEWS_CHECK) --work build/views_check
+
+# views with one fault each, which the check must fail on the named item
+handoff-cases:
+	VIEWS_CHECK='$(VIEWS_CHECK)' HANDOFF=$(HANDOFF) bash tests/check_views_cases.sh

@@ -7,9 +7,8 @@ cores, with its input streams and APB facing the NPU fabric on the west. Its
 ports, registers and behaviour are given in the Interface specification, and
 its timing and floorplan in the Specification.
 
-No layout has been built yet. Every size and coordinate below is planned, and
-once the hand-off views exist, the LEF is the binding source for the outline,
-the pins and the blockages.
+The LEF of the hand-off views is the binding source for the outline and the
+pins.
 
 Outline and port sides
 ----------------------
@@ -67,10 +66,10 @@ is timed at the SS corner (0.63 V, 100 C) and at a fast corner. The SoC's
 paths to the inputs may take 470 ps of the cycle (520 ps on the weight
 stream), its paths from the outputs may take 450 ps, and the APB ports have
 2.2 ns on each side. Delays are measured from the mean arrival of the clock at
-the port registers. The views assume that every input, the clocks included, is
-driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. These
-are assumptions for the integration, and a stronger load or a weaker driver on
-the SoC side must be timed again with the hand-off views.
+the port registers. The SDC of each mode assumes that every input, the clocks
+included, is driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives
+10 fF. The Liberty views are written without those drivers, so the SoC's own
+drivers and loads enter through their tables.
 
 Keep-out and corridor
 ---------------------
@@ -124,26 +123,36 @@ and 0.4 mW for each 32x46 macro, 89.6 mW for all 64.
 Hand-off
 --------
 
-The build writes the hand-off views to ``build/handoff/`` (planned, not yet
-built).
+``make views`` writes the hand-off views of both levels into
+``build/handoff/ire_top/`` and ``build/handoff/ire_part/``, with a manifest
+that gives each file's size, SHA-256 and the commit it was built from. How
+each view is made and checked is described in the notes Hand-off views,
+beside the hand-off rules.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
-   * - GDS
-     - the whole block, partitions merged in
+   * - database and GDS
+     - the final layout; the top's GDS has the partitions merged in
    * - LEF
-     - outline, pins, blockages for the keep-out and corridor, and the M9 supply straps
+     - outline, signal pins, the M9 supply straps as ``VDD`` and ``VSS`` pins, and every occupied layer obstructed over the whole outline
    * - Liberty
-     - timing of the block's ports at the slow and fast corners
+     - timing of the level's ports at SS and at FF, each corner written alone; the top's is timed with the partition's views of the same corner
    * - netlist
-     - Verilog of the top and of the partition
+     - Verilog of the top, and of the partition
    * - SPEF
-     - parasitics of the top and of the partition at each corner
+     - parasitics of the top and of the partition; the kit's extraction rules hold one RC corner, so one file serves SS and FF
    * - SDC
-     - one file for each mode, ``func`` and ``shift``
+     - one standalone file for each mode, ``func`` and ``shift``, with the register that fixes the port budgets' reference written in
+
+The views' setup, hold and clock-to-output at ports of every interface equal
+the layout's own timing at the same corner within 2 ps, and a pessimistic
+clock-to-output also within the interpolation between two loads of its table
+(``make views-check``). The top's Liberty has no arc at ``scan_in``, which mode
+func holds at 0, and the LEF does not show the keep-out and corridor as free
+of obstructions.
 
 Every figure that rests on the SRAM macros, which have typical-only timing
 views and a stated power, is an estimate. That includes timing on paths

@@ -73,7 +73,7 @@ Scope.
 | `model/` | Python reference model and cycle model |
 | `tests/` | unit benches, four-state benches, model checks and cases the own checks must fail on |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and each level's layout SDC |
-| `flow/` | each level's layout scripts for OpenROAD-flow-scripts, the top's ECO stage |
+| `flow/` | each level's layout scripts for OpenROAD-flow-scripts, the top's ECO stage, the hand-off views |
 | `tools/` | everything that names the installed synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `scripts/` | the project's own checks (floorplan, placed design, SLVT share, scan shift, flat timing, CI) |
@@ -93,6 +93,12 @@ with the placed-design check, its equivalence check and scan shift
 simulation, the top's flow through placement and its equivalence check, the
 sign-off command's early runs of both levels, the floorplan check, the SLVT
 share and the cases of the DRC stand-in. It prints `N passed, N failed`.
+
+`make views` writes the hand-off views of both levels to `build/handoff/`
+(database, GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC of
+each mode, with a manifest), `make views-check` reads them back and compares
+their timing with the layouts', and `make views-cases` runs that check on
+views with a planted fault; see `flow/handoff/README.rst`.
 
 `make all` builds both levels to GDS in `build/` (best made a link to a folder
 under `/var/cache`), the top through its ECO stage. `make signoff` does that,

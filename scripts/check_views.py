@@ -131,6 +131,20 @@ def compare_pins(item, reference, found, what):
         report(True, item, f"{what}: the netlist's {len(reference)} ports, same directions")
 
 
+def annotation(log):
+    """Drivers without parasitics and with part of them, from the session's annotation report."""
+    inside = False
+    counts = {}
+    for line in open(log, errors="replace"):
+        if line.startswith("@@ annotation"):
+            inside = "begin" in line
+        elif inside:
+            match = re.match(r"Found (\d+) (partially )?unannotated drivers", line)
+            if match:
+                counts[bool(match.group(2))] = int(match.group(1))
+    return (counts[False], counts[True]) if len(counts) == 2 else None
+
+
 def log_lines(log, begin, end):
     """Warnings and errors that a session printed between two of its markers."""
     inside = False
@@ -240,7 +254,15 @@ def check_level(level, args, sessions):
             reference = netlist_ports(lines)
             report(bool(reference), f"{level}.netlist", f"{files['netlist'].name} read and linked as {level}, {len(reference)} ports")
         problems = log_lines(log, "spef begin", "spef end")
-        report(not problems, f"{level}.spef.{corner}", "; ".join(problems[:3]) if problems else f"{files['spef'].name} read on the netlist")
+        counts = annotation(log)
+        if counts is None:
+            problems.append("no annotation report")
+        cells = sum(int(words[1]) for words in lines if words[0] == "cells")
+        # outputs that drive nothing, such as a full adder's unused carry, have no parasitics
+        if counts is not None and (not cells or 100 * sum(counts) >= cells):
+            problems.append(f"{counts[0]} drivers without parasitics and {counts[1]} with part of them, of {cells} cells")
+        report(not problems, f"{level}.spef.{corner}", "; ".join(problems[:3]) if problems
+               else f"{files['spef'].name} read on the netlist, {sum(counts)} of {cells} cells' drivers without parasitics (under 1 %)")
 
     # LEF and database by the layout tool
     for name, what in (("lef", "LEF abstract"), ("odb", "database")):

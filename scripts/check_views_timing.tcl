@@ -28,6 +28,10 @@ if {$role ne "liberty"} {
   puts "@@ spef begin"
   read_spef $::env(VIEWS_SPEF)
   puts "@@ spef end"
+  emit cells [llength [get_cells *]]
+  puts "@@ annotation begin"
+  report_parasitic_annotation
+  puts "@@ annotation end"
 }
 
 puts "@@ sdc begin"

@@ -44,9 +44,18 @@ def shift_output(path, pin, delta):
     path.write_text(text[:start] + block + text[end:])
 
 
+def keep_nets(path, share):
+    """The SPEF cut after the given share of its nets."""
+    lines = path.read_text().splitlines(keepends=True)
+    starts = [index for index, line in enumerate(lines) if line.startswith("*D_NET")]
+    if not starts:
+        raise SystemExit(f"views_fault.py: no nets in {path}")
+    path.write_text("".join(lines[:starts[int(len(starts) * share)]]))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("none", "drop-pin", "shift-output", "drop-file", "append"))
+    parser.add_argument("fault", choices=("none", "drop-pin", "shift-output", "drop-file", "append", "keep-nets"))
     parser.add_argument("file", nargs="?", type=pathlib.Path)
     parser.add_argument("values", nargs="*")
     args = parser.parse_args()
@@ -54,6 +63,8 @@ def main():
         drop_pin(args.file, args.values[0])
     elif args.fault == "shift-output":
         shift_output(args.file, args.values[0], float(args.values[1]))
+    elif args.fault == "keep-nets":
+        keep_nets(args.file, float(args.values[0]))
     elif args.fault == "drop-file":
         args.file.unlink()
     elif args.fault == "append":

@@ -295,6 +295,13 @@ def check_level(level, args, sessions):
             inside = box[0] >= -0.001 and box[1] >= -0.001 and box[2] <= width + 0.001 and box[3] <= height + 0.001
             report(inside, f"{level}.gds", f"top cell {level}, drawn from ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um, "
                    f"{'inside' if inside else 'outside'} the abstract's {width:.3f} x {height:.3f}")
+        # the partitions' layout merged into the top's
+        if level == "ire_top":
+            placed = {words[1]: (int(words[2]), int(words[3])) for words in lines if words[0] == "child"}
+            expected = len(re.findall(r"^\s*ire_part\s+\S+\s*\(", files["netlist"].read_text(), re.M))
+            count, content = placed.get("ire_part", (0, 0))
+            report(expected > 0 and count == expected and content > 0, f"{level}.gds-partitions",
+                   f"ire_part placed {count} times in the GDS with {content} instances inside, {expected} in the netlist")
 
     # standalone SDC of each mode, read on the netlist and SPEF
     for mode in MODES:

@@ -13,4 +13,11 @@ with open(output, "w") as file:
         box = cell.dbbox()
         file.write(f"bbox {box.left} {box.bottom} {box.right} {box.top}\n")
         file.write(f"cells {layout.cells()}\n")
+        placed = {}
+        for instance in cell.each_inst():
+            name = layout.cell(instance.cell_index).name
+            placed[name] = placed.get(name, 0) + instance.size()
+        for name, count in sorted(placed.items()):
+            child = layout.cell(name)
+            file.write(f"child {name} {count} {child.child_instances() + len(list(child.each_shape(0)))}\n")
     file.write("done\n")

@@ -1,6 +1,7 @@
 import argparse
 import pathlib
 import re
+import shutil
 import sys
 
 
@@ -55,7 +56,7 @@ def keep_nets(path, share):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("none", "drop-pin", "shift-output", "drop-file", "append", "keep-nets"))
+    parser.add_argument("fault", choices=("none", "drop-pin", "shift-output", "drop-file", "append", "keep-nets", "copy"))
     parser.add_argument("file", nargs="?", type=pathlib.Path)
     parser.add_argument("values", nargs="*")
     args = parser.parse_args()
@@ -65,6 +66,8 @@ def main():
         shift_output(args.file, args.values[0], float(args.values[1]))
     elif args.fault == "keep-nets":
         keep_nets(args.file, float(args.values[0]))
+    elif args.fault == "copy":
+        shutil.copyfile(args.file.parent / args.values[0], args.file)
     elif args.fault == "drop-file":
         args.file.unlink()
     elif args.fault == "append":

@@ -61,4 +61,4 @@ top-fifo-mux,4a70acf,ire_top,7_eco,13.8,0.0,8.9,,0,3481,22372,303 gates join the
 top-eco-margin,6926817,ire_top,7_eco,40.7,0.0,8.9,,0,3481,22372,ECO margin 40 ps: 12 cells changed and 32 nets routed again with 0 violations
 flat-6926817,6926817,both,flat,,,,,,,,flat timing 328 of 328 in func and shift at SS and FF; every partition port within its budget
 signoff-top-6926817,6926817,ire_top,signoff,40.3,0,9.2,,0,189730,22372,SIGNOFF OPEN: 28 passed; drc open on rule M4.W.3 (tool: row; own stand-in passes 4105 of 4105); lvs clean; ir VDD 1.25 % VSS 1.11 %; 421.05 mW; record written
-views-ref,6926817,both,handoff,,,,,,,,hand-off views of both levels; check 105 passed 0 failed; Liberty within 0.59 ps of the layout at table corners and 0.9 ps on clock-to-output but 5.0 ps at s_axis_in_tready (load interpolation); 8 of 8 cases fail as expected
+views-ref,6926817,both,handoff,,,,,,,,hand-off views of both levels; check 106 passed 0 failed; Liberty within 0.59 ps of the layout at table corners and 0.9 ps on clock-to-output but 5.0 ps at s_axis_in_tready (load interpolation); 10 of 10 cases as expected

@@ -3,7 +3,7 @@ Hand-off views of the layouts of commit 6926817
 
 The hand-off views of both levels were written from the layouts of commit
 6926817 (the partition's ``6_final``, the top's ``7_eco``) by ``make views``
-at commit b9bff66, with a clean tree, and checked by ``make views-check``.
+at commit f2047c9, with a clean tree, and checked by ``make views-check``.
 Every item passed, and every case of ``make views-cases`` failed on its named
 item.
 
@@ -14,14 +14,14 @@ item.
      - time
      - result
    * - ``make views``
-     - 25 s
+     - 20 s
      - 18 views and the manifest; the partition's views were up to date in its flow and copied
    * - ``make views-check``
-     - 97 s, 4 jobs
-     - 105 passed, 0 failed
+     - 80 s, 4 jobs
+     - 106 passed, 0 failed
    * - ``make views-cases``
-     - 32 s
-     - 8 of 8 cases as expected
+     - 66 s
+     - 10 of 10 cases as expected
 
 The partition's own views were not written again by ``make views``, since its
 flow's target found them up to date. Its SS Liberty written again from
@@ -30,8 +30,10 @@ same.
 
 .. code-block:: text
 
-   manifest.py: build/handoff/manifest.tsv, 18 files from commit b9bff6615ffb7e0faf4b3339e50064d57e4a8fd7, tree clean
+   manifest.py: build/handoff/manifest.tsv, 18 files from commit f2047c99341c4dbb103b4063547ce029b7bc0fdc, tree clean
    PASS ire_top.partition-views LEF, Liberty and netlist of the partition equal those the top was laid out with
+   PASS ire_top.gds-partitions ire_part placed 8 times in the GDS with 421757 instances inside, 8 in the netlist
+   PASS ire_top.spef.ss ire_top.spef read on the netlist, 62 of 22419 cells' drivers without parasitics (under 1 %)
    PASS ire_top.sdc-func.ss read without a warning; worst setup slack 40.775 ps, hold 21.541 ps
    PASS ire_top.sdc-func.ff read without a warning; worst setup slack 201.463 ps, hold 8.855 ps
    PASS ire_part.sdc-func.ss read without a warning; worst setup slack 42.041 ps, hold 28.802 ps
@@ -282,6 +284,13 @@ tool removes for an ideal clock, and it leaves the OCV derate to the reader
 (426.35 / 1.05 = 406.0 ps against the Liberty's 405.7 at ``psum_data[0]``),
 while setup and hold carry it. With propagated clocks and the SDC's derates in
 the reading session both agree.
+
+A SPEF cut after 60 % of its nets was read without a warning, so the check
+also requires the drivers of all but 1 % of the cells to have parasitics. The
+full SPEF leaves 16 drivers of the partition and 62 of the top without, all of
+them outputs that drive nothing: 10 and 55 unused carries, six unused SRAM read
+bits in the partition, and ``psum_valid`` of ``u_part1`` to ``u_part7``, which
+nothing at the top loads.
 
 A Liberty with ``apb_pwdata[0]`` taken out of its bus still linked with all
 582 pins, because the timing tool expands the bus from its type, so the check

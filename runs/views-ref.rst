@@ -288,7 +288,7 @@ the reading session both agree.
 A SPEF cut after 60 % of its nets was read without a warning, so the check
 also requires the drivers of all but 1 % of the cells to have parasitics. The
 full SPEF leaves 16 drivers of the partition and 62 of the top without, all of
-them outputs that drive nothing: 10 and 55 unused carries, six unused SRAM read
+them outputs that drive nothing: 10 and 55 unused full-adder outputs, six unused SRAM read
 bits in the partition, and ``psum_valid`` of ``u_part1`` to ``u_part7``, which
 nothing at the top loads.
 

@@ -14,6 +14,15 @@ modes=${MODES:-func shift}
 corners=${CORNERS:-slow fast}
 mkdir -p "$build/top" "$build/part"
 
+# the partition's port budgets, from its constraints and the pins of its abstract
+budgets=${FLAT_BUDGETS:-$build/budgets.csv}
+if [ -z "${FLAT_BUDGETS:-}" ]; then
+  rm -f "$budgets"
+  tclsh scripts/port_budgets.tcl -lef "$part_results/ire_part.lef" \
+    -mode func constraints/ire_part.func.sdc -mode shift constraints/ire_part.shift.sdc -o "$budgets" ||
+    echo "no budget table: scripts/port_budgets.tcl failed"
+fi
+
 run_router() {
   local log=$1
   shift
@@ -107,7 +116,7 @@ session() {
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out FLAT_LIBERTY="${liberty[$corner]}" \
     FLAT_TOP_STAGE="$top_label" FLAT_TOP_NETLIST="$top_netlist" FLAT_TOP_SPEF="${top_spef[$corner]}" \
     FLAT_PART_STAGE="routed ($part_stage)" FLAT_PART_NETLIST="$part_netlist" FLAT_PART_SPEF="${part_spef[$corner]}" \
-    FLAT_SDC="$root/constraints/ire_top.$mode.sdc" FLAT_CLOCK_TREE=$clock_tree \
+    FLAT_SDC="$root/constraints/ire_top.$mode.sdc" FLAT_BUDGETS="$budgets" FLAT_CLOCK_TREE=$clock_tree \
     "$sta" -no_splash -threads $((threads / jobs > 0 ? threads / jobs : 1)) -exit "$root/scripts/flat_timing.tcl" > "$out/log" 2>&1
 }
 

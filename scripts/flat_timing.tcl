@@ -1,8 +1,6 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out_dir $::env(FLAT_OUT)
-set outside_share [expr {[info exists ::env(FLAT_OUTSIDE)] ? $::env(FLAT_OUTSIDE) : 0.35}]
-set setup_uncertainty [expr {[info exists ::env(FLAT_SETUP_UNCERTAINTY)] ? $::env(FLAT_SETUP_UNCERTAINTY) : 30.0}]
 set instances {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
 file mkdir $out_dir
 set report [open $out_dir/report.txt w]
@@ -45,9 +43,10 @@ note "top SPEF:  $::env(FLAT_TOP_SPEF)"
 note "partition: $::env(FLAT_PART_STAGE), $::env(FLAT_PART_NETLIST)"
 note "partition SPEF: $::env(FLAT_PART_SPEF)"
 note "SDC:       $::env(FLAT_SDC)"
+note "budgets:   $::env(FLAT_BUDGETS)"
 set missing 0
 foreach path [list {*}$::env(FLAT_LIBERTY) $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) \
-                $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF) $::env(FLAT_SDC)] {
+                $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF) $::env(FLAT_SDC) $::env(FLAT_BUDGETS)] {
   if {![file readable $path]} {
     note "FAIL missing input $path"
     verdict 0
@@ -125,18 +124,47 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram_32x4
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 set period [get_property [get_clocks clk] period]
-set budget [expr {$outside_share * $period}]
 
-# in shift the scan ports take 65 % outside: scan_en reaches a partition after
-# the top's own 35 % input delay and its buffer tree, and a lockup latch that
-# opens at the falling edge launches scan_in and captures scan_out
-set scan_share [expr {[info exists ::env(FLAT_SCAN_OUTSIDE)] ? $::env(FLAT_SCAN_OUTSIDE) : 0.65}]
-proc bus_budget {bus} {
-  if {$::mode eq "shift" && $bus in {scan_en scan_in scan_out}} {
-    return [expr {$::scan_share * $::period}]
+# port budgets of the mode, from the table that scripts/port_budgets.tcl writes
+# from the partition's constraints: {outside uncertainty} for each port
+proc csv_fields {line} {
+  set fields {}
+  set field ""
+  set quoted 0
+  foreach char [split $line ""] {
+    if {$char eq "\"" } {
+      set quoted [expr {!$quoted}]
+    } elseif {$char eq "," && !$quoted} {
+      lappend fields $field
+      set field ""
+    } else {
+      append field $char
+    }
   }
-  return $::budget
+  lappend fields $field
 }
+
+set budget_of [dict create]
+set file [open $::env(FLAT_BUDGETS)]
+gets $file
+set header [csv_fields [gets $file]]
+while {[gets $file line] >= 0} {
+  set row [dict create {*}[concat {*}[lmap name $header value [csv_fields $line] { list $name $value }]]]
+  if {[dict get $row mode] ne $mode || [dict get $row outside_ps] eq ""} continue
+  set name [dict get $row port]
+  set bits [list $name]
+  if {[regexp {^(.*)\[(\d+):(\d+)\]$} $name -> bus high low]} {
+    set bits {}
+    for {set bit $low} {$bit <= $high} {incr bit} { lappend bits "$bus\[$bit\]" }
+  }
+  if {abs([dict get $row period_ps] - $period) > 0.05} {
+    note "FAIL budget table has a period of [dict get $row period_ps] ps for $name in mode $mode, the top's clk has $period ps"
+    verdict 0
+    finish
+  }
+  foreach bit $bits { dict set budget_of $bit [list [dict get $row outside_ps] [dict get $row setup_uncertainty_ps]] }
+}
+close $file
 
 # slack
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
@@ -163,6 +191,13 @@ foreach instance $instances {
     set port_leaves($instance,$port) $leaves
   }
 }
+foreach port $ports {
+  if {![dict exists $budget_of $port]} {
+    note "FAIL the budget table has no budget for port $port in mode $mode"
+    verdict 0
+  }
+}
+if {$failed} finish
 
 # worst paths across the partition boundary, searched to the registers that the port
 # buffers feed. This comes before any query of pin timing, because OpenSTA crashed in
@@ -261,19 +296,23 @@ proc worst_required {pin} {
 }
 
 # partition ports against their budget
-# input: latest arrival at the pin, from the instance's mean clock arrival, at most 0.35 T
-#   (0.65 T for the scan ports in shift)
+# input: latest arrival at the pin, from the instance's mean clock arrival, at most the
+#   input delay of the partition's constraints
 # output: from the pin to the top's capture register, setup included and less the capture
-#   clock's lead over the instance's mean, at most 0.35 T, which is T - uncertainty -
+#   clock's lead over the instance's mean, at most the output delay, which is T - uncertainty -
 #   (required time at the pin - mean); ready is the arrival at the pin from the same mean
 # Both are taken at the leaf pin of the port buffer next to the partition's pin.
+set port_table [open $out_dir/ports.csv w]
+puts $port_table "mode,corner,instance,port,direction,clock_mean_ps,arrival_ps,required_ps,budget_ps,slack_ps,status"
 foreach instance $instances {
   foreach port $ports {
     set bus [regsub {\[\d+\]$} $port ""]
     set direction [get_property [get_pins $instance/$port] direction]
     set leaves $port_leaves($instance,$port)
+    lassign [dict get $budget_of $port] outside setup_uncertainty
     set used ""
     set ready ""
+    set required_at ""
     foreach pin $leaves {
       if {$direction eq "input"} {
         set arrival [worst_arrival $pin]
@@ -288,30 +327,60 @@ foreach instance $instances {
           set unloaded($instance,$port) 1
         }
         if {$required eq "" || $arrival eq ""} continue
-        set used [expr {$period - $setup_uncertainty - ($required - $mean($instance))}]
-        set ready [expr {$arrival - $mean($instance)}]
+        set value [expr {$period - $setup_uncertainty - ($required - $mean($instance))}]
+        if {$used eq "" || $value > $used} {
+          set used $value
+          set ready [expr {$arrival - $mean($instance)}]
+          set required_at [expr {$required - $mean($instance)}]
+        }
       }
     }
+    set margin [expr {$used eq "" ? "" : $outside - $used}]
     set key [list $instance $bus]
-    if {![info exists worst($key)]} { set worst($key) [list $port "" "" $direction 0] }
-    lassign $worst($key) worst_port worst_used worst_ready worst_direction count
-    if {$used ne "" && ($worst_used eq "" || $used > $worst_used)} {
-      set worst($key) [list $port $used $ready $direction $count]
+    if {![info exists worst($key)]} { set worst($key) [list $port "" "" $direction 0 ""] }
+    lassign $worst($key) worst_port worst_used worst_ready worst_direction count worst_margin
+    if {$used ne "" && ($worst_margin eq "" || $margin < $worst_margin)} {
+      set worst($key) [list $port $used $ready $direction $count $margin]
     }
     lset worst($key) 4 [incr count]
+
+    # every port, for the hand-off tables: times after the instance's mean clock arrival
+    if {$used eq ""} {
+      if {[dict exists $unbudgeted $bus]} {
+        set status "none ([dict get $unbudgeted $bus])"
+      } elseif {[info exists unloaded($instance,$port)]} {
+        set status "none (no load at the top)"
+      } else {
+        set status "no timed path"
+      }
+    } elseif {[dict exists $unbudgeted $bus]} {
+      set status "not judged ([dict get $unbudgeted $bus])"
+    } else {
+      set status [expr {$margin >= 0 ? "within" : "over"}]
+    }
+    if {$direction eq "input"} {
+      set times [list [expr {$used eq "" ? "" : [format %.1f $used]}] "" [format %.1f $outside]]
+    } else {
+      set times [list [expr {$ready eq "" ? "" : [format %.1f $ready]}] \
+        [expr {$required_at eq "" ? "" : [format %.1f $required_at]}] \
+        [format %.1f [expr {$period - $setup_uncertainty - $outside}]]]
+    }
+    puts $port_table [join [list $mode $corner $instance $port $direction [format %.1f $mean($instance)] {*}$times \
+      [expr {$margin eq "" ? "" : [format %.1f $margin]}] "\"$status\""] ,]
   }
 }
+close $port_table
 
 note ""
-note [format "partition ports, budget %.1f ps outside (%.0f %% of %.0f ps)" $budget [expr {100 * $outside_share}] $period]
-if {$mode eq "shift"} { note [format "scan ports in shift: budget %.1f ps outside (%.0f %%)" [bus_budget scan_in] [expr {100 * $scan_share}]] }
+note [format "partition ports against the budgets of the table (period %.0f ps); every port in %s" $period $out_dir/ports.csv]
 note "input: latest arrival at the pin after the instance's mean clock arrival"
 note "output: pin to the top's capture register, setup included, after the capture clock's lead over the mean"
-note [format "%-8s %-12s %-3s %4s  %-16s %9s %9s %9s  %s" instance bus dir bits "worst port" used margin ready status]
+note [format "%-8s %-12s %-3s %4s  %-16s %9s %9s %9s %9s  %s" instance bus dir bits "worst port" budget used margin ready status]
 set buses [lsort -unique [lmap port $ports { regsub {\[\d+\]$} $port "" }]]
 foreach instance $instances {
   foreach bus $buses {
-    lassign $worst([list $instance $bus]) port used ready direction count
+    lassign $worst([list $instance $bus]) port used ready direction count margin
+    set outside [lindex [dict get $budget_of $port] 0]
     set short [expr {$direction eq "input" ? "in" : "out"}]
     if {$used eq ""} {
       if {[dict exists $unbudgeted $bus]} {
@@ -321,17 +390,16 @@ foreach instance $instances {
       } else {
         set status "[verdict 0] (no timed path)"
       }
-      note [format "%-8s %-12s %-3s %4d  %-16s %9s %9s %9s  %s" $instance $bus $short $count $port - - - $status]
+      note [format "%-8s %-12s %-3s %4d  %-16s %9.1f %9s %9s %9s  %s" $instance $bus $short $count $port $outside - - - $status]
       continue
     }
-    set margin [expr {[bus_budget $bus] - $used}]
     set ready_text [expr {$ready eq "" ? "-" : [format %.1f $ready]}]
     if {[dict exists $unbudgeted $bus]} {
       set status "none ([dict get $unbudgeted $bus], timed all the same)"
     } else {
       set status [verdict [expr {$margin >= 0}]]
     }
-    note [format "%-8s %-12s %-3s %4d  %-16s %9.1f %9.1f %9s  %s" $instance $bus $short $count $port $used $margin $ready_text $status]
+    note [format "%-8s %-12s %-3s %4d  %-16s %9.1f %9.1f %9.1f %9s  %s" $instance $bus $short $count $port $outside $used $margin $ready_text $status]
   }
 }
 

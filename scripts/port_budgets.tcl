@@ -1,5 +1,6 @@
 #!/usr/bin/env tclsh
-# usage: tclsh port_budgets.tcl -lef LEF -macro NAME -mode NAME SDC [-mode NAME SDC ...] -o CSV
+# usage: tclsh port_budgets.tcl (-lef LEF -macro NAME | -def DEF) -mode NAME SDC [-mode NAME SDC ...]
+#   [-free PATTERN REASON ...] -o CSV
 
 proc fail {text} {
   puts stderr "port_budgets: $text"
@@ -7,27 +8,45 @@ proc fail {text} {
 }
 
 set lef ""
+set def ""
 set macro ire_part
 set modes {}
+set free {}
 set output ""
 while {[llength $argv]} {
   set argv [lassign $argv option]
   switch -- $option {
     -lef { set argv [lassign $argv lef] }
+    -def { set argv [lassign $argv def] }
     -macro { set argv [lassign $argv macro] }
     -mode { set argv [lassign $argv name sdc]; lappend modes $name $sdc }
+    -free { set argv [lassign $argv pattern reason]; lappend free $pattern $reason }
     -o { set argv [lassign $argv output] }
     default { fail "unknown option $option" }
   }
 }
-if {$lef eq "" || $output eq "" || ![llength $modes]} { fail "usage: -lef LEF -mode NAME SDC ... -o CSV" }
+if {($lef eq "") == ($def eq "") || $output eq "" || ![llength $modes]} { fail "usage: -lef LEF | -def DEF, -mode NAME SDC ... -o CSV" }
 
-# ports of the macro's abstract
-if {[catch {open $lef} file]} { fail "cannot read $lef" }
+# ports of the macro's abstract, or of the layout
+set source [expr {$lef ne "" ? $lef : $def}]
+if {[catch {open $source} file]} { fail "cannot read $source" }
 set text [read $file]
 close $file
-if {![regexp "MACRO\\s+$macro\\s(.*?)\\nEND\\s+$macro" $text -> body]} { fail "$lef has no macro $macro" }
 set ports {}
+if {$def ne ""} {
+  if {![regexp {\nDESIGN\s+(\S+)\s*;} $text -> macro]} { fail "$def names no design" }
+  if {![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $text -> body]} { fail "$def has no pins" }
+  regsub -all {\n\s*- } $body \x01 body
+  foreach entry [lrange [split $body \x01] 1 end] {
+    set name [lindex [split [string trim $entry]] 0]
+    if {![regexp {\+ DIRECTION (\w+)} $entry -> direction]} { fail "pin $name of $def has no direction" }
+    if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+    dict set ports $name [string tolower $direction]
+  }
+  set body ""
+} elseif {![regexp "MACRO\\s+$macro\\s(.*?)\\nEND\\s+$macro" $text -> body]} {
+  fail "$lef has no macro $macro"
+}
 set pin ""
 foreach line [split $body \n] {
   if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
@@ -41,7 +60,7 @@ foreach line [split $body \n] {
     set pin ""
   }
 }
-if {![dict size $ports]} { fail "$lef lists no signal pins of $macro" }
+if {![dict size $ports]} { fail "$source lists no signal pins of $macro" }
 
 # sdc commands record into these, one mode at a time
 proc pattern_ports {patterns} {
@@ -115,6 +134,20 @@ proc sdc_set_case_analysis {value targets} {
   foreach port $targets { dict set ::cases $port $value }
 }
 
+proc sdc_all_ports {direction} {
+  lmap port [dict keys $::ports] { if {[dict get $::ports $port] ne $direction} continue; set port }
+}
+
+proc sdc_set_max_delay {args} {
+  lassign [options {from 1 to 1 through 1 ignore_clock_latency 0 rise 0 fall 0} $args] found rest
+  if {![dict exists $found from]} return
+  set target [expr {[dict exists $found to] ? " to [join [dict get $found to] {, }]" : ""}]
+  foreach port [dict get $found from] {
+    if {![dict exists $::ports $port]} continue
+    dict lappend ::bounds $port "at most [lindex $rest 0] ps$target"
+  }
+}
+
 proc sdc_at_mean_arrival {clock} {
   list -clock $clock -reference_pin mean_arrival
 }
@@ -126,6 +159,7 @@ proc read_mode {mode sdc} {
   set ::clock_ports [dict create]
   set ::delays [dict create]
   set ::cases [dict create]
+  set ::bounds [dict create]
   set child [interp create]
   interp eval $child { rename source real_source }
   $child alias source apply {{child folder path} {
@@ -139,13 +173,17 @@ proc read_mode {mode sdc} {
   $child alias set_input_delay sdc_port_delay input
   $child alias set_output_delay sdc_port_delay output
   $child alias get_ports pattern_ports
+  $child alias all_inputs sdc_all_ports input
+  $child alias all_outputs sdc_all_ports output
+  $child alias all_clocks apply {{} { dict keys $::clocks }}
+  $child alias set_max_delay sdc_set_max_delay
   foreach command {get_clocks get_lib_cells current_design} { $child alias $command apply {{args} { lindex $args end }} }
-  foreach command {set_timing_derate set_driving_cell set_load set_max_transition set_input_transition} {
+  foreach command {set_timing_derate set_driving_cell set_load set_max_transition set_input_transition set_false_path} {
     $child alias $command sdc_ignore
   }
   if {[catch {interp eval $child [list real_source $sdc]} message]} { fail "$sdc: $message" }
   interp delete $child
-  dict create clocks $::clocks clock_ports $::clock_ports delays $::delays cases $::cases
+  dict create clocks $::clocks clock_ports $::clock_ports delays $::delays cases $::cases bounds $::bounds
 }
 
 # one record a port and mode
@@ -163,23 +201,35 @@ foreach {mode sdc} $modes {
       dict set record period $period
       dict set record note "clock, period $period ps"
     } elseif {[dict exists $delays $port max]} {
+      # a port timed against several clocks needs the same delay and period for each
       set entries [dict get $delays $port max]
-      if {[llength $entries] != 1} { fail "$sdc: $port has [llength $entries] maximum delays, the table takes one" }
-      lassign [lindex $entries 0] kind clock value reference
-      if {$kind ne [expr {$direction eq "output" ? "output" : "input"}]} { fail "$sdc: $direction port $port has an $kind delay" }
-      if {![dict exists $clocks $clock]} { fail "$sdc: $port refers to clock $clock, which the mode does not create" }
-      set minimum ""
-      if {[dict exists $delays $port min]} { set minimum [lindex [dict get $delays $port min] 0 2] }
-      set period [dict get $clocks $clock period]
-      dict set record clock $clock
-      dict set record period $period
-      dict set record outside $value
-      dict set record minimum $minimum
-      dict set record reference $reference
-      if {[dict exists $clocks $clock setup_uncertainty]} { dict set record uncertainty [dict get $clocks $clock setup_uncertainty] }
+      set names {}
+      foreach entry $entries {
+        lassign $entry kind clock value reference
+        if {$kind ne [expr {$direction eq "output" ? "output" : "input"}]} { fail "$sdc: $direction port $port has an $kind delay" }
+        if {![dict exists $clocks $clock]} { fail "$sdc: $port refers to clock $clock, which the mode does not create" }
+        if {[llength $names] && ($value != [dict get $record outside] || [dict get $clocks $clock period] != [dict get $record period])} {
+          fail "$sdc: $port has different budgets against its clocks, which one row cannot show"
+        }
+        lappend names $clock
+        dict set record period [dict get $clocks $clock period]
+        dict set record outside $value
+        dict set record reference $reference
+        if {[dict exists $clocks $clock setup_uncertainty]} { dict set record uncertainty [dict get $clocks $clock setup_uncertainty] }
+      }
+      dict set record clock [join $names " "]
+      if {[dict exists $delays $port min]} { dict set record minimum [lindex [dict get $delays $port min] 0 2] }
     }
     if {[dict exists $cases $port]} {
       dict set record note "held at [dict get $cases $port] by case analysis"
+    } elseif {[dict exists $bounds $port] && [dict get $record clock] eq ""} {
+      dict set record note "no delay, paths from it [join [dict get $bounds $port] {, }]"
+    }
+    # a port that the constraints leave free on purpose is named with its reason by the caller
+    if {[dict get $record clock] eq "" && [dict get $record note] eq ""} {
+      foreach {pattern reason} $free {
+        if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} { dict set record note "no budget: $reason" }
+      }
     }
     if {[dict get $record clock] eq "" && [dict get $record note] eq ""} {
       fail "$sdc: port $port has no clock, no delay and no case analysis in mode $mode"
@@ -216,7 +266,7 @@ set order [lsort -command {apply {{a b} {
 }}} [dict keys $ports]]
 
 set out [open $output w]
-puts $out "generated by scripts/port_budgets.tcl from [join [dict values $modes] {, }] and the pins of $macro in [file tail $lef]"
+puts $out "generated by scripts/port_budgets.tcl from [join [dict values $modes] {, }] and the pins of $macro in [file tail $source]"
 puts $out "port,bits,direction,mode,clock,period_ps,outside_ps,inside_ps,outside_pct,min_delay_ps,setup_uncertainty_ps,reference,note"
 set count 0
 foreach {mode sdc} $modes {

@@ -128,3 +128,6 @@ own-checks: fourstate
 
 clean:
 	rm -rf build/part_flow build/top_flow build/unit build/fourstate build/signoff
+
+# hand-off tables from the final layouts: budgets, pin-plan, power-feed, flat-report, doc-tables
+include scripts/handoff_tables.mk

@@ -48,6 +48,7 @@ step part_early signoff run signoff/ire_part.toml --early build/part_flow/result
 step top_early signoff run signoff/ire_top.toml --early build/top_flow/results/asap7/ire_top/base/3_place.def --out build/signoff/ci_top_early
 step floorplan_check make floorplan-check
 step floorplan_cases make floorplan-cases
+step handoff_tables_cases make handoff-tables-cases
 step vt_share make vt-share
 step vt_share_case bash -c '! python3 scripts/vt_share.py tests/cases/vt_share_over_limit.v'
 

@@ -261,6 +261,27 @@ foreach instance $instances {
   note [format "  %-8s %7.1f ps over %d registers" $instance $mean($instance) $count]
 }
 
+# clock latency from the top's clock ports, over the top's own registers and each instance's:
+# the mean is what the top's port budgets are counted from
+set latency_table [open $out_dir/clocks.csv w]
+puts $latency_table "mode,corner,clock,scope,registers,mean_ps,min_ps,max_ps"
+foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
+  set times [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set time [latency $pin]
+    if {$time eq ""} continue
+    set scope [expr {[regexp {^(u_part[0-7])/} [get_full_name $pin] -> instance] ? $instance : "top"}]
+    dict lappend times $scope $time
+  }
+  foreach scope [lsort -dictionary [dict keys $times]] {
+    set values [dict get $times $scope]
+    puts $latency_table [format "%s,%s,%s,%s,%d,%.1f,%.1f,%.1f" $mode $corner $clock $scope [llength $values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+close $latency_table
+
 # ports that have no path in this mode by design
 set unbudgeted [dict create part_id "tied at the top"]
 if {$mode eq "func"} {

@@ -14,9 +14,10 @@ TYPICAL_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_
 # the run and the layouts' commit that the document's tables name
 TABLE_RUN ?=
 TABLE_LAYOUTS ?=
-DOC_TABLES := ports_top.csv ports_part.csv budgets.csv pin_plan_instances.csv floorplan.csv power_feed.csv flat_buses.csv
+DOC_TABLES := ports_top.csv ports_part.csv budgets.csv pin_plan_instances.csv floorplan.csv power_feed.csv \
+  scan_chains.csv clock_latency.csv flat_buses.csv
 
-.PHONY: budgets pin-plan floorplan-table power-feed flat-report handoff-tables handoff-tables-cases doc-tables
+.PHONY: budgets pin-plan floorplan-table power-feed scan-table flat-report handoff-tables handoff-tables-cases doc-tables
 
 # port budgets of both levels from their constraints, and each level's ports with budget and edge
 budgets: $(TABLES)/budgets.csv $(TABLES)/budgets_top.csv
@@ -47,6 +48,10 @@ power-feed:
 	python3 scripts/power_feed.py --top-def $(TOP_RESULTS)/$(TOP_STAGE).def --figures runs/signoff.csv \
 	  --liberty $(TYPICAL_LIBERTY) --config signoff/ire_top.toml --out $(TABLES)
 
+scan-table:
+	@mkdir -p $(TABLES)
+	python3 scripts/scan_table.py --chains $(TOP_RESULTS)/scan_chains.txt -o $(TABLES)/scan_chains.csv
+
 # every partition port in all eight instances, both modes and both corners; the tables are
 # written even when a check fails, and the target then fails with the flat run
 flat-report: $(TABLES)/budgets.csv
@@ -56,7 +61,7 @@ flat-report: $(TABLES)/budgets.csv
 	python3 scripts/flat_report.py --flat $(FLAT_BUILD) --budgets $(TABLES)/budgets.csv --out $(TABLES) --excerpt || exit 1; \
 	exit $$status
 
-handoff-tables: budgets pin-plan floorplan-table power-feed flat-report
+handoff-tables: budgets pin-plan floorplan-table power-feed scan-table flat-report
 
 handoff-tables-cases:
 	TYPICAL_LIBERTY=$(TYPICAL_LIBERTY) bash tests/handoff_tables_cases.sh

@@ -30,12 +30,25 @@ if {($lef eq "") == ($def eq "") || $output eq "" || ![llength $modes]} { fail "
 # ports of the macro's abstract, or of the layout
 set source [expr {$lef ne "" ? $lef : $def}]
 if {[catch {open $source} file]} { fail "cannot read $source" }
-set text [read $file]
+# of a DEF only the header and the pins are kept
+set text ""
+set keep 1
+while {[gets $file line] >= 0} {
+  if {$def ne ""} {
+    if {[regexp {^(COMPONENTS|NETS|SPECIALNETS|ROW|TRACKS|GCELLGRID|VIAS|BLOCKAGES)\M} $line]} { set keep 0 }
+    if {[string match "PINS *" $line]} { set keep 1 }
+  }
+  if {$keep} { append text $line \n }
+  if {$def ne "" && [string match "END PINS*" $line]} break
+}
 close $file
 set ports {}
 if {$def ne ""} {
   if {![regexp {\nDESIGN\s+(\S+)\s*;} $text -> macro]} { fail "$def names no design" }
-  if {![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $text -> body]} { fail "$def has no pins" }
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < $start} { fail "$def has no pins" }
+  set body [string range $text $start $end]
   regsub -all {\n\s*- } $body \x01 body
   foreach entry [lrange [split $body \x01] 1 end] {
     set name [lindex [split [string trim $entry]] 0]

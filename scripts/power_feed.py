@@ -92,6 +92,15 @@ def main():
             sys.exit(f"power_feed: FAIL the {net} points of {args.config} ({len(given)}) are not those of "
                      f"{args.top_def} ({len(layout_points)}); run signoff/ire_top_sources.py on this layout")
 
+    # shares of the drop: each level's limit, which add up along the path from the pads to a cell
+    limits = {}
+    for level in ("ire_top", "ire_part"):
+        with open(root / "signoff" / f"{level}.limits.toml", "rb") as file:
+            value = tomllib.load(file).get("limits", {}).get("ir_drop_pct")
+        if value is None:
+            sys.exit(f"power_feed: signoff/{level}.limits.toml sets no ir_drop_pct")
+        limits[level] = value
+
     columns = len({x for x, _ in sites})
     lines = len({y for _, y in sites})
     summary = [
@@ -107,6 +116,8 @@ def main():
         ("supply of the drop analysis", f"{volts:g} V"),
         ("configuration", f"the points of {args.config} are this layout's"),
         ("current a rail", f"{current_ma:.0f} mA, {current_ma / len(sites):.1f} mA a pad on average"),
+        ("drop limits", f"{limits['ire_top']:g} % in the top's grid, {limits['ire_part']:g} % in each partition's, "
+                        f"{limits['ire_top'] + limits['ire_part']:g} % in all"),
     ]
     with open(out / "power_feed.csv", "w", newline="") as file:
         file.write(first + "\n")

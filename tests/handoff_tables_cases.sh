@@ -2,7 +2,8 @@
 # Cases for the hand-off tables' generators: the pin plan must fail on a top pin off the
 # requirements' edges (north, clk east), an unknown port and an orientation it does not read;
 # the budget table must fail on a port without a budget and on a pattern that matches no pin;
-# the power feed must fail where the sign-off configuration's feed points are not the layout's.
+# the power feed must fail where the sign-off configuration's feed points are not the layout's,
+# and the scan table on a chain list line it cannot read.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases
@@ -34,4 +35,6 @@ done
 liberty=${TYPICAL_LIBERTY:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz}
 check FAIL power_feed_shifted python3 "$root/scripts/power_feed.py" --top-def "$cases/power_feed_shifted.def" \
   --figures "$root/runs/signoff.csv" --liberty "$liberty" --config "$root/signoff/ire_top.toml" --out "$out/power_feed_shifted"
+check FAIL scan_table_unread python3 "$root/scripts/scan_table.py" --chains "$cases/scan_table_unread.chains" \
+  -o "$out/scan_table_unread.csv"
 exit $failed

@@ -1,150 +1,233 @@
-Integration notes
-=================
+Integration
+===========
 
 Dereham-IRE is delivered as one hard macro, ``ire_top``, that holds eight
-hardened ``ire_part`` partitions. It sits in the NPU beside the dense matrix
-cores, with its input streams and APB facing the NPU fabric on the west. Its
-ports, registers and behaviour are given in the Interface specification, and
-its timing and floorplan in the Specification.
+hardened ``ire_part`` partitions around a centre slot with the top's own
+logic. It sits in the NPU between the dense matrix cores, which abut it on the
+north and south. Its input streams and APB face the NPU fabric on the west and
+its output stream leaves on the east. The transfers, registers and behaviour at
+the ports are given in the Interface specification, and the clocking, budgets
+and floorplan in the Specification.
 
-No layout has been built yet. Every size and coordinate below is planned, and
-once the hand-off views exist, the LEF is the binding source for the outline,
-the pins and the blockages.
+The tables of this guide are generated from the final layouts of both levels
+(the partition's ``6_final`` and the top's ``7_eco``) and from the
+constraints, by ``make handoff-tables``, and copied here by ``make
+doc-tables``. The first row of each table names its generator, its inputs,
+the run and the commit of the layouts it was made from. Coordinates are in um
+from the lower left corner of the die. Where a table and the LEF of the
+hand-off views differ, the LEF is binding.
 
-Outline and port sides
-----------------------
-
-The die is 486.97 x 389.61 um, set from the partition's outline of 146.34 x
-119.07 um (the plan had about 462 x 370 um). Coordinates below are taken from its
-lower left corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - ports
-   * - west
-     - ``s_axis_in_*``, ``s_axis_res_*``, ``s_axis_wgt_*``, ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[16:0]``
-   * - east
-     - ``m_axis_out_*``, ``irq``, ``scan_out[16:0]``
-   * - north
-     - none, abuts a matrix core
-   * - south
-     - none, abuts a matrix core
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - functional operation
-     - scan shift
-   * - ``clk``
-     - 1.0625 GHz (941 ps)
-     - 100 MHz
-   * - ``pclk``
-     - 200 MHz, asynchronous to ``clk``
-     - 100 MHz
-   * - ``rst_n``
-     - active low, asynchronous assertion
-     -
-   * - ``presetn``
-     - active low, asynchronous assertion
-     -
-
-The order of the resets and their minimum lengths are given in the Interface
-specification, section Clocks and resets. Both clocks must keep running while
-either reset is low. ``scan_en`` and ``test_mode`` must be held at 0 in
-functional operation.
-
-Port timing
------------
-
-The port budgets are those of the Specification, section Top ports. The block
-is timed at the SS corner (0.63 V, 100 C) and at a fast corner. The SoC's
-paths to the inputs may take 470 ps of the cycle (520 ps on the weight
-stream), its paths from the outputs may take 450 ps, and the APB ports have
-2.2 ns on each side. Delays are measured from the mean arrival of the clock at
-the port registers. The views assume that every input, the clocks included, is
-driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF. These
-are assumptions for the integration, and a stronger load or a weaker driver on
-the SoC side must be timed again with the hand-off views.
-
-Keep-out and corridor
+Outline and floorplan
 ---------------------
 
-A square of 30 x 30 um is kept free for the SoC's thermal sensor and process
-monitor. It spans x = 179.79 to 209.79 um and y = 218.77 to 248.77 um, centred at
-40 % of the die's width and 60 % of its height. The block places no cells and
-no M1 to M7 routing within 2 um of it. A corridor 4 um wide, from x = 179.79 to
-183.79 um, runs from the keep-out to the north edge and is kept free on M6 and
-M7 for the sensor's nets. The block's M8 and M9 power straps pass over the
-keep-out and the corridor.
+The die is a rectangle with three rows of three slots. The eight outer slots
+hold the partitions, each in the orientation that turns its pin field toward
+the centre slot or toward the vertical channel beside it. The centre slot
+holds the top's logic and the keep-out.
+
+.. csv-table:: Outline, slots, keep-out and blockages
+   :file: generated/floorplan.csv
+   :header-rows: 2
+
+The north and south edges abut the matrix cores and carry no signal pin. The
+placement rows stop one row short of every edge of the die, and the M9 supply
+straps run north to south over the whole height of the die, up to both edges.
+
+Ports
+-----
+
+Every signal port lies on the west or east edge. The stream ports enter level
+with the centre slot, each bus in bit order with its ``tvalid``, ``tready``
+and ``tlast`` in the middle of its data pins.
+
+.. csv-table:: Ports of ``ire_top``: edge, layer, span along the edge and the delay outside in each mode
+   :file: generated/ports_top.csv
+   :header-rows: 2
+
+The delay outside is the share of the period that the SoC may take on its side
+of the port, as an input or output delay counted from the mean arrival of the
+port's clock at the top's own registers (see `Clocks`_). Every
+minimum delay is 0, and the setup uncertainty of 30 ps is part of the share
+inside. In mode ``shift`` the functional ports keep their ``func`` delays and
+the scan ports have 3.5 ns. The views assume that every input, the clocks
+included, is driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives
+10 fF. A stronger load or a weaker driver on the SoC's side must be timed
+again with the hand-off views.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - relation
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+     - core clock
+   * - ``pclk``
+     - 5 ns
+     - 10 ns
+     - APB clock, asynchronous to ``clk``
+
+Both clock pins are on the west edge. The table below gives the latency from
+each clock pin to the registers of the top and of each partition, at the SS
+and FF corners, from the flat timing of both levels with their extracted
+parasitics. The top's own timing counts the port delays above from the mean
+over its own registers, the first row of each clock. A partition's clock pin
+is reached earlier than the top's registers by the partition's own insertion
+delay, so that the clock arrives at the registers on both sides of its ports
+together. The flat timing takes the partitions' registers into the mean as
+well, which put it 17 ps later on the layout of run ``top-fifo-mux`` (commit
+``4a70acf``), so it reads every input path of the top that much tighter.
+
+.. csv-table:: Clock latency from the clock pins, mean over the registers (lowest to highest)
+   :file: generated/clock_latency.csv
+   :header-rows: 2
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
+through two-stage synchronizers inside. ``rst_n`` must stay low for at least
+32 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. The two may
+be applied in any order and may overlap, and both clocks must run while either
+is low. After ``rst_n`` rises the streams accept beats from the ninth ``clk``
+cycle on, and after ``presetn`` rises APB transfers complete from the third
+``pclk`` cycle on. The resets have no input delay. In ``func`` their paths are
+bounded by one period of the receiving clock, and in ``shift`` by one shift
+period, with no hold check in either mode.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional operation, where
+``scan_out`` is 0. In scan shift ``test_mode`` is held at 1, which opens every
+clock gate and hands both resets straight to the registers, both clocks run at
+100 MHz, and ``scan_en`` switches between shift (1) and capture (0).
+``scan_en`` and ``test_mode`` reach the partitions through buffers alone. The
+top has 17 chains: chains 0 to 15 on ``clk``, each through four partition
+chains and the top's own registers, and chain 16 on ``pclk``. A lockup latch
+stands at each change of level along a chain.
+
+.. csv-table:: Scan chains of ``ire_top``
+   :file: generated/scan_chains.csv
+   :header-rows: 2
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its top grid is a mesh on
-M8 and M9, and its supply pins are the M9 straps: 2 um wide, running north to
-south, with ``VDD`` and ``VSS`` alternating every 3 um. The SoC must feed them
-from bumps at sites 50 um apart in both directions, in an array centred on the
-die (9 columns by 7 rows, 63 sites, on the planned die). Each site holds a
-``VDD`` bump 12.5 um west of the site and a ``VSS`` bump 12.5 um east of it.
+M8 and M9, and its supply pins are the M9 straps. The SoC feeds them from bumps
+on sites 50 um apart in both directions, in an array centred on the die, with
+a ``VDD`` bump 12.5 um west and a ``VSS`` bump 12.5 um east of each site. Each
+bump must land through a pad of at least 16 x 16 um that joins every M9 strap
+of its own rail under it along the pad's whole height. The block's static drop
+was computed for that feed, at the points and currents below. A bump that
+joins a single strap at one point raised the drop in the top's grid from
+1.25 % to 2.03 % of the supply (run ``top-ports-place``, commit ``0337700``).
 
-Each bump must land on the die through a pad of at least 16 x 16 um that
-joins every M9 strap of its own rail under it along the pad's whole height,
-which is two or three straps. The block's static drop has been computed for
-that feed. Because M9 is thin (0.4 ohm a square), a bump that joins a single
-strap at one point raised the drop in the top's grid from 1.25 % to 2.0 % of
-the supply.
+.. csv-table:: Supply feed as the drop figures assume it
+   :file: generated/power_feed.csv
+   :header-rows: 2
 
-.. list-table::
-   :header-rows: 1
+The 2.5 % of the supply that the Specification allows for static drop is
+shared between the levels, 1.5 % in the top's grid, from the pads to the
+partitions' M5 pins and the top's rows, and 1.0 % in each partition's grid.
+The sign-off measured 0.73 % in the partition (run ``signoff-part-0337700``,
+commit ``0337700``) and 1.25 % on ``VDD`` and 1.11 % on ``VSS`` in the top
+(run ``signoff-top-6926817``, the layouts of commit ``6926817``). Any drop in
+the SoC's grid up to the pads comes on top. The SRAM macros are counted at
+2.0 mW for each 256x64, 1.2 mW for each 128x64 and 0.4 mW for each 32x46
+macro, 89.6 mW for all 64.
 
-   * - item
-     - value
-   * - bump sites
-     - 50 um pitch in x and y, array centred on the die
-   * - ``VDD`` bump
-     - 12.5 um west of each site
-   * - ``VSS`` bump
-     - 12.5 um east of each site
-   * - pad
-     - 16 x 16 um or larger, on every M9 strap of its rail beneath it
+Keep-out and corridor
+---------------------
 
-The block's static drop from those pads to its cells is budgeted at 2.5 % of
-the supply (1.5 % in the top's grid and 1.0 % in each partition's), and any
-drop in the SoC's grid up to the pads comes on top of it.
+A square of 30 x 30 um in the north-west part of the centre slot is kept free
+for the SoC's thermal sensor and process monitor (row ``keep-out`` of the
+floorplan table). The block places no cells and routes nothing on M1 to M7
+within 2 um of it (rows ``placement blockage`` and ``routing blockage``). A
+corridor 4 um wide runs from the keep-out's west side to the north edge and is
+kept free on M6 and M7 for the sensor's nets (row ``corridor``). The block's
+M8 and M9 supply straps pass over the keep-out and the corridor with no vias
+down.
 
-The SRAM macros are counted at 2.0 mW for each 256x64, 1.2 mW for each 128x64
-and 0.4 mW for each 32x46 macro, 89.6 mW for all 64.
+Partition
+---------
 
-Hand-off
---------
+Each partition's 205 signal pins stand in one field on the lower half of its
+east edge, on M4, in bus order from ``scan_out`` in the south to
+``bcast_data`` in the north. Mirroring places that field on the slot's east or
+west edge and reverses its order in the south row.
 
-The build writes the hand-off views to ``build/handoff/`` (planned, not yet
-built).
+.. csv-table:: Pin field of each instance in the top
+   :file: generated/pin_plan_instances.csv
+   :header-rows: 2
+
+The partition's port budgets come from its own constraints. Inputs and
+outputs alike have 35 % of the period outside, measured from the mean arrival
+of ``clk`` at the partition's registers, except the scan ports in ``shift``,
+which have 65 % because ``scan_en`` arrives after the top's own input delay
+and buffer tree and the top's lockup latches launch ``scan_in`` and capture
+``scan_out`` in the clock's low phase.
+
+.. csv-table:: Port budgets of ``ire_part``
+   :file: generated/budgets.csv
+   :header-rows: 2
+
+Flat timing
+-----------
+
+The flat timing of both levels times the top's netlist linked to the routed
+partition in all eight instances, with each level's extracted parasitics, in
+both modes at the SS and FF corners. For each partition port it takes the
+latest arrival at the pin (inputs) or the required time at the pin (outputs)
+after the instance's mean clock arrival and compares it with the port's
+budget. The table gives, for each port, the pins within budget over all eight
+instances, modes and corners, and the worst slack to the budget in each mode
+and corner. Ports without a path in a mode by design are not judged, with the
+reason: ``part_id`` is tied at the top, the test ports are held in ``func``,
+and only ``u_part0``'s ``psum_valid`` is loaded.
+
+.. csv-table:: Partition ports against their budgets in the flat timing
+   :file: generated/flat_buses.csv
+   :header-rows: 2
+
+Every port of every instance is listed in ``flat_ports.csv`` and the worst of
+each port and instance in ``flat_worst.csv`` (``build/handoff/tables``).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level into ``build/handoff/ire_part/``
+and ``build/handoff/ire_top/``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
+   * - database
+     - the final ODB of the level
    * - GDS
-     - the whole block, partitions merged in
+     - the whole level, the top with the partitions merged in
    * - LEF
-     - outline, pins, blockages for the keep-out and corridor, and the M9 supply straps
+     - outline, pins, blockages for the keep-out and corridor, and the supply pins
    * - Liberty
-     - timing of the block's ports at the slow and fast corners
+     - timing of the ports at the SS and FF corners
    * - netlist
-     - Verilog of the top and of the partition
+     - Verilog of the final layout
    * - SPEF
-     - parasitics of the top and of the partition at each corner
+     - parasitics at the SS and FF corners
    * - SDC
      - one file for each mode, ``func`` and ``shift``
+   * - manifest
+     - the list of the level's views
 
 Every figure that rests on the SRAM macros, which have typical-only timing
-views and a stated power, is an estimate. That includes timing on paths
-through the macros, the block's power and its static drop.
+views and a stated power, is an estimate. That includes the timing of paths
+through the macros, the power of the block and its static drop.

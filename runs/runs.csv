@@ -61,3 +61,4 @@ top-fifo-mux,4a70acf,ire_top,7_eco,13.8,0.0,8.9,,0,3481,22372,303 gates join the
 top-eco-margin,6926817,ire_top,7_eco,40.7,0.0,8.9,,0,3481,22372,ECO margin 40 ps: 12 cells changed and 32 nets routed again with 0 violations
 flat-6926817,6926817,both,flat,,,,,,,,flat timing 328 of 328 in func and shift at SS and FF; every partition port within its budget
 signoff-top-6926817,6926817,ire_top,signoff,40.3,0,9.2,,0,189730,22372,SIGNOFF OPEN: 28 passed; drc open on rule M4.W.3 (tool: row; own stand-in passes 4105 of 4105); lvs clean; ir VDD 1.25 % VSS 1.11 %; 421.05 mW; record written
+tables-6926817,6926817,both,tables,,,,,,,,hand-off tables from the final layouts: every judged partition port pin within budget (1457 in func and 1593 in shift at SS and FF); every top pin on its edge; feed points match the layout; make handoff-tables 10 min

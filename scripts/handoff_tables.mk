@@ -14,7 +14,7 @@ TYPICAL_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_
 # the run and the layouts' commit that the document's tables name
 TABLE_RUN ?=
 TABLE_LAYOUTS ?=
-DOC_TABLES := ports_top.csv ports_part.csv budgets.csv pin_plan_instances.csv floorplan.csv power_feed.csv \
+DOC_TABLES := ports_top.csv budgets.csv pin_plan_instances.csv floorplan.csv power_feed.csv \
   scan_chains.csv clock_latency.csv flat_buses.csv
 
 .PHONY: budgets pin-plan floorplan-table power-feed scan-table flat-report handoff-tables handoff-tables-cases doc-tables

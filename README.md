@@ -111,4 +111,7 @@ of both levels (`scripts/flat_timing.sh`).
 - `doc/design_review.rst`: the review table and the test or run that covers
   each case.
 - `doc/model.rst`: the reference and cycle models.
-- `doc/integration.rst`: notes for the SoC's integration.
+- `doc/integration.rst`: the reference for the SoC's integration: ports with
+  their budgets and edges, clocks, resets, scan, the power feed, the keep-out
+  and the hand-off views. Its tables are generated from the final layouts
+  (`make handoff-tables`, then `make doc-tables TABLE_RUN=NAME TABLE_LAYOUTS=COMMIT`).

@@ -162,6 +162,11 @@ while {[gets $file line] >= 0} {
     verdict 0
     finish
   }
+  if {[dict get $row setup_uncertainty_ps] eq ""} {
+    note "FAIL budget table gives no setup uncertainty for $name in mode $mode"
+    verdict 0
+    finish
+  }
   foreach bit $bits { dict set budget_of $bit [list [dict get $row outside_ps] [dict get $row setup_uncertainty_ps]] }
 }
 close $file
@@ -261,8 +266,8 @@ foreach instance $instances {
   note [format "  %-8s %7.1f ps over %d registers" $instance $mean($instance) $count]
 }
 
-# clock latency from the top's clock ports, over the top's own registers and each instance's:
-# the mean is what the top's port budgets are counted from
+# clock latency from the top's clock ports, over the top's own registers and each instance's;
+# the top's own analysis counts its port budgets from the mean over its registers
 set latency_table [open $out_dir/clocks.csv w]
 puts $latency_table "mode,corner,clock,scope,registers,mean_ps,min_ps,max_ps"
 foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {

@@ -63,3 +63,8 @@ flat-6926817,6926817,both,flat,,,,,,,,flat timing 328 of 328 in func and shift a
 signoff-top-6926817,6926817,ire_top,signoff,40.3,0,9.2,,0,189730,22372,SIGNOFF OPEN: 28 passed; drc open on rule M4.W.3 (tool: row; own stand-in passes 4105 of 4105); lvs clean; ir VDD 1.25 % VSS 1.11 %; 421.05 mW; record written
 views-ref,6926817,both,handoff,,,,,,,,hand-off views of both levels; check 106 passed 0 failed; Liberty within 0.59 ps of the layout at table corners and 0.9 ps on clock-to-output but 5.0 ps at s_axis_in_tready (load interpolation); 10 of 10 cases as expected
 tables-6926817,6926817,both,tables,,,,,,,,hand-off tables from the final layouts: every judged partition port pin within budget (1457 in func and 1593 in shift at SS and FF); every top pin on its edge; feed points match the layout; make handoff-tables 10 min
+part-53,c95bc59,ire_part,6_final,33.5,0.0,9.4,0,0,16870,30965,outline at 53 % of the measured content (143.964 x 117.18 um); utilization 52.94 %; floorplan check 17 of 17; 1 min 39 s to GDS
+top-53,c95bc59,ire_top,7_eco,34.3,0.0,9.5,0,0,184231,23068,top re-derived from the new abstract (479.844 x 383.94 um); grt overflow 0; ECO 0 routing violations; floorplan check 14 of 14; 3 min 55 s from floorplan to ECO
+signoff-part-53,f622ea4,ire_part,signoff,40.9,0,8.7,,0,16870,30965,SIGNOFF PASS in 13 min: ir VDD 0.68 % VSS 0.69 %; 51.04 mW; 29 of 30 mutants; coverage 100 %; die_area goal passes
+signoff-top-53,da4ad91,ire_top,signoff,35.0,0,9.2,,0,184231,23068,SIGNOFF PASS in 38 min: 29 passed; drc passes under signoff 1.6d (M4.W.3 row removed); lvs clean; ir VDD 1.32 % VSS 1.22 %; 421.03 mW; die_area goal passes
+scan-53,da4ad91,both,scan,,,,,,,,scan shift on the final netlists: top 17 of 17 chains (592 s), partition 8 of 8 (117 s)

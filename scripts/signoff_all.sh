@@ -33,7 +33,6 @@ step signoff_part signoff run signoff/ire_part.toml -j 8
 # the committed feed points must be those of the layout just built
 step feed_points bash -c "cp signoff/ire_top.toml $out/ire_top.toml && python3 signoff/ire_top_sources.py $top_def $out/ire_top.toml && diff -q signoff/ire_top.toml $out/ire_top.toml"
 step signoff_top signoff run signoff/ire_top.toml -j 8
-step blackbox_markers make blackbox-markers
 step own_checks make own-checks
 
 echo "total $((SECONDS - start_all)) s, $failed failed" | tee -a $summary

@@ -128,6 +128,7 @@ module ire_tb;
   int out_stall_pct = 0;
   int out_stall_max = 10;
   int out_stall = 0;
+  int out_cap = -1;
   bit gate_on_start = 1'b0;
   bit in_valid = 1'b0;
   bit [127:0] in_data;
@@ -151,6 +152,7 @@ module ire_tb;
   int out_count = 0;
   longint first_out_cycle = 0;
   longint last_out_cycle = 0;
+  realtime last_out_time = 0.0;
   longint start_cycle = 0;
   longint started_cycle = 0;
   longint progress_cycle = 0;
@@ -293,6 +295,7 @@ module ire_tb;
                            hex(layer.expected[out_count]), out_count % layer.width == layer.width - 1));
           if (out_count == 0) first_out_cycle = cycle;
           last_out_cycle = cycle;
+          last_out_time = $realtime;
           out_count++;
           progress_cycle = cycle;
           if (log_edges) edge_log.push_back(200000 + edge_number);
@@ -373,7 +376,30 @@ module ire_tb;
       out_stall = rng_out.range(10, out_stall_max);
       out_ready = 1'b0;
     end else begin
-      out_ready = rng_out.chance(out_ready_pct);
+      out_ready = rng_out.chance(out_ready_pct) && (out_cap < 0 || out_count < out_cap);
+    end
+  end
+
+  // the top reads u_part0's psum_valid alone, so all eight must agree in every cycle out of reset
+  int lockstep_beats = 0;
+  always @(posedge clk) begin : lockstep
+    bit running;
+    bit any;
+    bit all;
+    running = 1'b1;
+    any = 1'b0;
+    all = 1'b1;
+    foreach (psum_valid_seen[p]) begin
+      running &= part_running_seen[p];
+      any |= psum_valid_seen[p];
+      all &= psum_valid_seen[p];
+    end
+    if (armed && running) begin
+      psum_lockstep : assert (any == all)
+        else fail($sformatf("psum_valid differs between partitions: %b%b%b%b%b%b%b%b (partition 7 first)",
+                            psum_valid_seen[7], psum_valid_seen[6], psum_valid_seen[5], psum_valid_seen[4],
+                            psum_valid_seen[3], psum_valid_seen[2], psum_valid_seen[1], psum_valid_seen[0]));
+      if (all) lockstep_beats++;
     end
   end
 
@@ -951,6 +977,86 @@ module ire_tb;
     progress_cycle = cycle;
   endtask
 
+  // With m_axis_out_tready held after k beats, the depthwise window stops one output further on for each k,
+  // and the input taken follows the row-bank rule: pixel (y, x) is expanded once the depthwise stage has
+  // begun output (y-3, max(x-1, 0)). Over one row of k the count therefore rises by 0 once (window at
+  // column 0, pixel (y, 0) waiting) and by 2 once (the window leaves column 0).
+  task automatic bank_wait(ire_layer base);
+    ire_layer next;
+    int taken[$];
+    int seen;
+    longint since;
+    int rises[$];
+    for (int k = 0; k <= 3; k++) begin
+      next = new_layer(3, 20, 1'b0);
+      next.ce = base.ce;
+      next.cd = base.cd;
+      out_cap = k;
+      configure(next);
+      start_layer(next);
+      seen = in_count;
+      since = cycle;
+      for (int waited = 0; cycle < since + 400; waited++) begin
+        @(posedge clk);
+        if (in_count != seen) begin
+          seen = in_count;
+          since = cycle;
+        end
+        if (waited > 20000) fail("input still taken 20000 cycles into an output stall");
+      end
+      if (out_count != k) fail($sformatf("bench: %0d output beats sent before the stall, expected %0d", out_count, k));
+      taken.push_back(in_count);
+      out_cap = -1;
+      progress_cycle = cycle;
+      finish_layer();
+    end
+    for (int k = 0; k < 3; k++) rises.push_back(taken[k + 1] - taken[k]);
+    $display("bank wait: %0d %0d %0d %0d input pixels taken with the output held after 0 to 3 beats", taken[0], taken[1], taken[2], taken[3]);
+    foreach (rises[k]) begin
+      if (rises[k] < 0 || rises[k] > 2)
+        fail($sformatf("bench: the stall after %0d beats took %0d more input pixels than after %0d", k + 1, rises[k], k));
+    end
+    if (rises.find_first_index(x) with (x == 0) .size() == 0)
+      fail("with the depthwise window held at column 0 the expansion took the pixel whose bank slot that window still needs");
+  endtask
+
+  // A core reset that falls 5 pclk cycles or more after the last output beat must leave IRQ_STATUS.DONE set.
+  // Offsets are in pclk cycles after the beat; those under 5 may leave DONE either way.
+  task automatic done_race(ire_layer base);
+    real offsets[4] = '{5.0, 5.2, 4.0, 2.0};
+    ire_layer next;
+    real fell;
+    bit [31:0] data;
+    bit busy;
+    bit core_reset;
+    foreach (offsets[i]) begin
+      next = new_layer(8, 1, 1'b0);
+      next.ce = base.ce;
+      next.cd = base.cd;
+      configure(next);
+      start_layer(next);
+      wait_outputs();
+      while ($realtime < last_out_time + offsets[i] * PCLK_PERIOD) #0.05;
+      assert_core_reset();
+      fell = (core_change_time - last_out_time) / PCLK_PERIOD;
+      #(32 * clk_period);
+      release_core_reset();
+      clk_cycles(20);
+      read_status(busy, core_reset);
+      if (busy) fail("STATUS.BUSY reads 1 after a core reset that followed the layer's last output beat");
+      read_value(IRQ_STATUS, data);
+      if (offsets[i] >= 5.0 && data !== 32'h1)
+        fail($sformatf("IRQ_STATUS reads 0x%08x after a core reset %0.2f pclk cycles after the last output beat, expected DONE 1",
+                       data, fell));
+      $display("done race: core reset %0.2f pclk cycles after the last output beat, DONE %0d", fell, data[0]);
+      irq_done = data[0];
+      irq_expect = irq_done & irq_enabled;
+      irq_deadline = cycle + 6;
+      if (irq_done) clear_done();
+      set_layer(null);
+    end
+  endtask
+
   // dense values, requantizer corners, a full partial-sum store, the report of a layer's end and the largest height
   task automatic test_limits();
     ire_layer sample;
@@ -985,27 +1091,9 @@ module ire_tb;
     hold_output(2000, 40000);
     finish_layer();
 
-    // a core reset well after the last output beat leaves the layer reported done
-    next = new_layer(80, 1, 1'b0);
-    next.ce = sample.ce;
-    next.cd = sample.cd;
-    configure(next);
-    start_layer(next);
-    wait_outputs();
-    clk_cycles(rng.range(28, 36));
-    off_clk_edge();
-    assert_core_reset();
-    #(32 * clk_period);
-    release_core_reset();
-    clk_cycles(20);
-    read_status(busy, core_reset);
-    if (busy) fail("STATUS.BUSY reads 1 after a core reset that began 29 cycles or more after the layer's last output beat");
-    read_expect(IRQ_STATUS, 32'h1);
-    irq_done = 1'b1;
-    irq_expect = 1;
-    irq_deadline = cycle + 6;
-    clear_done();
-    set_layer(null);
+    // the row-bank wait and the race of a core reset with the report of the layer's end
+    bank_wait(sample);
+    done_race(sample);
 
     // the largest height, one pixel wide
     next = new_layer(1, 4095, 1'b0);
@@ -1016,6 +1104,18 @@ module ire_tb;
     next.ce = sample.ce;
     next.cd = sample.cd;
     run_layer(next);
+  endtask
+
+  // the row-bank wait and the end-of-layer race alone
+  task automatic test_bank_wait();
+    ire_layer sample;
+    power_on();
+    sample = new_layer(3, 20, 1'b0);
+    plan_weights(sample);
+    load();
+    set_irq_enable(1'b1);
+    bank_wait(sample);
+    done_race(sample);
   endtask
 
   // weight stream corner cases
@@ -1064,6 +1164,23 @@ module ire_tb;
     wait_weights();
     $display("weights: %0d corner words dropped, %0d written in all", model.words_dropped - count_before, model.words_written);
     if (model.words_dropped - count_before != 8 + 12 + 3 + 3 + 1 + 2 + 1) fail("bench: corner packets dropped an unplanned number of words");
+
+    // words after address 127 are dropped, and the address does not wrap to 0
+    beats.delete();
+    beats.push_back({1'b0, ire_model::header(0, 8'hFF, 124)});
+    for (int a = 124; a < 132; a++) beats.push_back({a == 131, rng.next(), rng.next()});
+    beats.push_back({1'b0, ire_model::header(1, 8'hFF, 127)});
+    for (int a = 127; a < 130; a++) beats.push_back({a == 129, rng.next(), rng.next()});
+    beats.push_back({1'b0, ire_model::header(2, 8'hFF, 126)});
+    for (int a = 126; a < 130; a++) beats.push_back({a == 129, rng.next(), rng.next()});
+    beats.push_back({1'b0, ire_model::header(3, 8'hFF, 127)});
+    for (int a = 127; a < 129; a++) beats.push_back({a == 128, rng.next(), rng.next()});
+    beats.push_back({1'b0, ire_model::header(4, 8'h00, 127)});
+    for (int a = 127; a < 130; a++) beats.push_back({a == 129, rng.next(), rng.next()});
+    count_before = model.words_dropped;
+    send(beats);
+    wait_weights();
+    if (model.words_dropped - count_before != 4 + 3 + 4 + 2 + 3) fail("bench: packets past address 127 dropped an unplanned number of words");
     set_irq_enable(1'b1);
     run_layer(next);
 
@@ -1698,9 +1815,11 @@ module ire_tb;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "limits": test_limits();
+      "bank_wait": test_bank_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     clk_cycles(20);
+    $display("lockstep: %0d cycles with psum_valid high in all eight partitions", lockstep_beats);
     $display("test %s, seed %0d: %0d clk cycles, %0.0f ns", test_name, seed, cycle, $realtime);
     $display("BENCH PASS");
     $finish;

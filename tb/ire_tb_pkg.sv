@@ -5,6 +5,10 @@ package ire_tb_pkg;
   localparam int CEXP = 128;
   localparam int COUT = 16;
 
+  // psum_valid and reset of each partition, as its probe saw them in the last clk cycle
+  bit psum_valid_seen[PARTS];
+  bit part_running_seen[PARTS];
+
   // xorshift64*, so every simulator draws the same numbers
   class ire_random;
     longint unsigned state;

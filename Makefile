@@ -13,7 +13,7 @@ PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 
 .PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-cases own-checks \
-        floorplan-check floorplan-cases early signoff-bench signoff blackbox-markers blackbox-markers-cases clean
+        floorplan-check floorplan-cases early signoff-bench lockstep signoff blackbox-markers blackbox-markers-cases clean
 
 all: part-place part-final part-views top-place top-final
 
@@ -88,6 +88,25 @@ floorplan-check:
 
 floorplan-cases:
 	bash tests/check_floorplan_cases.sh
+
+# The bench runs again with a probe bound into every partition, because the sign-off's bench may not
+# reach inside the design. The probe feeds the bench's check that all eight psum_valid agree, and the
+# last run delays partition 7's copy and must fail.
+BENCH_RUNS := workload:1 independent:2 stall:3 stall:11 shapes:4 shapes:10 weights:5 apb:6 reset_core:7 reset_apb:8 reset_both:9 limits:12
+lockstep:
+	@mkdir -p build/lockstep
+	verilator --binary --timing -Wno-fatal -j 4 --top ire_tb --Mdir build/lockstep/obj -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
+	  $(RTL) $(MODELS) tb/ire_tb_pkg.sv tb/ire_psum_probe.sv tb/ire_tb.sv > build/lockstep/build.log 2>&1
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=build/lockstep/$$test-$$seed.log; \
+	  build/lockstep/obj/Vire_tb +test=$$test +seed=$$seed +period_ns=0.941 > $$log 2>&1; \
+	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && grep -q "^lockstep: [1-9]" $$log; then \
+	    echo "PASS $$test seed $$seed: $$(grep '^lockstep:' $$log)"; else echo "FAIL $$test seed $$seed ($$log)"; fail=1; fi; \
+	done; \
+	build/lockstep/obj/Vire_tb +test=workload +seed=1 +period_ns=0.941 +lockstep_fault > build/lockstep/fault.log 2>&1; \
+	if grep -q "psum_valid differs between partitions" build/lockstep/fault.log && grep -q "BENCH FAIL" build/lockstep/fault.log; then \
+	  echo "PASS the delayed psum_valid of partition 7 fails the check"; else echo "FAIL the delayed psum_valid went unseen"; fail=1; fi; \
+	exit $$fail
 
 # sign-off command
 early:

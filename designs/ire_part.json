@@ -22,7 +22,6 @@
     "files": [
       "rtl/top/*.sv",
       "tb/ire_tb_pkg.sv",
-      "tb/ire_psum_probe.sv",
       "tb/ire_tb.sv"
     ],
     "inc": [],

@@ -34,7 +34,6 @@
     "top": "ire_tb",
     "files": [
       "tb/ire_tb_pkg.sv",
-      "tb/ire_psum_probe.sv",
       "tb/ire_tb.sv"
     ],
     "inc": [],

@@ -26,6 +26,7 @@ step lint make lint
 step model make model-test
 step unit make unit
 step fourstate make fourstate
+step lockstep make lockstep
 step signoff_part_bench signoff run signoff/ire_part.toml --only lock,design,bench --out build/signoff/ci_part_bench
 step signoff_part_mutants signoff run signoff/ire_part.toml --only mutants --out build/signoff/ci_part_mutants
 step signoff_top_bench signoff run signoff/ire_top.toml --only lock,design,bench --out build/signoff/ci_top_bench

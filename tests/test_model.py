@@ -272,6 +272,21 @@ def test_decoder_rules():
     assert memories[4, None][15] == 0x66 and memories[4, None][0] == 0
 
 
+def test_packets_do_not_wrap_past_address_127():
+    beats = []
+    beats += model.packet(0, 0xFF, 124, [0x10 + i for i in range(8)])
+    beats += model.packet(1, 0x01, 127, [0x21, 0x22, 0x23])
+    beats += model.packet(2, 0xFF, 126, [0x31, 0x32, 0x33, 0x34])
+    beats += model.packet(4, 0x00, 127, [0x41, 0x42, 0x43])
+    memories = model.apply_packets(beats)
+
+    # words 124 to 127 of memory 0 land, and nothing reaches address 0 after them
+    assert all(memories[0, p][124:128] == [0x10, 0x11, 0x12, 0x13] for p in range(8))
+    assert all(not any(memories[0, p][0:4]) for p in range(8))
+    assert memories[1, 0][127] == 0x21 and not any(memories[1, 0][0:127])
+    assert not any(memories[2, 0]) and not any(memories[4, None])
+
+
 def test_stale_words_are_overwritten_in_order():
     weights = random_weights(7)
     beats = model.packet(1, 0xFF, 0, [model.BEAT_MASK] * 32) + model.weight_packets(weights)

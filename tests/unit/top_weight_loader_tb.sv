@@ -176,6 +176,8 @@ module top_weight_loader_tb;
     add_packet(0, 8'h0F, 0, 0, 1'b1);
     add_packet(1, 8'hF0, 120, 20, 1'b0);
     add_packet(0, 8'h33, 127, 140, 1'b0);
+    add_packet(2, 8'h0C, 126, 4, 1'b0);
+    add_packet(4, 8'h00, 125, 6, 1'b0);
     add_packet(2, 8'h01, 0, 1, 1'b0);
     for (int i = 0; i < 60; i++) begin
       add_packet($urandom_range(0, 7), $urandom_range(0, 255), $urandom_range(0, 127), $urandom_range(1, 40),

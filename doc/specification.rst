@@ -492,7 +492,7 @@ eight placements.
      - not registered
 
 In mode ``shift`` ``test_mode`` is held at 1 by case analysis, and the
-analysis sees open clock gates and resets taken straight from the pins.
+analysis sees resets taken straight from the pins.
 ``scan_en`` is left free in that mode, so its buffer tree is timed.
 
 The scan ports take 65 % of the shift period outside, 6.5 ns, and 3.5 ns
@@ -797,11 +797,24 @@ clock pin is driven early and the two levels' registers are balanced against
 each other only at the partition's ports. A synchronizer's first stage is
 never the last register of a chain. ``scan_en`` and ``test_mode`` are
 distributed to the partitions by buffers only, with no register on the way,
-because a registered control would change partway through a shift. With
-``test_mode`` at 1 each reset synchronizer hands its input directly to its
-output, which puts the resets under scan control, and the test pin of every
-clock gate holds the gate open. The chains are stitched by location after the
-first global placement.
+because a registered control would change partway through a shift.
+
+The RTL has no scan logic and no clock gates. After the floorplan, every
+flip-flop is replaced by the muxed-D scan flip-flop of the same drive and
+clock edge (``DFFHQN`` by ``SDFH``, ``DFFLQN`` by ``SDFL``), with its ``SE``
+pin on ``scan_en``. The chains are stitched by location after the first
+global placement. In the partition, chain ``i`` takes the ``i``-th band of
+flip-flops counted from the south edge and runs west through the lower half
+of its band and back east through the upper half, so both of its ends lie
+near the pin field. At the top, chains ``2p`` and ``2p+1`` pass through
+partition ``p``'s chains 0 to 3 and 4 to 7 and then through the top's ``clk``
+flip-flops of the sector around the centre slot that faces that partition,
+and a ``DLLx1`` lockup latch clocked by ``clk`` follows each partition chain.
+Chain 16 holds the ``pclk`` flip-flops. Each ``scan_out`` is the AND of the
+chain's last output with ``test_mode``, so it is 0 in functional operation
+and no path runs from ``scan_en`` to it. With ``test_mode`` at 1 each reset
+synchronizer hands its input directly to its output, which puts the resets
+under scan control.
 
 Size
 ----

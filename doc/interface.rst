@@ -291,8 +291,17 @@ not yet acknowledged is cancelled: the core sees the request fall before its
 A core reset that falls within 5 ``pclk`` cycles after the last output beat
 of a layer races the report of that layer's end, which crosses into the
 ``pclk`` domain through a synchronizer, so ``IRQ_STATUS.DONE`` may or may not
-be set by it. The order is free; every output beat before the reset
-was sent whole.
+be set by it. A core reset that falls later leaves ``IRQ_STATUS.DONE`` set.
+The order is free; every output beat before the reset was sent whole.
+
+The bound follows from the synchronizer depths. The core drops the start
+acknowledge a few ``clk`` cycles after the last output beat. The fall is
+sampled at the next ``pclk`` edge, passes the second stage of the two-stage
+acknowledge synchronizer at the edge after it, and sets ``IRQ_STATUS.DONE``
+at a third edge. That is at most 4 ``pclk`` cycles after the fall, and the
+fifth covers the ``clk`` cycles before it. A core reset clears the
+acknowledge synchronizer and raises ``STATUS.CORE_RESET`` at once, so a
+reset within that time may stop the report.
 
 Both resets together return the whole engine to its reset state.
 
@@ -324,7 +333,9 @@ beat has ``tlast`` high.
 Each data beat writes one word, at the first address and then at each next
 address. Memories 2 to 4 take bits 45:0 of the beat. A word whose address is
 beyond its memory's depth, and every word of a packet with a reserved memory
-code, is dropped. A header with ``tlast`` high writes nothing.
+code, is dropped. The address does not wrap: every word that follows the
+word at address 127 in the same packet is dropped, in every memory. A header
+with ``tlast`` high writes nothing.
 
 .. list-table:: Memories and word layouts (per partition, except memory 4)
    :header-rows: 1
@@ -518,7 +529,7 @@ Test
 
 In mode ``shift`` ``test_mode`` is 1 and ``scan_en`` switches between shift
 (1) and capture (0); ``scan_en`` is timed in that mode. ``test_mode`` makes
-every reset synchronizer pass its reset input straight through and holds
-every clock gate open. Both are 0 in functional operation; the RTL ties
+every reset synchronizer pass its reset input straight through. The design
+has no clock gates. Both are 0 in functional operation; the RTL ties
 ``scan_out`` to 0 and leaves ``scan_in`` unread, and the chains are stitched
 after placement.

@@ -5,7 +5,9 @@ The plan was reviewed before design work for faults that could be shown by a
 concrete failing case, and the plan was then fixed. Rows R1 to R12 come from
 the first review of the plan and rows R13 to R17 from the review of the
 revised plan. Row R18 is a budget that the first flat timing run showed to be
-wrong by construction, changed after the partition was hardened. Each row also names the test or run that covers the case. Bench
+wrong by construction, changed after the partition was hardened. Rows R19
+to R23 are gaps that the testbench's notes left open at RTL freeze, settled
+in the documents and the bench without a change of the RTL. Each row also names the test or run that covers the case. Bench
 runs are selected by the plusarg ``+test=NAME``, and runs without a name given
 here are named by what they do.
 
@@ -108,3 +110,28 @@ here are named by what they do.
      - minor
      - The scan ports' shift budget is 65 % outside and 35 % inside, which the partition's ports, one buffer and a scan flop deep, meet with ease; the partition's shift constraints and its sign-off configuration carry it.
      - The flat timing run in mode ``shift`` (``scripts/flat_timing.sh``) and the partition's sign-off in mode ``shift``.
+   * - R19
+     - The mutant at line 31 of ``ire_front_steps`` lets the expansion start pixel ``(y, 0)`` as soon as the depthwise window reaches row ``y-3``, before the window has begun output ``(y-3, 0)``. No run failed on it, because the window's row-start reads end before the pixel's first bank write, so the data stay right and only the time of the start moves.
+     - minor
+     - No change of the RTL. A directed test holds the window at column 0 and counts the input taken, which the mutant raises by one pixel.
+     - The row-bank wait of the ``limits`` run (``+test=bank_wait`` alone), which fails on a copy of the RTL with the mutant (46, 47, 48, 49 input pixels against 46, 46, 48, 49).
+   * - R20
+     - The race of a core reset with the report of a layer's end was not checked against any bound. A reset 2 ``pclk`` cycles after the last output beat loses ``IRQ_STATUS.DONE``.
+     - minor
+     - The Interface specification bounds the race at 5 ``pclk`` cycles, derived from the acknowledge synchronizer's two stages and the ``DONE`` register, and requires ``DONE`` after a later reset.
+     - The end-of-layer race of the ``limits`` run: resets at 5.0 and 5.2 ``pclk`` cycles must leave ``DONE`` set, and resets at 4.0 and 2.0 may do either.
+   * - R21
+     - The weight stream did not say whether a packet that runs past address 127 wraps to address 0, where it would overwrite used weights.
+     - minor
+     - The address does not wrap. The loader drops every word after the one at address 127, which the Interface specification now states and both reference models do.
+     - Packets past address 127 in the ``weights`` run, the model check ``test_packets_do_not_wrap_past_address_127`` and the loader's unit bench.
+   * - R22
+     - The top counts the partial-sum beats of partition 0 alone. A partition whose ``psum_valid`` ran a cycle apart would add a wrong beat without any check seeing it at the partition's port.
+     - minor
+     - No change of the RTL. A probe bound into every partition feeds the bench's check that all eight ``psum_valid`` agree in every cycle after reset, besides the design's own assertion on the captured copies.
+     - ``make lockstep``, which runs the twelve bench runs with the probe and a ``workload`` run with ``+lockstep_fault`` that must fail (it fails at the first drain, 2155 ns into the run).
+   * - R23
+     - The Test section of the specification described clock gates held open in test mode, which the design does not have, and did not say how the chains are built.
+     - minor
+     - The section describes the design as built: muxed-D scan flip-flops swapped in after the floorplan, chains stitched by location after global placement, lockup latches after the partition chains, ``scan_out`` gated by ``test_mode``.
+     - The scan shift simulation of every chain at both levels.

@@ -301,7 +301,11 @@ acknowledge synchronizer at the edge after it, and sets ``IRQ_STATUS.DONE``
 at a third edge. That is at most 4 ``pclk`` cycles after the fall, and the
 fifth covers the ``clk`` cycles before it. A core reset clears the
 acknowledge synchronizer and raises ``STATUS.CORE_RESET`` at once, so a
-reset within that time may stop the report.
+reset within that time may stop the report. The core drops the acknowledge
+only once the request is low, so the bound holds when the ``pclk`` side has
+taken the request back before the last output beat. At the nominal periods
+every layer does so, because its first output beat comes hundreds of ``clk``
+cycles after the start.
 
 Both resets together return the whole engine to its reset state.
 

@@ -114,7 +114,7 @@ here are named by what they do.
      - The mutant at line 31 of ``ire_front_steps`` lets the expansion start pixel ``(y, 0)`` as soon as the depthwise window reaches row ``y-3``, before the window has begun output ``(y-3, 0)``. No run failed on it, because the window's row-start reads end before the pixel's first bank write, so the data stay right and only the time of the start moves.
      - minor
      - No change of the RTL. A directed test holds the window at column 0 and counts the input taken, which the mutant raises by one pixel.
-     - The row-bank wait of the ``limits`` run (``+test=bank_wait`` alone), which fails on a copy of the RTL with the mutant (46, 47, 48, 49 input pixels against 46, 46, 48, 49).
+     - The row-bank wait of the ``limits`` run (``+test=bank_wait`` alone), which fails on a copy of the RTL with the mutant in every partition (46, 47, 48, 49 input pixels against 46, 46, 48, 49). The top's mutant check, which changes ``u_part0`` alone, still lists it as a survivor, because the seven other partitions hold the step back; that case stays open.
    * - R20
      - The race of a core reset with the report of a layer's end was not checked against any bound. A reset 2 ``pclk`` cycles after the last output beat loses ``IRQ_STATUS.DONE``.
      - minor

@@ -138,7 +138,8 @@ own-checks: fourstate
 	bash scripts/check_floorplan.sh top --odb $(TOP_RESULTS)/7_eco.odb --config flow/ire_top/config.mk --part-lef $(PART_RESULTS)/ire_part.lef --stage final
 	python3 scripts/vt_share.py $(PART_RESULTS)/6_final.def
 	python3 scripts/vt_share.py $(TOP_RESULTS)/7_eco.def
-	bash scripts/flat_timing.sh
+	# flat timing of both levels, with every partition port against its budget
+	$(MAKE) flat-report
 
 clean:
 	rm -rf build/part_flow build/top_flow build/unit build/fourstate build/signoff

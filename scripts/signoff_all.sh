@@ -34,6 +34,9 @@ step signoff_part signoff run signoff/ire_part.toml -j 8
 step feed_points bash -c "cp signoff/ire_top.toml $out/ire_top.toml && python3 signoff/ire_top_sources.py $top_def $out/ire_top.toml && diff -q signoff/ire_top.toml $out/ire_top.toml"
 step signoff_top signoff run signoff/ire_top.toml -j 8
 step own_checks make own-checks
+step views make views
+step views_check make views-check
+step tables make budgets pin-plan floorplan-table power-feed scan-table
 
 echo "total $((SECONDS - start_all)) s, $failed failed" | tee -a $summary
 [ $failed -eq 0 ]

@@ -11,57 +11,61 @@ weights and output, and APB3 for configuration.
 
 ![The routed top level: eight partitions around the centre slot](doc/images/ire_top.png)
 
-The routed top of commit 6926817 after its ECO (`make -f flow/ire_top/Makefile picture IMAGE_STAGE=7_eco`): the eight
-partitions in their slots and orientations, the top's logic in the centre slot
-with the keep-out at its upper left, the M6 to M9 grid, and the channels that
-carry the broadcast and the partial sums.
+The routed top of commit c95bc59 after its ECO (`make -f flow/ire_top/Makefile picture`):
+the eight partitions in their slots and orientations, the top's logic in the
+centre slot with the keep-out at its upper left, and the channels that carry
+the broadcast and the partial sums. The partition's own picture is
+`doc/images/ire_part.png` (`make -C flow/ire_part picture`).
 
 ## Status
 
-The partition is **signed off**: `signoff run signoff/ire_part.toml` gives
-SIGNOFF PASS on its routed layout (run `signoff-part-0337700`, repeated on
-this machine's rebuild with the same figures). The top is **not signed off**:
-its whole run on the routed and ECO-repaired layout (run `signoff-top-6926817`)
-passes every check but one item of DRC, and gives SIGNOFF OPEN. That item is a
-fault of the sign-off command, not of the layout, and stays open in
-`signoff/pending` as a `tool:` row: the command draws a black-box SRAM's LEF
-pins into the DRC at the partition's level but not where the SRAMs sit inside
-a hardened partition at the top, so the partition's grid vias on the SRAMs' M4
-supply pins stand alone there and break rule M4.W.3 (4,105 markers, all of
-them such vias). The project's own check `scripts/check_blackbox_markers.py`
-(`make blackbox-markers`) stands in for that rule: it holds every marker to a
-partition via that lies wholly on an SRAM pin. RTL freeze is declared at
-commit c125629; later RTL changes need a reason from a report, a review or a
-failing test.
+Both levels are **signed off**. On the layouts of commit c95bc59, whose
+outlines hold the frozen design at 53 %, `signoff run` gives SIGNOFF PASS for
+`ire_part` (run `signoff-part-53`) and for `ire_top` (run `signoff-top-53`),
+and the project's own checks pass on the final layouts. Release 1.0 is
+described in `doc/release_notes.rst`, with the outcome of the release runs
+and the items that stay open. RTL freeze is declared at commit c125629.
 
-| target | specification | measured | run |
+Open items, none of which the sign-off counts against the design:
+
+- Mutants: each level's mutant check passes its bars with two survivors that
+  no test kills yet, listed with their cause in `tb/README.rst`.
+- The sign-off's DRC draws its deck on a sample of windows (36 of 180 in the
+  partition, 375 of 1,872 at the top); the rest of each die was not checked by
+  DRC. ASAP7 has no LVS deck: the LVS traces metal and vias to the cells' pins
+  and extracts no device.
+- Figures that rest on the SRAMs (their timing, power and drop) are
+  estimates, because the SRAMs have typical-only views and a stated power.
+- The locked limits plan 54,000 cells for the partition and 28,000 for the
+  top, twice the estimates of the requirements' Scope; `signoff/pending`
+  keeps this as the project's own row, and the table below reports the
+  counts against the estimates.
+
+| target | specification | measured | run (commit of the layouts) |
 |---|---|---|---|
-| core clock at SS, partition | 941 ps | setup +45.8 ps, hold +10.0 ps (FF), both modes, 5 % OCV | signoff-part-0337700 |
-| core clock at SS, top | 941 ps | setup +40.3 ps, hold +9.2 ps (FF), both modes, 5 % OCV | signoff-top-6926817 |
-| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks: setup, hold and every port's budget in both modes at SS and FF | flat-6926817 |
+| core clock at SS, partition | 941 ps | setup +40.9 ps, hold +8.7 ps (FF), both modes, 5 % OCV | signoff-part-53 (c95bc59) |
+| core clock at SS, top | 941 ps | setup +35.0 ps, hold +9.2 ps (FF), both modes, 5 % OCV | signoff-top-53 (c95bc59) |
+| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +109.8 ps | handoff-53 (c95bc59) |
 | broadcast latency | at most 4 cycles, equal for all eight | 4 registers from the port, 3 cycles from the port register, equal for all eight | flat-first |
-| rate | at most 256/N + 4 = 36 cycles a pixel | 34.26 (zeros from data), 33.37 (independent zeros) | bench `test=workload`, `test=independent` |
+| rate | at most 256/N + 4 = 36 cycles a pixel | 34.26 (zeros from data), 33.37 (independent zeros) | bench `test=workload`, `test=independent`, signoff-top-53 |
 | expansion lanes | 6 to 10 | 8 | bench `test=workload` |
 | zeros in the workload | 45 % to 55 % | 50 % expanded, 50 % projection input | bench `test=workload` |
-| partition cells | 27,000 estimated | 28,320 synthesized, 31,118 placed | signoff-part-0337700 |
-| top cells | 14,000 estimated | 16,044 synthesized, 22,372 in the final layout | signoff-top-6926817 |
-| SLVT share | at most 25 % | 4.4 % partition (placed), 4.75 % top (final) | ci-92ca018, own check on top-eco-margin |
-| partition utilization | 53 % | 51.3 % on the final layout | signoff-part-0337700 |
-| partition outline | rectangle, pins in the lower half of the east edge | 146.34 x 119.07 um (17,425 um2), 205 pins there | signoff-part-0337700 |
-| top aspect and channels | 1.25; at most 12 um | 486.97 x 389.61 um (189,728 um2), 1.2499; 8.1 to 11.99 um | floorplan check |
-| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um | floorplan check |
-| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | sign-off routing checks |
-| static IR drop | 1.0 % partition, 1.5 % top | 0.73 % partition; top 1.25 % on VDD, 1.11 % on VSS, at the SoC's M9 feed points | signoff-part-0337700, signoff-top-6926817 |
-| scan | 8 chains a partition, 17 at the top | 8 chains of 862-863 flops; 17 chains of 3,727-3,729 registers with 64 lockup latches; all pass the shift simulation | scan shift, both levels |
-| equivalence | final netlist equal to the RTL | proved at both levels (scan held off) | sign-off equiv and rtl |
-| coverage and mutants | 90 %; the sign-off bars | 100 % lines and branches at both levels; 29 of 30 and 19 of 20 mutants (survivors in `tb/README.rst`) | signoff-part-0337700, signoff-top-6926817 |
-| DRC, LVS | clean | partition clean; top LVS clean, DRC clean but rule M4.W.3 (tool item above) | signoff-part-0337700, signoff-top-6926817 |
-
-Figures that rest on the SRAMs (their timing, power and drop) are estimates,
-because the SRAMs have typical-only views. The locked limits plan 54,000
-cells for the partition and 28,000 for the top, twice the specification's
-estimates; the counts above are held to the estimates of the specification's
-Scope.
+| partition cells | 27,000 estimated | 28,320 synthesized, 30,965 in the final netlist | signoff-part-53 (c95bc59) |
+| top cells | 14,000 estimated | 16,076 synthesized, 23,068 in the final netlist | signoff-top-53 (c95bc59) |
+| SLVT share | at most 25 % | 5.11 % partition, 17.68 % top (final netlists, fill and tap cells left out) | own check on part-53 and top-53 (c95bc59) |
+| partition utilization | 53 % | 52.94 % on the final layout | part-53 (c95bc59) |
+| partition outline | rectangle, pins in the lower half of the east edge | 143.964 x 117.18 um (16,870 um2), 205 pins there | signoff-part-53 (c95bc59) |
+| top aspect and channels | 1.25; at most 12 um | 479.844 x 383.94 um (184,231 um2), 1.2498; 8.09 to 11.99 um | top-53 (c95bc59) |
+| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um | top-53 (c95bc59) |
+| port edges | inputs and APB west, output east, none north or south | every top pin on its edge | handoff-53 (c95bc59) |
+| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | signoff-part-53, signoff-top-53 |
+| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.68 % VDD, 0.69 % VSS; top 1.32 % VDD, 1.22 % VSS at the SoC's M9 feed points | signoff-part-53, signoff-top-53 (c95bc59) |
+| power | | 51.04 mW a partition, 421.03 mW the block (workload run) | signoff-part-53, signoff-top-53 |
+| scan | 8 chains a partition, 17 at the top | 8 chains of 862-863 flops; 17 chains of up to 3,729 registers with 64 lockup latches; all pass the shift simulation | scan-53 (c95bc59) |
+| equivalence | final netlist equal to the RTL | proved at both levels (scan held off) | signoff-part-53, signoff-top-53 |
+| coverage and mutants | 90 %; the sign-off bars | 100 % lines and branches at both levels; 29 of 30 and 19 of 20 mutants at each level | signoff-part-53, signoff-top-53 |
+| DRC, LVS | clean | clean at both levels, on the sampled windows above | signoff-part-53, signoff-top-53 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, read back and timed against the layouts: 106 of 106 | handoff-53 (c95bc59) |
 
 ## Layout of the repository
 
@@ -87,26 +91,33 @@ installs the Python packages that the model checks use. It needs the installed
 tools that `tools/README.rst` lists, OpenROAD-flow-scripts in `$FLOW_HOME`,
 Verilator, OpenSTA and the sign-off command `signoff`, which is the project's
 sign-off: only its `SIGNOFF PASS` counts as signed off. `make ci` runs lint,
-the model checks, the unit and four-state benches, the sign-off command's
-design, bench, mutant and coverage checks at both levels, the partition's flow to GDS
+the model checks, the unit and four-state benches, the bench with the
+partitions' lockstep probe (`make lockstep`), the sign-off command's design,
+bench, mutant and coverage checks at both levels, the partition's flow to GDS
 with the placed-design check, its equivalence check and scan shift
 simulation, the top's flow through placement and its equivalence check, the
 sign-off command's early runs of both levels, the floorplan check, the SLVT
-share and the cases of the DRC stand-in. It prints `N passed, N failed`.
+share and the cases that the own checks must fail on. It prints `N passed, N
+failed`.
+
+`make all` builds both levels to GDS in `build/` (best made a link to a folder
+under `/var/cache`), the top through its ECO stage. `make signoff`
+(`scripts/signoff_all.sh`) does that, runs the sign-off command at both
+levels, checks that the committed feed points are those of the layout, runs
+the project's own checks on the final layouts (the four-state benches, the
+scan shift simulation of every chain at both levels, the floorplan check, the
+SLVT share and the flat timing of both levels with every partition port
+against its budget), and builds and checks the hand-off views and tables.
+Each step is timed in `build/signoff_all/summary.txt`.
 
 `make views` writes the hand-off views of both levels to `build/handoff/`
 (database, GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC of
 each mode, with a manifest), `make views-check` reads them back and compares
 their timing with the layouts', and `make views-cases` runs that check on
-views with a planted fault; see `flow/handoff/README.rst`.
-
-`make all` builds both levels to GDS in `build/` (best made a link to a folder
-under `/var/cache`), the top through its ECO stage. `make signoff` does that,
-runs the sign-off command at both levels, the stand-in for the top's DRC rule
-M4.W.3 (`make blackbox-markers`) and the project's own checks on the final
-layouts: the four-state benches, the scan shift simulation of every
-chain at both levels, the floorplan check, the SLVT share and the flat timing
-of both levels (`scripts/flat_timing.sh`).
+views with a planted fault; see `flow/handoff/README.rst`. `make
+handoff-tables` writes the port budgets, the pin plan of both levels, the
+floorplan, power feed and scan tables and the flat timing report to
+`build/handoff/tables/` (`scripts/README.rst`).
 
 ## Documents
 
@@ -121,3 +132,5 @@ of both levels (`scripts/flat_timing.sh`).
   their budgets and edges, clocks, resets, scan, the power feed, the keep-out
   and the hand-off views. Its tables are generated from the final layouts
   (`make handoff-tables`, then `make doc-tables TABLE_RUN=NAME TABLE_LAYOUTS=COMMIT`).
+- `doc/release_notes.rst`: what release 1.0 holds, the commit whose figures
+  it carries, and its open items.

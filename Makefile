@@ -14,7 +14,7 @@ TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 include flow/handoff/handoff.mk
 
 .PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-cases own-checks \
-        floorplan-check floorplan-cases views views-check views-cases early signoff-bench lockstep signoff clean
+        floorplan-check floorplan-cases views views-check views-cases early signoff-bench lockstep formal-mutants signoff clean
 
 all: part-place part-final part-views top-place top-final
 
@@ -115,6 +115,31 @@ lockstep:
 	if grep -q "psum_valid differs between partitions" build/lockstep/fault.log && grep -q "BENCH FAIL" build/lockstep/fault.log; then \
 	  echo "PASS the delayed psum_valid of partition 7 fails the check"; else echo "FAIL the delayed psum_valid went unseen"; fail=1; fi; \
 	exit $$fail
+
+# Two survivors of the partition's mutant check change no output. Each proof runs the module beside a
+# copy with the mutant, and must pass; the fault task uses a copy with a mutant that does change the
+# output, and must fail. The prefetch's own assertion uses an implication that the proof's reader
+# lacks, so its copies leave it out and the proof assumes it instead.
+FORMAL_WINDOW_EDIT = s/module ire_front_window \(/module ire_front_window_mutant (/; \
+  s/end else if \(advance\) begin\n(\s+)for \(int position = 0; position < 9; position\+\+\) begin\n(\s+)pointer\[position\] <=/end else begin\n$$1for (int position = 0; position < 9; position++) begin\n$$2if ((position == POSITION) ? !advance : advance) pointer[position] <=/
+FORMAL_PREFETCH_EDIT = s/module ire_front_prefetch (/module ire_front_prefetch_mutant (/; /assert property/d
+formal-mutants:
+	@mkdir -p build/formal/proof build/formal/fault
+	perl -0pe '$(subst POSITION,3,$(FORMAL_WINDOW_EDIT))' rtl/part/ire_front_window.sv > build/formal/proof/ire_front_window_mutant.sv
+	perl -0pe '$(subst POSITION,5,$(FORMAL_WINDOW_EDIT))' rtl/part/ire_front_window.sv > build/formal/fault/ire_front_window_mutant.sv
+	sed '/assert property/d' rtl/part/ire_front_prefetch.sv > build/formal/ire_front_prefetch.sv
+	sed '$(FORMAL_PREFETCH_EDIT); s/issue    = active && issued < total/issue    = 1'"'"'b1 \&\& issued < total/' rtl/part/ire_front_prefetch.sv > build/formal/proof/ire_front_prefetch_mutant.sv
+	sed '$(FORMAL_PREFETCH_EDIT); s/issue    = active && issued < total/issue    = 1'"'"'b1 \&\& issued <= total/' rtl/part/ire_front_prefetch.sv > build/formal/fault/ire_front_prefetch_mutant.sv
+	@for edited in build/formal/proof/*.sv build/formal/fault/*.sv; do \
+	  if [ $$(grep -c "position == [35]) ? !advance\|1'b1 && issued" $$edited) -ne 1 ]; then echo "FAIL the mutant edit missed $$edited"; exit 1; fi; \
+	done
+	@fail=0; for proof in prefetch_active window_pointer; do \
+	  for task in proof fault; do \
+	    if sby -f -d build/formal/$$proof-$$task tests/formal/$$proof.sby $$task > build/formal/$$proof-$$task.log 2>&1; then \
+	      echo "PASS $$proof $$task: $$(grep -o 'DONE ([A-Z]*' build/formal/$$proof-$$task.log | tail -1)"; \
+	    else echo "FAIL $$proof $$task (build/formal/$$proof-$$task.log)"; fail=1; fi; \
+	  done; \
+	done; exit $$fail
 
 # sign-off command
 early:

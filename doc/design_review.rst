@@ -7,7 +7,7 @@ the first review of the plan and rows R13 to R17 from the review of the
 revised plan. Row R18 is a budget that the first flat timing run showed to be
 wrong by construction, changed after the partition was hardened. Rows R19
 to R23 are gaps that the testbench's notes left open at RTL freeze, settled
-in the documents and the bench without a change of the RTL. Each row also names the test or run that covers the case. Bench
+in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Each row also names the test or run that covers the case. Bench
 runs are selected by the plusarg ``+test=NAME``, and runs without a name given
 here are named by what they do.
 
@@ -135,3 +135,13 @@ here are named by what they do.
      - minor
      - The section describes the design as built: muxed-D scan flip-flops swapped in after the floorplan, chains stitched by location after global placement, lockup latches after the partition chains, ``scan_out`` gated by ``test_mode``.
      - The scan shift simulation of every chain at both levels.
+   * - R24
+     - The mutant at line 54 of ``ire_front_window`` inverts ``advance`` in the enable of the pointer of window position 3, and no bench run fails on it.
+     - minor
+     - No change of the RTL. The pointer is then one slot ahead only in the second cycle of each channel, where the depthwise array multiplies values 5 to 8 and never value 3, so the mutant changes no output.
+     - ``make formal-mutants``, which proves by induction that every value the depthwise array multiplies is the same with and without the mutant, and fails on a copy with the same mutant at position 5.
+   * - R25
+     - The mutant at line 55 of ``ire_front_prefetch`` holds ``active`` at 1 in the read issue, and no bench run fails on it.
+     - minor
+     - No change of the RTL. The mutant issues extra reads only after the last output of a layer of height 4095 has started. They load window columns that the right edge masks, and that the next layer reloads or masks at its edges.
+     - ``make formal-mutants``, which proves that the extra reads fall only at row ``H``, column 0, with the window's row, column and ready unchanged. The step from the loaded columns to the masked values is read from the RTL and not proven.

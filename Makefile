@@ -136,7 +136,7 @@ formal-mutants:
 	@fail=0; for proof in prefetch_active window_pointer; do \
 	  for task in proof fault; do \
 	    if sby -f -d build/formal/$$proof-$$task tests/formal/$$proof.sby $$task > build/formal/$$proof-$$task.log 2>&1; then \
-	      echo "PASS $$proof $$task: $$(grep -o 'DONE ([A-Z]*' build/formal/$$proof-$$task.log | tail -1)"; \
+	      echo "PASS $$proof $$task, whose proof ends in $$(grep -o 'DONE ([A-Z]*' build/formal/$$proof-$$task.log | tail -1 | cut -d'(' -f2)"; \
 	    else echo "FAIL $$proof $$task (build/formal/$$proof-$$task.log)"; fail=1; fi; \
 	  done; \
 	done; exit $$fail

@@ -31,6 +31,7 @@ step signoff_part_bench signoff run signoff/ire_part.toml --only lock,design,ben
 step signoff_part_mutants signoff run signoff/ire_part.toml --only mutants --out build/signoff/ci_part_mutants
 step signoff_top_bench signoff run signoff/ire_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
 step signoff_top_mutants signoff run signoff/ire_top.toml --only mutants --out build/signoff/ci_top_mutants
+step formal_mutants make formal-mutants
 # coverage joins CI from RTL freeze on
 step signoff_part_coverage signoff run signoff/ire_part.toml --only coverage --out build/signoff/ci_part_coverage
 step signoff_top_coverage signoff run signoff/ire_top.toml --only coverage --out build/signoff/ci_top_coverage

@@ -69,3 +69,5 @@ signoff-part-53,f622ea4,ire_part,signoff,40.9,0,8.7,,0,16870,30965,SIGNOFF PASS 
 signoff-top-53,da4ad91,ire_top,signoff,35.0,0,9.2,,0,184231,23068,SIGNOFF PASS in 38 min: 29 passed; drc passes under signoff 1.6d (M4.W.3 row removed); lvs clean; ir VDD 1.32 % VSS 1.22 %; 421.03 mW; die_area goal passes
 scan-53,da4ad91,both,scan,,,,,,,,scan shift on the final netlists: top 17 of 17 chains (592 s), partition 8 of 8 (117 s)
 handoff-53,c95bc59,both,handoff,,,,,,,,hand-off views built in 21 s and checked 106 of 106; tables in 10 min 45 s; flat 328 of 328 with every judged partition port pin within budget (worst bcast_data +109.8 ps at SS)
+make-signoff-a5ccb56,a5ccb56,both,signoff,35.0,0,8.7,0,0,,,make signoff from a clean checkout in 109 min: SIGNOFF PASS at both levels; own checks, views (106 of 106) and tables pass; netlists identical to c95bc59's layouts
+release-part-a5ccb56,a5ccb56,ire_part,release,40.9,0,8.7,,0,16870,30965,signoff run --release: SIGNOFF PASS in 33 min

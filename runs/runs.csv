@@ -71,3 +71,4 @@ scan-53,da4ad91,both,scan,,,,,,,,scan shift on the final netlists: top 17 of 17 
 handoff-53,c95bc59,both,handoff,,,,,,,,hand-off views built in 21 s and checked 106 of 106; tables in 10 min 45 s; flat 328 of 328 with every judged partition port pin within budget (worst bcast_data +109.8 ps at SS)
 make-signoff-a5ccb56,a5ccb56,both,signoff,35.0,0,8.7,0,0,,,make signoff from a clean checkout in 109 min: SIGNOFF PASS at both levels; own checks, views (106 of 106) and tables pass; netlists identical to c95bc59's layouts
 release-part-a5ccb56,a5ccb56,ire_part,release,40.9,0,8.7,,0,16870,30965,signoff run --release: SIGNOFF PASS in 33 min
+release-top-a5ccb56,a5ccb56,ire_top,release,35.0,0,9.2,,0,184231,23068,signoff run --release: SIGNOFF PASS in 64 min (beside make signoff and a CI rehearsal)

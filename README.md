@@ -19,7 +19,7 @@ the broadcast and the partial sums. The partition's own picture is
 
 ## Status
 
-Both levels are **signed off**. On the layouts of commit c95bc59, whose
+Both levels are **signed off**, and `signoff run --release` passes at both (release 1.0, runs `release-part-a5ccb56` and `release-top-a5ccb56`). On the layouts of commit c95bc59, whose
 outlines hold the frozen design at 53 %, `signoff run` gives SIGNOFF PASS for
 `ire_part` (run `signoff-part-53`) and for `ire_top` (run `signoff-top-53`),
 and the project's own checks pass on the final layouts. Release 1.0 is

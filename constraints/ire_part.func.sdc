@@ -1,6 +1,8 @@
 set period 941
 source [file join [file dirname [info script]] ire_part.common.sdc]
 
-# functional operation holds both test controls low, so the scan paths and the
-# clock-gate overrides are not timed at the functional period
+# Functional operation holds both test controls low. With scan_en at 0 every scan
+# multiplexer takes its data input, so the chains are timed in mode shift alone. The
+# partition has no clock gates and leaves test_mode unread, so its case analysis
+# changes no path here.
 set_case_analysis 0 [get_ports {scan_en test_mode}]

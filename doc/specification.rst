@@ -735,6 +735,21 @@ those of TM down the channel east of it. That channel, which serves both TM
 and TR, is the one away from the keep-out. North and south abut the SoC's
 matrix cores and carry no pins.
 
+The top's pins stand beside the logic that they serve. The three input
+streams are spread over the height of the centre slot on M4, each bus in bit
+order with its handshake in the middle, and ``rst_n`` enters at the slot's
+middle. The other west pins stand on M6. The APB pins, ``pclk``, ``presetn``
+and ``scan_in[16]`` form a band that ends at the horizontal channel below the
+centre slot, the way to the APB registers in the slot's south-west corner.
+Their input buffers then stay out of the west strip beside the streams' skid
+buffers. ``clk``, ``test_mode`` and ``scan_en`` stand at the slot's middle,
+beside ``rst_n``. Every other scan input is level with the partition pin at
+which its chain enters, or just below the APB band where that pin is level
+with the band. On the east edge the output stream and ``irq`` are spread over
+the centre slot's height, with the scan outputs among them. No pin of the top
+stands within 12 um of the north or south edge, the width of a vertical
+channel, because the SoC's matrix cores abut those edges.
+
 The keep-out is 30 x 30 um, from x = 169.8 to 199.8 um and y = 206.8 to 236.8
 um, in the north-west part of the centre slot. About 10 um separate its
 blocked margin from TM. Over the keep-out and a margin of 2 um around it, the

@@ -19,6 +19,9 @@ TOP_EDGES = [
 ]
 # the partition's single field in the lower half of its east edge
 PART_EDGES = [("*", "east")]
+# the SoC's matrix cores abut the top's north and south edges, so no top pin may stand within
+# the vertical channel's width of them (specification, Floorplan)
+TOP_CLEARANCE_UM = 12.0
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270"}
 
@@ -152,6 +155,24 @@ def check_edges(layout, rules, label, lower_half=False):
     return faults
 
 
+def check_clearance(layout, clearance, label):
+    """Pins on the west and east edges that come within the clearance of the north or south edge."""
+    faults = []
+    die = layout["die"]
+    limit = clearance * layout["scale"]
+    for pin in layout["pins"]:
+        if pin["use"] in ("power", "ground"):
+            continue
+        for layer, box in pin["shapes"]:
+            low = box[1] - die[1]
+            high = die[3] - box[3]
+            if min(low, high) < limit:
+                edge = "south" if low < high else "north"
+                faults.append(f"{label} pin {pin['name']} ({layer}) stands {microns(min(low, high), layout['scale'])} um "
+                              f"from the {edge} edge, under the {clearance} um clearance")
+    return faults
+
+
 def bus_rows(layout):
     groups = {}
     for row in pin_rows(layout):
@@ -256,6 +277,8 @@ def main():
             write_csv(out / f"pin_plan_{level}_buses.csv", source + " (from_um and to_um along the edge)",
                       bus_header, bus_rows(layout))
             faults += check_edges(layout, rules, level, lower_half=lower)
+            if level == "top":
+                faults += check_clearance(layout, TOP_CLEARANCE_UM, level)
             signal = sum(pin["use"] not in ("power", "ground") for pin in layout["pins"])
             print(f"pin_plan: {level} {layout['design']}: {signal} signal pins, "
                   f"{len(layout['pins']) - signal} supply pins")
@@ -274,8 +297,9 @@ def main():
     for fault in faults:
         print(f"pin_plan: FAIL {fault}")
     if faults:
-        sys.exit(f"pin_plan: {len(faults)} pins off the requirements' edges")
-    print("pin_plan: every signal pin on the requirements' edge")
+        sys.exit(f"pin_plan: {len(faults)} pins off the requirements' edges or within the clearance")
+    print(f"pin_plan: every signal pin on the requirements' edge, and every top pin at least "
+          f"{TOP_CLEARANCE_UM} um from the north and south edges")
 
 
 if __name__ == "__main__":

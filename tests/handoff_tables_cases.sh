@@ -1,6 +1,6 @@
 #!/bin/bash
 # Cases for the hand-off tables' generators: the pin plan must fail on a top pin off the
-# requirements' edges (north, clk east), an unknown port and an orientation it does not read;
+# requirements' edges (north, clk east), a top pin within 12 um of the south edge, an unknown port and an orientation it does not read;
 # the budget table must fail on a port without a budget and on a pattern that matches no pin;
 # the power feed must fail where the sign-off configuration's feed points are not the layout's,
 # and the scan table on a chain list line it cannot read.
@@ -21,7 +21,7 @@ check() {
     failed=1
   fi
 }
-for name in clean north clk_east unknown unread; do
+for name in clean north clk_east corner unknown unread; do
   expect=FAIL
   [ $name = clean ] && expect=PASS
   check $expect pin_plan_top_$name python3 "$root/scripts/pin_plan.py" --top-def "$cases/pin_plan_top_$name.def" --out "$out/pin_plan_$name"

@@ -55,5 +55,101 @@ foreach {names x} [list $west_streams 0 $east_streams $die_x1] {
     set y [expr {$y + $pitch}]
   }
 }
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -glob [lsearch -all -inline -not -exact $west rst_n] s_axis_*] -region left:*
-set_io_pin_constraint -pin_names [lsearch -all -inline -glob $east scan_out*] -region right:*
+# The matrix cores abut the north and south edges, so no pin stands within the vertical
+# channel's width of either.
+set clearance $outline::channel_max
+set die_y1 [expr {$core_y1 + $core_y0}]
+proc outline::check_clear {name y} {
+  upvar clearance clearance die_y1 die_y1
+  if {$y < $clearance || $y > $die_y1 - $clearance} {
+    error "pins.tcl: $name at y = $y um, within $clearance um of the north or south edge"
+  }
+}
+foreach name [concat $west_streams $east_streams rst_n] {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  outline::check_clear $name [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The other west pins go on M6, above the streams' M4 pins. Each scan input faces the pin of
+# its chain's partition (chain 2p enters u_partp at scan_in[0], chain 2p + 1 at scan_in[4]).
+# The APB pins, pclk, presetn and chain 16, whose registers are the pclk ones, stand in a band
+# that ends at the channel below the centre slot, the way to the APB registers in the slot's
+# south-west corner. Within the slot's height their input buffers crowded the west strip
+# beside the streams' skid buffers, and a weight input lost 19 ps. A scan input whose
+# partition pin is level with the band goes just below it. clk, test_mode and scan_en stand
+# at the middle of the slot, beside rst_n, where the clock trunk and the reset and test trees
+# start.
+# The partitions' slots are taken from the plan, since the floorplan's first pass places the
+# pins before the macros.
+set targets {}
+set master [[ord::get_db] findMaster ire_part]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lassign [dict get [outline::slots] "u_part[expr {$chain / 2}]"] column row orientation
+  set box [[lindex [[$master findMTerm "scan_in\[[expr {4 * ($chain % 2)}]\]"] getMPins] 0] getBBox]
+  set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$orientation in {MX R180}} { set pin_y [expr {$outline::part_height - $pin_y}] }
+  lassign [outline::slot_origin $column $row] slot_x slot_y
+  lappend targets [list "scan_in\[$chain\]" [expr {$slot_y + $pin_y}]]
+}
+set apb [concat {scan_in[16]} presetn pclk [outline::bus $west {apb_paddr\[*}] apb_psel apb_penable apb_pwrite \
+  [outline::bus $west {apb_pwdata\[*}] [outline::bus $west {apb_prdata\[*}] apb_pready apb_pslverr]
+set apb_pitch 0.4
+set band_high [expr {$middle_bottom - 0.5}]
+set band_low [expr {$band_high - $apb_pitch * ([llength $apb] - 1)}]
+set below $band_low
+set targets [lmap entry [lsort -real -decreasing -index 1 $targets] {
+  lassign $entry name y
+  if {$y > $band_low - $apb_pitch && $y < $band_high + $apb_pitch} {
+    set below [expr {$below - $apb_pitch}]
+    set y $below
+  }
+  list $name $y
+}]
+set y $band_high
+foreach name $apb {
+  lappend targets [list $name $y]
+  set y [expr {$y - $apb_pitch}]
+}
+foreach name {clk test_mode scan_en} offset {0 2 4} {
+  lappend targets [list $name [expr {$reset_y + $offset}]]
+}
+set placed [concat $west_streams rst_n [lmap entry $targets { lindex $entry 0 }]]
+set left [lmap name $west { expr {$name in $placed ? [continue] : $name} }]
+if {[llength $left] || [llength $placed] != [llength $west]} { error "pins.tcl: west pins without a place: $left" }
+
+# M6 supply straps start half a micron inside the edge, so a pin level with one would have to
+# leave it downward at once. Pins keep a track clear of the straps' rows, and at least
+# 0.32 um apart. The floorplan's first pass has no grid yet; placement's pass has.
+set straps {}
+foreach net {VDD VSS} {
+  set supply [[ord::get_db_block] findNet $net]
+  if {$supply eq "NULL"} continue
+  foreach wire [$supply getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMin] > [ord::microns_to_dbu 2.0]} continue
+      lappend straps [list [expr {[ord::dbu_to_microns [$box yMin]] - 0.064}] [expr {[ord::dbu_to_microns [$box yMax]] + 0.064}]]
+    }
+  }
+}
+if {![llength $straps]} { puts "pins.tcl: no M6 supply strap yet, so the pins are placed without their clearance" }
+set straps [lsort -real -index 0 $straps]
+proc outline::clear_of_straps {y} {
+  upvar straps straps
+  foreach strap $straps {
+    lassign $strap low high
+    if {$y >= $low && $y <= $high} { set y $high }
+  }
+  return $y
+}
+set last -1e9
+foreach entry [lsort -real -index 1 $targets] {
+  lassign $entry name target
+  set y [outline::clear_of_straps [expr {max($target, $last + 0.32)}]]
+  outline::check_clear $name $y
+  place_pin -pin_name $name -layer M6 -location [list 0 $y] -force_to_die_boundary
+  set last $y
+}
+
+# scan outputs on the east edge, left to the pin placer within the clearance
+set_io_pin_constraint -pin_names [lsearch -all -inline -glob $east scan_out*] \
+  -region right:[format %.3f $clearance]-[format %.3f [expr {$die_y1 - $clearance}]]

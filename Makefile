@@ -152,8 +152,9 @@ signoff-bench:
 
 # the whole build from a clean checkout, the sign-off command at both levels and
 # the project's own checks on the final layouts; every step must pass
+SIGNOFF_FLAGS ?=
 signoff:
-	bash scripts/signoff_all.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 
 own-checks: fourstate
 	$(MAKE) scan-shift-part SCAN_STAGE=6_final

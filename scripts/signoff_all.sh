@@ -11,6 +11,7 @@ start_all=$SECONDS
 {
   echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!build' || echo ' (tree differs from it)')"
   echo "started $(date -u '+%Y-%m-%d %H:%M UTC')"
+  echo "sign-off flags: ${SIGNOFF_FLAGS:-none}"
 } > $summary
 
 step() {
@@ -29,10 +30,11 @@ step() {
 top_def=build/top_flow/results/asap7/ire_top/base/7_eco.def
 
 step build make all
-step signoff_part signoff run signoff/ire_part.toml -j 8
+# SIGNOFF_FLAGS=--release runs the release bars in the same runs
+step signoff_part signoff run signoff/ire_part.toml -j 8 ${SIGNOFF_FLAGS:-}
 # the committed feed points must be those of the layout just built
 step feed_points bash -c "cp signoff/ire_top.toml $out/ire_top.toml && python3 signoff/ire_top_sources.py $top_def $out/ire_top.toml && diff -q signoff/ire_top.toml $out/ire_top.toml"
-step signoff_top signoff run signoff/ire_top.toml -j 8
+step signoff_top signoff run signoff/ire_top.toml -j 8 ${SIGNOFF_FLAGS:-}
 step own_checks make own-checks
 step views make views
 step views_check make views-check

@@ -738,7 +738,10 @@ matrix cores and carry no pins.
 The keep-out is 30 x 30 um, from x = 169.8 to 199.8 um and y = 206.8 to 236.8
 um, in the north-west part of the centre slot. About 10 um separate its
 blocked margin from TM. Over the keep-out and a margin of 2 um around it, the
-top blocks placement and routing on M1 to M7. The corridor for the sensor's
+top blocks placement and routing on M1 to M7. The margin is the SoC's to use as
+well as the keep-out, and the top's abstract leaves both free on M1 to M7,
+because the top holds nothing there and the sensor's nets cross the margin on
+their way into the corridor. The corridor for the sensor's
 nets is a 4 um wide blockage on M6 and M7 that starts at the keep-out's
 western edge (x = 169.8 to 173.8 um) and ends at the north edge. The corridor
 crosses TM over its west column of row banks, whose M4 supply pins still feed

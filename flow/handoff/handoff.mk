@@ -45,18 +45,21 @@ handoff-part:
 	$(foreach mode,$(MODES),tclsh $(HANDOFF_DIR)/standalone_sdc.tcl constraints/ire_part.$(mode).sdc \
 	  $(HANDOFF_WORK)/ire_part/clocks.$(mode) $(PART_HANDOFF)/ire_part.$(mode).sdc &&) true
 
-# top: the database, GDS, netlist and SPEF of the last stage, and its views timed with the
-# partition's views of the same corner
+# top: the database, GDS, netlist and SPEF of the last stage, its views timed with the
+# partition's views of the same corner, and its abstract with the keep-out and corridor free
 handoff-top: handoff-part
 	mkdir -p $(TOP_HANDOFF) $(HANDOFF_WORK)/ire_top
 	cp $(TOP_RESULTS)/$(TOP_STAGE).odb $(TOP_HANDOFF)/ire_top.odb
 	cp $(TOP_RESULTS)/$(TOP_STAGE).gds $(TOP_HANDOFF)/ire_top.gds
 	cp $(TOP_RESULTS)/$(TOP_STAGE).v $(TOP_HANDOFF)/ire_top.v
 	cp $(TOP_RESULTS)/$(TOP_STAGE).spef $(TOP_HANDOFF)/ire_top.spef
+	$(TOP_HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ire_top/abstract.tcl VIEW_SOURCE=$(TOP_STAGE) \
+	  VIEW_LEF=$(CURDIR)/$(TOP_HANDOFF)/ire_top.lef RUN_LOG_NAME_STEM=handoff_abstract > $(HANDOFF_WORK)/ire_top/abstract.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/ire_top/abstract.log; exit 1)
 	tclsh flow/ire_part/view_sdc.tcl constraints/ire_top.func.sdc $(HANDOFF_WORK)/ire_top/views.sdc
 	$(TOP_HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ire_part/views.tcl VIEW_SOURCE=$(TOP_STAGE) \
 	  VIEW_SDC=$(CURDIR)/$(HANDOFF_WORK)/ire_top/views.sdc CORNERS=slow VIEW_LIB=$(CURDIR)/$(TOP_HANDOFF)/ire_top_ss.lib \
-	  VIEW_LEF=$(CURDIR)/$(TOP_HANDOFF)/ire_top.lef RUN_LOG_NAME_STEM=handoff_views_slow > $(HANDOFF_WORK)/ire_top/views_slow.log 2>&1 \
+	  RUN_LOG_NAME_STEM=handoff_views_slow > $(HANDOFF_WORK)/ire_top/views_slow.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/ire_top/views_slow.log; exit 1)
 	$(TOP_HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ire_part/views.tcl VIEW_SOURCE=$(TOP_STAGE) \
 	  VIEW_SDC=$(CURDIR)/$(HANDOFF_WORK)/ire_top/views.sdc CORNERS=fast VIEW_LIB=$(CURDIR)/$(TOP_HANDOFF)/ire_top_ff.lib \

@@ -393,6 +393,168 @@ def check_level(level, args, sessions):
                f"differ from those the top was laid out with ({listed}): {' '.join(differ) or 'list unread'}" if differ or not sums
                else "LEF, Liberty and netlist of the partition equal those the top was laid out with")
 
+    if level == "ire_top":
+        check_free_regions(level, files, work, sessions)
+
+
+def free_regions(layers, obstructions, blockages):
+    """Regions the abstract must leave free, by layer: the block's routing blockages on a metal layer,
+    where both metal layers are free on a cut layer, and the hard placement blockages on the cells' own layers."""
+    free = {}
+    for name, box in obstructions:
+        free.setdefault(name, []).append(box)
+    for name, (kind, below, above) in layers.items():
+        if kind == "CUT" and below in free and above in free:
+            pieces = [piece for lower in free[below] for upper in free[above] if (piece := intersection(lower, upper))]
+            if pieces:
+                free[name] = pieces
+    for name, (kind, _, _) in layers.items():
+        if kind in ("IMPLANT", "MASTERSLICE") and blockages:
+            free[name] = list(blockages)
+    return free
+
+
+def intersection(a, b):
+    box = (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
+
+
+def union_area(boxes):
+    edges = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0
+    for left, right in zip(edges, edges[1:]):
+        reached = None
+        for low, high in sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right):
+            if reached is not None:
+                low = max(low, reached)
+            if high > low:
+                area += (right - left) * (high - low)
+            reached = high if reached is None else max(reached, high)
+    return area
+
+
+def subtract(box, cutter):
+    """The parts of box outside cutter, as up to four boxes."""
+    if not intersection(box, cutter):
+        return [box]
+    x0, y0, x1, y1 = box
+    cx0, cy0, cx1, cy1 = max(x0, cutter[0]), max(y0, cutter[1]), min(x1, cutter[2]), min(y1, cutter[3])
+    pieces = [(x0, y0, cx0, y1), (cx1, y0, x1, y1), (cx0, y0, cx1, cy0), (cx0, cy1, cx1, y1)]
+    return [piece for piece in pieces if piece[0] < piece[2] and piece[1] < piece[3]]
+
+
+class BoxIndex:
+    """Boxes of one layer in square bins, for the boxes that may touch a given one."""
+
+    def __init__(self, boxes, size=10000):
+        self.size = size
+        self.bins = {}
+        for box in boxes:
+            for column in range(box[0] // size, box[2] // size + 1):
+                for row in range(box[1] // size, box[3] // size + 1):
+                    self.bins.setdefault((column, row), []).append(box)
+
+    def near(self, box):
+        found = set()
+        for column in range(box[0] // self.size, box[2] // self.size + 1):
+            for row in range(box[1] // self.size, box[3] // self.size + 1):
+                found.update(self.bins.get((column, row), ()))
+        return found
+
+    def covers(self, box):
+        for candidate in self.bins.get((box[0] // self.size, box[1] // self.size), ()):
+            if candidate[0] <= box[0] and candidate[1] <= box[1] and candidate[2] >= box[2] and candidate[3] >= box[3]:
+                return True
+        left = [box]
+        for candidate in self.near(box):
+            left = [piece for part in left for piece in subtract(part, candidate)]
+            if not left:
+                return True
+        return False
+
+
+def check_free_regions(level, files, work, sessions):
+    """The abstract leaves the database's free regions open, the database holds nothing there, and
+    every shape of the database elsewhere lies under a pin or obstruction box of its layer."""
+    out = work / "free.out"
+    router = [sessions.args.router, "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/check_views_free.tcl")]
+    log, state = sessions.run(f"{level}/free", router, {"VIEWS_TOP": level, "VIEWS_ODB": str(files["odb"]),
+                              "VIEWS_LEF": str(files["lef"]), "VIEWS_OUT": str(out)}, out).result()
+    lines = parse_lines(out)
+    if lines is None:
+        report(False, f"{level}.lef-free", f"the session stopped without a result ({state}, see {log})")
+        return
+    problems = log_lines(log, "lef begin", "lef end")
+    layers, obstructions, blockages, shapes, masters = {}, [], [], {}, {}
+    lef = {}
+    origin = None
+    named = None
+    unit = None
+    try:
+        for words in lines:
+            kind = words[0]
+            if kind == "shape":
+                shapes.setdefault(words[1], []).append((tuple(int(value) for value in words[2:6]), words[6].replace("_", " ")))
+            elif kind == "instance":
+                box = tuple(int(value) for value in words[2:6])
+                for name in masters[words[1]]:
+                    shapes.setdefault(name, []).append((box, f"instance of {words[1]}"))
+            elif kind in ("pin", "obs"):
+                lef.setdefault(words[1], []).append(tuple(int(value) for value in words[2:6]))
+            elif kind == "master":
+                masters[words[1]] = words[2:]
+            elif kind == "layer":
+                layers[words[1]] = tuple(words[2:5])
+            elif kind == "obstruction" and words[6:8] == ["block", "routing"]:
+                obstructions.append((words[1], tuple(int(value) for value in words[2:6])))
+            elif kind == "blockage" and words[5:7] == ["block", "hard"]:
+                blockages.append(tuple(int(value) for value in words[1:5]))
+            elif kind == "die":
+                origin = (int(words[1]), int(words[2]))
+            elif kind == "lef":
+                named = words[1]
+            elif kind == "unit":
+                unit = int(words[1])
+            elif kind not in ("obstruction", "blockage"):
+                raise ValueError(" ".join(words))
+    except (ValueError, IndexError, KeyError) as error:
+        report(False, f"{level}.lef-free", f"unparsed line in {out}: {error}")
+        return
+    if named != level or origin is None or not unit:
+        report(False, f"{level}.lef-free", f"the abstract holds no {level} (found {named})")
+        return
+    if problems:
+        report(False, f"{level}.lef-free", f"the router warned while reading the abstract: {'; '.join(problems[:3])}")
+    lef = {name: [(x0 + origin[0], y0 + origin[1], x1 + origin[0], y1 + origin[1]) for x0, y0, x1, y1 in boxes]
+           for name, boxes in lef.items()}
+
+    free = free_regions(layers, obstructions, blockages)
+    if not obstructions:
+        report(False, f"{level}.lef-free", "the database has no routing blockage, so the keep-out and corridor are not found")
+    um = lambda box: ",".join(f"{value / unit:.3f}" for value in box)
+    for name in [name for name in layers if name in free]:
+        regions = free[name]
+        opened = [box for box in lef.get(name, []) if any(intersection(box, region) for region in regions)]
+        held = [(box, what) for box, what in shapes.get(name, []) if any(intersection(box, region) for region in regions)]
+        area = union_area(regions) / unit ** 2
+        details = []
+        if opened:
+            details.append(f"{len(opened)} abstract boxes reach into it, such as {um(opened[0])}")
+        if held:
+            details.append(f"{len(held)} shapes of the database lie in it, such as the {held[0][1]} at {um(held[0][0])}")
+        report(not details, f"{level}.lef-free.{name}", "; ".join(details) if details
+               else f"{len(regions)} boxes, {area:.1f} um2 in all, from the database's blockages, empty in the abstract and the database")
+
+    for name in [name for name in layers if name in shapes]:
+        regions = free.get(name, [])
+        index = BoxIndex(lef.get(name, []))
+        outside = [(box, what) for box, what in shapes[name] if not any(intersection(box, region) for region in regions)]
+        bare = [(box, what) for box, what in outside if not index.covers(box)]
+        report(not bare, f"{level}.lef-cover.{name}",
+               f"{len(bare)} of {len(outside)} shapes outside the free regions lie under no pin or obstruction box, such as the "
+               f"{bare[0][1]} at {um(bare[0][0])}" if bare
+               else f"{len(outside)} shapes outside the free regions, each under the abstract's pin or obstruction boxes")
+
 
 def liberty_pins(path):
     """Pin groups of the Liberty's text and their directions, bus members included."""

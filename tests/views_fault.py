@@ -1,8 +1,11 @@
 import argparse
+import os
 import pathlib
 import re
 import shutil
+import subprocess
 import sys
+import tempfile
 
 
 def block_end(text, start):
@@ -54,9 +57,63 @@ def keep_nets(path, share):
     path.write_text("".join(lines[:starts[int(len(starts) * share)]]))
 
 
+def run_router(script):
+    """A router session on a script of a few lines."""
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as file:
+        file.write(script)
+    try:
+        done = subprocess.run([os.environ["OPENROAD_EXE"], "-no_init", "-no_splash", "-threads", "4", "-exit", file.name],
+                              capture_output=True, text=True, timeout=900)
+    finally:
+        os.unlink(file.name)
+    if done.returncode != 0:
+        raise SystemExit(f"views_fault.py: the router session failed:\n{done.stdout[-2000:]}{done.stderr[-2000:]}")
+
+
+def bloated_abstract(path, database):
+    """The abstract of release 1.0: every occupied layer obstructed over the whole outline."""
+    run_router(f"read_db {database}\nwrite_abstract_lef -bloat_occupied_layers {path}\n")
+
+
+def obstruction_lines(text, layer):
+    """Start and end of the OBS statement of the layer, and the positions of its RECT lines."""
+    start = text.index("\n  OBS\n")
+    end = text.index("\n  END\n", start)
+    match = re.search(rf"^\s*LAYER {re.escape(layer)} ;\n((?:\s*RECT [^;]*;\n)+)", text[start:end], re.M)
+    if not match:
+        raise SystemExit(f"views_fault.py: no obstruction on {layer}")
+    return start + match.start(1), start + match.end(1)
+
+
+def drop_obstruction(path, layer, index):
+    """One RECT taken out of the layer's obstruction."""
+    text = path.read_text()
+    start, end = obstruction_lines(text, layer)
+    rects = text[start:end].splitlines(keepends=True)
+    del rects[index]
+    path.write_text(text[:start] + "".join(rects) + text[end:])
+
+
+def add_obstruction(path, layer, box):
+    """A RECT, in um, added to the layer's obstruction."""
+    text = path.read_text()
+    start, end = obstruction_lines(text, layer)
+    path.write_text(text[:end] + f"      RECT  {' '.join(box)} ;\n" + text[end:])
+
+
+def add_shape(path, net, layer, box):
+    """A special wire, in database units, added to the net in the database."""
+    x0, y0, x1, y1 = box
+    run_router(f"read_db {path}\nset block [ord::get_db_block]\n"
+               f"set swire [lindex [[$block findNet {net}] getSWires] 0]\n"
+               f"odb::dbSBox_create $swire [[ord::get_db_tech] findLayer {layer}] {x0} {y0} {x1} {y1} STRIPE\n"
+               f"write_db {path}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("none", "drop-pin", "shift-output", "drop-file", "append", "keep-nets", "copy"))
+    parser.add_argument("fault", choices=("none", "drop-pin", "shift-output", "drop-file", "append", "keep-nets", "copy",
+                                          "bloated-abstract", "drop-obstruction", "add-obstruction", "add-shape"))
     parser.add_argument("file", nargs="?", type=pathlib.Path)
     parser.add_argument("values", nargs="*")
     args = parser.parse_args()
@@ -68,6 +125,14 @@ def main():
         keep_nets(args.file, float(args.values[0]))
     elif args.fault == "copy":
         shutil.copyfile(args.file.parent / args.values[0], args.file)
+    elif args.fault == "bloated-abstract":
+        bloated_abstract(args.file, args.file.parent / args.values[0])
+    elif args.fault == "drop-obstruction":
+        drop_obstruction(args.file, args.values[0], int(args.values[1]))
+    elif args.fault == "add-obstruction":
+        add_obstruction(args.file, args.values[0], args.values[1:5])
+    elif args.fault == "add-shape":
+        add_shape(args.file, args.values[0], args.values[1], args.values[2:6])
     elif args.fault == "drop-file":
         args.file.unlink()
     elif args.fault == "append":

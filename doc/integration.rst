@@ -121,7 +121,7 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its top grid is a mesh on
-M8 and M9, and its supply pins are the M9 straps. The SoC feeds them from bumps
+M8 and M9, and its supply pins are the M8 and M9 straps. The SoC feeds them from bumps
 on sites 50 um apart in both directions, in an array centred on the die, with
 a ``VDD`` bump 12.5 um west and a ``VSS`` bump 12.5 um east of each site. Each
 bump must land through a pad of at least 16 x 16 um that joins every M9 strap
@@ -156,6 +156,47 @@ corridor 4 um wide runs from the keep-out's west side to the north edge and is
 kept free on M6 and M7 for the sensor's nets (row ``corridor``). The block's
 M8 and M9 supply straps pass over the keep-out and the corridor with no vias
 down.
+
+The block's LEF shows both regions as the layout holds them. Over the keep-out
+and its 2 um margin, which the SoC may use as well, it has no obstruction and
+no pin on M1 to M7 or on the cut layers V1 to V6 between them. Over the
+corridor, from the keep-out's north side to the north edge, M6, V6 and M7 are
+free in the same way. The implant layers are free where the block's placement
+is blocked, which reaches 0.54 um further east and west and 0.27 um further
+north and south than the margin. Outside these regions each of these layers is
+obstructed. Above M7 the LEF holds the layout's own shapes, the M8 and M9
+straps as ``VDD`` and ``VSS`` pins and the V7 and V8 vias as obstructions.
+Because M7 is free over both regions, the layout has no V7 via there. The regions are taken from the blockages
+in the block's database, and the LEF is written only when no shape of the
+layout lies in them.
+
+.. list-table:: Layers of the block's LEF
+   :header-rows: 1
+
+   * - layers
+     - keep-out and margin
+     - corridor
+     - elsewhere
+   * - implants
+     - free (placement blockage)
+     - obstructed
+     - obstructed
+   * - M1 to M5, V1 to V5
+     - free
+     - obstructed
+     - obstructed
+   * - M6, V6, M7
+     - free
+     - free
+     - obstructed
+   * - V7
+     - no via
+     - no via
+     - vias as drawn
+   * - M8, V8, M9
+     - as drawn
+     - as drawn
+     - as drawn
 
 Partition
 ---------
@@ -218,7 +259,7 @@ beside the hand-off rules.
    * - database and GDS
      - the final layout; the top's GDS has the partitions merged in
    * - LEF
-     - outline, signal pins, the M9 supply straps as ``VDD`` and ``VSS`` pins, and every occupied layer obstructed over the whole outline
+     - outline, signal pins, the M8 and M9 supply straps as ``VDD`` and ``VSS`` pins, the V7 and V8 vias as drawn, and every layer below obstructed over the outline less the keep-out, its margin and the corridor (see `Keep-out and corridor`_)
    * - Liberty
      - timing of the level's ports at SS and at FF, each corner written alone; the top's is timed with the partition's views of the same corner
    * - netlist
@@ -231,9 +272,10 @@ beside the hand-off rules.
 The views' setup, hold and clock-to-output at ports of every interface equal
 the layout's own timing at the same corner within 2 ps, and a pessimistic
 clock-to-output also within the interpolation between two loads of its table
-(``make views-check``). The top's Liberty has no arc at ``scan_in``, which mode
-func holds at 0, and the LEF does not show the keep-out and corridor as free
-of obstructions.
+(``make views-check``). The same check reads the LEF against the database:
+every free region is empty in both, and every other shape of the layout lies
+under a pin or obstruction of its layer. The top's Liberty has no arc at
+``scan_in``, which mode func holds at 0.
 
 Every figure that rests on the SRAM macros, which have typical-only timing
 views and a stated power, is an estimate. That includes timing on paths

@@ -17,7 +17,11 @@ LABELS = {"setup": "setup", "hold": "hold", "c2o_max": "clock-to-output late", "
 # the sign of a difference (Liberty less layout) that makes the view pessimistic
 PESSIMISTIC = {"setup": 1, "hold": 1, "c2o_max": 1, "c2o_min": -1}
 
+# total loads of the layout and the view agree with a table's index to the Liberty's four decimals
+LOAD_TOLERANCE = 0.01
+
 results = []
+largest = {}
 
 
 def report(ok, item, detail):
@@ -110,6 +114,27 @@ class Sessions:
         return self.pool.submit(job)
 
 
+def read_manifest(path):
+    """Size and SHA-256 of each file that the manifest lists, found by the header's column names."""
+    if not path.is_file():
+        return None
+    rows = {}
+    columns = None
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        if line.startswith("#"):
+            continue
+        if columns is None:
+            if words[0] != "file" or "bytes" not in words or "sha256" not in words:
+                return None
+            columns = (words.index("bytes"), words.index("sha256"))
+            continue
+        if len(words) <= max(columns):
+            return None
+        rows[words[0]] = (words[columns[0]], words[columns[1]])
+    return rows
+
+
 def netlist_ports(lines):
     return {words[1]: words[2] for words in lines if words[0] == "port"}
 
@@ -165,48 +190,48 @@ def check_level(level, args, sessions):
     work.mkdir(parents=True, exist_ok=True)
     files = {
         "odb": folder / f"{level}.odb", "gds": folder / f"{level}.gds", "lef": folder / f"{level}.lef",
-        "ss": folder / f"{level}_ss.lib", "ff": folder / f"{level}_ff.lib", "netlist": folder / f"{level}.v",
-        "spef": folder / f"{level}.spef", "func": folder / f"{level}.func.sdc", "shift": folder / f"{level}.shift.sdc",
+        "netlist": folder / f"{level}.v", "spef": folder / f"{level}.spef",
+        "func": folder / f"{level}.func.sdc", "shift": folder / f"{level}.shift.sdc",
     }
-    view_sdc = args.view_sdc[level]
-    ports = args.ports[level].split()
+    liberty = {(mode, corner): folder / f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS}
+    # the partition's Liberty that the top was laid out with stays in the hand-off under its own name
+    layout_views = {corner: folder / f"{level}_layout_{corner}.lib" for corner in CORNERS} if level == "ire_part" else {}
+    views = [*files.values(), *liberty.values(), *layout_views.values()]
+    view_sdc = {mode: args.view_sdc[f"{level}.{mode}"] for mode in MODES}
+    ports = {mode: args.ports[f"{level}.{mode}"].split() for mode in MODES}
 
     # every view there
-    lacking = [str(path) for path in [*files.values(), view_sdc] if not path.is_file() or path.stat().st_size == 0]
-    report(not lacking, f"{level}.files", f"missing or empty: {' '.join(lacking)}" if lacking else f"{len(files)} views and the views' SDC")
+    lacking = [str(path) for path in [*views, *view_sdc.values()] if not path.is_file() or path.stat().st_size == 0]
+    report(not lacking, f"{level}.files", f"missing or empty: {' '.join(lacking)}" if lacking
+           else f"{len(views)} views and the views' SDC of each mode")
     if lacking:
         return
 
     # manifest
     manifest = args.handoff / "manifest.tsv"
-    rows = {}
-    if manifest.is_file():
-        for line in open(manifest):
-            words = line.rstrip("\n").split("\t")
-            if line.startswith("#") or words[0] == "file":
-                continue
-            if len(words) < 6:
-                rows = None
-                break
-            rows[words[0]] = (words[4], words[5])
+    rows = read_manifest(manifest)
     if not rows:
-        report(False, f"{level}.manifest", f"{manifest} is missing or has an unparsed line")
+        report(False, f"{level}.manifest", f"{manifest} is missing, has no header or has an unparsed line")
     else:
-        stale = [path.name for path in files.values()
+        stale = [path.name for path in views
                  if rows.get(f"{level}/{path.name}") != (str(path.stat().st_size), sessions.file_hash(path))]
         report(not stale, f"{level}.manifest", f"size or SHA-256 differs: {' '.join(stale)}" if stale else "size and SHA-256 of every view as listed")
 
     # the sessions: layout tool, KLayout, timing tool
     flow_home = args.flow_home
-    extra_libs = {corner: [str(pathlib.Path(flow_home) / f"platforms/asap7/lib/NLDM/{name}.lib") for name in SRAMS] for corner in CORNERS}
+    extra_libs = {(mode, corner): [str(pathlib.Path(flow_home) / f"platforms/asap7/lib/NLDM/{name}.lib") for name in SRAMS]
+                  for mode in MODES for corner in CORNERS}
     extra_lefs = [str(pathlib.Path(flow_home) / f"platforms/asap7/lef/{name}.lef") for name in SRAMS]
     if level == "ire_top":
         part = args.handoff / "ire_part"
-        extra_libs = {corner: [str(part / f"ire_part_{corner}.lib")] for corner in CORNERS}
+        extra_libs = {(mode, corner): [str(part / f"ire_part_{mode}_{corner}.lib")] for mode in MODES for corner in CORNERS}
         extra_lefs = [str(part / "ire_part.lef")]
     router = [args.router, "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/check_views_layout.tcl")]
     sta = [args.sta, "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/check_views_timing.tcl")]
     timing_script = str(ROOT / "scripts/check_views_timing.tcl")
+    # the layout's own timing comes from the router, which repaired the layout and wrote its views;
+    # the timing tool reads the Liberty back, as the SoC will
+    layout_timing = [args.router, "-no_init", "-no_splash", "-threads", "1", "-exit", timing_script]
 
     jobs = {}
     out = {}
@@ -219,21 +244,24 @@ def check_level(level, args, sessions):
     out["gds"] = work / "gds.out"
     jobs["gds"] = sessions.run(f"{level}/gds", [args.python, str(ROOT / "scripts/check_views_gds.py"), str(files["gds"]), level,
                                str(out["gds"])], {}, out["gds"])
-    for corner in CORNERS:
-        liberty = kit_liberty(flow_home, corner) + extra_libs[corner]
-        common = {"VIEWS_LIBERTY": " ".join(liberty), "VIEWS_NETLIST": str(files["netlist"]), "VIEWS_TOP": level,
-                  "VIEWS_SPEF": str(files["spef"]), "VIEWS_PORTS": " ".join(ports)}
-        name = f"layout_{corner}"
-        out[name] = work / f"{name}.out"
-        jobs[name] = sessions.run(f"{level}/{name}", sta, {**common, "VIEWS_ROLE": "layout", "VIEWS_SDC": str(view_sdc),
-                                  "VIEWS_OUT": str(out[name])}, out[name],
-                                  cache_inputs=liberty + [str(files["netlist"]), str(files["spef"]), str(view_sdc), timing_script])
-        for mode in MODES:
+    # the layout is timed at the loads that are index points of the view's own tables
+    tables = {(mode, corner): output_tables(liberty[mode, corner]) for mode in MODES for corner in CORNERS}
+    for mode in MODES:
+        for corner in CORNERS:
+            cells = kit_liberty(flow_home, corner) + extra_libs[mode, corner]
+            common = {"VIEWS_LIBERTY": " ".join(cells), "VIEWS_NETLIST": str(files["netlist"]), "VIEWS_TOP": level,
+                      "VIEWS_SPEF": str(files["spef"])}
+            name = f"layout_{mode}_{corner}"
+            out[name] = work / f"{name}.out"
+            jobs[name] = sessions.run(f"{level}/{name}", layout_timing, {
+                **common, "VIEWS_ROLE": "layout", "VIEWS_SDC": str(view_sdc[mode]), "VIEWS_PORTS": " ".join(ports[mode]),
+                "VIEWS_LOADS": load_list(tables[mode, corner], ports[mode]), "VIEWS_OUT": str(out[name])}, out[name],
+                cache_inputs=cells + [str(files["netlist"]), str(files["spef"]), str(view_sdc[mode]), timing_script])
             name = f"sdc_{mode}_{corner}"
             out[name] = work / f"{name}.out"
             jobs[name] = sessions.run(f"{level}/{name}", sta, {**common, "VIEWS_ROLE": "sdc", "VIEWS_SDC": str(files[mode]),
                                       "VIEWS_PORTS": "", "VIEWS_OUT": str(out[name])}, out[name],
-                                      cache_inputs=liberty + [str(files["netlist"]), str(files["spef"]), str(files[mode]), timing_script])
+                                      cache_inputs=cells + [str(files["netlist"]), str(files["spef"]), str(files[mode]), timing_script])
 
     def finish(name):
         log, state = jobs[name].result()
@@ -242,14 +270,19 @@ def check_level(level, args, sessions):
             report(False, f"{level}.{name}", f"the session stopped without a result ({state}, see {log})")
         return lines, log
 
-    # netlist by the timing tool, in the layout sessions
+    # netlist and SPEF as the router reads them, in the layout sessions of mode func
     reference = None
     layout = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            lines, log = finish(f"layout_{mode}_{corner}")
+            if lines is not None:
+                layout[mode, corner] = lines
     for corner in CORNERS:
-        lines, log = finish(f"layout_{corner}")
+        lines = layout.get(("func", corner))
         if lines is None:
             continue
-        layout[corner] = lines
+        log = work / f"layout_func_{corner}.log"
         if reference is None:
             reference = netlist_ports(lines)
             report(bool(reference), f"{level}.netlist", f"{files['netlist'].name} read and linked as {level}, {len(reference)} ports")
@@ -317,66 +350,47 @@ def check_level(level, args, sessions):
             report(not problems, f"{level}.sdc-{mode}.{corner}",
                    "; ".join(problems[:3]) if problems else f"read without a warning; worst setup slack {slack.get('max')} ps, hold {slack.get('min')} ps")
 
-    # Liberty: read back alone in a wrapper, its pins, and its timing against the layout's
-    for corner in CORNERS:
-        if corner not in layout or not reference:
-            report(False, f"{level}.liberty.{corner}", "no layout timing to compare with")
-            continue
-        lines = layout[corner]
-        clocks = [value for words in lines if words[0] == "clock" for value in words[1:3]]
-        loads = [value for words in lines if words[0] == "load" for value in words[1:3]]
-        wrapper = work / f"wrapper_{corner}.v"
-        write_wrapper(wrapper, files["netlist"], level)
-        name = f"liberty_{corner}"
-        out[name] = work / f"{name}.out"
-        jobs[name] = sessions.run(f"{level}/{name}", sta, {
-            "VIEWS_ROLE": "liberty", "VIEWS_LIBERTY": str(files[corner]), "VIEWS_NETLIST": str(wrapper),
-            "VIEWS_TOP": "views_wrapper", "VIEWS_PORTS": " ".join(ports), "VIEWS_CLOCKS": " ".join(clocks),
-            "VIEWS_LOADS": " ".join(loads), "VIEWS_DERATES": ";".join(derates(view_sdc)), "VIEWS_OUT": str(out[name])}, out[name])
-        view, log = finish(name)
-        if view is None:
-            continue
-        problems = log_lines(log, "sdc begin", "sdc end")
-        report(not problems, f"{level}.liberty.{corner}", "; ".join(problems[:3]) if problems
-               else f"{files[corner].name} read and linked in a wrapper")
-        compare_pins(f"{level}.liberty-ports.{corner}", reference, netlist_ports(view), f"Liberty {corner.upper()} as linked")
-        compare_pins(f"{level}.liberty-pins.{corner}", reference, liberty_pins(files[corner]), f"Liberty {corner.upper()}'s pin groups")
-
-        measured = {(words[1], words[2]): words[3] for words in lines if words[0] == "measure"}
-        modelled = {(words[1], words[2]): words[3] for words in view if words[0] == "measure"}
-        for pair in ports:
-            port = pair.split(":")[0]
-            direction = reference.get(port)
-            if direction not in KINDS:
-                report(False, f"{level}.{corner}.{port}", f"no such port in the netlist, or of direction {direction}")
+    # Liberty of each mode and corner: read back alone in a wrapper, its pins, and its timing
+    # against the layout's in the same mode, at the same total loads
+    wrapper = work / "wrapper.v"
+    write_wrapper(wrapper, files["netlist"], level)
+    for mode in MODES:
+        for corner in CORNERS:
+            if (mode, corner) not in layout or not reference:
                 continue
-            for kind in KINDS[direction]:
-                item = f"{level}.{corner}.{kind}.{port}"
-                have, want = modelled.get((port, kind)), measured.get((port, kind))
-                if have in (None, "none") or want in (None, "none"):
-                    report(False, item, f"{LABELS[kind]}: Liberty {have}, layout {want}")
-                    continue
-                difference = float(have) - float(want)
-                allowance = 0.0
-                if kind.startswith("c2o") and difference * PESSIMISTIC[kind] > 0:
-                    load = float(dict(zip(loads[::2], loads[1::2])).get(port, 0))
-                    step = load_step(files[corner], port, load)
-                    if step is None:
-                        report(False, item, f"{LABELS[kind]}: no rising_edge table of {port} in {files[corner].name} spans {load} fF")
-                        continue
-                    allowance = step * max([1.0] + [float(word) for line in derates(view_sdc)
-                                                    for word in line.split() if re.fullmatch(r"[\d.]+", word)])
-                side = "pessimistic" if difference * PESSIMISTIC[kind] > 0 else "optimistic"
-                note = f" + {allowance:.2f} ps between the table's loads" if allowance else ""
-                report(abs(difference) <= args.tolerance + allowance, item,
-                       f"{LABELS[kind]} Liberty {float(have):.2f} ps, layout {float(want):.2f} ps, {difference:+.2f} ps {side} "
-                       f"(tolerance {args.tolerance} ps{note})")
+            lines = layout[mode, corner]
+            clocks = [value for words in lines if words[0] == "clock" for value in words[1:3]]
+            name = f"liberty_{mode}_{corner}"
+            out[name] = work / f"{name}.out"
+            jobs[name] = sessions.run(f"{level}/{name}", sta, {
+                "VIEWS_ROLE": "liberty", "VIEWS_LIBERTY": str(liberty[mode, corner]), "VIEWS_NETLIST": str(wrapper),
+                "VIEWS_TOP": "views_wrapper", "VIEWS_PORTS": " ".join(ports[mode]), "VIEWS_CLOCKS": " ".join(clocks),
+                "VIEWS_LOADS": load_list(tables[mode, corner], ports[mode]), "VIEWS_DERATES": ";".join(derates(view_sdc[mode])),
+                "VIEWS_OUT": str(out[name])}, out[name])
+
+    for mode in MODES:
+        for corner in CORNERS:
+            path = liberty[mode, corner]
+            case = f"{mode}.{corner}"
+            if (mode, corner) not in layout or not reference:
+                report(False, f"{level}.liberty.{case}", "no layout timing to compare with")
+                continue
+            view, log = finish(f"liberty_{mode}_{corner}")
+            if view is None:
+                continue
+            problems = log_lines(log, "sdc begin", "sdc end")
+            report(not problems, f"{level}.liberty.{case}", "; ".join(problems[:3]) if problems
+                   else f"{path.name} read and linked in a wrapper")
+            compare_pins(f"{level}.liberty-ports.{case}", reference, netlist_ports(view), f"{path.name} as linked")
+            compare_pins(f"{level}.liberty-pins.{case}", reference, liberty_pins(path), f"{path.name}'s pin groups")
+            compare_timing(level, mode, corner, path, ports[mode], reference, layout[mode, corner], view,
+                           tables[mode, corner], args.tolerance)
 
     # the partition views that the top was laid out with are the ones handed off
     if level == "ire_top" and args.part_views:
         listed = args.part_views / "views.md5"
-        pairs = {"ire_part.lef": "ire_part.lef", "ire_part_slow.lib": "ire_part_ss.lib", "ire_part_fast.lib": "ire_part_ff.lib",
-                 "6_final.v": "ire_part.v"}
+        pairs = {"ire_part.lef": "ire_part.lef", "ire_part_slow.lib": "ire_part_layout_ss.lib",
+                 "ire_part_fast.lib": "ire_part_layout_ff.lib", "6_final.v": "ire_part.v"}
         sums = {}
         if listed.is_file():
             for line in open(listed):
@@ -391,7 +405,125 @@ def check_level(level, args, sessions):
                 differ.append(handed)
         report(bool(sums) and not differ, "ire_top.partition-views",
                f"differ from those the top was laid out with ({listed}): {' '.join(differ) or 'list unread'}" if differ or not sums
-               else "LEF, Liberty and netlist of the partition equal those the top was laid out with")
+               else "LEF, layout Liberty and netlist of the partition equal those the top was laid out with")
+
+
+def measures(lines):
+    """Figures of a timing session by port, clock and kind, each a dict of load (or '-') to ps or None."""
+    found = {}
+    for words in lines:
+        if words[0] == "measure":
+            port, clock, kind, load, value = words[1:6]
+            found.setdefault((port, clock, kind), {})[load] = None if value == "none" else float(value)
+    return found
+
+
+def compare_timing(level, mode, corner, path, ports, reference, layout, view, tables, tolerance):
+    """Every named arc of the Liberty against the layout's, at each load compared, within the tolerance
+    on both sides."""
+    measured, modelled = measures(layout), measures(view)
+    totals = {(words[1], words[2]): float(words[3]) for words in layout if words[0] == "total"}
+    view_totals = {(words[1], words[2]): float(words[3]) for words in view if words[0] == "total"}
+    for pair in ports:
+        port, clock = pair.split(":")
+        direction = reference.get(port)
+        if direction not in KINDS:
+            report(False, f"{level}.{mode}.{corner}.{pair}", f"no such port in the netlist, or of direction {direction}")
+            continue
+        for kind in KINDS[direction]:
+            item = f"{level}.{mode}.{corner}.{kind}.{pair}"
+            table = tables.get(port, "has no such output pin")
+            if direction == "output" and not isinstance(table, dict):
+                report(False, item, f"{LABELS[kind]}: {port} of {path.name} {table}")
+                continue
+            want, have = measured.get((port, clock, kind), {}), modelled.get((port, clock, kind), {})
+            points = [load for load in want if want[load] is not None]
+            if not points:
+                report(False, item, f"{LABELS[kind]}: the layout has no path from {clock}" if direction == "output"
+                       else f"{LABELS[kind]}: the layout has no path to a register of {clock}")
+                continue
+            lacking = [load for load in points if have.get(load) is None]
+            if lacking:
+                report(False, item, f"{LABELS[kind]}: {path.name} has no arc to {clock}" if direction == "input"
+                       else f"{LABELS[kind]}: {path.name} has no arc from {clock}")
+                continue
+            # the layout must see the total load that the view's table has as its index
+            problems = []
+            for load in points if direction == "output" else []:
+                index = table["index"][table["loads"].index(load)]
+                for what, total in (("layout", totals.get((port, load))), ("wrapper", view_totals.get((port, load)))):
+                    if total is None or abs(total - index) > LOAD_TOLERANCE:
+                        problems.append(f"the {what}'s total load at {load} fF external is {total} fF, not the table's {index} fF")
+            errors = {load: have[load] - want[load] for load in points}
+            worst = max(points, key=lambda load: abs(errors[load]))
+            record(level, kind, errors[worst], item)
+            at = (f" at {len(points)} table loads from {table['index'][0]} to {table['index'][-1]} fF, worst at "
+                  f"{table['index'][table['loads'].index(worst)]} fF") if direction == "output" else ""
+            side = "pessimistic" if errors[worst] * PESSIMISTIC[kind] > 0 else "optimistic"
+            detail = (f"{LABELS[kind]}{at}: Liberty {have[worst]:.2f} ps, layout {want[worst]:.2f} ps, "
+                      f"{errors[worst]:+.2f} ps {side} (tolerance {tolerance} ps)")
+            ok = abs(errors[worst]) <= tolerance and not problems
+            report(ok, item, "; ".join(problems[:2]) if problems else detail)
+
+
+def record(level, kind, error, item):
+    side = "late" if kind in ("setup", "c2o_max") else "early"
+    key = (level, side)
+    if key not in largest or abs(error) > abs(largest[key][0]):
+        largest[key] = (error, item)
+
+
+def output_tables(path):
+    """For each output pin of the Liberty, the load axis that all its clock-to-output tables share, and
+    the external loads at which a consumer's total load (the pin's own capacitance and the load) lands on
+    those index points; a reason in place of the axis where there is none."""
+    text = path.read_text()
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        variables = re.findall(r"variable_(\d)\s*:\s*(\w+)", body)
+        indices = dict(re.findall(r'index_(\d)\("([^"]*)"\)', body))
+        templates[name] = {variable: [float(value) for value in indices.get(number, "").split(",") if value]
+                           for number, variable in variables}
+    tables = {}
+    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
+        pin = match.group(1)
+        block = text[match.start():block_end(text, match.start())]
+        if not re.search(r"direction\s*:\s*output", block):
+            continue
+        axes = []
+        for group in block.split("timing()")[1:]:
+            if not re.search(r"timing_type\s*:\s*(rising|falling)_edge", group):
+                continue
+            for template in re.findall(r"cell_(?:rise|fall)\((\w+)\)", group):
+                axes.append(templates.get(template, {}).get("total_output_net_capacitance"))
+        capacitance = re.search(r"^\s*capacitance\s*:\s*([\d.]+)", block, re.M)
+        if not axes:
+            tables[pin] = "has no clock-to-output table"
+        elif None in axes or not capacitance:
+            tables[pin] = "has a clock-to-output table without a load axis, or no pin capacitance"
+        else:
+            common = sorted(set.intersection(*(set(axis) for axis in axes)))
+            own = float(capacitance.group(1))
+            if not common or common[0] < own - LOAD_TOLERANCE:
+                tables[pin] = f"has no table load shared by all its tables at or above its pin capacitance {own} fF"
+            else:
+                tables[pin] = {"index": common, "loads": [f"{max(index - own, 0.0):.4f}" for index in common]}
+    return tables
+
+
+def load_list(tables, ports):
+    names = {pair.split(":")[0] for pair in ports}
+    return " ".join(f"{port}:{','.join(table['loads'])}" for port, table in sorted(tables.items())
+                    if port in names and isinstance(table, dict))
+
+
+def block_end(text, start):
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            return end + 1
+    return len(text)
 
 
 def liberty_pins(path):
@@ -402,41 +534,6 @@ def liberty_pins(path):
         direction = re.search(r"direction\s*:\s*(\w+)", text[match.end():match.end() + 400])
         pins[match.group(1)] = direction.group(1) if direction else "none"
     return pins
-
-
-def load_step(liberty, pin, load):
-    """The largest change, at the least clock slew, of the pin's clock-to-output tables between the two
-    table loads around its load: the most that linear interpolation can miss a delay that rises with load."""
-    text = liberty.read_text()
-    templates = {}
-    for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
-        variables = re.findall(r"variable_\d\s*:\s*(\w+)", body)
-        indices = [[float(value) for value in index.split(",")] for index in re.findall(r'index_\d\("([^"]*)"\)', body)]
-        templates[name] = dict(zip(variables, indices))
-    start = text.find(f'pin("{pin}")')
-    if start < 0:
-        return None
-    depth = 0
-    for end in range(text.index("{", start), len(text)):
-        depth += {"{": 1, "}": -1}.get(text[end], 0)
-        if depth == 0:
-            break
-    block = text[start:end]
-    capacitance = float(re.search(r"^\s*capacitance\s*:\s*([\d.]+)", block, re.M).group(1))
-    total = capacitance + load
-    steps = []
-    for group in block.split("timing()")[1:]:
-        if not re.search(r"timing_type\s*:\s*rising_edge", group):
-            continue
-        for template, values in re.findall(r"cell_(?:rise|fall)\((\w+)\)\s*\{\s*values\(\s*\"([^\"]*)\"", group):
-            loads = templates.get(template, {}).get("total_output_net_capacitance")
-            if not loads or not loads[0] <= total <= loads[-1]:
-                return None
-            row = [float(value) for value in values.split(",")]
-            above = next(index for index, point in enumerate(loads) if point >= total)
-            below = max(above - 1, 0)
-            steps.append(abs(row[above] - row[below]))
-    return max(steps) if steps else None
 
 
 def derates(path):
@@ -471,8 +568,8 @@ def main():
     parser.add_argument("--work", type=pathlib.Path, default=pathlib.Path("build/views_check"))
     parser.add_argument("--cache", type=pathlib.Path, help="folder of timing sessions' results by their inputs (default WORK/cache)")
     parser.add_argument("--level", action="append", choices=("ire_part", "ire_top"))
-    parser.add_argument("--view-sdc", action="append", default=[], help="LEVEL=PATH, the SDC the Liberty was written from")
-    parser.add_argument("--ports", action="append", default=[], help="LEVEL=PORT:CLOCK ...")
+    parser.add_argument("--view-sdc", action="append", default=[], help="LEVEL.MODE=PATH, the SDC the mode's Liberty was written from")
+    parser.add_argument("--ports", action="append", default=[], help="LEVEL.MODE=PORT:CLOCK ...")
     parser.add_argument("--part-views", type=pathlib.Path, help="the partition views the top was laid out with")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -488,14 +585,20 @@ def main():
     args.ports = dict(entry.split("=", 1) for entry in args.ports)
     levels = args.level or ["ire_part", "ire_top"]
     for level in levels:
-        if level not in args.view_sdc or level not in args.ports:
-            raise SystemExit(f"check_views.py: {level} needs --view-sdc and --ports")
+        for mode in MODES:
+            if f"{level}.{mode}" not in args.view_sdc or f"{level}.{mode}" not in args.ports:
+                raise SystemExit(f"check_views.py: {level}.{mode} needs --view-sdc and --ports")
 
     args.work.mkdir(parents=True, exist_ok=True)
     args.cache = args.cache or args.work / "cache"
     sessions = Sessions(args.work, args.jobs, args)
     for level in levels:
         check_level(level, args, sessions)
+    for level in levels:
+        for side in ("late", "early"):
+            if (level, side) in largest:
+                error, item = largest[level, side]
+                print(f"{level}: largest {side} error {error:+.2f} ps ({item})")
     passed = results.count(True)
     failed = results.count(False)
     print(f"{passed} passed, {failed} failed")

@@ -39,9 +39,6 @@ if {$role eq "liberty"} {
   foreach {clock period} $::env(VIEWS_CLOCKS) {
     create_clock -name $clock -period $period [get_ports $clock]
   }
-  foreach {port load} $::env(VIEWS_LOADS) {
-    set_load -pin_load $load [get_ports $port]
-  }
   foreach command [split $::env(VIEWS_DERATES) \;] {
     eval $command
   }
@@ -87,13 +84,20 @@ foreach pair $::env(VIEWS_PORTS) {
   }
 }
 
+# external loads of the outputs in fF, PORT:LOAD,LOAD...
+set loads {}
+foreach entry $::env(VIEWS_LOADS) {
+  regexp {^(.*):([^:]*)$} $entry -> name values
+  dict set loads $name [split $values ,]
+}
+
 # setup and hold at inputs, as the timing model counts them
 foreach {name clock} $inputs {
   set port [get_ports $name]
   set_input_delay 0 -clock $clock $port
   foreach side {max min} kind {setup hold} {
     set found 0
-    foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    foreach end [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
       if {![$end is_check] || [get_name [$end target_clk]] ne $clock} continue
       set arrival [$end data_arrival_time]
       set latency [$end target_clk_delay]
@@ -103,32 +107,38 @@ foreach {name clock} $inputs {
       } else {
         set value [expr {$latency - $arrival + $margin}]
       }
-      emit measure $name $kind [ps $value] [get_full_name [[$end vertex] pin]]
+      emit measure $name $clock $kind - [ps $value] [get_full_name [[$end vertex] pin]]
       set found 1
       break
     }
-    if {!$found} { emit measure $name $kind none }
+    if {!$found} { emit measure $name $clock $kind - none }
   }
 }
 
-# clock to output from the registers alone: paths that start at an input are left out
+# clock to output from the registers of the port's clock alone, at each of its loads
 if {[llength $outputs]} {
   set_false_path -from [all_inputs -no_clocks]
 }
 foreach {name clock} $outputs {
   set port [get_ports $name]
-  if {$role eq "layout"} {
-    emit load $name [format %.4f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
-  }
   set_output_delay 0 -clock $clock $port
-
-  foreach side {max min} kind {c2o_max c2o_min} {
-    set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends]} {
-      emit measure $name $kind [ps [[lindex $ends 0] data_arrival_time]]
-    } else {
-      emit measure $name $kind none
+  if {![dict exists $loads $name]} {
+    emit measure $name $clock c2o_max none none
+    emit measure $name $clock c2o_min none none
+    continue
+  }
+  set net [[[sta::find_pin $name] term] net]
+  foreach load [dict get $loads $name] {
+    set_load -pin_load $load $port
+    foreach side {max min} kind {c2o_max c2o_min} {
+      set ends [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends]} {
+        emit measure $name $clock $kind $load [ps [[lindex $ends 0] data_arrival_time]]
+      } else {
+        emit measure $name $clock $kind $load none
+      }
     }
+    emit total $name $load [format %.4f [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]]
   }
 }
 emit done

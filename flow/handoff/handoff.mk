@@ -92,15 +92,22 @@ handoff-manifest:
 	python3 $(HANDOFF_DIR)/manifest.py --handoff $(HANDOFF) --part-stage $(PART_STAGE) --top-stage $(TOP_STAGE) \
 	  --output $(HANDOFF)/manifest.tsv
 
-# the check of the views: ports of each interface, each with the clock of its registers
+# the check of the views: ports of each interface in each mode, each with the clock of its
+# registers, and in shift every scan port, chain 16 on pclk
 VIEWS_TOLERANCE ?= 2.0
-VIEWS_PORTS_PART := bcast_data[0]:clk bcast_kind[0]:clk psum_data[0]:clk part_ready:clk scan_in[0]:clk scan_en:clk scan_out[0]:clk
-VIEWS_PORTS_TOP := s_axis_in_tdata[0]:clk s_axis_wgt_tdata[0]:clk apb_pwdata[0]:pclk apb_prdata[0]:pclk \
-  m_axis_out_tdata[0]:clk s_axis_in_tready:clk scan_en:clk scan_out[0]:clk
+VIEWS_PORTS_PART_FUNC := bcast_data[0]:clk bcast_kind[0]:clk psum_data[0]:clk part_ready:clk
+VIEWS_PORTS_PART_SHIFT := $(VIEWS_PORTS_PART_FUNC) scan_en:clk \
+  $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)]:clk scan_out[$(chain)]:clk)
+VIEWS_PORTS_TOP_FUNC := s_axis_in_tdata[0]:clk s_axis_wgt_tdata[0]:clk apb_pwdata[0]:pclk apb_prdata[0]:pclk \
+  m_axis_out_tdata[0]:clk s_axis_in_tready:clk
+VIEWS_PORTS_TOP_SHIFT := $(VIEWS_PORTS_TOP_FUNC) scan_en:clk scan_en:pclk \
+  $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,scan_in[$(chain)]:clk scan_out[$(chain)]:clk) \
+  scan_in[16]:pclk scan_out[16]:pclk
 VIEWS_CHECK = python3 scripts/check_views.py --handoff $(HANDOFF) --tolerance $(VIEWS_TOLERANCE) --jobs $(HANDOFF_THREADS) \
   --flow-home $(FLOW_HOME) --router $(OPENROAD_EXE) --python $(PYTHON_EXE) \
-  --view-sdc ire_part=$(HANDOFF_WORK)/ire_part/views.sdc --ports ire_part="$(VIEWS_PORTS_PART)" \
-  --view-sdc ire_top=$(HANDOFF_WORK)/ire_top/views.sdc --ports ire_top="$(VIEWS_PORTS_TOP)" \
+  $(foreach level,ire_part ire_top,$(foreach mode,$(MODES),--view-sdc $(level).$(mode)=$(HANDOFF_WORK)/$(level)/views.$(mode).sdc)) \
+  --ports ire_part.func="$(VIEWS_PORTS_PART_FUNC)" --ports ire_part.shift="$(VIEWS_PORTS_PART_SHIFT)" \
+  --ports ire_top.func="$(VIEWS_PORTS_TOP_FUNC)" --ports ire_top.shift="$(VIEWS_PORTS_TOP_SHIFT)" \
   --part-views build/top_flow/part_views
 
 handoff-check:

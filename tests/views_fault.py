@@ -29,8 +29,9 @@ def drop_pin(path, pin):
     path.write_text(text)
 
 
-def shift_output(path, pin, delta):
-    """Every clock-to-output delay of the pin moved by delta."""
+def shift_output(path, pin, delta, late_only=False):
+    """Every clock-to-output delay of the pin moved by delta, or only the late ones, whose timing
+    groups have no sdf_cond."""
     text = path.read_text()
     start = text.find(f'pin("{pin}")')
     if start < 0:
@@ -41,8 +42,39 @@ def shift_output(path, pin, delta):
         numbers = re.sub(r"-?[\d.]+(?:e-?\d+)?", lambda number: f"{float(number.group()) + delta:g}", match.group(2))
         return match.group(1) + numbers
 
-    block = re.sub(r"(cell_(?:rise|fall)\(\w+\)\s*\{\s*values\()([^;]*)", table, text[start:end])
-    path.write_text(text[:start] + block + text[end:])
+    groups = re.split(r"(?=\btiming\(\))", text[start:end])
+    moved = 0
+    for index, group in enumerate(groups):
+        if not group.startswith("timing()") or (late_only and "sdf_cond" in group):
+            continue
+        groups[index], count = re.subn(r"(cell_(?:rise|fall)\(\w+\)\s*\{\s*values\()([^;]*)", table, group)
+        moved += count
+    if not moved:
+        raise SystemExit(f"views_fault.py: pin {pin} of {path} has no delay table to move")
+    path.write_text(text[:start] + "".join(groups) + text[end:])
+
+
+def drop_arcs(path, pattern):
+    """Every timing group of the pins whose names match the pattern, in which * stands for any text,
+    taken out and the pins kept."""
+    names = re.compile(re.escape(pattern).replace(r"\*", ".*"))
+    text = path.read_text()
+    pieces = []
+    position = 0
+    dropped = 0
+    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
+        if match.start() < position or not names.fullmatch(match.group(1)):
+            continue
+        end = block_end(text, match.start())
+        block = text[match.start():end]
+        while (found := re.search(r"\btiming\(\)\s*\{", block)):
+            block = block[:found.start()] + block[block_end(block, found.start()):]
+            dropped += 1
+        pieces.append(text[position:match.start()] + block)
+        position = end
+    if not dropped:
+        raise SystemExit(f"views_fault.py: no timing group at a pin {pattern} in {path}")
+    path.write_text("".join(pieces) + text[position:])
 
 
 def keep_nets(path, share):
@@ -56,7 +88,8 @@ def keep_nets(path, share):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("none", "drop-pin", "shift-output", "drop-file", "append", "keep-nets", "copy"))
+    parser.add_argument("fault", choices=("none", "drop-pin", "shift-output", "late-output", "drop-arcs", "drop-file", "append",
+                                          "keep-nets", "copy"))
     parser.add_argument("file", nargs="?", type=pathlib.Path)
     parser.add_argument("values", nargs="*")
     args = parser.parse_args()
@@ -64,6 +97,10 @@ def main():
         drop_pin(args.file, args.values[0])
     elif args.fault == "shift-output":
         shift_output(args.file, args.values[0], float(args.values[1]))
+    elif args.fault == "late-output":
+        shift_output(args.file, args.values[0], float(args.values[1]), late_only=True)
+    elif args.fault == "drop-arcs":
+        drop_arcs(args.file, args.values[0])
     elif args.fault == "keep-nets":
         keep_nets(args.file, float(args.values[0]))
     elif args.fault == "copy":

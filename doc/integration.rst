@@ -220,7 +220,7 @@ beside the hand-off rules.
    * - LEF
      - outline, signal pins, the M9 supply straps as ``VDD`` and ``VSS`` pins, and every occupied layer obstructed over the whole outline
    * - Liberty
-     - timing of the level's ports at SS and at FF, each corner written alone; the top's is timed with the partition's views of the same corner
+     - timing of the level's ports in each mode at SS and at FF, four files, each mode and corner written alone; the top's is timed with the partition's views of the same mode and corner
    * - netlist
      - Verilog of the top, and of the partition
    * - SPEF
@@ -228,12 +228,37 @@ beside the hand-off rules.
    * - SDC
      - one standalone file for each mode, ``func`` and ``shift``, with the register that fixes the port budgets' reference written in
 
-The views' setup, hold and clock-to-output at ports of every interface equal
-the layout's own timing at the same corner within 2 ps, and a pessimistic
-clock-to-output also within the interpolation between two loads of its table
-(``make views-check``). The top's Liberty has no arc at ``scan_in``, which mode
-func holds at 0, and the LEF does not show the keep-out and corridor as free
-of obstructions.
+The SoC times each mode with that mode's Liberty, at the corner it signs off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - use
+   * - ``ire_top_func_ss.lib``, ``ire_top_func_ff.lib``
+     - ``func``
+     - functional operation, with ``test_mode`` and ``scan_en`` at 0; no arcs at the test ports
+   * - ``ire_top_shift_ss.lib``, ``ire_top_shift_ff.lib``
+     - ``shift``
+     - scan shift and capture at 10 ns, with ``test_mode`` at 1: every ``scan_in`` to its chain's clock, ``scan_en`` to both clocks and every ``scan_out``, beside the functional ports
+   * - ``ire_part_func_*.lib``, ``ire_part_shift_*.lib``
+     - ``func``, ``shift``
+     - the partition's views by the same rule, which the top's views of the same mode and corner were timed with
+   * - ``ire_part_layout_ss.lib``, ``ire_part_layout_ff.lib``
+     - ``func`` with ``scan_en`` free
+     - the partition's views that the top was laid out with, kept for reference and not for the SoC's timing
+
+The views' setup, hold and clock-to-output at the named ports of every
+interface, and at every scan port in mode ``shift``, equal the layout's own
+timing in the same mode and corner, early and late, within the tolerance of
+the notes Hand-off views, with clock-to-output compared at every load index
+of its tables (``make views-check``). Between those loads a timer
+interpolates linearly, which the check does not judge. At
+``s_axis_in_tready`` the views are pessimistic against a timer that applies a
+gate's arc conditions under the mode's case analysis, by the amounts that the
+same notes give. The LEF does not show the keep-out and corridor as free of
+obstructions.
 
 Every figure that rests on the SRAM macros, which have typical-only timing
 views and a stated power, is an estimate. That includes timing on paths

@@ -111,8 +111,8 @@ against its budget), and builds and checks the hand-off views and tables.
 Each step is timed in `build/signoff_all/summary.txt`.
 
 `make views` writes the hand-off views of both levels to `build/handoff/`
-(database, GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC of
-each mode, with a manifest), `make views-check` reads them back and compares
+(database, GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF and
+standalone SDC of each mode, with a manifest), `make views-check` reads them back and compares
 their timing with the layouts', and `make views-cases` runs that check on
 views with a planted fault; see `flow/handoff/README.rst`. `make
 handoff-tables` writes the port budgets, the pin plan of both levels, the

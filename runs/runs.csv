@@ -72,3 +72,4 @@ handoff-53,c95bc59,both,handoff,,,,,,,,hand-off views built in 21 s and checked 
 make-signoff-a5ccb56,a5ccb56,both,signoff,35.0,0,8.7,0,0,,,make signoff from a clean checkout in 109 min: SIGNOFF PASS at both levels; own checks, views (106 of 106) and tables pass; netlists identical to c95bc59's layouts
 release-part-a5ccb56,a5ccb56,ire_part,release,40.9,0,8.7,,0,16870,30965,signoff run --release: SIGNOFF PASS in 33 min
 release-top-a5ccb56,a5ccb56,ire_top,release,35.0,0,9.2,,0,184231,23068,signoff run --release: SIGNOFF PASS in 64 min (beside make signoff and a CI rehearsal)
+views-modes,0a18f8c,both,handoff,,,,,,,,a Liberty for each mode and corner at both levels; check 350 passed 0 failed at every load index of the tables; largest error +1.68 ps late (top scan_out) and -0.08 ps early; 15 of 15 cases as expected

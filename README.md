@@ -65,7 +65,7 @@ Open items, none of which the sign-off counts against the design:
 | equivalence | final netlist equal to the RTL | proved at both levels (scan held off) | signoff-part-53, signoff-top-53 |
 | coverage and mutants | 90 %; the sign-off bars | 100 % lines and branches at both levels; 29 of 30 and 19 of 20 mutants at each level | signoff-part-53, signoff-top-53 |
 | DRC, LVS | clean | clean at both levels, on the sampled windows above | signoff-part-53, signoff-top-53 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, read back and timed against the layouts: 106 of 106 | handoff-53 (c95bc59) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, read back and timed against the layouts in each mode at every load index: 350 of 350, within 1.68 ps | views-modes (release 1.0 layouts) |
 
 ## Layout of the repository
 

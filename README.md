@@ -65,7 +65,7 @@ Open items, none of which the sign-off counts against the design:
 | equivalence | final netlist equal to the RTL | proved at both levels (scan held off) | signoff-part-53, signoff-top-53 |
 | coverage and mutants | 90 %; the sign-off bars | 100 % lines and branches at both levels; 29 of 30 and 19 of 20 mutants at each level | signoff-part-53, signoff-top-53 |
 | DRC, LVS | clean | clean at both levels, on the sampled windows above | signoff-part-53, signoff-top-53 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, read back and timed against the layouts: 106 of 106 | handoff-53 (c95bc59) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, read back and timed against the layouts in each mode at every load index: 350 of 350, within 1.68 ps | views-modes (release 1.0 layouts) |
 
 ## Layout of the repository
 
@@ -111,8 +111,8 @@ against its budget), and builds and checks the hand-off views and tables.
 Each step is timed in `build/signoff_all/summary.txt`.
 
 `make views` writes the hand-off views of both levels to `build/handoff/`
-(database, GDS, LEF, Liberty at SS and FF, netlist, SPEF and standalone SDC of
-each mode, with a manifest), `make views-check` reads them back and compares
+(database, GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF and
+standalone SDC of each mode, with a manifest), `make views-check` reads them back and compares
 their timing with the layouts', and `make views-cases` runs that check on
 views with a planted fault; see `flow/handoff/README.rst`. `make
 handoff-tables` writes the port budgets, the pin plan of both levels, the

@@ -407,6 +407,9 @@ def check_level(level, args, sessions):
                f"differ from those the top was laid out with ({listed}): {' '.join(differ) or 'list unread'}" if differ or not sums
                else "LEF, layout Liberty and netlist of the partition equal those the top was laid out with")
 
+    if level == "ire_top":
+        check_free_regions(level, files, work, sessions)
+
 
 def measures(lines):
     """Figures of a timing session by port, clock and kind, each a dict of load (or '-') to ps or None."""
@@ -524,9 +527,6 @@ def block_end(text, start):
         if depth == 0:
             return end + 1
     return len(text)
-
-    if level == "ire_top":
-        check_free_regions(level, files, work, sessions)
 
 
 def free_regions(layers, obstructions, blockages):

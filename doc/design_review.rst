@@ -7,7 +7,7 @@ the first review of the plan and rows R13 to R17 from the review of the
 revised plan. Row R18 is a budget that the first flat timing run showed to be
 wrong by construction, changed after the partition was hardened. Rows R19
 to R23 are gaps that the testbench's notes left open at RTL freeze, settled
-in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Each row also names the test or run that covers the case. Bench
+in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Row R26 is the top's survivor of the line 31 mutant, which stays open, and row R27 the last step of R25, now proven. Each row also names the test or run that covers the case. Bench
 runs are selected by the plusarg ``+test=NAME``, and runs without a name given
 here are named by what they do.
 
@@ -114,7 +114,7 @@ here are named by what they do.
      - The mutant at line 31 of ``ire_front_steps`` lets the expansion start pixel ``(y, 0)`` as soon as the depthwise window reaches row ``y-3``, before the window has begun output ``(y-3, 0)``. No run failed on it, because the window's row-start reads end before the pixel's first bank write, so the data stay right and only the time of the start moves.
      - minor
      - No change of the RTL. A directed test holds the window at column 0 and counts the input taken, which the mutant raises by one pixel.
-     - The row-bank wait of the ``limits`` run (``+test=bank_wait`` alone), which fails on a copy of the RTL with the mutant in every partition (46, 47, 48, 49 input pixels against 46, 46, 48, 49). The top's mutant check, which changes ``u_part0`` alone, still lists it as a survivor, because the seven other partitions hold the step back; that case stays open.
+     - The row-bank wait of the ``limits`` run (``+test=bank_wait`` alone), which fails on a copy of the RTL with the mutant in every partition (46, 47, 48, 49 input pixels against 46, 46, 48, 49). The top's mutant check, which changes ``u_part0`` alone, still lists it as a survivor, because the seven other partitions hold the step back in every bench run; that case stays open (R26).
    * - R20
      - The race of a core reset with the report of a layer's end was not checked against any bound. A reset 2 ``pclk`` cycles after the last output beat loses ``IRQ_STATUS.DONE``.
      - minor
@@ -144,4 +144,14 @@ here are named by what they do.
      - The mutant at line 55 of ``ire_front_prefetch`` holds ``active`` at 1 in the read issue, and no bench run fails on it.
      - minor
      - No change of the RTL. The mutant issues extra reads only after the last output of a layer of height 4095 has started. They load window columns that the right edge masks, and that the next layer reloads or masks at its edges.
-     - ``make formal-mutants``, which proves that the extra reads fall only at row ``H``, column 0, with the window's row, column and ready unchanged. The step from the loaded columns to the masked values is read from the RTL and not proven.
+     - ``make formal-mutants``, which proves that the extra reads fall only at row ``H``, column 0, with the window's row, column and ready unchanged. The step from the loaded columns to the masked values was read from the RTL and is now proven (R27).
+   * - R26
+     - The top's mutant check changes line 31 of ``ire_front_steps`` in ``u_part0`` alone, and no bench run fails on it. When the window of partition 0 lags the others, as with dense depthwise values in its own channels and none in the other seven, the mutant lets the top take input beats 14 to 64 cycles earlier, with every output beat unchanged.
+     - minor
+     - No change of the RTL, and no test. The seven other partitions do not hide the mutant at ``s_axis_in_tready``, so no proof can show the top's ports unchanged. A test would have to bound the cycle in which an input pixel is taken, which the Interface specification leaves open, so the survivor stays listed as a gap at the top.
+     - The run record "Row-bank mutant in partition 0 alone", on copies of the RTL and the testbench with the change in ``u_part0`` alone (six input beats of the 8 x 8 and 20 x 8 layers earlier, every output beat in the same cycle and matching the model).
+   * - R27
+     - The proof of R25 stopped at the window's loads. That the loads of the mutant at row ``H`` and in the next layer's first cycle never reach a value that the depthwise array multiplies was read from the RTL.
+     - minor
+     - No change of the RTL. The proof now covers that step. It assumes the specified layer sizes (width 1 to 80, height 1 or more), which the top holds by refusing a ``START`` outside them, and leaves the row banks out, so that both windows take the same bank data. That the banks give both the same data is read from the RTL, because they see the same writes and the mutant's extra reads change no word.
+     - ``make formal-mutants``, whose proof ``prefetch_values`` shows by induction that every value the depthwise array multiplies is the same with and without the mutant, across layer boundaries and resets, and whose fault task, with the right-edge mask taken out of the depthwise array, fails at step 10.

@@ -7,7 +7,7 @@ the first review of the plan and rows R13 to R17 from the review of the
 revised plan. Row R18 is a budget that the first flat timing run showed to be
 wrong by construction, changed after the partition was hardened. Rows R19
 to R23 are gaps that the testbench's notes left open at RTL freeze, settled
-in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Row R26 is the top's survivor of the line 31 mutant, which stays open, and row R27 the last step of R25, now proven. Each row also names the test or run that covers the case. Bench
+in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Row R26 is the top's survivor of the line 31 mutant, which stays open, and row R27 the last step of R25, now proven. Rows R28 to R32 are defects of the release 1.0 hand-off, read as chip integration reads it, and fixed in release 1.0.1. Each row also names the test or run that covers the case. Bench
 runs are selected by the plusarg ``+test=NAME``, and runs without a name given
 here are named by what they do.
 
@@ -155,3 +155,28 @@ here are named by what they do.
      - minor
      - No change of the RTL. The proof now covers that step. It assumes the specified layer sizes (width 1 to 80, height 1 or more), which the top holds by refusing a ``START`` outside them, and leaves the row banks out, so that both windows take the same bank data. That the banks give both the same data is read from the RTL, because they see the same writes and the mutant's extra reads change no word.
      - ``make formal-mutants``, whose proof ``prefetch_values`` shows by induction that every value the depthwise array multiplies is the same with and without the mutant, across layer boundaries and resets, and whose fault task, with the right-edge mask taken out of the depthwise array, fails at step 10.
+   * - R28
+     - The top's LEF obstructed every occupied layer over the whole outline, so the SoC could neither place its thermal sensor and process monitor in the keep-out nor route their nets through the corridor.
+     - serious
+     - The top's abstract is written by ``flow/ire_top/abstract.tcl``. It leaves the keep-out and its 2 um margin free on M1 to M7 and the corridor free on M6 and M7 up to the north edge, found from the database's blockages, writes M8 and M9 as drawn with the straps as supply pins, and stops if the layout holds any shape in a free region. The specification now says that the margin is the SoC's as well.
+     - ``make views-check`` items ``ire_top.lef-free.LAYER`` and ``ire_top.lef-cover.LAYER``, and the case ``views_top_lef_1_0`` (the 1.0 abstract), which fails them.
+   * - R29
+     - The top's Liberty had no arc at ``scan_in``, because mode ``func`` holds it at 0, and the scan ports carried only the functional view, so the SoC could not time scan shift.
+     - serious
+     - Each level is handed a Liberty for each mode and corner, written from that mode's standalone constraints in a session of its own. The top's are timed with the partition's Liberty of the same mode and corner.
+     - ``make views-check`` items ``MODE.CORNER.KIND.PORT:CLOCK`` in mode ``shift`` (every ``scan_in``, ``scan_en`` and ``scan_out``), and the cases ``views_top_scan_in_no_arc`` and ``views_top_shift_functional``.
+   * - R30
+     - The views check allowed a pessimistic clock-to-output error up to the step between two of the table's loads (208 ps at the top's ``scan_out[0]``), so a badly wrong view would pass.
+     - serious
+     - Clock-to-output is compared at every load index of the view's tables, with the same total load on both sides, and early and late errors of every arc are held to 2 ps with no allowance.
+     - ``make views-check`` (run ``views-modes``) and the cases ``views_liberty_output_late``, ``views_liberty_scan_out_late`` and ``views_top_scan_out_late`` (one output 20 ps late).
+   * - R31
+     - The pin placer packed the top's scan inputs, half of ``apb_pwdata`` and two ``apb_paddr`` pins into the die's corners, ``scan_in[16]`` at 1.356 um from the south edge, where the matrix cores abut.
+     - serious
+     - Every west pin is placed by ``flow/ire_top/pins.tcl``: the APB band below the centre slot, the clock, test and reset pins at the slot's middle and each scan input level with its chain's partition pin. No pin stands within 12 um of the north or south edge. The top was laid out, repaired and signed off again on these pins.
+     - ``scripts/pin_plan.py`` on the final layout (``make pin-plan``), with the case ``pin_plan_top_corner.def``, and run ``top-pins-101``.
+   * - R32
+     - The partition's ``func`` and ``shift`` constraints and the top's ``shift`` constraints described clock gates that the design does not have.
+     - minor
+     - The comments say what the case analysis does in the design as built: the partition leaves ``test_mode`` unread, and at the top it selects the bypass of the five reset synchronizers.
+     - The partition rebuilt from the commented constraints gives the same netlist and final DEF as before (run ``top-pins-101``).

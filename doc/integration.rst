@@ -36,9 +36,19 @@ straps run north to south over the whole height of the die, up to both edges.
 Ports
 -----
 
-Every signal port lies on the west or east edge. The stream ports enter level
-with the centre slot, each bus in bit order with its ``tvalid``, ``tready``
-and ``tlast`` in the middle of its data pins.
+Every signal port lies on the west or east edge, and none stands within 12 um
+of the north or south edge, where the matrix cores abut. The stream ports
+enter level with the centre slot on M4, each bus in bit order with its
+``tvalid``, ``tready`` and ``tlast`` in the middle of its data pins, and
+``rst_n`` at the slot's middle. The other west pins are on M6. The APB pins,
+``pclk``, ``presetn`` and ``scan_in[16]`` form a band that ends at the
+horizontal channel below the centre slot. ``clk``, ``test_mode`` and
+``scan_en`` stand beside ``rst_n``, and each other scan input is level with
+the partition pin at which its chain enters, or just below the APB band. The
+output stream and ``irq`` leave on the east edge over the centre slot's height
+on M4, with the scan outputs among them. The pin plan's check
+(``scripts/pin_plan.py``) holds every pin to its edge and to the 12 um
+clearance.
 
 .. csv-table:: Ports of ``ire_top``: edge, layer, span along the edge and the delay outside in each mode
    :file: generated/ports_top.csv

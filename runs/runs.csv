@@ -73,3 +73,7 @@ make-signoff-a5ccb56,a5ccb56,both,signoff,35.0,0,8.7,0,0,,,make signoff from a c
 release-part-a5ccb56,a5ccb56,ire_part,release,40.9,0,8.7,,0,16870,30965,signoff run --release: SIGNOFF PASS in 33 min
 release-top-a5ccb56,a5ccb56,ire_top,release,35.0,0,9.2,,0,184231,23068,signoff run --release: SIGNOFF PASS in 64 min (beside make signoff and a CI rehearsal)
 views-modes,0a18f8c,both,handoff,,,,,,,,a Liberty for each mode and corner at both levels; check 350 passed 0 failed at every load index of the tables; largest error +1.68 ps late (top scan_out) and -0.08 ps early; 15 of 15 cases as expected
+top-pins-slot,f51ec04+,ire_top,7_eco,20.8,0,10.1,0,0,,,first pins.tcl with the APB band inside the centre slot's height: input buffers crowd the west strip; a weight input lost 19 ps after the ECO route; not committed
+top-pins-101,d9f2add,ire_top,7_eco,30.9,0,11.8,0,0,184231,23173,APB band below the centre slot; every top pin 12 um clear of the north and south edges; 0 router violations
+signoff-part-101,d9f2add,ire_part,release,40.9,0,8.7,,0,16870,30965,signoff run --release on the working build: SIGNOFF PASS in 53 min beside the top's run and the views work; figures as release 1.0
+signoff-top-101,d9f2add,ire_top,release,35.9,0,11.5,,0,184231,23215,signoff run --release with its own --out: 26 passed; power ir levels errored on the partition's report in another folder and passed when run again alone (421.13 mW; drop 1.32 % and 1.22 %); own checks pass; views 396 of 396

@@ -148,9 +148,9 @@ The 2.5 % of the supply that the Specification allows for static drop is
 shared between the levels, 1.5 % in the top's grid, from the pads to the
 partitions' M5 pins and the top's rows, and 1.0 % in each partition's grid.
 The sign-off measured 0.68 % on ``VDD`` and 0.69 % on ``VSS`` in the
-partition (run ``signoff-part-53``) and 1.32 % on ``VDD`` and 1.22 % on
-``VSS`` in the top (run ``signoff-top-53``), on the layouts of commit
-``c95bc59``. Any drop in
+partition (run ``signoff-part-101``, layout of commit ``c95bc59``) and
+1.32 % on ``VDD`` and 1.22 % on ``VSS`` in the top (run ``signoff-top-101``,
+layout of commit ``d9f2add``). Any drop in
 the SoC's grid up to the pads comes on top. The SRAM macros are counted at
 2.0 mW for each 256x64, 1.2 mW for each 128x64 and 0.4 mW for each 32x46
 macro, 89.6 mW for all 64.

@@ -25,17 +25,17 @@ ire_top,bench_independent_pixel_cycles,33.37
 ire_top,bench_independent_projection_zero_pct,50
 ire_top,bench_pixel_cycles,34.26
 ire_top,bench_projection_zero_pct,50
-ire_top,cell_area_um2,3518.01
+ire_top,cell_area_um2,3509.19
 ire_top,core_area_um2,183765
 ire_top,die_area_um2,184231
 ire_top,excepted_endpoints,10202
 ire_top,exceptions,17
-ire_top,hold_slack_ns,0.009231
+ire_top,hold_slack_ns,0.011486
 ire_top,max_delays_ns,15.941
 ire_top,period_ns,0.941
 ire_top,pixel_overhead_cycles,2.26
-ire_top,power_mw,421.032
-ire_top,setup_slack_ns,0.035031
+ire_top,power_mw,421.129
+ire_top,setup_slack_ns,0.035903
 ire_top,synth_cells,16076
 ire_top,timed_endpoints,25305
-ire_top,wire_length_um,471861
+ire_top,wire_length_um,475630

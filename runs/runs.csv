@@ -77,3 +77,7 @@ top-pins-slot,f51ec04+,ire_top,7_eco,20.8,0,10.1,0,0,,,first pins.tcl with the A
 top-pins-101,d9f2add,ire_top,7_eco,30.9,0,11.8,0,0,184231,23173,APB band below the centre slot; every top pin 12 um clear of the north and south edges; 0 router violations
 signoff-part-101,d9f2add,ire_part,release,40.9,0,8.7,,0,16870,30965,signoff run --release on the working build: SIGNOFF PASS in 53 min beside the top's run and the views work; figures as release 1.0
 signoff-top-101,d9f2add,ire_top,release,35.9,0,11.5,,0,184231,23215,signoff run --release with its own --out: 26 passed; power ir levels errored on the partition's report in another folder and passed when run again alone (421.13 mW; drop 1.32 % and 1.22 %); own checks pass; views 396 of 396
+ci-ac85581,ac85581,both,ci,,,,,,,,CI rehearsal on a clean clone with an empty HOME: 30 of 30 steps in 56 min beside make signoff (formal-mutants 1138 s of it)
+make-signoff-6cb7e86,6cb7e86,both,signoff,35.9,0,8.7,0,0,,,make signoff SIGNOFF_FLAGS=--release from a clean checkout in 165 min: SIGNOFF PASS at both levels; own checks, views (396 of 396) and tables pass; files identical to d9f2add's layouts
+release-part-6cb7e86,6cb7e86,ire_part,release,40.9,0,8.7,,0,16870,30965,signoff run --release in make signoff: SIGNOFF PASS in 25 min; lock passed in a separate --only lock run
+release-top-6cb7e86,6cb7e86,ire_top,release,35.9,0,11.5,,0,184231,23215,signoff run --release in make signoff: SIGNOFF PASS in 75 min; lock passed in a separate --only lock run

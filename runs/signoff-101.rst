@@ -24,7 +24,7 @@ folder, so ``power``, ``ir`` and ``levels`` stopped with an error and
 With the partition's report linked into ``build/signoff/ire_part``, those
 three checks were run again alone and passed. Every other check had passed in
 the first run. ``make signoff``, which runs the partition in its default
-folder before the top, is the release record (``runs/make-signoff-101.rst``).
+folder before the top, is the release record (``runs/make-signoff-6cb7e86.rst``).
 
 .. list-table::
    :header-rows: 1

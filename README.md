@@ -11,25 +11,35 @@ weights and output, and APB3 for configuration.
 
 ![The routed top level: eight partitions around the centre slot](doc/images/ire_top.png)
 
-The routed top of commit c95bc59 after its ECO (`make -f flow/ire_top/Makefile picture`):
+The routed top of commit d9f2add after its ECO (`make -f flow/ire_top/Makefile picture`):
 the eight partitions in their slots and orientations, the top's logic in the
-centre slot with the keep-out at its upper left, and the channels that carry
-the broadcast and the partial sums. The partition's own picture is
-`doc/images/ire_part.png` (`make -C flow/ire_part picture`).
+centre slot with the keep-out at its upper left, the west pins with the APB
+band below the centre slot, and the channels that carry the broadcast and the
+partial sums. The partition's own picture is `doc/images/ire_part.png`
+(`make -C flow/ire_part picture`).
 
 ## Status
 
-Both levels are **signed off**, and `signoff run --release` passes at both (release 1.0, runs `release-part-a5ccb56` and `release-top-a5ccb56`). On the layouts of commit c95bc59, whose
-outlines hold the frozen design at 53 %, `signoff run` gives SIGNOFF PASS for
-`ire_part` (run `signoff-part-53`) and for `ire_top` (run `signoff-top-53`),
-and the project's own checks pass on the final layouts. Release 1.0 is
-described in `doc/release_notes.rst`, with the outcome of the release runs
-and the items that stay open. RTL freeze is declared at commit c125629.
+Both levels are **signed off**, release 1.0.1. `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit 6cb7e86 gives SIGNOFF PASS with the release bars for
+`ire_part` (28 checks passed) and `ire_top` (29), and the project's own checks
+pass on its final layouts (runs `release-part-6cb7e86` and
+`release-top-6cb7e86`, record `runs/make-signoff-6cb7e86.rst`). The lock,
+which that checkout did not hold, was compared at both levels by `signoff run
+--only lock`, which passed. The
+partition's layout is that of release 1.0 (commit c95bc59), rebuilt
+unchanged; the top was laid out again on its new pins (layouts of commit
+d9f2add). Release 1.0.1 is described in `doc/release_notes.rst`, with the
+items that stay open. RTL freeze is declared at commit c125629.
 
 Open items, none of which the sign-off counts against the design:
 
-- Mutants: each level's mutant check passes its bars with two survivors that
-  no test kills yet, listed with their cause in `tb/README.rst`.
+- Mutants: each level's mutant check passes its bars with two survivors. The
+  partition's two change no output, by proofs (`make formal-mutants`). At the
+  top, `ire_front_steps.sv` line 31 in `u_part0` alone moves input beats at
+  `s_axis_in_tready` within what the Interface specification allows, so
+  neither a proof nor a test can close it, and `ire_front_sparse_encoder.sv`
+  line 35 is killed by its unit bench only; see `tb/README.rst`.
 - The sign-off's DRC draws its deck on a sample of windows (36 of 180 in the
   partition, 375 of 1,872 at the top); the rest of each die was not checked by
   DRC. ASAP7 has no LVS deck: the LVS traces metal and vias to the cells' pins
@@ -40,32 +50,35 @@ Open items, none of which the sign-off counts against the design:
   top, twice the estimates of the requirements' Scope; `signoff/pending`
   keeps this as the project's own row, and the table below reports the
   counts against the estimates.
+- The views' check times the layout with the router that writes the views,
+  compares clock-to-output at the tables' load points only, and is not in CI;
+  the partition's abstract still obstructs its whole outline.
 
 | target | specification | measured | run (commit of the layouts) |
 |---|---|---|---|
-| core clock at SS, partition | 941 ps | setup +40.9 ps, hold +8.7 ps (FF), both modes, 5 % OCV | signoff-part-53 (c95bc59) |
-| core clock at SS, top | 941 ps | setup +35.0 ps, hold +9.2 ps (FF), both modes, 5 % OCV | signoff-top-53 (c95bc59) |
-| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +109.8 ps | handoff-53 (c95bc59) |
+| core clock at SS, partition | 941 ps | setup +40.9 ps, hold +8.7 ps (FF), both modes, 5 % OCV | release-part-6cb7e86 (c95bc59) |
+| core clock at SS, top | 941 ps | setup +35.9 ps, hold +11.5 ps (FF), both modes, 5 % OCV | release-top-6cb7e86 (d9f2add) |
+| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +101.2 ps | signoff-101 (d9f2add) |
 | broadcast latency | at most 4 cycles, equal for all eight | 4 registers from the port, 3 cycles from the port register, equal for all eight | flat-first |
 | rate | at most 256/N + 4 = 36 cycles a pixel | 34.26 (zeros from data), 33.37 (independent zeros) | bench `test=workload`, `test=independent`, signoff-top-53 |
 | expansion lanes | 6 to 10 | 8 | bench `test=workload` |
 | zeros in the workload | 45 % to 55 % | 50 % expanded, 50 % projection input | bench `test=workload` |
-| partition cells | 27,000 estimated | 28,320 synthesized, 30,965 in the final netlist | signoff-part-53 (c95bc59) |
-| top cells | 14,000 estimated | 16,076 synthesized, 23,068 in the final netlist | signoff-top-53 (c95bc59) |
-| SLVT share | at most 25 % | 5.11 % partition, 17.68 % top (final netlists, fill and tap cells left out) | own check on part-53 and top-53 (c95bc59) |
+| partition cells | 27,000 estimated | 28,320 synthesized, 30,965 in the final netlist | release-part-6cb7e86 (c95bc59) |
+| top cells | 14,000 estimated | 16,076 synthesized, 23,215 in the final netlist (fill and taps left out) | release-top-6cb7e86 (d9f2add) |
+| SLVT share | at most 25 % | 5.11 % partition, 14.37 % top (final netlists, fill and tap cells left out) | own check, signoff-101 (d9f2add) |
 | partition utilization | 53 % | 52.94 % on the final layout | part-53 (c95bc59) |
 | partition outline | rectangle, pins in the lower half of the east edge | 143.964 x 117.18 um (16,870 um2), 205 pins there | signoff-part-53 (c95bc59) |
-| top aspect and channels | 1.25; at most 12 um | 479.844 x 383.94 um (184,231 um2), 1.2498; 8.09 to 11.99 um | top-53 (c95bc59) |
-| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um | top-53 (c95bc59) |
-| port edges | inputs and APB west, output east, none north or south | every top pin on its edge | handoff-53 (c95bc59) |
-| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | signoff-part-53, signoff-top-53 |
-| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.68 % VDD, 0.69 % VSS; top 1.32 % VDD, 1.22 % VSS at the SoC's M9 feed points | signoff-part-53, signoff-top-53 (c95bc59) |
-| power | | 51.04 mW a partition, 421.03 mW the block (workload run) | signoff-part-53, signoff-top-53 |
-| scan | 8 chains a partition, 17 at the top | 8 chains of 862-863 flops; 17 chains of up to 3,729 registers with 64 lockup latches; all pass the shift simulation | scan-53 (c95bc59) |
-| equivalence | final netlist equal to the RTL | proved at both levels (scan held off) | signoff-part-53, signoff-top-53 |
-| coverage and mutants | 90 %; the sign-off bars | 100 % lines and branches at both levels; 29 of 30 and 19 of 20 mutants at each level | signoff-part-53, signoff-top-53 |
-| DRC, LVS | clean | clean at both levels, on the sampled windows above | signoff-part-53, signoff-top-53 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, read back and timed against the layouts in each mode at every load index: 350 of 350, within 1.68 ps | views-modes (release 1.0 layouts) |
+| top aspect and channels | 1.25; at most 12 um | 479.844 x 383.94 um (184,231 um2), 1.2498; 8.09 to 11.99 um | top-pins-101 (d9f2add) |
+| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um; the top's LEF leaves both free (views check `lef-free`, `lef-cover`) | top-pins-101, signoff-101 (d9f2add) |
+| port edges | inputs and APB west, output east, none north or south | every top pin on its edge and at least 12 um from the north and south edges | top-pins-101 (d9f2add) |
+| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | release-part-6cb7e86, release-top-6cb7e86 |
+| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.68 % VDD, 0.69 % VSS; top 1.32 % VDD, 1.22 % VSS at the SoC's M9 feed points | release-part-6cb7e86, release-top-6cb7e86 |
+| power | | 51.04 mW a partition, 421.13 mW the block (workload run) | release-part-6cb7e86, release-top-6cb7e86 |
+| scan | 8 chains a partition, 17 at the top | 8 chains of 862-863 flops; 17 chains of up to 3,729 registers with 64 lockup latches; all pass the shift simulation | signoff-101 (d9f2add) |
+| equivalence | final netlist equal to the RTL | proved at both levels (scan held off) | release-part-6cb7e86, release-top-6cb7e86 |
+| coverage and mutants | 90 %; the sign-off bars | 100 % lines and branches at both levels; 29 of 30 and 19 of 20 mutants at each level | release-part-6cb7e86, release-top-6cb7e86 |
+| DRC, LVS | clean | clean at both levels, on the sampled windows above | release-part-6cb7e86, release-top-6cb7e86 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, the top's LEF with the keep-out and corridor free; read back and timed against the layouts in each mode at every load index, 2 ps early and late: 396 of 396 | signoff-101 (d9f2add) |
 
 ## Layout of the repository
 
@@ -108,7 +121,8 @@ the project's own checks on the final layouts (the four-state benches, the
 scan shift simulation of every chain at both levels, the floorplan check, the
 SLVT share and the flat timing of both levels with every partition port
 against its budget), and builds and checks the hand-off views and tables.
-Each step is timed in `build/signoff_all/summary.txt`.
+Each step is timed in `build/signoff_all/summary.txt`. `make signoff
+SIGNOFF_FLAGS=--release` runs the sign-off command with its release bars.
 
 `make views` writes the hand-off views of both levels to `build/handoff/`
 (database, GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF and

@@ -146,5 +146,5 @@ floorplan, power feed and scan tables and the flat timing report to
   their budgets and edges, clocks, resets, scan, the power feed, the keep-out
   and the hand-off views. Its tables are generated from the final layouts
   (`make handoff-tables`, then `make doc-tables TABLE_RUN=NAME TABLE_LAYOUTS=COMMIT`).
-- `doc/release_notes.rst`: what release 1.0 holds, the commit whose figures
+- `doc/release_notes.rst`: what releases 1.0 and 1.0.1 hold, the commit whose figures
   it carries, and its open items.

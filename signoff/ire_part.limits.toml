@@ -24,8 +24,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at 53 % utilization of the frozen design's cells, taps and macros
+# outline at 53 % utilization of the design's cells, taps and macros; the lower bound leaves
+# room for an outline derived again after clock gating removes the hold multiplexers
 [[goal]]
 figure = "die_area_um2"
-min = 16550
+min = 15900
 max = 17050
+
+# power recovery: at least 10 % below release 1.0.1 (51.04 mW) on the locked workload
+[[goal]]
+figure = "power_mw"
+max = 45.9

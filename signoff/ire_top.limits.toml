@@ -69,3 +69,8 @@ max = 55
 [[goal]]
 figure = "die_area_um2"
 max = 187000
+
+# power recovery: at least 10 % below release 1.0.1 (421.13 mW) on the locked workload
+[[goal]]
+figure = "power_mw"
+max = 379.0

@@ -26,6 +26,8 @@ box() {  # source file
 for m in $models; do box $m; done > $out/boxes_sram.sv
 box rtl/part/ire_part.sv > $out/boxes_part.sv
 
+# equal registers (the leaves' copies of the broadcast) are kept apart, as
+# synthesis keeps them, so that every register bit counts
 generic() {  # level, files...
   local level=$1; shift
   cat > $out/$level.ys <<EOF
@@ -34,11 +36,14 @@ hierarchy -top $level
 proc
 opt_clean
 memory_map
-opt -full
-opt_dff -nosdff
-bwmuxmap
+opt_expr -full
 opt_clean
+opt_dff -nosdff
+setattr -set keep 1 t:\$dff* t:\$sdff* t:\$adff* t:\$aldff*
+opt -full
 flatten
+opt -full
+bwmuxmap
 opt_clean
 write_verilog -noattr $out/${level}_generic.v
 EOF

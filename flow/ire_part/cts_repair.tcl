@@ -7,7 +7,11 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm CLK] getNet]
   if {[dict exists $leaves $net]} continue
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} { dict set leaves $net [$driver getInst] }
+  # behind a clock gate the leaf buffers hang below it; a gate that drives
+  # its registers itself is no leaf buffer
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict set leaves $net [$driver getInst]
+  }
 }
 if {![dict size $leaves]} { error "cts_repair.tcl: the clock tree has no leaf nets" }
 

@@ -1,9 +1,10 @@
 set period 10000
 source [file join [file dirname [info script]] ire_part.common.sdc]
 
-# Scan shift holds test_mode high, as the top drives it. The partition has no clock
-# gates and leaves test_mode unread, so this changes no path here. scan_en stays free,
-# since it switches between shift and capture and its own paths are timed in this mode.
+# Scan shift holds test_mode high, as the top drives it. The partition leaves
+# test_mode unread, so this changes no path here. scan_en stays free, since it
+# switches between shift and capture; it opens every clock gate, and its paths to
+# the scan multiplexers and the gates' test enables are timed in this mode.
 set_case_analysis 1 [get_ports test_mode]
 
 # scan ports: 65 % of the period outside, because scan_en reaches the partition

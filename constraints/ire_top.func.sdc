@@ -52,8 +52,8 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_clock -max 2200 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# In functional operation scan_en is 0, so every scan multiplexer takes its data input and the
-# chains' inputs carry nothing; the equivalence checks of both levels hold scan_in free with
+# In functional operation scan_en is 0, so every scan multiplexer takes its data input, every
+# clock gate follows its enable and the chains' inputs carry nothing; the equivalence checks of both levels hold scan_in free with
 # scan_en at 0 and find it unread. The chains are timed in mode shift.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 

@@ -1,6 +1,7 @@
 module ire_layer_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en = 1'b0,
   input  logic        presetn,
   input  logic        start_request,
   input  logic [6:0]  apb_width,
@@ -42,6 +43,8 @@ module ire_layer_ctrl (
   logic [7:0]  residual_zero;
   logic [7:0]  output_zero;
   logic [12:0] step_rows;
+  logic        gclk_config;
+  logic        gclk_sizes;
 
   // the request clears with the APB reset, so the core sees it fall at once
   ire_sync u_request_sync (
@@ -108,27 +111,40 @@ module ire_layer_ctrl (
 
   // configuration sample
   // the APB registers are held while the request is high, so they are taken
-  // as stable data when the synchronized request qualifies them
-  always_ff @(posedge clk) begin
-    if ((state == IDLE) & start_pending & weights_quiet & streams_enable) begin
-      width           <= apb_width;
-      height          <= apb_height;
-      residual_zero   <= apb_zero_point[7:0];
-      output_zero     <= apb_zero_point[15:8];
-      expansion_clamp <= apb_relu6[7:0];
-      depthwise_clamp <= apb_relu6[15:8];
-    end
+  // as stable data when the synchronized request qualifies them. The layer's
+  // registers have no reset, so their gates take none and hold through one.
+  ire_clock_gate u_gate_config (
+    .clk     (clk),
+    .enable  ((state == IDLE) & start_pending & weights_quiet & streams_enable),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .gclk    (gclk_config)
+  );
+
+  always_ff @(posedge gclk_config) begin
+    width           <= apb_width;
+    height          <= apb_height;
+    residual_zero   <= apb_zero_point[7:0];
+    output_zero     <= apb_zero_point[15:8];
+    expansion_clamp <= apb_relu6[7:0];
+    depthwise_clamp <= apb_relu6[15:8];
   end
 
   // layer sizes
   assign step_rows = {1'b0, height} + ((height == 12'd1) ? 13'd1 : 13'd2);
 
-  always_ff @(posedge clk) begin
-    if (state == WAIT) begin
-      total_pixels <= 19'(width) * 19'(height);
-      total_steps  <= 19'(width) * 19'(step_rows);
-      zero_offset  <= {1'b0, output_zero} - {1'b0, residual_zero};
-    end
+  ire_clock_gate u_gate_sizes (
+    .clk     (clk),
+    .enable  (state == WAIT),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .gclk    (gclk_sizes)
+  );
+
+  always_ff @(posedge gclk_sizes) begin
+    total_pixels <= 19'(width) * 19'(height);
+    total_steps  <= 19'(width) * 19'(step_rows);
+    zero_offset  <= {1'b0, output_zero} - {1'b0, residual_zero};
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module ire_out_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         layer_start,
   input  logic [6:0]   width,
   input  logic         result_valid,
@@ -13,7 +14,10 @@ module ire_out_fifo (
   output logic         output_taken
 );
 
+  // each word loads on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][127:0] entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   entry_last;
   logic         write_pointer;
   logic         read_pointer;
@@ -22,32 +26,53 @@ module ire_out_fifo (
   logic         load;
   logic [6:0]   column;
   logic         row_end;
+  logic         gclk_out_data;
 
   // pixel assembly in place, two channels a beat
   assign commit = result_valid & (result_index == 3'd7);
   assign row_end = column == (width - 7'd1);
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int index = 0; index < 8; index++) begin
-        if (result_valid && (write_pointer == 1'(slot)) && (result_index == 3'(index))) begin
-          entry[slot][16*index +: 16] <= result_data;
-        end
+  // one gate a beat; the words, the port register and their gates take no
+  // reset, so they hold through one as before
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
+    for (genvar index = 0; index < 8; index++) begin : gen_word
+      logic gclk_entry;
+
+      ire_clock_gate u_gate_entry (
+        .clk     (clk),
+        .enable  (result_valid & (write_pointer == 1'(slot)) & (result_index == 3'(index))),
+        .rst_n   (1'b1),
+        .scan_en (scan_en),
+        .gclk    (gclk_entry)
+      );
+
+      always_ff @(posedge gclk_entry) begin
+        entry[slot][16*index +: 16] <= result_data;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (commit) begin
       entry_last[write_pointer] <= row_end;
     end
   end
 
   // port register
-  // out_ready reaches only the load enables, so it stays at the port
+  // out_ready reaches only the load enables and this gate, through two gates,
+  // so it stays at the port
   assign load = (count != 2'd0) & (~out_valid | out_ready);
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= entry[read_pointer];
-    end
+  ire_clock_gate u_gate_out_data (
+    .clk     (clk),
+    .enable  (load),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .gclk    (gclk_out_data)
+  );
+
+  always_ff @(posedge gclk_out_data) begin
+    out_data <= entry[read_pointer];
   end
 
   always_ff @(posedge clk) begin

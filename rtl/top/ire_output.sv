@@ -1,8 +1,8 @@
 module ire_output (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         table_write,
-  input  logic [3:0]   table_address,
+  input  logic         scan_en,
+  input  logic [15:0]  table_select,
   input  logic [45:0]  table_data,
   input  logic [2:0]   pair_beat_index,
   input  logic         sum_valid,
@@ -30,8 +30,8 @@ module ire_output (
   // requantizer parameters, read beside the last adder stage
   ire_requant_table u_requant_table (
     .clk           (clk),
-    .write         (table_write),
-    .write_address (table_address),
+    .scan_en       (scan_en),
+    .write_select  (table_select),
     .write_data    (table_data),
     .read_pair     (pair_beat_index),
     .read_even     (table_even),

@@ -3,6 +3,7 @@ module ire_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en = 1'b0,
   input  logic             port_valid,
   input  logic [WIDTH-1:0] port_data,
   output logic             port_ready,
@@ -14,7 +15,10 @@ module ire_skid_buffer #(
   output logic [1:0]       count
 );
 
+  // each word loads on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0] entry [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic             write_pointer;
   logic             read_pointer;
   logic [1:0]       count_next;
@@ -24,10 +28,22 @@ module ire_skid_buffer #(
 
   // port registers
   // a high ready means the slot at the write pointer is free, so it loads on
-  // ready alone and port_valid reaches only the pointers, not every data bit
-  always_ff @(posedge clk) begin
-    if (port_ready) begin
-      entry[write_pointer] <= port_data;
+  // ready alone and port_valid reaches only the pointers, not every data bit.
+  // The entries have no reset, so their gates take none and stay shut through
+  // a reset as the hold multiplexer did.
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_entry
+    logic gclk_entry;
+
+    ire_clock_gate u_gate_entry (
+      .clk     (clk),
+      .enable  (port_ready & (write_pointer == 1'(slot))),
+      .rst_n   (1'b1),
+      .scan_en (scan_en),
+      .gclk    (gclk_entry)
+    );
+
+    always_ff @(posedge gclk_entry) begin
+      entry[slot] <= port_data;
     end
   end
 

@@ -94,8 +94,7 @@ module ire_top (
 
   logic         weight_beat_valid;
   logic [127:0] weight_beat_data;
-  logic         table_write;
-  logic [3:0]   table_address;
+  logic [15:0]  table_select;
   logic [45:0]  table_data;
 
   logic         sequencer_valid;
@@ -191,6 +190,7 @@ module ire_top (
   ire_layer_ctrl u_layer_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .presetn           (presetn),
     .start_request     (start_request),
     .apb_width         (apb_width),
@@ -229,6 +229,7 @@ module ire_top (
   ) u_in_buffer (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .port_valid  (s_axis_in_tvalid),
     .port_data   (s_axis_in_tdata),
     .port_ready  (in_ready),
@@ -260,6 +261,7 @@ module ire_top (
   ) u_res_buffer (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .port_valid  (s_axis_res_tvalid),
     .port_data   (s_axis_res_tdata),
     .port_ready  (res_ready),
@@ -291,6 +293,7 @@ module ire_top (
   ) u_wgt_buffer (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .port_valid  (s_axis_wgt_tvalid),
     .port_data   ({s_axis_wgt_tlast, s_axis_wgt_tdata}),
     .port_ready  (wgt_ready),
@@ -319,9 +322,12 @@ module ire_top (
     .weights_quiet (weights_quiet),
     .beat_valid    (weight_beat_valid),
     .beat_data     (weight_beat_data),
-    .table_write   (table_write),
-    .table_address (table_address),
-    .table_data    (table_data)
+    /* verilator lint_off PINCONNECTEMPTY */
+    .table_write   (),
+    .table_address (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .table_data    (table_data),
+    .table_select  (table_select)
   );
 
   assign s_axis_wgt_tready = wgt_ready & west_rst_n;
@@ -373,6 +379,7 @@ module ire_top (
   // to its own partition's pin field
   ire_leaf u_leaf0 (
     .clk                (clk),
+    .scan_en            (scan_en),
     .root_rst_n         (root_rst_n),
     .root_valid         (root_valid),
     .root_kind          (root_kind),
@@ -393,6 +400,7 @@ module ire_top (
 
   ire_leaf u_leaf1 (
     .clk                (clk),
+    .scan_en            (scan_en),
     .root_rst_n         (root_rst_n),
     .root_valid         (root_valid),
     .root_kind          (root_kind),
@@ -413,6 +421,7 @@ module ire_top (
 
   ire_leaf u_leaf2 (
     .clk                (clk),
+    .scan_en            (scan_en),
     .root_rst_n         (root_rst_n),
     .root_valid         (root_valid),
     .root_kind          (root_kind),
@@ -433,6 +442,7 @@ module ire_top (
 
   ire_leaf u_leaf3 (
     .clk                (clk),
+    .scan_en            (scan_en),
     .root_rst_n         (root_rst_n),
     .root_valid         (root_valid),
     .root_kind          (root_kind),
@@ -453,6 +463,7 @@ module ire_top (
 
   ire_leaf u_leaf4 (
     .clk                (clk),
+    .scan_en            (scan_en),
     .root_rst_n         (root_rst_n),
     .root_valid         (root_valid),
     .root_kind          (root_kind),
@@ -473,6 +484,7 @@ module ire_top (
 
   ire_leaf u_leaf5 (
     .clk                (clk),
+    .scan_en            (scan_en),
     .root_rst_n         (root_rst_n),
     .root_valid         (root_valid),
     .root_kind          (root_kind),
@@ -493,6 +505,7 @@ module ire_top (
 
   ire_leaf u_leaf6 (
     .clk                (clk),
+    .scan_en            (scan_en),
     .root_rst_n         (root_rst_n),
     .root_valid         (root_valid),
     .root_kind          (root_kind),
@@ -513,6 +526,7 @@ module ire_top (
 
   ire_leaf u_leaf7 (
     .clk                (clk),
+    .scan_en            (scan_en),
     .root_rst_n         (root_rst_n),
     .root_valid         (root_valid),
     .root_kind          (root_kind),
@@ -683,8 +697,8 @@ module ire_top (
   ire_output u_output (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .table_write     (table_write),
-    .table_address   (table_address),
+    .scan_en         (scan_en),
+    .table_select    (table_select),
     .table_data      (table_data),
     .pair_beat_index (pair_beat_index),
     .sum_valid       (sum_valid),
@@ -702,6 +716,7 @@ module ire_top (
   ire_out_fifo u_out_fifo (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .layer_start  (layer_start),
     .width        (width),
     .result_valid (result_valid),

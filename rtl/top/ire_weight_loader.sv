@@ -15,7 +15,8 @@ module ire_weight_loader (
   output logic [127:0] beat_data,
   output logic         table_write,
   output logic [3:0]   table_address,
-  output logic [45:0]  table_data
+  output logic [45:0]  table_data,
+  output logic [15:0]  table_select
 );
 
   logic        port_packet_open;
@@ -29,6 +30,7 @@ module ire_weight_loader (
   logic [63:0] word;
   logic        in_depth;
   logic        word_write;
+  logic [15:0] table_armed;
 
   // packet state seen at the port
   // a start may begin only between packets, so the port stays open for the
@@ -90,8 +92,27 @@ module ire_weight_loader (
   assign beat_data = {40'd0, mask, 5'd0, memory, 1'b0, address, word};
 
   // output requantizer table
+  // table_select drives the table's clock gates, so the decode of the packet
+  // state and address is taken a cycle early into table_armed, the one-hot
+  // entry that the next popped word writes (zero when it writes none)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_armed <= '0;
+    end else if (pop) begin
+      if (!packet_open) begin
+        table_armed <= (~head_last & (word[2:0] == 3'd4) & (word[22:20] == 3'd0)) ? 16'd1 << word[19:16] : '0;
+      end else begin
+        table_armed <= (~head_last & ~beyond & (memory == 3'd4) & (address < 7'd15)) ? 16'd1 << (address[3:0] + 4'd1) : '0;
+      end
+    end
+  end
+
+  table_armed_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    table_armed == ((packet_open & ~beyond & in_depth & memory[2]) ? 16'd1 << address[3:0] : 16'd0));
+
   assign table_write = word_write & memory[2];
   assign table_address = address[3:0];
   assign table_data = word[45:0];
+  assign table_select = {16{pop}} & table_armed;
 
 endmodule

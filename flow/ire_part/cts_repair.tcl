@@ -1,15 +1,28 @@
 set block [ord::get_db_block]
 
-# leaf nets of the register tree: the nets on the scan flops' clock pins
+# A net of the free clock reaches the clock port through tree buffers alone.
+# The SRAMs must not hang below a clock gate, which closes when its registers
+# are idle, not when the SRAM is.
+proc free_branch {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0}] }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# leaf nets of the free register tree: the nets on the scan flops' clock pins
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {[dict exists $leaves $net]} continue
   set driver [$net getFirstOutput]
-  # behind a clock gate the leaf buffers hang below it; a gate that drives
-  # its registers itself is no leaf buffer
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [free_branch $net]} {
     dict set leaves $net [$driver getInst]
   }
 }

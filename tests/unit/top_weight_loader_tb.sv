@@ -21,6 +21,10 @@ module top_weight_loader_tb;
   logic         table_write;
   logic [3:0]   table_address;
   logic [45:0]  table_data;
+  logic [15:0]  table_select;
+  logic [2:0]   read_pair = '0;
+  logic [45:0]  read_even;
+  logic [45:0]  read_odd;
 
   typedef struct {
     logic [63:0] data;
@@ -37,6 +41,8 @@ module top_weight_loader_tb;
   int           layers = 0;
   int           expected_at_port = 0;
   bit           in_layer = 1'b0;
+  logic [45:0]  table_model [16];
+  bit           table_known [16];
 
   always #470 clk = ~clk;
 
@@ -73,7 +79,18 @@ module top_weight_loader_tb;
     .beat_data     (beat_data),
     .table_write   (table_write),
     .table_address (table_address),
-    .table_data    (table_data)
+    .table_data    (table_data),
+    .table_select  (table_select)
+  );
+
+  ire_requant_table u_table (
+    .clk          (clk),
+    .scan_en      (1'b0),
+    .write_select (table_select),
+    .write_data   (table_data),
+    .read_pair    (read_pair),
+    .read_even    (read_even),
+    .read_odd     (read_odd)
   );
 
   task automatic check(input bit condition, input string what);
@@ -132,13 +149,34 @@ module top_weight_loader_tb;
           check(1'b0, "unexpected write");
         end else begin
           check(got === expected[0], $sformatf("write %h, expected %h", got, expected[0]));
+          if (expected[0][89:88] == 2'd2) begin
+            table_model[expected[0][49:46]] = expected[0][45:0];
+            table_known[expected[0][49:46]] = 1'b1;
+          end
           void'(expected.pop_front());
         end
         written++;
       end
+      check(table_select === (table_write ? 16'd1 << table_address : 16'd0),
+            $sformatf("table select %h with table write %b at entry %0d", table_select, table_write, table_address));
       if (tvalid & tready) begin
         transferred++;
         check(!in_layer, "beat taken while a layer runs");
+      end
+    end
+  end
+
+  // table contents against the words written so far
+  always @(posedge clk) begin
+    if (rst_n) begin
+      #1;
+      for (int pair = 0; pair < 8; pair++) begin
+        read_pair = 3'(pair);
+        #1;
+        check(!table_known[2 * pair] || read_even === table_model[2 * pair],
+              $sformatf("table entry %0d holds %h, expected %h", 2 * pair, read_even, table_model[2 * pair]));
+        check(!table_known[2 * pair + 1] || read_odd === table_model[2 * pair + 1],
+              $sformatf("table entry %0d holds %h, expected %h", 2 * pair + 1, read_odd, table_model[2 * pair + 1]));
       end
     end
   end
@@ -171,6 +209,19 @@ module top_weight_loader_tb;
     add_packet(3, 8'h5A, 0, 33, 1'b0);
     add_packet(4, 8'h00, 0, 16, 1'b0);
     add_packet(4, 8'h00, 14, 4, 1'b0);
+
+    // table packets at the first and last entries, down to a lone header
+    add_packet(4, 8'h00, 0, 0, 1'b1);
+    add_packet(4, 8'h00, 15, 0, 1'b1);
+    add_packet(4, 8'h00, 0, 1, 1'b0);
+    add_packet(4, 8'h00, 15, 1, 1'b0);
+    add_packet(4, 8'h00, 15, 2, 1'b0);
+    add_packet(4, 8'h00, 0, 2, 1'b0);
+    add_packet(4, 8'h00, 16, 1, 1'b0);
+    add_packet(4, 8'h00, 15, 0, 1'b1);
+    add_packet(4, 8'h00, 14, 2, 1'b0);
+    add_packet(4, 8'h00, 0, 0, 1'b1);
+
     add_packet(5, 8'hFF, 0, 4, 1'b0);
     add_packet(7, 8'hFF, 0, 2, 1'b0);
     add_packet(0, 8'h0F, 0, 0, 1'b1);

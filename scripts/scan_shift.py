@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of every chain of a placed or routed netlist in Verilator."""
+"""Scan shift of every chain of a placed or routed netlist in Verilator, and one capture through its closed clock gates."""
 import argparse
 import gzip
 import os
@@ -135,12 +135,20 @@ def read_liberty(paths, wanted):
                     match = re.match(r"cell\s*\(\s*\"?([\w]+)\"?\s*\)", stripped)
                     if match:
                         name = match[1]
-                        cell = {"pins": {}, "ff": None, "latch": None} if name in wanted else None
+                        cell = ({"pins": {}, "ff": None, "latch": None, "gating": None, "statetable": None}
+                                if name in wanted else None)
                         if cell is not None:
                             cells[name] = cell
                 elif cell is not None and depth == 2:
                     match = re.match(r"(pin|ff|latch)\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*\{", stripped)
-                    if match:
+                    table = re.match(r"statetable\s*\(\s*\"([^\"]*)\"\s*,\s*\"([^\"]*)\"\s*\)\s*\{(.*)", stripped)
+                    gating = re.match(r"clock_gating_integrated_cell\s*:\s*\"?(\w+)\"?\s*;", stripped)
+                    if gating:
+                        cell["gating"] = gating[1]
+                    if table:
+                        group = ("statetable", None)
+                        cell["statetable"] = {"inputs": table[1].split(), "nodes": table[2].split(), "text": table[3]}
+                    elif match:
                         group = (match[1], match[2].strip())
                         if match[1] == "pin":
                             cell["pins"][group[1]] = {}
@@ -149,11 +157,14 @@ def read_liberty(paths, wanted):
                             cell[match[1]] = {"names": names}
                     else:
                         group = None
+                elif cell is not None and depth == 3 and group and group[0] == "statetable":
+                    cell["statetable"]["text"] += " " + stripped
                 elif cell is not None and depth == 3 and group:
                     match = re.match(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", stripped)
                     if match:
                         key, value = match[1], match[2].strip()
-                        if group[0] == "pin" and key in ("direction", "function"):
+                        if group[0] == "pin" and (key in ("direction", "function", "state_function")
+                                                  or key.startswith("clock_gate_")):
                             cell["pins"][group[1]][key] = value
                         elif group[0] in ("ff", "latch") and key in ("next_state", "clocked_on", "data_in", "enable"):
                             cell[group[0]][key] = value
@@ -164,12 +175,35 @@ def read_liberty(paths, wanted):
                     group = None
     for name, cell in cells.items():
         for pin in cell["pins"].values():
-            if "function" in pin:
-                pin["function"] = parse_expression(pin["function"])
+            for key in ("function", "state_function"):
+                if key in pin:
+                    pin[key] = parse_expression(pin[key])
+        if cell["statetable"]:
+            cell["statetable"]["rows"] = statetable_rows(name, cell["statetable"])
         for kind, key in (("ff", "next_state"), ("ff", "clocked_on"), ("latch", "data_in"), ("latch", "enable")):
             if cell[kind] and key in cell[kind]:
                 cell[kind][key] = parse_expression(cell[kind][key])
     return cells
+
+
+def statetable_rows(name, table):
+    match = re.search(r"table\s*:\s*\"(.*?)\"", table["text"].replace("\\", " "))
+    if not match:
+        raise ValueError(f"liberty: statetable of {name} has no table")
+    rows = []
+    for row in match[1].split(","):
+        fields = [field.split() for field in row.split(":")]
+        if len(fields) != 3 or len(fields[0]) != len(table["inputs"]) or len(fields[2]) != len(table["nodes"]):
+            raise ValueError(f"liberty: statetable row {row.strip()!r} of {name} not understood")
+        rows.append(fields)
+    return rows
+
+
+def gate_pin(cell, role):
+    pins = [pin for pin, data in cell["pins"].items() if data.get(f"clock_gate_{role}_pin") == "true"]
+    if len(pins) != 1:
+        raise ValueError(f"liberty: clock gate has {len(pins)} {role} pins")
+    return pins[0]
 
 
 # netlist
@@ -335,8 +369,10 @@ class Flat:
     def __init__(self, modules, top):
         self.parent = {}
         self.cells = []
+        # hierarchical name of every cell as the simulator prints it
+        self.paths = {}
         self.top = modules[top]
-        self._flatten(modules, self.top, "", None)
+        self._flatten(modules, self.top, "", None, "")
         self.cells = [(master, name, {pin: [self.find(bit) for bit in bits] for pin, bits in pins.items()})
                       for master, name, pins in self.cells]
 
@@ -357,7 +393,7 @@ class Flat:
             first, second = second, first
         self.parent[second] = first
 
-    def _flatten(self, modules, module, prefix, ports):
+    def _flatten(self, modules, module, prefix, ports, path):
         def local(bit):
             if bit.startswith("1'b"):
                 return bit
@@ -377,8 +413,9 @@ class Flat:
                         raise ValueError(f"netlist: {prefix}{name}.{pin} has {len(bits)} bits for {len(child_bits)}")
                     for child_bit, bit in zip(child_bits, bits):
                         mapping[child_bit] = local(bit)
-                self._flatten(modules, child, f"{prefix}{name}/", mapping)
+                self._flatten(modules, child, f"{prefix}{name}/", mapping, f"{path}{name}.")
             else:
+                self.paths[prefix + name] = path + name
                 self.cells.append((master, prefix + name, {pin: [local(bit) for bit in bits] for pin, bits in pins.items()}))
 
 
@@ -487,6 +524,36 @@ class Tracer:
             raise TraceError(f"{name} ({master}) holds the chain at {outputs[0]}")
         return pins[free[0]][0], outputs[0] == 1, False
 
+    def clock_source(self, name):
+        """Clock gates on the way back from the clock pin of a register or gate, innermost first, and where the clock starts."""
+        master, pins = self.by_name[name]
+        cell = self.library[master]
+        clock = gate_pin(cell, "clock") if cell["gating"] else variables(cell["ff"]["clocked_on"]).pop()
+        net = pins[clock][0] if pins.get(clock) else None
+        gates = []
+        for _ in range(200):
+            if net is None:
+                return gates, "an open clock pin"
+            if net.startswith("1'b") or net in self.inputs:
+                return gates, net
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return gates, f"net {net} with {len(drivers)} drivers"
+            driver, pin = drivers[0]
+            master, pins = self.by_name[driver]
+            cell = self.library[master]
+            if cell["gating"] and cell["pins"][pin].get("clock_gate_out_pin") == "true":
+                gates.append(driver)
+                clock = gate_pin(cell, "clock")
+            else:
+                function = cell["pins"][pin].get("function")
+                inputs = variables(function) if function and not cell["ff"] and not cell["latch"] else set()
+                if len(inputs) != 1:
+                    return gates, f"{driver} ({master})"
+                clock = inputs.pop()
+            net = pins[clock][0] if pins.get(clock) else None
+        return gates, f"a clock path over 200 cells at {net}"
+
     def trace(self, scan_in, scan_out):
         """Registers from scan_in to scan_out in shift order, and the number of inverting stages."""
         start = self.flat.find(scan_in)
@@ -536,8 +603,8 @@ def read_chains(path):
     return chains
 
 
-def pattern(chain, length):
-    generator = random.Random(1000 + chain)
+def pattern(chain, length, seed=1):
+    generator = random.Random(1000 * seed + chain)
     bits = []
     level = generator.randint(0, 1)
     while len(bits) < length:
@@ -548,13 +615,50 @@ def pattern(chain, length):
 
 # cell models
 
+def gate_model(master, cell):
+    table = cell["statetable"]
+    if not table or len(table["nodes"]) != 1:
+        raise ValueError(f"clock gate {master} has no state table of one node")
+    node = table["nodes"][0]
+    clock, output = gate_pin(cell, "clock"), gate_pin(cell, "out")
+    function = cell["pins"][output].get("state_function") or cell["pins"][output].get("function")
+    if function is None:
+        raise ValueError(f"clock gate {master} pin {output} has no function")
+    pins = sorted(pin for pin, data in cell["pins"].items() if data.get("direction") in ("input", "output"))
+    lines = [f"module {master} ({', '.join(pins)});"]
+    lines += [f"  {cell['pins'][pin]['direction']} {pin};" for pin in pins]
+    lines.append(f"  reg {node};")
+
+    # blocking, so that the latch and the gated clock settle with the free clock and a
+    # register behind the gate takes the old value of a register on the free clock
+    lines.append("  always_latch")
+    lines.append(f"    casez ({{{', '.join(table['inputs'])}}})")
+    for inputs, current, following in table["rows"]:
+        if current != ["-"] or any(value not in "LH-" for value in inputs) or following[0] not in "LHN":
+            raise ValueError(f"clock gate {master}: state table row {inputs} : {current} : {following} not handled")
+        key = "".join({"L": "0", "H": "1", "-": "?"}[value] for value in inputs)
+        action = {"L": f"{node} = 1'b0;", "H": f"{node} = 1'b1;", "N": ";"}[following[0]]
+        lines.append(f"      {len(inputs)}'b{key}: {action}")
+    lines.append("    endcase")
+    lines.append(f"  assign {output} = {verilog_of(function)};")
+
+    # latch state at the capture edge, read by the capture case
+    lines.append(f'  always @(posedge {clock}) if (scan_shift_tb.capture) $display("GATE %m %b", {node});')
+    lines += ["endmodule", ""]
+    return lines
+
+
 def cell_models(masters, library, folder):
-    """Kit models of every flavour used, with registers and latches from their Liberty function."""
+    """Kit models of every flavour used, with registers, latches and clock gates from their Liberty."""
     folder.mkdir(parents=True, exist_ok=True)
     generated = []
     lines = []
     for master in sorted(masters):
         cell = library.get(master)
+        if cell and cell["gating"]:
+            generated.append(master)
+            lines += gate_model(master, cell)
+            continue
         if not cell or not (cell["ff"] or cell["latch"]):
             continue
         generated.append(master)
@@ -618,7 +722,8 @@ def stubs(flat, modelled, folder):
 
 # harness
 
-def harness(top, module, chains, expected_polarity, clocks, held, scan_in, scan_out, cycles, folder):
+def harness(top, module, chains, expected_polarity, clocks, held, ports, cycles, folder):
+    scan_in, scan_out, scan_enable = ports
     count = max(chains) + 1
     stimulus, expected, mask = [], [], []
     patterns = {chain: pattern(chain, cycles) for chain in chains}
@@ -650,6 +755,8 @@ def harness(top, module, chains, expected_polarity, clocks, held, scan_in, scan_
             connections.append(f".{port}(scan_out)")
         elif port in clocks:
             connections.append(f".{port}(clk)")
+        elif port == scan_enable:
+            connections.append(f".{port}(scan_enable)")
         elif direction == "input":
             value = held.get(port, 0)
             connections.append(f".{port}({width}'d{value})")
@@ -661,6 +768,8 @@ module scan_shift_tb;
   localparam int CHAINS = {count};
   localparam int CYCLES = {cycles};
   logic clk = 1'b0;
+  logic scan_enable = 1'b1;
+  logic capture = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
   logic [CHAINS-1:0] stimulus [CYCLES];
@@ -673,8 +782,16 @@ module scan_shift_tb;
 
   {top} dut ({", ".join(connections)});
 
+  // +capture=N takes scan_en low for clock N and prints scan_out after every clock
+  string stimulus_file = "{folder}/stimulus.mem";
+  int capture_cycle = -1;
+  int cycles = CYCLES;
+
   initial begin
-    $readmemb("{folder}/stimulus.mem", stimulus);
+    void'($value$plusargs("stimulus=%s", stimulus_file));
+    void'($value$plusargs("capture=%d", capture_cycle));
+    void'($value$plusargs("cycles=%d", cycles));
+    $readmemb(stimulus_file, stimulus);
     $readmemb("{folder}/expected.mem", expected);
     $readmemb("{folder}/mask.mem", mask);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -682,12 +799,19 @@ module scan_shift_tb;
       first[chain] = -1;
       checked[chain] = 0;
     end
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_in = stimulus[cycle];
+      if (cycle == capture_cycle) begin
+        scan_enable = 1'b0;
+        capture = 1'b1;
+      end
       #2 clk = 1'b1;
       #3 clk = 1'b0;
+      scan_enable = 1'b1;
+      capture = 1'b0;
       #3;
-      for (int chain = 0; chain < CHAINS; chain++) begin
+      if (capture_cycle >= 0) $display("OUT %0d %b", cycle, scan_out);
+      else for (int chain = 0; chain < CHAINS; chain++) begin
         if (mask[cycle][chain]) begin
           checked[chain]++;
           if (scan_out[chain] !== expected[cycle][chain]) begin
@@ -698,8 +822,9 @@ module scan_shift_tb;
       end
       #2;
     end
-    for (int chain = 0; chain < CHAINS; chain++)
-      $display("SHIFT chain %0d checked %0d errors %0d first %0d", chain, checked[chain], errors[chain], first[chain]);
+    if (capture_cycle < 0)
+      for (int chain = 0; chain < CHAINS; chain++)
+        $display("SHIFT chain %0d checked %0d errors %0d first %0d", chain, checked[chain], errors[chain], first[chain]);
     $display("SHIFT done");
     $finish;
   end
@@ -708,6 +833,128 @@ endmodule
     path = folder / "scan_shift_tb.sv"
     path.write_text(text)
     return path
+
+
+# capture through closed gates
+
+def read_groups(path):
+    groups = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            parts = line.split()
+            if len(parts) != 2:
+                raise ValueError(f"{path}:{number}: expected 'gate register', found {line.strip()!r}")
+            groups.append(tuple(parts))
+    return groups
+
+
+def capture_case(args, binary, folder, chains, polarity, tracer, flat, clocks):
+    """Shift a pattern in, one clock with scan_en low, shift out: every register behind a closed gate must hold."""
+    module = flat.top
+    if module.directions.get(args.scan_en) != "input":
+        return [], [f"no input {args.scan_en}"]
+    gates = {name for master, name, _ in flat.cells if tracer.library.get(master, {}).get("gating")}
+    if not gates:
+        return [], ["no clock gate in the netlist"]
+    if binary is None:
+        return [], ["not simulated"]
+    problems = []
+
+    # registers behind each gate, back from their clock pins
+    behind, sources = {}, {}
+    clock_nets = {tracer.flat.find(bit) for port in clocks for bit in module.bits(port)}
+    for entries in chains.values():
+        for register in entries:
+            master = tracer.by_name.get(register, (None,))[0]
+            if not tracer.library.get(master, {}).get("ff"):
+                sources[register] = "not a register of the netlist"
+                continue
+            behind[register], sources[register] = tracer.clock_source(register)
+    listed = read_groups(args.gate_groups) if args.gate_groups else []
+    judged = {register: set(found) for register, found in behind.items()}
+    for gate, register in listed:
+        if gate not in gates:
+            problems.append(f"listed gate {gate} is not a clock gate of the netlist")
+        elif register not in behind:
+            problems.append(f"listed register {register} is not a register of the netlist")
+        elif gate not in behind[register]:
+            clocked = behind[register][0] if behind[register] else sources[register]
+            problems.append(f"{register} is listed behind {gate} but clocked from {clocked}")
+            judged[register].add(gate)
+
+    # the gate model prints its latch at the capture edge
+    named = {flat.paths[gate]: gate for gate in gates}
+    count = max(chains) + 1
+    longest = max(len(entries) for entries in chains.values())
+    cycles = 2 * longest + 1
+    tried = []
+    for seed in range(1, 5):
+        patterns = {chain: pattern(chain, longest, seed) for chain in chains}
+        rows = ["".join(str(patterns[chain][cycle]) if chain in chains and cycle < longest else "0"
+                        for chain in reversed(range(count))) for cycle in range(cycles)]
+        stimulus = folder / f"capture_{seed}.mem"
+        stimulus.write_text("\n".join(rows) + "\n")
+        run = subprocess.run([str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}",
+                              f"+stimulus={stimulus}", f"+capture={longest}", f"+cycles={cycles}"],
+                             capture_output=True, text=True)
+        (folder / f"capture_{seed}.log").write_text(run.stdout + run.stderr)
+        states, outputs, strays = {}, {}, []
+        for line in run.stdout.splitlines():
+            if match := re.match(r"GATE scan_shift_tb\.dut\.(\S+) ([01])$", line):
+                if match[1] in named:
+                    states[named[match[1]]] = int(match[2])
+                else:
+                    strays.append(match[1])
+            elif match := re.match(r"OUT (\d+) ([01]+)$", line):
+                outputs[int(match[1])] = match[2]
+        tried.append(seed)
+        if "SHIFT done" not in run.stdout or len(outputs) != cycles:
+            return [], problems + [f"pattern {seed} not simulated to the end, see {folder / f'capture_{seed}.log'}"]
+        # a gate behind a closed gate sees no capture edge, and its registers are judged by the closed one
+        closed = {gate for gate, state in states.items() if state == 0}
+        unclocked = {gate for gate in gates - set(states) if closed & set(tracer.clock_source(gate)[0])}
+        if strays or len(states) + len(unclocked) != len(gates):
+            return [], problems + [f"latch state read for {len(states)} of {len(gates)} gates, {len(unclocked)} "
+                                   f"behind closed gates" + (f", unknown gate {strays[0]}" if strays else "")]
+        if any(closed & gates_of for gates_of in judged.values()):
+            break
+    else:
+        return [], problems + [f"no gate closed with registers behind it under patterns {tried[0]} to {tried[-1]}"]
+
+    # registers behind a closed gate must shift out what was shifted in
+    checked, wrong, free, open_only, elsewhere = 0, [], 0, 0, 0
+    for chain, entries in sorted(chains.items()):
+        for position, register in enumerate(entries):
+            gates_of = judged.get(register, set())
+            if gates_of & closed:
+                cycle = longest + len(entries) - 1 - position
+                actual = int(outputs[cycle][count - 1 - chain])
+                if actual != patterns[chain][longest - 1 - position] ^ polarity[chain]:
+                    wrong.append(register)
+                checked += 1
+            elif gates_of:
+                open_only += 1
+            elif sources.get(register) in clock_nets:
+                free += 1
+            else:
+                elsewhere += 1
+    with open(folder / "capture_gates.txt", "w") as table:
+        for gate in sorted(gates):
+            registers = sorted(register for register, gates_of in judged.items() if gate in gates_of)
+            state = "closed" if gate in closed else "unclocked" if gate in unclocked else "open"
+            table.write(f"{gate} {state} {len(registers)} {' '.join(registers)}\n")
+    if not checked:
+        problems.append("no register checked")
+    if wrong:
+        problems.append(f"{len(wrong)} of {checked} registers behind closed gates wrong, first {wrong[0]}")
+    notes = [f"pattern {seed} served ({', '.join(map(str, tried))} tried), {len(closed)} gates closed and "
+             f"{len(gates) - len(closed) - len(unclocked)} open at the capture edge, {len(unclocked)} without an edge "
+             f"behind closed gates, {checked} registers behind closed gates checked, {len(wrong)} wrong",
+             f"not judged, since their D values are not modelled: {free} registers on the free clock, "
+             f"{open_only} behind open gates only, {elsewhere} clocked from elsewhere"]
+    return notes, problems
 
 
 # netlist from a layout
@@ -754,12 +1001,16 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held during shift")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--scan-en", default="scan_en")
+    parser.add_argument("--capture", action="store_true",
+                        help="also capture once with scan_en low and check the registers behind closed gates")
+    parser.add_argument("--gate-groups", help="'gate register' lines, registers meant to be behind each gate")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
     args = parser.parse_args()
     started = time.time()
     clocks = args.clock or ["clk"]
-    held = {"scan_en": 1, "test_mode": 1, "rst_n": 1}
+    held = {args.scan_en: 1, "test_mode": 1, "rst_n": 1}
     for item in args.hold:
         port, value = item.split("=")
         held[port] = int(value, 0)
@@ -825,8 +1076,11 @@ def main():
     stub_file, stubbed = stubs(flat, modelled, cells_folder)
     longest = max(len(entries) for entries in chains.values())
     cycles = 2 * longest + 32
-    bench = harness(top, module, chains, polarity, clocks, held, args.scan_in, args.scan_out, cycles, folder)
-    print(f"models: {len(generated)} registers from Liberty, {len(stubbed)} cells as empty stubs ({', '.join(stubbed)})")
+    bench = harness(top, module, chains, polarity, clocks, held, (args.scan_in, args.scan_out, args.scan_en),
+                    cycles, folder)
+    gates = [master for master in generated if library[master]["gating"]]
+    print(f"models: {len(generated) - len(gates)} registers and {len(gates)} clock gates from Liberty, "
+          f"{len(stubbed)} cells as empty stubs ({', '.join(stubbed)})")
 
     # verilate and run
     binary = folder / "obj_dir" / "Vscan_shift_tb"
@@ -840,7 +1094,8 @@ def main():
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     compile_time = time.time() - compile_start
     lines = []
-    if result.returncode == 0 and binary.exists():
+    built = result.returncode == 0 and binary.exists()
+    if built:
         run = subprocess.run([str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"],
                              capture_output=True, text=True)
         (folder / "simulation.log").write_text(run.stdout + run.stderr)
@@ -879,9 +1134,19 @@ def main():
             passed += 1
         detail = "; ".join(part for part in [note] + reasons if part)
         print(f"chain {chain:2d}  {len(entries):5d} registers  {verdict}  ({detail})")
+
+    captured = True
+    if args.capture:
+        capture_start = time.time()
+        remarks, reasons = capture_case(args, binary if built else None, folder, chains, polarity, tracer, flat, clocks)
+        for remark in remarks:
+            print(f"capture: {remark}")
+        captured = not reasons
+        print(f"capture: {'PASS' if captured else 'FAIL'}" + (f" ({'; '.join(reasons)})" if reasons else "")
+              + f", {time.time() - capture_start:.0f} s")
     print(f"verilator {compile_time:.0f} s, {cycles} clocks, total {time.time() - started:.0f} s, folder {folder}")
     print(f"{passed} passed, {failed} failed")
-    return 1 if failed or not chains else 0
+    return 1 if failed or not chains or not captured else 0
 
 
 if __name__ == "__main__":

@@ -13,7 +13,7 @@ PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 include flow/handoff/handoff.mk
 
-.PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-cases own-checks \
+.PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-top scan-shift-cases own-checks \
         floorplan-check floorplan-cases views views-check views-cases power-duty early signoff-bench lockstep formal-mutants signoff clean
 
 all: part-place part-final part-views top-place top-final
@@ -70,11 +70,19 @@ CHECK_SDC ?= $(CURDIR)/constraints/ire_part.func.sdc
 part-hygiene:
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl CHECK_STAGE=3_place CHECK_SDC=$(CHECK_SDC) RUN_LOG_NAME_STEM=3_check
 
-# scan shift through every chain of the partition, from a stage's database
+# scan shift through every chain of the partition, from a stage's database, and one
+# capture through the closed clock gates
 SCAN_STAGE ?= 3_place
 scan-shift-part:
 	python3 scripts/scan_shift.py --odb $(PART_RESULTS)/$(SCAN_STAGE).odb \
-	  --chains $(PART_RESULTS)/scan_chains.txt --build build/scan/part_$(SCAN_STAGE)
+	  --chains $(PART_RESULTS)/scan_chains.txt --build build/scan/part_$(SCAN_STAGE) --threads 4 --capture
+
+# the same at the top, through the partitions' netlist, with both clocks pulsed together
+TOP_SCAN_STAGE ?= 7_eco
+scan-shift-top:
+	python3 scripts/scan_shift.py --netlist $(TOP_RESULTS)/$(TOP_SCAN_STAGE).v --netlist build/top_flow/part_views/6_final.v \
+	  --chains $(TOP_RESULTS)/scan_chains.txt --top ire_top --build build/scan/top_$(TOP_SCAN_STAGE) \
+	  --clock clk --clock pclk --hold presetn=1 --threads 4 --capture
 
 scan-shift-cases:
 	bash scripts/scan_shift_cases.sh
@@ -164,7 +172,7 @@ signoff:
 
 own-checks: fourstate
 	$(MAKE) scan-shift-part SCAN_STAGE=6_final
-	$(MAKE) -f flow/ire_top/Makefile scan-shift
+	$(MAKE) scan-shift-top
 	bash scripts/check_floorplan.sh part --def $(PART_RESULTS)/6_final.def --config flow/ire_part/config.mk --stage final --require-scan
 	# the final DEF is written without the routing blockages, so the top's check reads the database
 	bash scripts/check_floorplan.sh top --odb $(TOP_RESULTS)/7_eco.odb --config flow/ire_top/config.mk --part-lef $(PART_RESULTS)/ire_part.lef --stage final

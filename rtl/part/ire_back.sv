@@ -5,6 +5,7 @@ module ire_back #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         test_mode,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -62,6 +63,7 @@ module ire_back #(
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (layer_start),
     .push_valid (dw_valid),
     .push_ready (dw_ready),
@@ -76,6 +78,7 @@ module ire_back #(
   ) u_project (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .clear             (layer_start),
     .psum_slot         (psum_slot),
     .pixel_valid       (pixel_valid),
@@ -96,6 +99,7 @@ module ire_back #(
   ) u_store (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .clear            (layer_start),
     .psum_slot        (psum_slot),
     .port_taken       (proj_wgt_write),

@@ -3,6 +3,7 @@ module ire_front #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [2:0]   part_id,
   input  logic         test_mode,
   input  logic         bcast_valid,
@@ -49,6 +50,9 @@ module ire_front #(
   logic [63:0]  weight_data;
 
   logic         phase;
+
+  logic         gclk_layer;
+  logic         gclk_weight;
 
   logic         expansion_start;
   logic [127:0] expansion_pixel;
@@ -134,13 +138,21 @@ module ire_front #(
   end
 
   // layer state
-  always_ff @(posedge clk) begin
+  ire_clock_gate u_gate_layer (
+    .clk     (clk),
+    .enable  (layer_load),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_layer)
+  );
+
+  always_ff @(posedge gclk_layer) begin
     if (!rst_n) begin
       width           <= '0;
       height          <= '0;
       expansion_clamp <= '0;
       depthwise_clamp <= '0;
-    end else if (layer_load) begin
+    end else begin
       width           <= beat_data[10:4];
       height          <= beat_data[22:11];
       expansion_clamp <= beat_data[30:23];
@@ -163,11 +175,19 @@ module ire_front #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (weight_beat) begin
-      weight_address <= weight_address_in;
-      weight_data    <= beat_data[63:0];
-    end
+  // weight_beat has no earlier source than the input registers; its bit select on part_id
+  // is static
+  ire_clock_gate u_gate_weight (
+    .clk     (clk),
+    .enable  (weight_beat),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_weight)
+  );
+
+  always_ff @(posedge gclk_weight) begin
+    weight_address <= weight_address_in;
+    weight_data    <= beat_data[63:0];
   end
 
   assign proj_wgt_write   = weight_write[1];
@@ -188,12 +208,14 @@ module ire_front #(
   ire_front_steps u_steps (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .layer_load      (layer_load),
     .width           (width),
     .step_valid      (step_valid),
     .step_pixel      (step_pixel),
     .step_data       (beat_data),
     .start_slot      (phase),
+    .window_advance  (window_shift),
     .expansion_ready (expansion_ready),
     .window_row      (window_row),
     .window_column   (window_column),
@@ -207,6 +229,7 @@ module ire_front #(
   ) u_expansion (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (expansion_start),
     .pixel          (expansion_pixel),
     .ready          (expansion_ready),
@@ -235,6 +258,7 @@ module ire_front #(
   ire_front_sparse_encoder u_expansion_encoder (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (expansion_out_valid),
     .in_channel (expansion_out_channel),
     .in_value   (expansion_out_value),
@@ -300,6 +324,7 @@ module ire_front #(
   ire_front_window u_window (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .load_valid (load_valid),
     .load_right (load_right),
     .load_word  (load_word),
@@ -316,6 +341,7 @@ module ire_front #(
   ire_front_depthwise u_depthwise (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .width        (width),
     .height       (height),
     .clamp        (depthwise_clamp),
@@ -344,6 +370,7 @@ module ire_front #(
   ire_front_sparse_encoder u_depthwise_encoder (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (depthwise_out_valid),
     .in_channel (depthwise_out_channel),
     .in_value   (depthwise_out_value),

@@ -1,6 +1,7 @@
 module ire_front_depthwise (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [6:0]   width,
   input  logic [11:0]  height,
   input  logic [7:0]   clamp,
@@ -28,6 +29,7 @@ module ire_front_depthwise (
 
   logic               busy;
   logic [4:0]         count;
+  logic               start_free;
   logic [1:0]         in_flight;
   logic               edge_left;
   logic               edge_right;
@@ -51,23 +53,31 @@ module ire_front_depthwise (
   logic [3:0]         sum_channel;
   logic signed [19:0] sum;
   logic signed [19:0] sum_next;
+  logic               gclk_sum;
 
-  // start an output when its columns are in and at most one earlier output is still unsent
+  // start an output when its columns are in and at most one earlier output is still unsent;
+  // shift opens the window's gates, so its terms come from registers (start_free is
+  // !busy || count == 31, one cycle ahead)
   assign shift = window_ready
-              && (!busy || count == 5'd31)
+              && start_free
               && start_slot
               && (in_flight < 2'd2 || pixel_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy  <= 1'b0;
-      count <= '0;
+      busy       <= 1'b0;
+      count      <= '0;
+      start_free <= 1'b1;
     end else if (shift) begin
-      busy  <= 1'b1;
-      count <= '0;
+      busy       <= 1'b1;
+      count      <= '0;
+      start_free <= 1'b0;
     end else if (busy) begin
-      busy  <= count != 5'd31;
-      count <= count + 1'b1;
+      busy       <= count != 5'd31;
+      count      <= count + 1'b1;
+      start_free <= count[4:1] == 4'b1111;
+    end else begin
+      start_free <= 1'b1;
     end
   end
 
@@ -168,11 +178,17 @@ module ire_front_depthwise (
              + 20'(product[0]) + 20'(product[1]) + 20'(product[2]) + 20'(product[3]) + 20'(product[4]);
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum         <= sum_next;
-      sum_channel <= product_channel;
-    end
+  ire_clock_gate u_gate_sum (
+    .clk     (clk),
+    .enable  (product_valid),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_sum)
+  );
+
+  always_ff @(posedge gclk_sum) begin
+    sum         <= sum_next;
+    sum_channel <= product_channel;
   end
 
   assign bias_read    = product_valid && product_second;
@@ -193,5 +209,7 @@ module ire_front_depthwise (
     .out_tag    (out_channel),
     .out_value  (out_value)
   );
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_free == (!busy || count == 5'd31));
 
 endmodule

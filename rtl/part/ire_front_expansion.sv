@@ -3,6 +3,7 @@ module ire_front_expansion #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [127:0] pixel,
   output logic         ready,
@@ -48,26 +49,40 @@ module ire_front_expansion #(
   logic [GROUP_WIDTH-1:0] issue_group;
   logic [LANE_WIDTH-1:0]  issue_lane;
 
-  // step sequence, one weight word a cycle
-  assign ready = !busy || count == COUNT_WIDTH'(CYCLES - 1);
+  logic                   gclk_pixel_held;
+  logic                   gclk_sum;
+  logic                   gclk_held;
 
+  // step sequence, one weight word a cycle; ready is registered one cycle ahead, as it
+  // reaches the gates of the step slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy  <= 1'b0;
       count <= '0;
+      ready <= 1'b1;
     end else if (start) begin
       busy  <= 1'b1;
       count <= '0;
+      ready <= 1'b0;
     end else if (busy) begin
       busy  <= count != COUNT_WIDTH'(CYCLES - 1);
       count <= count + 1'b1;
+      ready <= count == COUNT_WIDTH'(CYCLES - 1) || count + 1'b1 == COUNT_WIDTH'(CYCLES - 1);
+    end else begin
+      ready <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      pixel_held <= pixel;
-    end
+  ire_clock_gate u_gate_pixel_held (
+    .clk     (clk),
+    .enable  (start),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_pixel_held)
+  );
+
+  always_ff @(posedge gclk_pixel_held) begin
+    pixel_held <= pixel;
   end
 
   // each word is read a cycle ahead and registered, so the lanes start from a register
@@ -110,13 +125,28 @@ module ire_front_expansion #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mac_valid) begin
-      sum <= sum_next;
-    end
-    if (mac_valid && mac_last) begin
-      held <= sum_next;
-    end
+  ire_clock_gate u_gate_sum (
+    .clk     (clk),
+    .enable  (mac_valid),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_sum)
+  );
+
+  always_ff @(posedge gclk_sum) begin
+    sum <= sum_next;
+  end
+
+  ire_clock_gate u_gate_held (
+    .clk     (clk),
+    .enable  (mac_valid && mac_last),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_held)
+  );
+
+  always_ff @(posedge gclk_held) begin
+    held <= sum_next;
   end
 
   // requantize the held group, one channel every other cycle, bias read one cycle ahead
@@ -157,6 +187,8 @@ module ire_front_expansion #(
     .out_tag    (out_channel),
     .out_value  (out_value)
   );
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready == (!busy || count == COUNT_WIDTH'(CYCLES - 1)));
 
   // a group's sums are held until its last channel enters the requantizer
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (mac_valid && mac_last) |-> (!issue_active || issue_count == '1));

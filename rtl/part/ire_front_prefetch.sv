@@ -31,6 +31,16 @@ module ire_front_prefetch (
   logic        written;
   logic        issue;
   logic [1:0]  word;
+  logic [11:0] row_next;
+  logic [6:0]  column_next;
+  logic [2:0]  issued_next;
+
+  function automatic logic [2:0] total_of(logic [6:0] at_column, logic [6:0] of_width);
+    if (at_column == 7'd0) begin
+      return (of_width > 7'd1) ? 3'd6 : 3'd3;
+    end
+    return (at_column + 1'b1 < of_width) ? 3'd3 : 3'd0;
+  endfunction
 
   // a row start brings columns 0 and 1, any other output the column right of its window
   always_comb begin
@@ -57,7 +67,33 @@ module ire_front_prefetch (
 
   assign read_rows    = issue ? {has_bottom, 1'b1, has_top} : 3'b000;
   assign read_base    = 2'(row[1:0] - 2'd1);
-  assign ready        = active && issued == total && !load_valid;
+
+  // ready opens the window's gates through the depthwise array's shift, so it is registered
+  // from the next state; after a layer load or a reset the first column is never complete
+  always_comb begin
+    row_next    = row;
+    column_next = column;
+    issued_next = issued;
+    if (advance) begin
+      issued_next = '0;
+      if (column == width - 1'b1) begin
+        column_next = '0;
+        row_next    = row + 1'b1;
+      end else begin
+        column_next = column + 1'b1;
+      end
+    end else if (issue) begin
+      issued_next = issued + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_load) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= row_next < height && issued_next == total_of(column_next, width) && !issue;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || layer_load) begin

@@ -1,6 +1,7 @@
 module ire_front_sparse_encoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [3:0]   in_channel,
   input  logic [7:0]   in_value,
@@ -17,6 +18,8 @@ module ire_front_sparse_encoder (
   logic         nonzero;
   logic         complete;
   logic         move;
+  logic         gclk_bitmap;
+  logic         gclk_output;
 
   // channels arrive in order, so each nonzero goes straight to its packed place
   always_comb begin
@@ -24,10 +27,22 @@ module ire_front_sparse_encoder (
     position = (in_channel == 4'd0) ? 4'd0 : count;
   end
 
+  ire_clock_gate u_gate_bitmap (
+    .clk     (clk),
+    .enable  (in_valid),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_bitmap)
+  );
+
+  always_ff @(posedge gclk_bitmap) begin
+    bitmap[in_channel] <= nonzero;
+    count              <= position + 4'(nonzero);
+  end
+
+  // each value byte loads under its own condition, under the 16 bits a gate needs
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      bitmap[in_channel] <= nonzero;
-      count              <= position + 4'(nonzero);
       for (int slot = 0; slot < 16; slot++) begin
         if (nonzero && position == 4'(slot)) begin
           packed_values[8*slot +: 8] <= in_value;
@@ -50,11 +65,17 @@ module ire_front_sparse_encoder (
 
   assign move = complete && (!out_valid || out_ready);
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      out_bitmap <= bitmap;
-      out_values <= packed_values;
-    end
+  ire_clock_gate u_gate_output (
+    .clk     (clk),
+    .enable  (move),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_output)
+  );
+
+  always_ff @(posedge gclk_output) begin
+    out_bitmap <= bitmap;
+    out_values <= packed_values;
   end
 
   always_ff @(posedge clk) begin

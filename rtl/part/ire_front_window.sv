@@ -1,6 +1,7 @@
 module ire_front_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load_valid,
   input  logic        load_right,
   input  logic [1:0]  load_word,
@@ -15,28 +16,66 @@ module ire_front_window (
 );
 
   // each pixel is {values, bitmap}, in columns left, centre, right and next, rows top to bottom
+  /* verilator lint_off MULTIDRIVEN */
   logic [143:0] pixel [4][3];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]   pointer [9];
   logic         present [9];
   logic [7:0]   selected [9];
 
-  // column loads from the banks, and the shift by one column at each output
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      for (int row = 0; row < 3; row++) begin
-        pixel[0][row] <= pixel[1][row];
-        pixel[1][row] <= pixel[2][row];
-        pixel[2][row] <= pixel[3][row];
+  logic         gclk_shift;
+  logic         gclk_values;
+  logic         gclk_right [3][3];
+  logic         gclk_next [3][3];
+
+  // the shift by one column at each output
+  ire_clock_gate u_gate_shift (
+    .clk     (clk),
+    .enable  (shift),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_shift)
+  );
+
+  always_ff @(posedge gclk_shift) begin
+    for (int row = 0; row < 3; row++) begin
+      pixel[0][row] <= pixel[1][row];
+      pixel[1][row] <= pixel[2][row];
+    end
+  end
+
+  // column loads from the banks, one gate for each word of the right and next columns
+  for (genvar row = 0; row < 3; row++) begin : rows
+    for (genvar word = 0; word < 3; word++) begin : words
+      localparam int unsigned LOW = 64 * word;
+      localparam int unsigned BITS = (word == 2) ? 16 : 64;
+
+      logic load;
+
+      assign load = load_valid && load_rows[row] && ((word == 2) ? load_word[1] : load_word == 2'(word));
+
+      ire_clock_gate u_gate_right (
+        .clk     (clk),
+        .enable  (shift || (load && load_right)),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .gclk    (gclk_right[row][word])
+      );
+
+      always_ff @(posedge gclk_right[row][word]) begin
+        pixel[2][row][LOW +: BITS] <= shift ? pixel[3][row][LOW +: BITS] : load_data[row][BITS-1:0];
       end
-    end else if (load_valid) begin
-      for (int row = 0; row < 3; row++) begin
-        if (load_rows[row]) begin
-          case (load_word)
-            2'd0:    pixel[load_right ? 2 : 3][row][63:0]    <= load_data[row];
-            2'd1:    pixel[load_right ? 2 : 3][row][127:64]  <= load_data[row];
-            default: pixel[load_right ? 2 : 3][row][143:128] <= load_data[row][15:0];
-          endcase
-        end
+
+      ire_clock_gate u_gate_next (
+        .clk     (clk),
+        .enable  (!shift && load && !load_right),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .gclk    (gclk_next[row][word])
+      );
+
+      always_ff @(posedge gclk_next[row][word]) begin
+        pixel[3][row][LOW +: BITS] <= load_data[row][BITS-1:0];
       end
     end
   end
@@ -61,11 +100,17 @@ module ire_front_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decode) begin
-      for (int position = 0; position < 9; position++) begin
-        values[position] <= (mask[position] || !present[position]) ? 8'd0 : selected[position];
-      end
+  ire_clock_gate u_gate_values (
+    .clk     (clk),
+    .enable  (decode),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_values)
+  );
+
+  always_ff @(posedge gclk_values) begin
+    for (int position = 0; position < 9; position++) begin
+      values[position] <= (mask[position] || !present[position]) ? 8'd0 : selected[position];
     end
   end
 

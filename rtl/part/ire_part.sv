@@ -11,9 +11,7 @@ module ire_part #(
   output logic [47:0]  psum_data,
   output logic         part_ready,
   output logic         psum_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
@@ -43,6 +41,7 @@ module ire_part #(
   ) u_front (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .part_id          (part_id),
     .test_mode        (test_mode),
     .bcast_valid      (bcast_valid),
@@ -65,6 +64,7 @@ module ire_part #(
   ) u_back (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .test_mode        (test_mode),
     .layer_start      (layer_start),
     .drain            (drain),

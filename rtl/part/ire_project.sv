@@ -3,6 +3,7 @@ module ire_project #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         psum_slot,
   input  logic         pixel_valid,
@@ -55,6 +56,11 @@ module ire_project #(
   logic         second_due;
   logic         take;
   logic         choose;
+
+  logic         gclk_work_values;
+  logic         gclk_upper_weights;
+  logic         gclk_lane_weights;
+  logic         gclk_ring;
 
   // find next set
   assign rest = work_bitmap & (work_bitmap - 16'd1);
@@ -123,10 +129,22 @@ module ire_project #(
   end
 
   // pixel and token data
+  ire_clock_gate u_gate_work_values (
+    .clk     (clk),
+    .enable  (pixel_take),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_work_values)
+  );
+
+  always_ff @(posedge gclk_work_values) begin
+    work_values <= pixel_values;
+  end
+
+  // work_bitmap stays on clk: its enable needs the zero test of the remaining bits
   always_ff @(posedge clk) begin
     if (pixel_take) begin
       work_bitmap <= pixel_bitmap;
-      work_values <= pixel_values;
       work_index <= '0;
     end else if (take) begin
       work_bitmap <= rest;
@@ -139,16 +157,34 @@ module ire_project #(
       issue_value <= work_values[8 * work_index +: 8] & {8{work_bitmap != '0}};
     end
 
-    // the word read in the weight cycle feeds lanes from its low half, then from its high half
     if (psum_slot) begin
       mac_value <= issue_value;
-      if (issue_read) begin
-        lane_weights <= weight_data[8*LANES-1:0];
-        upper_weights <= weight_data[63:8*LANES];
-      end
-    end else if (mac_valid) begin
-      lane_weights <= upper_weights;
     end
+  end
+
+  // the word read in the weight cycle feeds lanes from its low half, then from its high half
+  ire_clock_gate u_gate_upper_weights (
+    .clk     (clk),
+    .enable  (psum_slot & issue_read),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_upper_weights)
+  );
+
+  always_ff @(posedge gclk_upper_weights) begin
+    upper_weights <= weight_data[63:8*LANES];
+  end
+
+  ire_clock_gate u_gate_lane_weights (
+    .clk     (clk),
+    .enable  (psum_slot ? issue_read : mac_valid),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_lane_weights)
+  );
+
+  always_ff @(posedge gclk_lane_weights) begin
+    lane_weights <= psum_slot ? weight_data[8*LANES-1:0] : upper_weights;
   end
 
   // lanes
@@ -168,13 +204,19 @@ module ire_project #(
   end
 
   // accumulators rotate by one group a product, so the group in front is always the one in the lanes
-  always_ff @(posedge clk) begin
-    if (mac_valid) begin
-      for (int group = 0; group < GROUPS - 1; group++) begin
-        ring[group] <= ring[group + 1];
-      end
-      ring[GROUPS - 1] <= lane_sums;
+  ire_clock_gate u_gate_ring (
+    .clk     (clk),
+    .enable  (mac_valid),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_ring)
+  );
+
+  always_ff @(posedge gclk_ring) begin
+    for (int group = 0; group < GROUPS - 1; group++) begin
+      ring[group] <= ring[group + 1];
     end
+    ring[GROUPS - 1] <= lane_sums;
   end
 
   always_comb begin

@@ -3,6 +3,7 @@ module ire_psum_store #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         psum_slot,
   input  logic         port_taken,
@@ -42,7 +43,9 @@ module ire_psum_store #(
   logic [2:0]   words_received;
   logic         read_pending;
   logic         stage_full;
+  /* verilator lint_off MULTIDRIVEN */
   logic [383:0] stage;
+  /* verilator lint_on MULTIDRIVEN */
 
   // drain beats
   logic         drain_delay;
@@ -58,10 +61,60 @@ module ire_psum_store #(
   logic         bypass;
   logic         store_used;
 
-  // a pixel goes straight to the staging register when nothing older waits in the store
+  logic         writeback_full_next;
+  logic [2:0]   writeback_word_next;
+  logic [6:0]   stored_words_next;
+  logic [2:0]   words_requested_next;
+  logic         stage_full_next;
+  logic         psum_valid_next;
+
+  logic         gclk_writeback;
+  logic         gclk_stage;
+
   assign stage_idle = !stage_full & !drain_delay & !psum_valid;
-  assign bypass = writeback_full & (writeback_word == '0) & stage_idle & (words_requested == '0)
-                  & (stored_words == '0);
+
+  // a pixel goes straight to the staging register when nothing older waits in the store;
+  // bypass is registered from the next state, because it opens the staging gate
+  always_comb begin
+    if (finish) begin
+      writeback_full_next = 1'b1;
+      writeback_word_next = '0;
+    end else if (grant_write) begin
+      writeback_full_next = !last_write;
+      writeback_word_next = writeback_word + 1'b1;
+    end else begin
+      writeback_full_next = writeback_full & !bypass;
+      writeback_word_next = writeback_word;
+    end
+
+    if (grant_read) begin
+      stored_words_next = stored_words - 1'b1;
+    end else if (grant_write) begin
+      stored_words_next = stored_words + 1'b1;
+    end else begin
+      stored_words_next = stored_words;
+    end
+
+    if (stage_loaded || bypass) begin
+      words_requested_next = '0;
+    end else if (grant_read) begin
+      words_requested_next = words_requested + 1'b1;
+    end else begin
+      words_requested_next = words_requested;
+    end
+
+    stage_full_next = !drain & (stage_loaded | bypass | stage_full);
+    psum_valid_next = drain_delay | (psum_valid & (beat != 3'd7));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      bypass <= 1'b0;
+    end else begin
+      bypass <= writeback_full_next & (writeback_word_next == '0) & !stage_full_next & !drain & !psum_valid_next
+                & (words_requested_next == '0) & (stored_words_next == '0);
+    end
+  end
 
   // port arbitration: the staging load goes first, as it sets the drain rate; a pixel
   // waits for the bypass rather than enter an empty store while the staging register drains
@@ -129,10 +182,16 @@ module ire_psum_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      writeback <= sums;
-    end
+  ire_clock_gate u_gate_writeback (
+    .clk     (clk),
+    .enable  (finish),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_writeback)
+  );
+
+  always_ff @(posedge gclk_writeback) begin
+    writeback <= sums;
   end
 
   // staging load
@@ -184,16 +243,40 @@ module ire_psum_store #(
     end
   end
 
-  // words enter at the top, beats leave at the bottom
+  // words enter at the top, beats leave at the bottom; the bottom beat is psum_data, which
+  // stays on clk with the other output registers
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      stage <= {read_data, stage[383:64]};
+      stage[47:0] <= stage[111:64];
     end else if (psum_valid) begin
-      stage <= {48'd0, stage[383:48]};
+      stage[47:0] <= stage[95:48];
     end else if (bypass) begin
-      stage <= writeback;
+      stage[47:0] <= writeback[47:0];
     end
   end
+
+  ire_clock_gate u_gate_stage (
+    .clk     (clk),
+    .enable  (read_pending | psum_valid | bypass),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_stage)
+  );
+
+  always_ff @(posedge gclk_stage) begin
+    if (read_pending) begin
+      stage[383:48] <= {read_data, stage[383:112]};
+    end else if (psum_valid) begin
+      stage[383:48] <= {48'd0, stage[383:96]};
+    end else begin
+      stage[383:48] <= writeback[383:48];
+    end
+  end
+
+  bypass_from_state: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    bypass == (writeback_full & (writeback_word == '0) & stage_idle & (words_requested == '0) & (stored_words == '0))
+  );
 
   // the top sends DRAIN only against a psum_ready credit
   drain_needs_credit: assert property (

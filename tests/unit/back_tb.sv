@@ -29,6 +29,7 @@ module back_tb #(
   ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .test_mode        (1'b0),
     .layer_start      (layer_start),
     .drain            (drain),

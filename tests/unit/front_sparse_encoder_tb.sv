@@ -19,6 +19,7 @@ module front_sparse_encoder_tb;
   ire_front_sparse_encoder dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .in_valid   (in_valid),
     .in_channel (in_channel),
     .in_value   (in_value),

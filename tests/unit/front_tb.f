@@ -1,6 +1,8 @@
+models/ICGx1_ASAP7_75t_R.sv
 models/fakeram7_128x64.sv
 models/fakeram_256x64.sv
 models/fakeram_32x46.sv
+rtl/common/ire_clock_gate.sv
 rtl/common/ire_sram_128x64.sv
 rtl/common/ire_sram_256x64.sv
 rtl/common/ire_sram_32x46.sv

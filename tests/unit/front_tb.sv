@@ -24,6 +24,7 @@ module front_tb;
   ire_front dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .part_id          (PART),
     .test_mode        (1'b0),
     .bcast_valid      (bcast_valid),

@@ -43,6 +43,11 @@ def fail(message):
     sys.exit(1)
 
 
+def plain(name):
+    """A netlist name without the escape, such as a gated clock's."""
+    return name.strip().lstrip('\\')
+
+
 def target_bits(statement, widths):
     m = ASSIGN.match(statement)
     if not m:
@@ -126,7 +131,7 @@ def instrument(netlist, out, groups_tsv):
             widths[m.group(3)] = int(m.group(1)) - int(m.group(2)) + 1 if m.group(1) else 1
     groups = OrderedDict()
     for _, clock, body in blocks(lines):
-        m = re.match(r'always @\(posedge (\S+?)(, (pos|neg)edge \S+)?\)$', clock)
+        m = re.match(r'always @\(posedge (\\\S+ |\S+?)(, (pos|neg)edge \S+)?\)$', clock)
         if not m:
             fail('unparsed event control: %s' % clock)
         cond, statements = load_condition(body, bool(m.group(2)))
@@ -170,7 +175,7 @@ def instrument(netlist, out, groups_tsv):
         add.append('  end')
     add.append('  final begin')
     for c, clock in enumerate(clocks):
-        add.append('    $display("DUTY %%m cycles %s %%0d", duty_cycles[%d]);' % (clock, c))
+        add.append('    $display("DUTY %%m cycles %s %%0d", duty_cycles[%d]);' % (plain(clock), c))
     add.append('    for (int k = 0; k < %d; k++) $display("DUTY %%m %%0d %%0d", k, duty_count[k]);' % total)
     add.append('  end')
     lines[end:end] = add
@@ -178,7 +183,7 @@ def instrument(netlist, out, groups_tsv):
     with open(groups_tsv, 'w') as f:
         f.write('index\tclock\tkind\tbits\tcondition\tregisters\n')
         for k, ((clock, cond), g) in enumerate(counters):
-            f.write('%d\t%s\tregisters\t%d\t%s\t%s\n' % (k, clock, g['bits'], cond, ' '.join(g['names'])))
+            f.write('%d\t%s\tregisters\t%d\t%s\t%s\n' % (k, plain(clock), g['bits'], cond, ' '.join(g['names'])))
         for k, (inst, cell, ce) in enumerate(macros):
             f.write('%d\tclk\tsram %s\t0\t%s\t%s\n' % (len(counters) + k, cell, ce, inst))
     print('%d register groups, %d bits, %d SRAMs' % (len(counters), sum(g['bits'] for _, g in counters), len(macros)))

@@ -29,7 +29,7 @@ box rtl/part/ire_part.sv > $out/boxes_part.sv
 generic() {  # level, files...
   local level=$1; shift
   cat > $out/$level.ys <<EOF
-read_slang --ignore-assertions $* --top $level
+read_slang --ignore-assertions --no-implicit-memories $* --top $level
 hierarchy -top $level
 proc
 opt_clean

@@ -132,6 +132,8 @@ module ire_front_prefetch (
     end
   end
 
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready == (active && issued == total && !load_valid));
+
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance |-> ready);
 
 endmodule

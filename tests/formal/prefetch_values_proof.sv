@@ -101,6 +101,7 @@ module prefetch_values_proof (
   ire_front_depthwise u_depthwise (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .width        (width),
     .height       (height),
     .clamp        (clamp),
@@ -131,6 +132,7 @@ module prefetch_values_proof (
   ire_front_window u_window (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .load_valid (load_valid[0]),
     .load_right (load_right[0]),
     .load_word  (load_word[0]),
@@ -147,6 +149,7 @@ module prefetch_values_proof (
   ire_front_window u_mutant_window (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .load_valid (load_valid[1]),
     .load_right (load_right[1]),
     .load_word  (load_word[1]),

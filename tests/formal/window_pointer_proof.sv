@@ -36,6 +36,7 @@ module window_pointer_proof (
   ire_front_depthwise u_depthwise (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .width        (width),
     .height       (height),
     .clamp        (clamp),
@@ -64,6 +65,7 @@ module window_pointer_proof (
   ire_front_window u_window (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .load_valid (load_valid),
     .load_right (load_right),
     .load_word  (load_word),
@@ -80,6 +82,7 @@ module window_pointer_proof (
   ire_front_window_mutant u_mutant (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .load_valid (load_valid),
     .load_right (load_right),
     .load_word  (load_word),

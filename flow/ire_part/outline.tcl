@@ -1,13 +1,12 @@
 # tclsh outline.tcl die|core prints that area for make.
-# The outline holds the measured content of the gated design at 52.7 %. Content is the
-# cells, taps and macros of the final layout of the release 1.1 RTL (commit 88575fa) on
-# the 1.0.1 outline, where it reached 49.7 %. At 53.0 % the die would be 15,836 um2,
-# under the goal's 15,900, and 52.7 % is the nearest share that the goal allows with a
-# row to spare. The aspect stays that of the first outline, which the top's channels
-# were derived for.
+# The outline holds the measured content of the gated design at 53 %. Content is the
+# cells, taps and macros of its final layout on an outline of 15,650 um2 (52.4 % there);
+# an outline of 52.7 % had been derived from the first gated layout, on the 1.0.1
+# outline, where repair and taps took 47 um2 more. The aspect stays that of the first
+# outline, which the top's channels were derived for.
 
-set content 8246.3
-set utilization 0.527
+set content 8199.3
+set utilization 0.53
 set aspect [expr {145.26 / 117.99}]
 set site_width 0.054
 set row_height 0.27

@@ -14,7 +14,7 @@ TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 include flow/handoff/handoff.mk
 
 .PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-top scan-shift-cases own-checks \
-        floorplan-check floorplan-cases views views-check views-cases power-duty early signoff-bench lockstep formal-mutants signoff clean
+        floorplan-check floorplan-cases views views-check views-cases power-duty power-eight early signoff-bench lockstep formal-mutants signoff clean
 
 all: part-place part-final part-views top-place top-final
 
@@ -154,6 +154,10 @@ formal-mutants:
 # enable duty of every register group and SRAM of both levels on the workload run
 power-duty:
 	SIM_RUN="$(SIM_RUN)" bash scripts/power_duty.sh
+
+# the sign-off's power check on each of the eight partitions, after make part-final
+power-eight:
+	bash scripts/power_eight.sh
 
 # sign-off command
 early:

@@ -44,7 +44,13 @@ proc scan::clock_port {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { return "" }
+    set master [[$inst getMaster] getName]
+    # a clock gate belongs to the clock on its own clock pin
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return "" }
     set net [[$inst findITerm A] getNet]
   }
   return ""

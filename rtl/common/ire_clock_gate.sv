@@ -5,7 +5,9 @@
 // - enable: the group loads at the next rising edge of clk. It must be settled
 //   before clk rises at the gate, so it comes from registers through few gates.
 // - rst_n: the domain's synchronous reset, active low, ORed into the enable so
-//   that registers behind a closed gate still reset (review row R7).
+//   that registers behind a closed gate still reset (review row R7). A group
+//   without a reset ties it high, so that the gate opens exactly in the cycles
+//   in which the group loaded before.
 // - scan_en: the gate's test enable. In shift every gate is open and every
 //   flip-flop shifts; in capture the gates follow their enables (review row P4).
 //

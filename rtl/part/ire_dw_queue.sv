@@ -20,7 +20,7 @@ module ire_dw_queue #(
   localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(DEPTH);
 
   /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   /* verilator lint_on MULTIDRIVEN */
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -72,7 +72,7 @@ module ire_dw_queue #(
     ire_clock_gate u_gate_entry (
       .clk     (clk),
       .enable  (push && write_pointer == POINTER_BITS'(entry)),
-      .rst_n   (rst_n),
+      .rst_n   (1'b1),
       .scan_en (scan_en),
       .gclk    (gclk_entry[entry])
     );

@@ -180,7 +180,7 @@ module ire_front #(
   ire_clock_gate u_gate_weight (
     .clk     (clk),
     .enable  (weight_beat),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_weight)
   );

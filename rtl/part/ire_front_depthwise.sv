@@ -181,7 +181,7 @@ module ire_front_depthwise (
   ire_clock_gate u_gate_sum (
     .clk     (clk),
     .enable  (product_valid),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_sum)
   );

@@ -76,7 +76,7 @@ module ire_front_expansion #(
   ire_clock_gate u_gate_pixel_held (
     .clk     (clk),
     .enable  (start),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_pixel_held)
   );
@@ -128,7 +128,7 @@ module ire_front_expansion #(
   ire_clock_gate u_gate_sum (
     .clk     (clk),
     .enable  (mac_valid),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_sum)
   );
@@ -140,7 +140,7 @@ module ire_front_expansion #(
   ire_clock_gate u_gate_held (
     .clk     (clk),
     .enable  (mac_valid && mac_last),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_held)
   );

@@ -30,7 +30,7 @@ module ire_front_sparse_encoder (
   ire_clock_gate u_gate_bitmap (
     .clk     (clk),
     .enable  (in_valid),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_bitmap)
   );
@@ -68,7 +68,7 @@ module ire_front_sparse_encoder (
   ire_clock_gate u_gate_output (
     .clk     (clk),
     .enable  (move),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_output)
   );

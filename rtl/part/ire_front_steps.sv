@@ -19,8 +19,8 @@ module ire_front_steps (
 
   logic         slot_valid [2];
   /* verilator lint_off MULTIDRIVEN */
-  logic         slot_pixel [2];
-  logic [127:0] slot_data [2];
+  logic [1:0]   slot_pixel;
+  logic [1:0][127:0] slot_data;
   /* verilator lint_on MULTIDRIVEN */
   logic [11:0]  pixel_row;
   logic [6:0]   pixel_column;
@@ -106,7 +106,7 @@ module ire_front_steps (
   ire_clock_gate u_gate_first_slot (
     .clk     (clk),
     .enable  (take || (step_valid && !slot_valid[0])),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_first_slot)
   );
@@ -124,7 +124,7 @@ module ire_front_steps (
   ire_clock_gate u_gate_second_slot (
     .clk     (clk),
     .enable  (take || (step_valid && slot_valid[0])),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_second_slot)
   );

@@ -17,7 +17,7 @@ module ire_front_window (
 
   // each pixel is {values, bitmap}, in columns left, centre, right and next, rows top to bottom
   /* verilator lint_off MULTIDRIVEN */
-  logic [143:0] pixel [4][3];
+  logic [3:0][2:0][143:0] pixel;
   /* verilator lint_on MULTIDRIVEN */
   logic [3:0]   pointer [9];
   logic         present [9];
@@ -32,7 +32,7 @@ module ire_front_window (
   ire_clock_gate u_gate_shift (
     .clk     (clk),
     .enable  (shift),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_shift)
   );
@@ -57,7 +57,7 @@ module ire_front_window (
       ire_clock_gate u_gate_right (
         .clk     (clk),
         .enable  (shift || (load && load_right)),
-        .rst_n   (rst_n),
+        .rst_n   (1'b1),
         .scan_en (scan_en),
         .gclk    (gclk_right[row][word])
       );
@@ -69,7 +69,7 @@ module ire_front_window (
       ire_clock_gate u_gate_next (
         .clk     (clk),
         .enable  (!shift && load && !load_right),
-        .rst_n   (rst_n),
+        .rst_n   (1'b1),
         .scan_en (scan_en),
         .gclk    (gclk_next[row][word])
       );
@@ -103,7 +103,7 @@ module ire_front_window (
   ire_clock_gate u_gate_values (
     .clk     (clk),
     .enable  (decode),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_values)
   );

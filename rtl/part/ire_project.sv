@@ -132,7 +132,7 @@ module ire_project #(
   ire_clock_gate u_gate_work_values (
     .clk     (clk),
     .enable  (pixel_take),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_work_values)
   );
@@ -166,7 +166,7 @@ module ire_project #(
   ire_clock_gate u_gate_upper_weights (
     .clk     (clk),
     .enable  (psum_slot & issue_read),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_upper_weights)
   );
@@ -178,7 +178,7 @@ module ire_project #(
   ire_clock_gate u_gate_lane_weights (
     .clk     (clk),
     .enable  (psum_slot ? issue_read : mac_valid),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_lane_weights)
   );
@@ -207,7 +207,7 @@ module ire_project #(
   ire_clock_gate u_gate_ring (
     .clk     (clk),
     .enable  (mac_valid),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_ring)
   );

@@ -185,7 +185,7 @@ module ire_psum_store #(
   ire_clock_gate u_gate_writeback (
     .clk     (clk),
     .enable  (finish),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_writeback)
   );
@@ -258,7 +258,7 @@ module ire_psum_store #(
   ire_clock_gate u_gate_stage (
     .clk     (clk),
     .enable  (read_pending | psum_valid | bypass),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_stage)
   );

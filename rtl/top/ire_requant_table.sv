@@ -11,7 +11,7 @@ module ire_requant_table (
   // weight memories keep their contents through either reset
   // each word loads on a gated clock of its own
   /* verilator lint_off MULTIDRIVEN */
-  logic [45:0] entry [16];
+  logic [15:0][45:0] entry;
   /* verilator lint_on MULTIDRIVEN */
 
   // the gates take no reset, because an entry that loaded during a reset

@@ -17,7 +17,7 @@ module ire_skid_buffer #(
 
   // each word loads on a gated clock of its own
   /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0] entry [2];
+  logic [1:0][WIDTH-1:0] entry;
   /* verilator lint_on MULTIDRIVEN */
   logic             write_pointer;
   logic             read_pointer;

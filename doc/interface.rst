@@ -418,7 +418,9 @@ Partition ports
 ``ire_part`` computes 16 expanded channels for all 16 output channels. Every
 functional port is registered on both sides of the boundary. The top drives
 the eight partitions with identical beats in the same cycle, and adds their
-partial sums beat by beat.
+partial sums beat by beat. ``bcast_kind`` and ``bcast_data`` are significant
+only while ``bcast_valid`` is high. The top holds them between beats, and the
+partition uses only the values that come with ``bcast_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +535,9 @@ Test
 
 In mode ``shift`` ``test_mode`` is 1 and ``scan_en`` switches between shift
 (1) and capture (0); ``scan_en`` is timed in that mode. ``test_mode`` makes
-every reset synchronizer pass its reset input straight through. The design
-has no clock gates. Both are 0 in functional operation; the RTL ties
-``scan_out`` to 0 and leaves ``scan_in`` unread, and the chains are stitched
-after placement.
+every reset synchronizer of the top pass its reset input straight through,
+and the partition leaves it unread. ``scan_en`` is the test enable of every
+clock gate, so every gate is open during shift, and at the capture edge each
+gate follows its functional enable. Both are 0 in functional operation; the
+RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread, and the chains are
+stitched after placement.

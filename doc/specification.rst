@@ -68,8 +68,8 @@ Levels and names
 The memories and synchronizers stand behind wrappers in ``rtl/common``:
 ``ire_sram_256x64``, ``ire_sram_128x64`` and ``ire_sram_32x46`` for the three
 macros, ``ire_sync`` for a level synchronizer, and ``ire_reset_sync`` for a
-reset synchronizer with asynchronous assertion. This version has no clock
-gates, so every register sees its synchronous reset directly.
+reset synchronizer with asynchronous assertion. Every clock gate is an
+instance of ``ire_clock_gate`` (section Clock gates).
 
 Data flow
 ---------
@@ -267,6 +267,193 @@ staging register.
 In the shortest step the expansion weight, tap and bias macros are busy in
 every cycle.
 
+Clock gates
+-----------
+
+A register group that loads under one enable is clocked through a clock gate
+in place of a hold multiplexer. The partition has 46 gates and the top 49.
+Every gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper
+``ire_clock_gate``, whose latch is open while ``clk`` is low.
+
+.. list-table:: Ports of ``ire_clock_gate``
+   :header-rows: 1
+
+   * - port
+     - direction
+     - use
+   * - ``clk``
+     - in
+     - free clock, to the cell's ``CLK``
+   * - ``enable``
+     - in
+     - the group loads at the next rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - the group's synchronous reset, active low, or 1 for a group without a reset
+   * - ``scan_en``
+     - in
+     - test enable, to the cell's ``SE``
+   * - ``gclk``
+     - out
+     - the group's clock, from the cell's ``GCLK``
+
+The cell's ``ENA`` takes ``enable | !rst_n``, so a group with a synchronous
+reset is clocked in every reset cycle and resets behind a closed gate. A group
+without a reset ties ``rst_n`` high, and its gate opens in exactly the cycles
+in which the group loaded in release 1.0.1. Only two groups take a reset into
+their gates: the partition's copy of the layer configuration, and at the top
+the broadcast's leaf registers, whose kind resets (``root_rst_n``). With
+``scan_en`` at 1 every gate is open, and with ``scan_en`` at 0 each gate
+follows its enable, in capture as in functional operation.
+
+.. list-table:: Gated groups of ``ire_part``
+   :header-rows: 1
+
+   * - group
+     - module
+     - gates
+     - bits a gate
+   * - layer configuration copy, with reset
+     - ``ire_front``
+     - 1
+     - 35
+   * - weight staging
+     - ``ire_front``
+     - 1
+     - 71
+   * - step slots
+     - ``ire_front_steps``
+     - 2
+     - 129
+   * - expansion ``pixel_held``
+     - ``ire_front_expansion``
+     - 1
+     - 128
+   * - expansion sums, held sums
+     - ``ire_front_expansion``
+     - 2
+     - 168
+   * - bitmap and count of both encoders
+     - ``ire_front_sparse_encoder``
+     - 2
+     - 20
+   * - outputs of both encoders
+     - ``ire_front_sparse_encoder``
+     - 2
+     - 144
+   * - window shift
+     - ``ire_front_window``
+     - 1
+     - 864
+   * - window right column, one gate a word
+     - ``ire_front_window``
+     - 9
+     - 64 or 16
+   * - window next column, one gate a word
+     - ``ire_front_window``
+     - 9
+     - 64 or 16
+   * - window decoded values
+     - ``ire_front_window``
+     - 1
+     - 72
+   * - depthwise sum
+     - ``ire_front_depthwise``
+     - 1
+     - 24
+   * - queue entries
+     - ``ire_dw_queue``
+     - 8
+     - 144
+   * - projection ``work_values``
+     - ``ire_project``
+     - 1
+     - 128
+   * - upper weights, lane weights
+     - ``ire_project``
+     - 2
+     - 32
+   * - ring of sums
+     - ``ire_project``
+     - 1
+     - 384
+   * - store writeback
+     - ``ire_psum_store``
+     - 1
+     - 384
+   * - store stage, less its low 48 bits
+     - ``ire_psum_store``
+     - 1
+     - 336
+
+.. list-table:: Gated groups of ``ire_top``
+   :header-rows: 1
+
+   * - group
+     - module
+     - gates
+     - bits a gate
+   * - broadcast data and kind of each leaf, enable ``root_valid``, with reset
+     - ``ire_leaf``
+     - 8
+     - 130
+   * - input and residual skid buffer entries
+     - ``ire_skid_buffer``
+     - 4
+     - 128
+   * - weight buffer entries
+     - ``ire_skid_buffer``
+     - 2
+     - 65
+   * - output FIFO words
+     - ``ire_out_fifo``
+     - 16
+     - 16
+   * - output port register ``out_data``
+     - ``ire_out_fifo``
+     - 1
+     - 128
+   * - requantization table entries
+     - ``ire_requant_table``
+     - 16
+     - 46
+   * - layer configuration
+     - ``ire_layer_ctrl``
+     - 2
+     - 51 and 47
+
+The partition's port registers stay on the free clock: ``beat_*``,
+``reset_n``, ``psum_valid``, ``psum_data``, ``part_ready`` and
+``psum_ready``. ``psum_data`` is the low 48 bits of the store's stage
+register, which is why the stage's gate covers 336 of its 384 bits. At the top
+the broadcast's root stage and the leaves' capture registers stay free. The
+SRAMs' clock pins are never below a gate.
+
+An enable must be settled before ``clk`` rises at its gate, so enables come
+from registers through at most a few gates. Handshakes that were decoded from
+the state in the same cycle are registers computed a cycle ahead from the next
+state, and each has an assertion that it equals its former definition.
+
+.. list-table:: Enables registered a cycle ahead
+   :header-rows: 1
+
+   * - register
+     - module
+   * - ``push_ready``, ``pop_valid``
+     - ``ire_dw_queue``
+   * - ``bypass``
+     - ``ire_psum_store``
+   * - ``bank_free``
+     - ``ire_front_steps``
+   * - ``ready``
+     - ``ire_front_expansion``
+   * - ``start_free``
+     - ``ire_front_depthwise``
+   * - ``ready``
+     - ``ire_front_prefetch``
+   * - ``table_armed``, one-hot, checked by ``table_armed_exact``
+     - ``ire_weight_loader`` (top)
+
 Timing plan
 -----------
 
@@ -278,7 +465,9 @@ edge to all eight partitions. It passes four registers, one cycle each, and a
 beat takes three cycles from the port register to the input register of each
 partition, the same for all eight. Each partition has its own copy of the leaf
 registers, and synthesis must keep the copies apart. The reset to the
-partitions takes the same root and leaf stages.
+partitions takes the same root and leaf stages. The leaf registers of data and
+kind load only with a valid beat and hold between beats, because the partition
+reads them only while ``bcast_valid`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -667,39 +856,42 @@ about 5 % in each direction. The coordinates in the rest of this section are
 the planned ones; the floorplan scripts derive the real ones from the
 partition's abstract.
 
-.. list-table:: Sizes set from the final layout (RTL frozen at commit c125629)
+.. list-table:: Sizes set from the final layout (release 1.1, RTL of commit 07d28bf, run part-gates-11)
    :header-rows: 1
 
    * - quantity
      - derivation
      - value
    * - measured content
-     - cells 5,050.3, taps 74.6 and macros 3,667.5 um2 in the final layout of commit 6926817
-     - 8,792.4 um2
-   * - utilization of that layout
-     - 8,792.4 / (145.26 x 117.99)
-     - 51.3 %
+     - cells, taps and macros in the final gated layout on an outline at 52.7 %
+     - 8,199.3 um2
    * - partition core at 53 %
-     - 8,792.4 / 0.53 = 16,589 um2, at the aspect of 145.26 x 117.99
-     - 142.884 x 116.10 um (2,646 sites by 430 rows), 53.0 %
+     - 8,199.3 / 0.53, at the aspect of 145.26 x 117.99
+     - 138.078 x 112.050 um (2,557 sites by 415 rows), 53.0 %
    * - partition die
      - core plus 0.54 um on each side
-     - 143.964 x 117.18 um, 16,870 um2
-   * - top die
-     - three partitions and four channels of 11.988 um across, 1.25 times as wide as tall
-     - 479.844 x 383.94 um, 184,231 um2
-   * - horizontal channels
-     - (383.94 - 3 x 117.18) / 4, rounded to rows
-     - 8.1 um
-   * - keep-out
-     - centred at (191.94, 230.36) um
-     - x 176.94 to 206.94, y 215.36 to 245.36 um
+     - 139.158 x 113.130 um, 15,743 um2
+   * - final layout
+     - cells, taps and macros over the core
+     - 53.08 %
 
 The first outline was set from an expected placed area of 9,076 um2, which
-the design did not reach: its final layout held 8,792 um2 and stood at 51.3 %.
-The outline is now derived from that measured content by
-``flow/ire_part/outline.tcl``, and the top follows from the partition's
-abstract. The final layout must lie within half a point of 53 %.
+the design did not reach, and release 1.0.1 derived the outline from the
+8,792.4 um2 that its final layout held. In release 1.1 the clock gates replace
+the hold multiplexers, and on the 1.0.1 outline the gated design filled only
+49.7 % of the core (8,246 um2). An outline at 52.7 % of that content ended at
+52.4 %, because a smaller core needs fewer taps and repair buffers. The
+outline now holds the content measured there at 53 %. It is derived by
+``flow/ire_part/outline.tcl``, and the top's outline follows from the
+partition's abstract by ``flow/ire_top/outline.tcl``. The top's figures are
+given in the Integration guide, section Outline and floorplan. The final
+layout must lie within half a point of 53 %.
+
+The sign-off's goal on the partition's die area has a lower bound of
+15,900 um2. The smallest die of that area or more (139.914 x 113.670 um) would
+hold the content at 52.45 %, more than half a point under 53 %. The bound therefore misstates the
+requirement of a partition at 53 %, and it stands as the pending row
+``ire_part:goals:die_area_um2``.
 
 Utilization counts cells, taps and macros over the core of the placed design.
 The partition's aspect is chosen for the top's. With vertical channels at the
@@ -785,9 +977,17 @@ slot, and the tree branches there to the top's own registers and to the clock
 pins of the eight partitions. Each partition's clock pin is reached earlier
 than the top's registers by that partition's insertion delay, as its timing
 views give it, so the clock arrives at the leaf and capture registers and at
-the partition's port registers together. At both levels the macros' clock pins
-are leaves of the same tree as the registers. ``pclk`` has its own small tree
-to the ``pclk`` registers in the centre slot.
+the partition's port registers together. At both levels the tree passes
+through the clock gates to the gated groups, and the macros' clock pins hang
+on leaf buffers of the free clock only. ``pclk`` has its own small tree to the
+``pclk`` registers in the centre slot.
+
+The gates lengthen the partition's tree by about 45 ps, because the tree
+builder balances the free branches against the gated ones, which pass through
+a gate and a subtree of their own. On the final layout of run
+``part-gates-11`` (commit 07d28bf) the latency is 255.4 to 277.8 ps with a
+skew of 22.3 ps, against 213.0 to 226.3 ps in release 1.0.1. The partition's
+timing views carry that insertion delay to the top.
 
 .. list-table:: Static drop budget
    :header-rows: 1
@@ -851,7 +1051,7 @@ never the last register of a chain. ``scan_en`` and ``test_mode`` are
 distributed to the partitions by buffers only, with no register on the way,
 because a registered control would change partway through a shift.
 
-The RTL has no scan logic and no clock gates. After the floorplan, every
+The RTL has no scan logic. After the floorplan, every
 flip-flop is replaced by the muxed-D scan flip-flop of the same drive and
 clock edge (``DFFHQN`` by ``SDFH``, ``DFFLQN`` by ``SDFL``), with its ``SE``
 pin on ``scan_en``. The chains are stitched by location after the first
@@ -864,9 +1064,19 @@ flip-flops of the sector around the centre slot that faces that partition,
 and a ``DLLx1`` lockup latch clocked by ``clk`` follows each partition chain.
 Chain 16 holds the ``pclk`` flip-flops. Each ``scan_out`` is the AND of the
 chain's last output with ``test_mode``, so it is 0 in functional operation
-and no path runs from ``scan_en`` to it. With ``test_mode`` at 1 each reset
-synchronizer hands its input directly to its output, which puts the resets
-under scan control.
+and no path runs from ``scan_en`` to it. With ``test_mode`` at 1 each of the
+top's five reset synchronizers hands its input directly to its output, which
+puts the resets under scan control. That is all that ``test_mode`` does, and
+the partition leaves it unread.
+
+``scan_en`` is also the test enable of every clock gate. During shift every
+gate is open, so every flip-flop shifts. At the capture edge, with ``scan_en``
+at 0, each gate follows its functional enable, so the enables are tested as
+well. The scan simulation models the gates from the cell's Liberty state
+table. Besides the shift of every chain it runs a capture case, which shifts a
+pattern in, gives one clock with ``scan_en`` at 0 and shifts it out. Every
+register behind a gate that is closed at the capture edge must shift out what
+was shifted in, and at least one gate must be closed, or the case fails.
 
 Size
 ----
@@ -879,3 +1089,10 @@ above and is reported with its figure, and no logic is added or removed to
 match it. The sign-off configuration plans 54,000 cells for the partition and
 28,000 for the top, twice these estimates. SLVT cells are at most 25 % of the
 cells at each level.
+
+In release 1.1 synthesis gives 22,270 cells for the partition, 6,910 of them
+registers, against 28,320 in release 1.0.1 (run ``part-gates-11``). The top
+has 12,666 cells and 4,540 registers, against 16,044 cells in release 1.0.1.
+The drop is mostly the hold multiplexers that the clock gates replace, about
+6,000 in the partition. Fewer cells raise every share of SLVT cells, which is
+therefore measured again on the final layouts of release 1.1.

@@ -94,6 +94,13 @@ together. The flat timing takes the partitions' registers into the mean as
 well, which put it 17 ps later on the layout of run ``top-fifo-mux`` (commit
 ``4a70acf``), so it reads every input path of the top that much tighter.
 
+Both levels clock most register groups through clock gates, which sit inside
+the block and need nothing from the SoC. They lengthen the partition's tree by
+about 45 ps, to 255.4 to 277.8 ps from its clock pin on the final layout of
+run ``part-gates-11`` (commit ``07d28bf``), against 213.0 to 226.3 ps in
+release 1.0.1. The partition's timing views carry that insertion delay to the
+top.
+
 .. csv-table:: Clock latency from the clock pins, mean over the registers (lowest to highest)
    :file: generated/clock_latency.csv
    :header-rows: 2
@@ -115,9 +122,12 @@ Test
 ----
 
 ``scan_en`` and ``test_mode`` must be held at 0 in functional operation, where
-``scan_out`` is 0. In scan shift ``test_mode`` is held at 1, which opens every
-clock gate and hands both resets straight to the registers, both clocks run at
-100 MHz, and ``scan_en`` switches between shift (1) and capture (0).
+``scan_out`` is 0. In scan shift ``test_mode`` is held at 1, which hands both
+resets straight to the registers, both clocks run at 100 MHz, and ``scan_en``
+switches between shift (1) and capture (0). ``scan_en`` is the test enable of
+every clock gate, so every gate is open while it is 1, and at the capture edge
+each gate follows its functional enable. A test program must therefore expect
+a register behind a closed gate to keep its shifted-in value through capture.
 ``scan_en`` and ``test_mode`` reach the partitions through buffers alone. The
 top has 17 chains: chains 0 to 15 on ``clk``, each through four partition
 chains and the top's own registers, and chain 16 on ``pclk``. A lockup latch
@@ -215,6 +225,10 @@ Each partition's 205 signal pins stand in one field on the lower half of its
 east edge, on M4, in bus order from ``scan_out`` in the south to
 ``bcast_data`` in the north. Mirroring places that field on the slot's east or
 west edge and reverses its order in the south row.
+
+The partition's port registers and its SRAMs' clock pins are on the free
+clock, behind no clock gate. The top's leaf registers load ``bcast_kind`` and
+``bcast_data`` only with a valid beat, so both hold between beats.
 
 .. csv-table:: Pin field of each instance in the top
    :file: generated/pin_plan_instances.csv

@@ -7,7 +7,7 @@ the first review of the plan and rows R13 to R17 from the review of the
 revised plan. Row R18 is a budget that the first flat timing run showed to be
 wrong by construction, changed after the partition was hardened. Rows R19
 to R23 are gaps that the testbench's notes left open at RTL freeze, settled
-in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Row R26 is the top's survivor of the line 31 mutant, which stays open, and row R27 the last step of R25, now proven. Rows R28 to R32 are defects of the release 1.0 hand-off, read as chip integration reads it, and fixed in release 1.0.1. Each row also names the test or run that covers the case. Bench
+in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Row R26 is the top's survivor of the line 31 mutant, which stays open, and row R27 the last step of R25, now proven. Rows R28 to R32 are defects of the release 1.0 hand-off, read as chip integration reads it, and fixed in release 1.0.1. Rows P1 to P5 come from the review of the release 1.1 plan for power recovery. Each row also names the test or run that covers the case. Bench
 runs are selected by the plusarg ``+test=NAME``, and runs without a name given
 here are named by what they do.
 
@@ -53,8 +53,8 @@ here are named by what they do.
    * - R7
      - Registers behind a closed clock gate miss the synchronous reset, so valid bits and counters in the queues start from their power-up state and can produce a false ``psum_valid``.
      - serious
-     - This version gates no clock, so every register sees its reset directly. A clock gate added later must open whenever the reset is asserted.
-     - The four-state simulation from reset (``make fourstate``), and the netlist simulations from random start states.
+     - Release 1.0.1 gated no clock. Release 1.1 does, and the wrapper ``ire_clock_gate`` ORs its reset input into the enable of the gate. Every group that resets passes its synchronous reset there, so its gate opens while the reset is asserted, and a group without a reset ties that input high.
+     - The unit bench ``tests/unit/clock_gate_tb.sv``, which resets a register behind a closed gate, and the bench's reset runs (``test=reset_core``, ``test=reset_apb``, ``test=reset_both``).
    * - R8
      - If the projection and the residual also kept their zero at code 0, every negative output would be clipped, as if the layer ended in a ReLU that it does not have.
      - serious
@@ -131,9 +131,9 @@ here are named by what they do.
      - No change of the RTL. A probe bound into every partition feeds the bench's check that all eight ``psum_valid`` agree in every cycle after reset, besides the design's own assertion on the captured copies.
      - ``make lockstep``, which runs the twelve bench runs with the probe and a ``workload`` run with ``+lockstep_fault`` that must fail (it fails at the first drain, 2155 ns into the run).
    * - R23
-     - The Test section of the specification described clock gates held open in test mode, which the design does not have, and did not say how the chains are built.
+     - The Test section of the specification described clock gates held open in test mode, which the design of release 1.0 did not have, and did not say how the chains are built.
      - minor
-     - The section describes the design as built: muxed-D scan flip-flops swapped in after the floorplan, chains stitched by location after global placement, lockup latches after the partition chains, ``scan_out`` gated by ``test_mode``.
+     - The section describes the design as built: muxed-D scan flip-flops swapped in after the floorplan, chains stitched by location after global placement, lockup latches after the partition chains, ``scan_out`` gated by ``test_mode``. The clock gates of release 1.1 take ``scan_en`` as their test enable and are described there too (P4).
      - The scan shift simulation of every chain at both levels.
    * - R24
      - The mutant at line 54 of ``ire_front_window`` inverts ``advance`` in the enable of the pointer of window position 3, and no bench run fails on it.
@@ -176,7 +176,32 @@ here are named by what they do.
      - Every west pin is placed by ``flow/ire_top/pins.tcl``: the APB band below the centre slot, the clock, test and reset pins at the slot's middle and each scan input level with its chain's partition pin. No pin stands within 12 um of the north or south edge. The top was laid out, repaired and signed off again on these pins.
      - ``scripts/pin_plan.py`` on the final layout (``make pin-plan``), with the case ``pin_plan_top_corner.def``, and run ``top-pins-101``.
    * - R32
-     - The partition's ``func`` and ``shift`` constraints and the top's ``shift`` constraints described clock gates that the design does not have.
+     - The partition's ``func`` and ``shift`` constraints and the top's ``shift`` constraints described clock gates that the design of release 1.0.1 did not have.
      - minor
-     - The comments say what the case analysis does in the design as built: the partition leaves ``test_mode`` unread, and at the top it selects the bypass of the five reset synchronizers.
+     - The comments say what the case analysis does in the design as built: the partition leaves ``test_mode`` unread, and at the top it selects the bypass of the five reset synchronizers. In release 1.1 they also say that every clock gate follows its enable with ``scan_en`` at 0, and that in mode ``shift`` ``scan_en`` opens every gate and its paths to the gates' test enables are timed.
      - The partition rebuilt from the commented constraints gives the same netlist and final DEF as before (run ``top-pins-101``).
+   * - P1
+     - The partition's bar does not add up to the block's. Eight partitions at 45.9 mW and the top's own 12.81 mW make 380.0 mW, 1.0 mW over the goal of 379.0 mW, and the plan gave the top's own logic no figure.
+     - serious
+     - The top's own logic is held to at most 11.5 mW. The broadcast's leaf registers are its main gated group.
+     - The power table of both levels on release 1.1 (run ``power-11``), and the goals of ``signoff run`` at both levels.
+   * - P2
+     - The saving of 5.14 mW in the partition may not be reached by clock gates alone.
+     - serious
+     - The saving of each register group was budgeted from measured figures before the RTL changed, 6.77 mW in the partition and 3.73 mW at the top against 5.20 and 1.31 mW needed. The other measures are budgeted in the same record.
+     - The run record "Power of release 1.0.1 and the saving budget of release 1.1", and the power table of release 1.1 (run ``power-11``).
+   * - P3
+     - The enables of the eight partitions differ with their data, and the sign-off measures the power of ``u_part0`` alone.
+     - minor
+     - ``make power-eight`` measures each partition with the sign-off's power check.
+     - Run ``power-11``.
+   * - P4
+     - A test enable on ``test_mode`` would hold every gate open in capture, and no enable would be tested.
+     - minor
+     - Every gate's test enable is ``scan_en``. ``test_mode`` bypasses only the reset synchronizers.
+     - ``make scan-shift-part`` and ``make scan-shift-top`` (the shift of every chain and the capture case), and the cases ``scan_gated``, ``scan_gated_free``, ``scan_gated_open`` and ``scan_gated_hier`` of ``make scan-shift-cases``.
+   * - P5
+     - The SLVT limit is a share of the cells, and removing about 6,000 hold multiplexers raises every share.
+     - minor
+     - The share is measured again on the final layouts of release 1.1.
+     - ``make vt-share`` on the layouts of release 1.1.

@@ -270,8 +270,9 @@ every cycle.
 Clock gates
 -----------
 
-A register group that loads under one enable is clocked through a clock gate
-in place of a hold multiplexer. The partition has 46 gates and the top 49.
+The larger register groups that load under one enable are clocked through
+clock gates in place of hold multiplexers. The partition has 46 gates and the
+top 49.
 Every gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper
 ``ire_clock_gate``, whose latch is open while ``clk`` is low.
 
@@ -466,8 +467,8 @@ beat takes three cycles from the port register to the input register of each
 partition, the same for all eight. Each partition has its own copy of the leaf
 registers, and synthesis must keep the copies apart. The reset to the
 partitions takes the same root and leaf stages. The leaf registers of data and
-kind load only with a valid beat and hold between beats, because the partition
-reads them only while ``bcast_valid`` is high.
+kind load only with a valid beat and hold between beats. The partition uses
+them only with ``bcast_valid``, so the held values are never read.
 
 .. list-table::
    :header-rows: 1
@@ -889,9 +890,9 @@ layout must lie within half a point of 53 %.
 
 The sign-off's goal on the partition's die area has a lower bound of
 15,900 um2. The smallest die of that area or more (139.914 x 113.670 um) would
-hold the content at 52.45 %, more than half a point under 53 %. The bound therefore misstates the
-requirement of a partition at 53 %, and it stands as the pending row
-``ire_part:goals:die_area_um2``.
+hold the content at 52.45 %, more than half a point under 53 %. The bound
+therefore misstates the requirement of a partition at 53 %, and it stands as
+the pending row ``ire_part:goals:die_area_um2``.
 
 Utilization counts cells, taps and macros over the core of the placed design.
 The partition's aspect is chosen for the top's. With vertical channels at the
@@ -978,9 +979,9 @@ pins of the eight partitions. Each partition's clock pin is reached earlier
 than the top's registers by that partition's insertion delay, as its timing
 views give it, so the clock arrives at the leaf and capture registers and at
 the partition's port registers together. At both levels the tree passes
-through the clock gates to the gated groups, and the macros' clock pins hang
-on leaf buffers of the free clock only. ``pclk`` has its own small tree to the
-``pclk`` registers in the centre slot.
+through the clock gates to the gated groups. In the partition the SRAMs'
+clock pins hang on leaf buffers of the free clock only, never below a gate.
+``pclk`` has its own small tree to the ``pclk`` registers in the centre slot.
 
 The gates lengthen the partition's tree by about 45 ps, because the tree
 builder balances the free branches against the gated ones, which pass through

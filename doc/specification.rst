@@ -870,8 +870,8 @@ partition's abstract.
      - 8,199.3 / 0.53, at the aspect of 145.26 x 117.99
      - 138.078 x 112.050 um (2,557 sites by 415 rows), 53.0 %
    * - partition die
-     - core plus 0.54 um on each side
-     - 139.158 x 113.130 um, 15,743 um2
+     - core plus a ring of at least 0.54 um, widened to the goal's 15,900 um2
+     - 139.374 x 114.210 um, 15,918 um2 (ring 0.648 um in x, 1.080 um in y)
    * - final layout
      - cells, taps and macros over the core
      - 53.08 %
@@ -889,10 +889,11 @@ given in the Integration guide, section Outline and floorplan. The final
 layout must lie within half a point of 53 %.
 
 The sign-off's goal on the partition's die area has a lower bound of
-15,900 um2. The smallest die of that area or more (139.914 x 113.670 um) would
-hold the content at 52.45 %, more than half a point under 53 %. The bound
-therefore misstates the requirement of a partition at 53 %, and it stands as
-the pending row ``ire_part:goals:die_area_um2``.
+15,900 um2. The 53 % core with the usual ring of 0.54 um gives 15,743 um2, and
+the smallest die of 15,900 um2 or more around a core with the same content
+would hold it at 52.45 %. The outline therefore keeps the 53 % core and widens
+the ring between core and die, a site in x and a row in y in turn, until the
+die reaches the goal. The ring holds no cells.
 
 Utilization counts cells, taps and macros over the core of the placed design.
 The partition's aspect is chosen for the top's. With vertical channels at the

@@ -58,16 +58,19 @@ On the 1.0.1 outline the gated design filled 49.7 % of the core, under the
 band of 52.5 % to 53.5 %. Its content (cells, taps and macros) was 8,246 um2.
 An outline at 52.7 % of that (die 15,923 um2) gave 52.4 % in the final layout,
 because a smaller core needs fewer taps and repair buffers (content
-8,199 um2). The outline now holds 8,199.3 um2 at 53 %: core 138.078 x
-112.050 um, die 139.158 x 113.130 um (15,743 um2). The final layout reaches
-53.08 %.
+8,199 um2). The outline now holds 8,199.3 um2 at 53 %: a core of 138.078 x
+112.050 um.
 
-The locked goal on the partition's die area starts at 15,900 um2. A 53 %
-outline of the gated design gives 15,743 um2, and the smallest die of
-15,900 um2 or more (139.914 x 113.670 um) would hold the content at 52.45 %,
-under the project's band. The goal's lower bound therefore misstates the
-requirement of a partition at 53 % utilization, and it stands in
-``signoff/pending`` as ``ire_part:goals:die_area_um2``.
+With the usual ring of 0.54 um between core and die, that core gives a die of
+15,743 um2, under the locked goal's lower bound of 15,900 um2, and the
+smallest die of 15,900 um2 or more around a core with the same content would
+hold it at 52.45 %, under the project's band of 52.5 % to 53.5 %. The outline
+therefore keeps the 53 % core and widens the ring, a site in x and a row in
+y in turn, until the die reaches the goal: 0.648 um in x and 1.080 um in y,
+die 139.374 x 114.210 um (15,918 um2). The wider ring holds no cells; it
+moves the core's edge 0.1 to 0.5 um further from the pins. The goal's lower
+bound sits about 1 % above a 53 % outline of the gated design with the
+usual ring, which the closing note of release 1.1 reports.
 
 .. list-table::
    :header-rows: 1

@@ -11,24 +11,40 @@ set aspect [expr {145.26 / 117.99}]
 set site_width 0.054
 set row_height 0.27
 
-# core inside the die, so that the M4 straps end clear of the pins
-set margin 0.54
-
 set core_area [expr {$content / $utilization}]
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+
+# Core inside the die, so that the M4 straps end clear of the pins. The locked goal
+# wants a die of at least 15,900 um2, which a 53 % core with the usual ring of 0.54 um
+# misses (15,743 um2), so the ring widens by a site in x and a row in y in turn until
+# the die reaches it; the core and its utilization stay as derived.
+set die_min 15900.0
+set margin_x 0.54
+set margin_y 0.54
+set widen x
+while {($core_width + 2 * $margin_x) * ($core_height + 2 * $margin_y) < $die_min} {
+  if {$widen eq "x"} {
+    set margin_x [expr {$margin_x + $site_width}]
+    set widen y
+  } else {
+    set margin_y [expr {$margin_y + $row_height}]
+    set widen x
+  }
+}
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 switch [lindex $argv 0] {
   die { puts [format "0 0 %.3f %.3f" $die_width $die_height] }
-  core { puts [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] }
+  core { puts [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] }
   report {
     puts [format "core %d sites x %d rows, %.3f x %.3f um, %.1f um2, %.2f %%" $sites $rows $core_width $core_height \
       [expr {$core_width * $core_height}] [expr {100 * $content / ($core_width * $core_height)}]]
-    puts [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+    puts [format "die %.3f x %.3f um, %.1f um2, ring %.3f um in x and %.3f um in y" $die_width $die_height \
+      [expr {$die_width * $die_height}] $margin_x $margin_y]
   }
   default { error "usage: tclsh outline.tcl die|core|report" }
 }

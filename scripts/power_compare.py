@@ -19,6 +19,7 @@ import collections
 import csv
 import json
 import os
+import re
 import sys
 
 GATE_UW = 2.0
@@ -99,6 +100,7 @@ def main():
     ap.add_argument('--exclude', nargs='*', default=[])
     ap.add_argument('--extra', nargs='*', default=[])
     ap.add_argument('--eight', nargs='*', default=[])
+    ap.add_argument('--generic', help='make power-duty\'s generic netlist of the old RTL, for the width of each register')
     a = ap.parse_args()
 
     old_f, new_f = figures(a.old_run), figures(a.new_run)
@@ -122,6 +124,14 @@ def main():
           % (new_c['flip-flops and latches'], new_c['clock gates'], old_c['flip-flops and latches']))
     print(table(['kind', '1.0.1', '1.1', 'change'], rows))
 
+    widths = {}
+    if a.generic:
+        for line in open(a.generic):
+            m = re.match(r'^\s*reg\s+(?:\[(\d+):(\d+)\]\s+)?\\?(\S+)\s*;', line)
+            if m:
+                widths[m.group(3)] = abs(int(m.group(1)) - int(m.group(2))) + 1 if m.group(1) else 1
+        if not widths:
+            fail('no register declarations in %s' % a.generic)
     budget = collections.defaultdict(float)
     groups = collections.OrderedDict()
     with open(a.old_duty) as fh:
@@ -140,7 +150,12 @@ def main():
             continue
         saving = bits * (1 - sum(g['duty']) / len(g['duty'])) * e_ff - GATE_UW
         if saving > 0:
-            budget[unit_of(regs[0])] += saving / 1e3
+            # a group that spans units goes to the unit that holds most of its bits
+            weight = collections.Counter()
+            for x in regs:
+                weight[unit_of(x)] += widths.get(x, 1)
+            unit = weight.most_common(1)[0][0]
+            budget[unit] += saving / 1e3
     for e in a.extra:
         unit, bits, duty = e.split(':')
         budget[unit] += (int(bits) * (1 - float(duty)) * e_ff - GATE_UW) / 1e3

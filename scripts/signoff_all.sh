@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 out=build/signoff_all
 mkdir -p $out
+rm -f $out/signoff_top.failed
 summary=$out/summary.txt
 failed=0
 start_all=$SECONDS
@@ -34,11 +35,20 @@ step build make all
 step signoff_part signoff run signoff/ire_part.toml -j 8 ${SIGNOFF_FLAGS:-}
 # the committed feed points must be those of the layout just built
 step feed_points bash -c "cp signoff/ire_top.toml $out/ire_top.toml && python3 signoff/ire_top_sources.py $top_def $out/ire_top.toml && diff -q signoff/ire_top.toml $out/ire_top.toml"
-step signoff_top signoff run signoff/ire_top.toml -j 8 ${SIGNOFF_FLAGS:-}
+# the top's sign-off runs beside the own checks and the views, which only read the layouts
+(
+  failed=0
+  step signoff_top signoff run signoff/ire_top.toml -j 8 ${SIGNOFF_FLAGS:-}
+  echo $failed > $out/signoff_top.failed
+) &
+top_run=$!
 step own_checks make own-checks
 step views make views
 step views_check make views-check
 step tables make budgets pin-plan floorplan-table power-feed scan-table
+wait $top_run
+top_failed=$(cat $out/signoff_top.failed 2>/dev/null || echo 1)
+failed=$((failed + top_failed))
 
 echo "total $((SECONDS - start_all)) s, $failed failed" | tee -a $summary
 [ $failed -eq 0 ]

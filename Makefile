@@ -134,6 +134,7 @@ FORMAL_WINDOW_EDIT = s/module ire_front_window \(/module ire_front_window_mutant
 FORMAL_PREFETCH_EDIT = s/module ire_front_prefetch (/module ire_front_prefetch_mutant (/; /assert property/d
 formal-mutants:
 	@mkdir -p build/formal/proof build/formal/fault
+	@rm -f build/formal/*.status
 	perl -0pe '$(subst POSITION,3,$(FORMAL_WINDOW_EDIT))' rtl/part/ire_front_window.sv > build/formal/proof/ire_front_window_mutant.sv
 	perl -0pe '$(subst POSITION,5,$(FORMAL_WINDOW_EDIT))' rtl/part/ire_front_window.sv > build/formal/fault/ire_front_window_mutant.sv
 	sed '/assert property/d' rtl/part/ire_front_prefetch.sv > build/formal/ire_front_prefetch.sv
@@ -143,9 +144,15 @@ formal-mutants:
 	@for edited in build/formal/proof/*.sv build/formal/fault/*.sv; do \
 	  if [ $$(grep -c "position == [35]) ? !advance\|1'b1 && issued\|position % 3 == 2 && 1'b0" $$edited) -ne 1 ]; then echo "FAIL the mutant edit missed $$edited"; exit 1; fi; \
 	done
-	@fail=0; for proof in prefetch_active prefetch_values window_pointer; do \
+	@for proof in prefetch_active prefetch_values window_pointer; do \
 	  for task in proof fault; do \
-	    if sby -f -d build/formal/$$proof-$$task tests/formal/$$proof.sby $$task > build/formal/$$proof-$$task.log 2>&1; then \
+	    ( sby -f -d build/formal/$$proof-$$task tests/formal/$$proof.sby $$task > build/formal/$$proof-$$task.log 2>&1; \
+	      echo $$? > build/formal/$$proof-$$task.status ) & \
+	  done; \
+	done; wait; \
+	fail=0; for proof in prefetch_active prefetch_values window_pointer; do \
+	  for task in proof fault; do \
+	    if [ "$$(cat build/formal/$$proof-$$task.status 2>/dev/null)" = 0 ]; then \
 	      echo "PASS $$proof $$task, whose proof ends in $$(grep -o 'DONE ([A-Z]*' build/formal/$$proof-$$task.log | tail -1 | cut -d'(' -f2)"; \
 	    else echo "FAIL $$proof $$task (build/formal/$$proof-$$task.log)"; fail=1; fi; \
 	  done; \

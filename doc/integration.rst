@@ -96,8 +96,8 @@ well, which put it 17 ps later on the layout of run ``top-fifo-mux`` (commit
 
 Both levels clock most register groups through clock gates, which sit inside
 the block and need nothing from the SoC. They lengthen the partition's tree by
-about 45 ps, to 255.4 to 277.8 ps from its clock pin on the final layout of
-run ``part-gates-11`` (commit ``07d28bf``), against 213.0 to 226.3 ps in
+about 50 ps, to 266.0 to 282.7 ps from its clock pin on the final layout of
+run ``signoff-part-11`` (commit ``a300fe5``), against 213.0 to 226.3 ps in
 release 1.0.1. The partition's timing views carry that insertion delay to the
 top.
 

@@ -857,7 +857,7 @@ about 5 % in each direction. The coordinates in the rest of this section are
 the planned ones; the floorplan scripts derive the real ones from the
 partition's abstract.
 
-.. list-table:: Sizes set from the final layout (release 1.1, RTL of commit 07d28bf, run part-gates-11)
+.. list-table:: Sizes set from the final layout (release 1.1, layouts of commit a300fe5, run signoff-part-11)
    :header-rows: 1
 
    * - quantity
@@ -870,11 +870,11 @@ partition's abstract.
      - 8,199.3 / 0.53, at the aspect of 145.26 x 117.99
      - 138.078 x 112.050 um (2,557 sites by 415 rows), 53.0 %
    * - partition die
-     - core plus a ring of at least 0.54 um, widened to the goal's 15,900 um2
-     - 139.374 x 114.210 um, 15,918 um2 (ring 0.648 um in x, 1.080 um in y)
+     - core plus a ring of 0.54 um, widened in x by 0.432 um steps to the goal's 15,900 um2
+     - 140.886 x 113.130 um, 15,938 um2 (ring 1.404 um in x, 0.540 um in y)
    * - final layout
      - cells, taps and macros over the core
-     - 53.08 %
+     - 53.07 %
 
 The first outline was set from an expected placed area of 9,076 um2, which
 the design did not reach, and release 1.0.1 derived the outline from the
@@ -892,8 +892,9 @@ The sign-off's goal on the partition's die area has a lower bound of
 15,900 um2. The 53 % core with the usual ring of 0.54 um gives 15,743 um2, and
 the smallest die of 15,900 um2 or more around a core with the same content
 would hold it at 52.45 %. The outline therefore keeps the 53 % core and widens
-the ring between core and die, a site in x and a row in y in turn, until the
-die reaches the goal. The ring holds no cells.
+the ring between core and die in x, by 0.432 um at a time, until the die
+reaches the goal. The step is a whole number of sites and of M4 tracks, so
+that the SRAMs keep their place on the M4 tracks. The ring holds no cells.
 
 Utilization counts cells, taps and macros over the core of the placed design.
 The partition's aspect is chosen for the top's. With vertical channels at the
@@ -987,8 +988,8 @@ clock pins hang on leaf buffers of the free clock only, never below a gate.
 The gates lengthen the partition's tree by about 45 ps, because the tree
 builder balances the free branches against the gated ones, which pass through
 a gate and a subtree of their own. On the final layout of run
-``part-gates-11`` (commit 07d28bf) the latency is 255.4 to 277.8 ps with a
-skew of 22.3 ps, against 213.0 to 226.3 ps in release 1.0.1. The partition's
+``signoff-part-11`` (commit a300fe5) the latency is 266.0 to 282.7 ps with a
+skew of 16.8 ps, against 213.0 to 226.3 ps in release 1.0.1. The partition's
 timing views carry that insertion delay to the top.
 
 .. list-table:: Static drop budget

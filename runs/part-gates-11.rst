@@ -65,10 +65,20 @@ With the usual ring of 0.54 um between core and die, that core gives a die of
 15,743 um2, under the locked goal's lower bound of 15,900 um2, and the
 smallest die of 15,900 um2 or more around a core with the same content would
 hold it at 52.45 %, under the project's band of 52.5 % to 53.5 %. The outline
-therefore keeps the 53 % core and widens the ring, a site in x and a row in
-y in turn, until the die reaches the goal: 0.648 um in x and 1.080 um in y,
-die 139.374 x 114.210 um (15,918 um2). The wider ring holds no cells; it
-moves the core's edge 0.1 to 0.5 um further from the pins. The goal's lower
+therefore keeps the 53 % core and widens the ring until the die reaches the
+goal. A first try widened it a site in x and a row in y in turn, to 0.648 um
+and 1.080 um (die 15,918 um2). That moved the SRAMs 0.108 um across the M4
+tracks, and the top's DRC (run ``signoff-top-11a``) failed rule M4.W.3 with
+4,432 markers, all on the partitions' grid vias over the SRAMs' supply pins,
+which the top's check draws without the SRAMs' own pins::
+
+   fail rule/M4.W.3: 4432 of 'M4 vertical width may not be an even integer
+   multiple of its minimum width' at (12.88, 227.09) in ire_top ...
+
+The partition's own DRC, with the pins drawn, passed. The ring now widens in
+x alone, by 0.432 um at a time (8 sites, 9 M4 tracks), to 1.404 um: die
+140.886 x 113.130 um (15,938 um2), with the SRAMs on the M4 tracks as in
+release 1.0.1 (commit a300fe5). The wider ring holds no cells. The goal's lower
 bound sits about 1 % above a 53 % outline of the gated design with the
 usual ring, which the closing note of release 1.1 reports.
 
@@ -105,7 +115,14 @@ usual ring, which the closing note of release 1.1 reports.
      - +40.1 ps
      - +9.2 ps
      - 255.4 to 277.8 ps, 22.3 ps
+   * - gated, 53 % core, ring 1.404 um in x (a300fe5)
+     - 22,262
+     - 53.07 %
+     - +25.0 ps
+     - +7.5 ps
+     - 266.0 to 282.7 ps, 16.8 ps
 
 The gates lengthen the tree by about 45 ps, since the tree builder balances
 the free branches against the gated ones, which pass through a gate and a
-subtree of their own. The skew stays within 23 ps.
+subtree of their own. The skew stays within 23 ps. The sign-off of the last layout (run
+``signoff-part-11``) gives setup +28.1 ps at SS and hold +7.0 ps at FF.

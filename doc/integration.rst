@@ -157,10 +157,15 @@ joins a single strap at one point raised the drop in the top's grid from
 The 2.5 % of the supply that the Specification allows for static drop is
 shared between the levels, 1.5 % in the top's grid, from the pads to the
 partitions' M5 pins and the top's rows, and 1.0 % in each partition's grid.
-The sign-off measured 0.68 % on ``VDD`` and 0.69 % on ``VSS`` in the
-partition (run ``signoff-part-101``, layout of commit ``c95bc59``) and
-1.32 % on ``VDD`` and 1.22 % on ``VSS`` in the top (run ``signoff-top-101``,
-layout of commit ``d9f2add``). Any drop in
+The sign-off measured 0.61 % on ``VDD`` and 0.67 % on ``VSS`` in the
+partition of release 1.1 (run ``signoff-part-11``, layout of commit
+``a300fe5``). The top's drop on that layout comes from the release run; on
+release 1.0.1 it was 1.32 % on ``VDD`` and 1.22 % on ``VSS`` (run
+``signoff-top-101``, layout of commit ``d9f2add``). On the workload run the
+partition draws 42.83 mW and the block 350.03 mW, the SRAMs' stated and
+Liberty power included (runs ``signoff-part-11`` and ``signoff-top-11``); the
+clock gates cut the block's figure from 421.13 mW in release 1.0.1
+(``runs/power-11.rst``). Any drop in
 the SoC's grid up to the pads comes on top. The SRAM macros are counted at
 2.0 mW for each 256x64, 1.2 mW for each 128x64 and 0.4 mW for each 32x46
 macro, 89.6 mW for all 64.

@@ -1,6 +1,109 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Version 1.1 recovers power by clock gating. Each partition has 46 clock gates
+and the top's own logic 49, each the kit's integrated clock gate behind the
+wrapper ``ire_clock_gate``. The gated registers lose their hold multiplexers.
+The figures below come from the layouts of commit a300fe5 (runs
+``signoff-part-11``, ``signoff-top-11`` and ``signoff-11``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ire_part
+     - ire_top
+   * - ``signoff run``
+     - SIGNOFF PASS, 28 passed
+     - slack, power, levels, size, placement and routing passed; the whole run is in the release run (below)
+   * - power on the workload (goal)
+     - 42.83 mW (45.9 mW); 51.04 mW in 1.0.1
+     - 350.03 mW (379.0 mW); 421.13 mW in 1.0.1; own logic 7.41 mW (11.5 mW)
+   * - setup at SS, hold at FF
+     - +28.1 ps, +7.0 ps
+     - +28.5 ps, +7.3 ps
+   * - static drop VDD, VSS
+     - 0.61 %, 0.67 %
+     - in the release run
+   * - die
+     - 140.886 x 113.13 um (15,938 um2), 53.07 %
+     - 470.61 x 376.11 um (177,001 um2), aspect 1.2513
+   * - cells (synthesized)
+     - 22,262 (28,320 in 1.0.1)
+     - 12,755 (16,076 in 1.0.1)
+   * - own checks
+     - scan shift 8 of 8 chains and capture through 41 closed gates, floorplan 17 of 17, SLVT 4.71 %
+     - scan shift 17 of 17 chains and capture through 341 closed gates, floorplan 14 of 14, SLVT 9.87 %
+
+Flat timing of both levels passes 328 of 328 checks, with every judged
+partition port pin of all eight instances within its budget in both modes at
+SS and FF (worst ``bcast_data`` +63.8 ps). The hand-off views pass their
+check, 396 of 396 items, and the check fails each of its 19 planted cases.
+The eight partitions draw 42.83 to 42.95 mW each (``make power-eight``).
+
+What changed
+~~~~~~~~~~~~
+
+- Power was measured first (run ``power-101``): the breakdown of both levels,
+  each unit's flip-flops, and each register group's enable duty on the
+  workload (``make power-duty``). The gates' budget was 6.77 mW in the
+  partition and 3.73 mW at the top, against 5.20 and 1.31 mW needed (review
+  rows P1, P2). Measured on release 1.1 (run ``power-11``), the gated units
+  saved 5.93 and 3.28 mW, and the clock tree below the gates another 2.00 and
+  2.05 mW.
+- ``rtl/common/ire_clock_gate.sv`` wraps ICGx1_ASAP7_75t_R. Its test enable is
+  ``scan_en``, so every gate is open in shift and follows its enable in
+  capture (P4); groups that reset take the reset into the enable (R7), and
+  groups without a reset tie it high, so that each gate opens exactly when its
+  group loaded before. ``models/ICGx1_ASAP7_75t_R.sv`` is the cell's model for
+  the project's own simulations, with the unit bench ``clock_gate_tb``.
+- The partition's port registers stay on the free clock. Enables that were
+  wide conditions are registers computed a cycle ahead, each with an
+  assertion. At the top, the leaves' copies of the broadcast word load only
+  with a valid beat and hold in between; the broadcast stays four registers
+  deep and equal for all eight partitions.
+- The partition's outline was derived again from the gated design's content at
+  53 % (core 138.078 x 112.05 um). The locked die goal starts at 15,900 um2,
+  which a 53 % outline with the usual ring misses, so the ring widens in x to
+  1.404 um. A first try, with the ring widened by two sites, moved the SRAMs
+  off the M4 tracks and failed the top's DRC rule M4.W.3 (run
+  ``signoff-top-11a``); the step is now 0.432 um (``runs/part-gates-11.rst``).
+  The top's outline, slots, channels, pins, keep-out, corridor, abstract and
+  feed points follow by the existing scripts.
+- The tree hook hangs the SRAMs' clocks only on leaf nets of the free clock.
+  On the first gated layout three SRAMs had hung below clock gates, and the
+  workload failed on the final netlist.
+- The scan shift simulation models the clock gates from their Liberty state
+  table and adds a capture case with ``scan_en`` low, run at both levels, with
+  four new cases that it must pass or fail (P4).
+- The SLVT share was measured again on the new netlists (P5).
+- ``make formal-mutants`` runs its proofs multiclock on the gated RTL and its
+  six tasks side by side (about 4 minutes).
+
+Open items
+~~~~~~~~~~
+
+- The top's whole sign-off on the layouts of a300fe5, with its DRC and IR
+  drop, and ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+  commit e775090 had not finished when these notes were written, so release
+  1.1 is not yet signed off at the top and is not tagged.
+- The locked goal on the partition's die area starts about 1 % above a 53 %
+  outline of the gated design; the wider ring is area that holds no cells.
+- The budget took each gated flip-flop at its whole 1.0.1 power; the gates
+  themselves saved 88 % of it at each level, and the tree made up the rest.
+- The top's mutant check on the gated RTL (run ``signoff-top-11a``) passes
+  its bars with two survivors in ``u_part5`` alone, numbers 96
+  (``ire_psum_store.sv`` line 215) and 103 (``ire_front_sparse_encoder.sv``
+  line 50). They have not been analysed yet; like the earlier survivor at
+  ``ire_front_steps.sv`` line 31, a change in one partition alone may be
+  hidden by the other seven in lockstep, which no test has shown.
+- The items of version 1.0.1 below stay open, except that the partition's
+  survivors are now numbered 25 and 102, and the top's survivor at
+  ``ire_front_steps.sv`` line 31 is not drawn on the gated RTL.
+
 Version 1.0.1
 -------------
 

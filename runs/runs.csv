@@ -81,3 +81,11 @@ ci-ac85581,ac85581,both,ci,,,,,,,,CI rehearsal on a clean clone with an empty HO
 make-signoff-6cb7e86,6cb7e86,both,signoff,35.9,0,8.7,0,0,,,make signoff SIGNOFF_FLAGS=--release from a clean checkout in 165 min: SIGNOFF PASS at both levels; own checks, views (396 of 396) and tables pass; files identical to d9f2add's layouts
 release-part-6cb7e86,6cb7e86,ire_part,release,40.9,0,8.7,,0,16870,30965,signoff run --release in make signoff: SIGNOFF PASS in 25 min; lock passed in a separate --only lock run
 release-top-6cb7e86,6cb7e86,ire_top,release,35.9,0,11.5,,0,184231,23215,signoff run --release in make signoff: SIGNOFF PASS in 75 min; lock passed in a separate --only lock run
+part-gates-first,88575fa,ire_part,signoff-power,43.7,0,7.9,0,,,22264,first gated layout on the 1.0.1 outline; the workload failed on the final netlist with three SRAMs clocked below gates until the tree hook took only free leaf nets (c3032ce); then 43.00 mW
+part-gates-53,07d28bf,ire_part,6_final,40.1,0,9.2,0,,15743,22270,gated partition on a 53 % outline; arrays under gated clocks made packed so that the sign-off's RTL reader maps them
+signoff-part-11a,07d28bf,ire_part,signoff,45.6,0,7.7,0,0,15743,22262,27 passed; goals failed on die area 15743 under the locked 15900 and record; power 42.74 mW
+signoff-top-11a,4131875,ire_top,signoff,28.5,0,8.9,0,4432,173790,12704,28 passed; DRC M4.W.3 4432 markers on the partitions' grid vias over SRAM supply pins after the ring moved the SRAMs 0.108 um off the M4 tracks; power 351.55 mW
+signoff-part-11,a300fe5,ire_part,signoff,28.1,0,7.0,0,0,15938,22262,SIGNOFF PASS 28 passed; 42.83 mW; ring 1.404 um in x keeps the SRAMs on the M4 tracks
+signoff-top-11,a300fe5,ire_top,signoff-partial,28.5,0,7.3,0,,177001,12755,slack power levels size placement routing passed; block 350.03 mW, own logic 7.41 mW; whole run in the release run
+signoff-11,a300fe5,both,own-checks,25.0,0,7.6,0,,,,flat timing 328 of 328 with every port pin within budget (worst bcast_data +63.8 ps); scan 8 and 17 chains with capture; floorplan 17 and 14; SLVT 4.71 and 9.87 %; views 396 of 396 and 19 of 19 cases
+power-11,a300fe5,both,power,,,,,,,,eight partitions 42.83 to 42.95 mW; gates saved 5.93 mW (partition) and 3.28 mW (top) against budgets of 6.77 and 3.73 mW; tree 2.00 and 2.05 mW more

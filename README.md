@@ -11,7 +11,7 @@ weights and output, and APB3 for configuration.
 
 ![The routed top level: eight partitions around the centre slot](doc/images/ire_top.png)
 
-The routed top of commit d9f2add after its ECO (`make -f flow/ire_top/Makefile picture`):
+The routed top of commit a300fe5 (`make -f flow/ire_top/Makefile picture`):
 the eight partitions in their slots and orientations, the top's logic in the
 centre slot with the keep-out at its upper left, the west pins with the APB
 band below the centre slot, and the channels that carry the broadcast and the
@@ -20,65 +20,81 @@ partial sums. The partition's own picture is `doc/images/ire_part.png`
 
 ## Status
 
-Both levels are **signed off**, release 1.0.1. `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit 6cb7e86 gives SIGNOFF PASS with the release bars for
-`ire_part` (28 checks passed) and `ire_top` (29), and the project's own checks
-pass on its final layouts (runs `release-part-6cb7e86` and
-`release-top-6cb7e86`, record `runs/make-signoff-6cb7e86.rst`). The lock,
-which that checkout did not hold, was compared at both levels by `signoff run
---only lock`, which passed. The
-partition's layout is that of release 1.0 (commit c95bc59), rebuilt
-unchanged; the top was laid out again on its new pins (layouts of commit
-d9f2add). Release 1.0.1 is described in `doc/release_notes.rst`, with the
-items that stay open. RTL freeze is declared at commit c125629.
+Release 1.1 adds clock gating: 46 gates in each partition and 49 in the top's
+own logic, all behind one wrapper (`rtl/common/ire_clock_gate.sv`) on the
+kit's integrated clock gate, with `scan_en` as every gate's test enable. On
+the locked workload the partition draws 42.83 mW (goal at most 45.9 mW, 51.04
+mW in 1.0.1) and the block 350.03 mW (goal at most 379.0 mW, 421.13 mW); the
+top's own logic fell from 12.81 to 7.41 mW (`runs/power-11.rst`).
+
+On the layouts of commit a300fe5, the partition is **signed off**: `signoff
+run` gives SIGNOFF PASS with 28 checks passed (run `signoff-part-11`). The
+top's sign-off on these layouts passed its slack, power, levels, size,
+placement and routing checks (run `signoff-top-11`, figures recorded in
+`runs/signoff.csv`); its whole run, DRC and IR drop included, is part of
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit e775090,
+which was still running when these documents landed. A whole top run on the
+previous layouts (ring of 0.648 um round the partition's core) passed 28
+checks and failed DRC rule M4.W.3, which the outline of a300fe5 addresses
+(`runs/part-gates-11.rst`); no DRC result on a300fe5's top is in yet. Release
+1.1 is therefore not yet signed off at the top, and tag `v1.1` is not made.
+Release 1.0.1 stays buildable from tag `v1.0.1`. The releases are described
+in `doc/release_notes.rst`.
 
 Open items, none of which the sign-off counts against the design:
 
-- Mutants: each level's mutant check passes its bars with two survivors. The
-  partition's two change no output, by proofs (`make formal-mutants`). At the
-  top, `ire_front_steps.sv` line 31 in `u_part0` alone moves input beats at
-  `s_axis_in_tready` within what the Interface specification allows, so
-  neither a proof nor a test can close it, and `ire_front_sparse_encoder.sv`
-  line 35 is killed by its unit bench only; see `tb/README.rst`.
-- The sign-off's DRC draws its deck on a sample of windows (36 of 180 in the
-  partition, 375 of 1,872 at the top); the rest of each die was not checked by
-  DRC. ASAP7 has no LVS deck: the LVS traces metal and vias to the cells' pins
-  and extracts no device.
+- The top's whole sign-off on the release 1.1 layouts (above).
+- Mutants: each level's mutant check passes its bars. The partition's two
+  survivors (25 and 102) change no output, by proofs (`make
+  formal-mutants`). At the top, `ire_front_steps.sv` line 31 in `u_part0`
+  alone moves input beats at `s_axis_in_tready` within what the Interface
+  specification allows, so neither a proof nor a test can close it; see
+  `tb/README.rst`. On the gated RTL the top's draw holds two other
+  survivors in `u_part5` alone (`ire_psum_store.sv` line 215 and
+  `ire_front_sparse_encoder.sv` line 50, run `signoff-top-11a`), which are
+  not analysed yet.
+- The sign-off's DRC draws its deck on a sample of windows; the rest of each
+  die was not checked by DRC. ASAP7 has no LVS deck: the LVS traces metal and
+  vias to the cells' pins and extracts no device.
 - Figures that rest on the SRAMs (their timing, power and drop) are
   estimates, because the SRAMs have typical-only views and a stated power.
 - The locked limits plan 54,000 cells for the partition and 28,000 for the
   top, twice the estimates of the requirements' Scope; `signoff/pending`
   keeps this as the project's own row, and the table below reports the
   counts against the estimates.
+- The locked goal on the partition's die area starts at 15,900 um2, about
+  1 % above a 53 % outline of the gated design with the usual 0.54 um ring
+  (15,743 um2). The outline keeps the 53 % core and widens the ring in x to
+  1.404 um to reach the goal (die 15,938 um2).
 - The views' check times the layout with the router that writes the views,
   compares clock-to-output at the tables' load points only, and is not in CI;
   the partition's abstract still obstructs its whole outline.
 
 | target | specification | measured | run (commit of the layouts) |
 |---|---|---|---|
-| core clock at SS, partition | 941 ps | setup +40.9 ps, hold +8.7 ps (FF), both modes, 5 % OCV | release-part-6cb7e86 (c95bc59) |
-| core clock at SS, top | 941 ps | setup +35.9 ps, hold +11.5 ps (FF), both modes, 5 % OCV | release-top-6cb7e86 (d9f2add) |
-| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +101.2 ps | signoff-101 (d9f2add) |
+| core clock at SS, partition | 941 ps | setup +28.1 ps, hold +7.0 ps (FF), both modes, 5 % OCV | signoff-part-11 (a300fe5) |
+| core clock at SS, top | 941 ps | setup +28.5 ps, hold +7.3 ps (FF), both modes, 5 % OCV | signoff-top-11 (a300fe5) |
+| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +63.8 ps | signoff-11 (a300fe5) |
 | broadcast latency | at most 4 cycles, equal for all eight | 4 registers from the port, 3 cycles from the port register, equal for all eight | flat-first |
 | rate | at most 256/N + 4 = 36 cycles a pixel | 34.26 (zeros from data), 33.37 (independent zeros) | bench `test=workload`, `test=independent`, signoff-top-53 |
 | expansion lanes | 6 to 10 | 8 | bench `test=workload` |
 | zeros in the workload | 45 % to 55 % | 50 % expanded, 50 % projection input | bench `test=workload` |
-| partition cells | 27,000 estimated | 28,320 synthesized, 30,965 in the final netlist | release-part-6cb7e86 (c95bc59) |
-| top cells | 14,000 estimated | 16,076 synthesized, 23,215 in the final netlist (fill and taps left out) | release-top-6cb7e86 (d9f2add) |
-| SLVT share | at most 25 % | 5.11 % partition, 14.37 % top (final netlists, fill and tap cells left out) | own check, signoff-101 (d9f2add) |
-| partition utilization | 53 % | 52.94 % on the final layout | part-53 (c95bc59) |
-| partition outline | rectangle, pins in the lower half of the east edge | 143.964 x 117.18 um (16,870 um2), 205 pins there | signoff-part-53 (c95bc59) |
-| top aspect and channels | 1.25; at most 12 um | 479.844 x 383.94 um (184,231 um2), 1.2498; 8.09 to 11.99 um | top-pins-101 (d9f2add) |
-| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um; the top's LEF leaves both free (views check `lef-free`, `lef-cover`) | top-pins-101, signoff-101 (d9f2add) |
-| port edges | inputs and APB west, output east, none north or south | every top pin on its edge and at least 12 um from the north and south edges | top-pins-101 (d9f2add) |
-| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | release-part-6cb7e86, release-top-6cb7e86 |
-| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.68 % VDD, 0.69 % VSS; top 1.32 % VDD, 1.22 % VSS at the SoC's M9 feed points | release-part-6cb7e86, release-top-6cb7e86 |
-| power | | 51.04 mW a partition, 421.13 mW the block (workload run) | release-part-6cb7e86, release-top-6cb7e86 |
-| scan | 8 chains a partition, 17 at the top | 8 chains of 862-863 flops; 17 chains of up to 3,729 registers with 64 lockup latches; all pass the shift simulation | signoff-101 (d9f2add) |
-| equivalence | final netlist equal to the RTL | proved at both levels (scan held off) | release-part-6cb7e86, release-top-6cb7e86 |
-| coverage and mutants | 90 %; the sign-off bars | 100 % lines and branches at both levels; 29 of 30 and 19 of 20 mutants at each level | release-part-6cb7e86, release-top-6cb7e86 |
-| DRC, LVS | clean | clean at both levels, on the sampled windows above | release-part-6cb7e86, release-top-6cb7e86 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, the top's LEF with the keep-out and corridor free; read back and timed against the layouts in each mode at every load index, 2 ps early and late: 396 of 396 | signoff-101 (d9f2add) |
+| partition cells | 27,000 estimated | 22,262 synthesized (28,320 in 1.0.1), 26,054 in the final netlist | signoff-part-11 (a300fe5) |
+| top cells | 14,000 estimated | 12,755 synthesized (16,076 in 1.0.1) | signoff-top-11 (a300fe5) |
+| SLVT share | at most 25 % | 4.71 % partition, 9.87 % top (final netlists, fill and tap cells left out) | own check, signoff-11 (a300fe5) |
+| partition utilization | 53 % | 53.07 % on the final layout | signoff-part-11 (a300fe5) |
+| partition outline | rectangle, pins in the lower half of the east edge | 140.886 x 113.13 um (15,938 um2; core 138.078 x 112.05 um), 205 pins there | signoff-part-11 (a300fe5) |
+| top aspect and channels | 1.25; at most 12 um | 470.61 x 376.11 um (177,001 um2), 1.2513; 9.19 to 11.99 um | signoff-11 (a300fe5) |
+| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um (floorplan check 14 of 14); the top's LEF leaves both free (views check `lef-free`, `lef-cover`) | signoff-11 (a300fe5) |
+| port edges | inputs and APB west, output east, none north or south | every top pin on its edge and at least 12 um from the north and south edges (`scripts/pin_plan.py`) | signoff-11 (a300fe5) |
+| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | signoff-part-11, signoff-top-11 (a300fe5) |
+| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.61 % VDD, 0.67 % VSS; top: in the release run | signoff-part-11 (a300fe5) |
+| power | at most 45.9 mW a partition, 379.0 mW the block | 42.83 mW a partition (all eight 42.83 to 42.95 mW), 350.03 mW the block (workload run) | signoff-part-11, signoff-top-11, power-11 (a300fe5) |
+| scan | 8 chains a partition, 17 at the top; every gate open in shift | all chains pass the shift simulation; capture with `scan_en` low: 41 of 46 gates closed in the partition and 341 of 417 in the block, every register behind them holds its value | signoff-11 (a300fe5) |
+| equivalence | final netlist equal to the RTL | proved for the partition (signoff-part-11, a300fe5); for the top on the previous layout of the same RTL (signoff-top-11a) | signoff-part-11, signoff-top-11a |
+| coverage and mutants | 90 %; the sign-off bars | 100 % lines and branches at both levels; 29 of 30 and 19 of 20 mutants in the partition; the top passed its bars on signoff-top-11a | signoff-part-11, signoff-top-11a |
+| DRC, LVS | clean | partition clean on sampled windows (a300fe5); top LVS clean and DRC failed (M4.W.3) on the previous layout, not yet run on a300fe5 | signoff-part-11, signoff-top-11a |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, the top's LEF with the keep-out and corridor free; read back and timed against the layouts in each mode at every load index, 2 ps early and late: 396 of 396; 19 of 19 planted cases fail | signoff-11 (a300fe5) |
 
 ## Layout of the repository
 
@@ -146,5 +162,5 @@ floorplan, power feed and scan tables and the flat timing report to
   their budgets and edges, clocks, resets, scan, the power feed, the keep-out
   and the hand-off views. Its tables are generated from the final layouts
   (`make handoff-tables`, then `make doc-tables TABLE_RUN=NAME TABLE_LAYOUTS=COMMIT`).
-- `doc/release_notes.rst`: what releases 1.0 and 1.0.1 hold, the commit whose figures
+- `doc/release_notes.rst`: what releases 1.0, 1.0.1 and 1.1 hold, the commit whose figures
   it carries, and its open items.

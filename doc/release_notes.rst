@@ -97,9 +97,12 @@ Open items
 - The top's mutant check on the gated RTL (run ``signoff-top-11a``) passes
   its bars with two survivors in ``u_part5`` alone, numbers 96
   (``ire_psum_store.sv`` line 215) and 103 (``ire_front_sparse_encoder.sv``
-  line 50). They have not been analysed yet; like the earlier survivor at
-  ``ire_front_steps.sv`` line 31, a change in one partition alone may be
-  hidden by the other seven in lockstep, which no test has shown.
+  line 50). Survivor 103 is the mutant that release 1.0.1 listed as
+  ``ire_front_sparse_encoder.sv`` line 35, and its unit bench kills it (a run
+  of ``front_sparse_encoder_tb`` on a copy with the mutant fails with 496
+  errors). Survivor 96 holds ``words_requested`` in the partial-sum store;
+  the unit bench ``back_tb`` passes with it as well, and it has not been
+  analysed further.
 - The items of version 1.0.1 below stay open, except that the partition's
   survivors are now numbered 25 and 102, and the top's survivor at
   ``ire_front_steps.sv`` line 31 is not drawn on the gated RTL.

@@ -51,8 +51,10 @@ Open items, none of which the sign-off counts against the design:
   specification allows, so neither a proof nor a test can close it; see
   `tb/README.rst`. On the gated RTL the top's draw holds two other
   survivors in `u_part5` alone (`ire_psum_store.sv` line 215 and
-  `ire_front_sparse_encoder.sv` line 50, run `signoff-top-11a`), which are
-  not analysed yet.
+  `ire_front_sparse_encoder.sv` line 50, run `signoff-top-11a`). The
+  second is killed by its unit bench; the first, which holds the store's
+  `words_requested`, passes the unit bench `back_tb` too and is not analysed
+  yet.
 - The sign-off's DRC draws its deck on a sample of windows; the rest of each
   die was not checked by DRC. ASAP7 has no LVS deck: the LVS traces metal and
   vias to the cells' pins and extracts no device.

@@ -89,3 +89,5 @@ signoff-part-11,a300fe5,ire_part,signoff,28.1,0,7.0,0,0,15938,22262,SIGNOFF PASS
 signoff-top-11,a300fe5,ire_top,signoff-partial,28.5,0,7.3,0,,177001,12755,slack power levels size placement routing passed; block 350.03 mW, own logic 7.41 mW; whole run in the release run
 signoff-11,a300fe5,both,own-checks,25.0,0,7.6,0,,,,flat timing 328 of 328 with every port pin within budget (worst bcast_data +63.8 ps); scan 8 and 17 chains with capture; floorplan 17 and 14; SLVT 4.71 and 9.87 %; views 396 of 396 and 19 of 19 cases
 power-11,a300fe5,both,power,,,,,,,,eight partitions 42.83 to 42.95 mW; gates saved 5.93 mW (partition) and 3.28 mW (top) against budgets of 6.77 and 3.73 mW; tree 2.00 and 2.05 mW more
+release-part-e775090,e775090,ire_part,release,28.1,0,7.0,0,0,15938,26054,make signoff --release on a clean checkout beside the lock: SIGNOFF PASS 29 passed with lock and record; layouts byte-identical to a300fe5
+release-top-e775090,e775090,ire_top,release,28.5,0,7.3,0,4040,177001,,make signoff --release: SIGNOFF FAIL 29 passed; DRC M4.W.3 4040 markers at the partitions' SRAM supply-pin vias (e.g. 321.79 232.66 in u_part4); the ring step of 0.432 um did not clear them; own checks, views and tables passed

@@ -31,19 +31,18 @@ On the layouts of commit a300fe5, the partition is **signed off**: `signoff
 run` gives SIGNOFF PASS with 28 checks passed (run `signoff-part-11`). The
 top's sign-off on these layouts passed its slack, power, levels, size,
 placement and routing checks (run `signoff-top-11`, figures recorded in
-`runs/signoff.csv`); its whole run, DRC and IR drop included, is part of
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit e775090,
-which was still running when these documents landed. A whole top run on the
-previous layouts (ring of 0.648 um round the partition's core) passed 28
-checks and failed DRC rule M4.W.3, which the outline of a300fe5 addresses
-(`runs/part-gates-11.rst`); no DRC result on a300fe5's top is in yet. Release
+`runs/signoff.csv`); its whole run in `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of commit e775090, beside the lock, passed 29 checks and failed DRC rule
+M4.W.3 with 4,040 markers on the partitions' grid vias over the SRAMs' supply
+pins (`runs/release-e775090.rst`); the partition passed there with the
+release bars and the lock. Release
 1.1 is therefore not yet signed off at the top, and tag `v1.1` is not made.
 Release 1.0.1 stays buildable from tag `v1.0.1`. The releases are described
 in `doc/release_notes.rst`.
 
 Open items, none of which the sign-off counts against the design:
 
-- The top's whole sign-off on the release 1.1 layouts (above).
+- The top fails DRC rule M4.W.3 on the release 1.1 layouts (above).
 - Mutants: each level's mutant check passes its bars. The partition's two
   survivors (25 and 102) change no output, by proofs (`make
   formal-mutants`). At the top, `ire_front_steps.sv` line 31 in `u_part0`

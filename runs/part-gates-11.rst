@@ -78,7 +78,15 @@ which the top's check draws without the SRAMs' own pins::
 The partition's own DRC, with the pins drawn, passed. The ring now widens in
 x alone, by 0.432 um at a time (8 sites, 9 M4 tracks), to 1.404 um: die
 140.886 x 113.130 um (15,938 um2), with the SRAMs on the M4 tracks as in
-release 1.0.1 (commit a300fe5). The wider ring holds no cells. The goal's lower
+release 1.0.1 (commit a300fe5).
+
+The track offset was not the cause. The release run of commit e775090, on
+this outline, failed the same rule with 4,040 markers on the same vias
+(``runs/release-e775090.rst``). Each via's M4 enclosure is 0.12 x 0.096 um,
+the height of the SRAM's pin, and stands alone wherever the pin is not
+drawn. The sign-off draws the pins only for SRAMs placed in the top's own
+DEF, which holds none, so the rule is listed in ``signoff/pending`` as a
+``tool:`` row, with ``make blackbox-markers`` as its stand-in. The wider ring holds no cells. The goal's lower
 bound sits about 1 % above a 53 % outline of the gated design with the
 usual ring, which the closing note of release 1.1 reports.
 

@@ -20,11 +20,8 @@ set core_width [expr {$sites * $site_width}]
 # Core inside the die, so that the M4 straps end clear of the pins. The locked goal
 # wants a die of at least 15,900 um2, which a 53 % core with the usual ring of 0.54 um
 # misses (15,743 um2), so the ring widens in x until the die reaches it; the core and
-# its utilization stay as derived. The ring grows by 0.432 um, a whole number of sites
-# and of M4 tracks (0.048 um), so that the SRAMs keep their place on the M4 tracks: a
-# step of two sites (0.108 um) moved the grid's vias on the SRAMs' supply pins off the
-# pins' edges, which the top's DRC, where the SRAMs' pins are not drawn, read as M4
-# shapes of a forbidden width (rule M4.W.3).
+# its utilization stay as derived. The step of 0.432 um is a whole number of sites and
+# of M4 tracks (0.048 um).
 set die_min 15900.0
 set ring_step 0.432
 set margin_x 0.54

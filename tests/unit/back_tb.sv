@@ -86,6 +86,7 @@ module back_tb #(
   int finished = 0;
   int held_slots = 0;
   int bypassed = 0;
+  int emptying_loads = 0;
 
   function automatic logic [383:0] project(input logic [15:0] bitmap, input logic [127:0] values);
     int sum [16];
@@ -246,6 +247,10 @@ module back_tb #(
     end
     if (rst_n && dut.u_store.bypass) begin
       bypassed++;
+    end
+    if (rst_n && dut.u_store.stage_loaded && dut.u_store.stored_words == '0 && dut.u_store.writeback_full
+        && dut.u_store.writeback_word == '0) begin
+      emptying_loads++;
     end
   end
 
@@ -419,6 +424,21 @@ module back_tb #(
       source_pace = source_pace_list[k];
       run_pixels(300);
       $display("one pixel offered every %0d cycles: %0d front stall cycles over 300 pixels", source_pace, stalled_cycles);
+    end
+
+    // Each pixel finishes while the one before it is read from the otherwise empty store. In the cycle
+    // after the last read only words_requested, at 6, keeps the assertion bypass_from_state from expecting a bypass.
+    exact_nonzeros = 1;
+    source_pace = 12;
+    latency_min = 10;
+    latency_max = 10;
+    emptying_loads = 0;
+    run_pixels(20);
+    $display("one nonzero every %0d cycles, drains %0d cycles after the credit: %0d loads emptied the store with a pixel waiting",
+             source_pace, latency_min, emptying_loads);
+    if (emptying_loads == 0) begin
+      $error("no staging load emptied the store while a finished pixel waited");
+      errors++;
     end
     finish_layer();
 

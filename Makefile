@@ -124,14 +124,18 @@ lockstep:
 	  echo "PASS the delayed psum_valid of partition 7 fails the check"; else echo "FAIL the delayed psum_valid went unseen"; fail=1; fi; \
 	exit $$fail
 
-# Two survivors of the partition's mutant check change no output. Each proof runs the module beside a
-# copy with the mutant, and must pass; the fault task uses a copy with a mutant that does change the
-# output, and must fail. The prefetch's own assertion uses an implication that the proof's reader
-# lacks, so its copies leave it out and the proof assumes it instead. The proof of the prefetch's
-# values keeps the survivor in its fault task and takes the right-edge mask out of the depthwise array.
+# Two survivors of the partition's mutant check and one of the top's change no output. Each proof runs
+# the module beside a copy with the mutant, and must pass; the fault task uses a copy with a mutant that
+# does change the output, and must fail. The prefetch's own assertion uses an implication that the
+# proof's reader lacks, so its copies leave it out and the proof assumes it instead. The proof of the
+# prefetch's values keeps the survivor in its fault task and takes the right-edge mask out of the
+# depthwise array. The store's copies leave out their assertions, because the mutant breaks
+# bypass_from_state. The proof states that one for the unchanged copy, takes finish and reserve from
+# the projection and lets drain run free.
 FORMAL_WINDOW_EDIT = s/module ire_front_window \(/module ire_front_window_mutant (/; \
   s/end else if \(advance\) begin\n(\s+)for \(int position = 0; position < 9; position\+\+\) begin\n(\s+)pointer\[position\] <=/end else begin\n$$1for (int position = 0; position < 9; position++) begin\n$$2if ((position == POSITION) ? !advance : advance) pointer[position] <=/
 FORMAL_PREFETCH_EDIT = s/module ire_front_prefetch (/module ire_front_prefetch_mutant (/; /assert property/d
+FORMAL_STORE_EDIT = /: assert property (/,/^  );/d; s/module ire_psum_store /module ire_psum_store_mutant /
 formal-mutants:
 	@mkdir -p build/formal/proof build/formal/fault
 	@rm -f build/formal/*.status
@@ -141,16 +145,19 @@ formal-mutants:
 	sed '$(FORMAL_PREFETCH_EDIT); s/issue    = active && issued < total/issue    = 1'"'"'b1 \&\& issued < total/' rtl/part/ire_front_prefetch.sv > build/formal/proof/ire_front_prefetch_mutant.sv
 	sed '$(FORMAL_PREFETCH_EDIT); s/issue    = active && issued < total/issue    = 1'"'"'b1 \&\& issued <= total/' rtl/part/ire_front_prefetch.sv > build/formal/fault/ire_front_prefetch_mutant.sv
 	sed 's/(position % 3 == 2 \&\& edge_right)/(position % 3 == 2 \&\& 1'"'"'b0)/' rtl/part/ire_front_depthwise.sv > build/formal/fault/ire_front_depthwise.sv
+	sed '/: assert property (/,/^  );/d' rtl/part/ire_psum_store.sv > build/formal/ire_psum_store.sv
+	sed '$(FORMAL_STORE_EDIT); s/words_requested <= words_requested + 1'"'"'b1;/words_requested <= words_requested + 1'"'"'b0;/' rtl/part/ire_psum_store.sv > build/formal/proof/ire_psum_store_mutant.sv
+	sed '$(FORMAL_STORE_EDIT); s/(words_requested_next == '"'"'0)/(words_requested_next == 3'"'"'d1)/' rtl/part/ire_psum_store.sv > build/formal/fault/ire_psum_store_mutant.sv
 	@for edited in build/formal/proof/*.sv build/formal/fault/*.sv; do \
-	  if [ $$(grep -c "position == [35]) ? !advance\|1'b1 && issued\|position % 3 == 2 && 1'b0" $$edited) -ne 1 ]; then echo "FAIL the mutant edit missed $$edited"; exit 1; fi; \
+	  if [ $$(grep -c "position == [35]) ? !advance\|1'b1 && issued\|position % 3 == 2 && 1'b0\|words_requested + 1'b0\|words_requested_next == 3'd1" $$edited) -ne 1 ]; then echo "FAIL the mutant edit missed $$edited"; exit 1; fi; \
 	done
-	@for proof in prefetch_active prefetch_values window_pointer; do \
+	@for proof in prefetch_active prefetch_values psum_store_words window_pointer; do \
 	  for task in proof fault; do \
 	    ( sby -f -d build/formal/$$proof-$$task tests/formal/$$proof.sby $$task > build/formal/$$proof-$$task.log 2>&1; \
 	      echo $$? > build/formal/$$proof-$$task.status ) & \
 	  done; \
 	done; wait; \
-	fail=0; for proof in prefetch_active prefetch_values window_pointer; do \
+	fail=0; for proof in prefetch_active prefetch_values psum_store_words window_pointer; do \
 	  for task in proof fault; do \
 	    if [ "$$(cat build/formal/$$proof-$$task.status 2>/dev/null)" = 0 ]; then \
 	      echo "PASS $$proof $$task, whose proof ends in $$(grep -o 'DONE ([A-Z]*' build/formal/$$proof-$$task.log | tail -1 | cut -d'(' -f2)"; \

@@ -7,8 +7,12 @@ Version 1.1
 Version 1.1 recovers power by clock gating. Each partition has 46 clock gates
 and the top's own logic 49, each the kit's integrated clock gate behind the
 wrapper ``ire_clock_gate``. The gated registers lose their hold multiplexers.
-The figures below come from the layouts of commit a300fe5 (runs
-``signoff-part-11``, ``signoff-top-11`` and ``signoff-11``).
+The figures below come from the layouts of commit a300fe5, which ``make
+signoff SIGNOFF_FLAGS=--release`` rebuilt byte for byte from a clean checkout
+of commit e775090 beside the lock (runs ``release-part-e775090`` and
+``release-top-e775090``, ``runs/release-e775090.rst``), and from the own
+checks on them (run ``signoff-11``). The partition is signed off. The top is
+not: its DRC rule M4.W.3 is open as a ``tool:`` row (below).
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +20,9 @@ The figures below come from the layouts of commit a300fe5 (runs
    * - check
      - ire_part
      - ire_top
-   * - ``signoff run``
-     - SIGNOFF PASS, 28 passed
-     - slack, power, levels, size, placement and routing passed; the whole run is in the release run (below)
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF FAIL, 29 passed, DRC rule M4.W.3 failed (4,040 markers, all on the partitions' grid vias over SRAM pins); without ``--release`` and with the ``tool:`` row, SIGNOFF OPEN, 29 passed, that row alone open (run ``signoff-top-12``)
    * - power on the workload (goal)
      - 42.83 mW (45.9 mW); 51.04 mW in 1.0.1
      - 350.03 mW (379.0 mW); 421.13 mW in 1.0.1; own logic 7.41 mW (11.5 mW)
@@ -27,7 +31,7 @@ The figures below come from the layouts of commit a300fe5 (runs
      - +28.5 ps, +7.3 ps
    * - static drop VDD, VSS
      - 0.61 %, 0.67 %
-     - in the release run
+     - 1.21 %, 1.36 %
    * - die
      - 140.886 x 113.13 um (15,938 um2), 53.07 %
      - 470.61 x 376.11 um (177,001 um2), aspect 1.2513
@@ -68,11 +72,8 @@ What changed
 - The partition's outline was derived again from the gated design's content at
   53 % (core 138.078 x 112.05 um). The locked die goal starts at 15,900 um2,
   which a 53 % outline with the usual ring misses, so the ring widens in x to
-  1.404 um. A first try, with the ring widened by two sites, moved the SRAMs
-  off the M4 tracks and failed the top's DRC rule M4.W.3 (run
-  ``signoff-top-11a``); the step is now 0.432 um (``runs/part-gates-11.rst``).
-  The top's outline, slots, channels, pins, keep-out, corridor, abstract and
-  feed points follow by the existing scripts.
+  1.404 um. The top's outline, slots, channels, pins, keep-out, corridor,
+  abstract and feed points follow by the existing scripts.
 - The tree hook hangs the SRAMs' clocks only on leaf nets of the free clock.
   On the first gated layout three SRAMs had hung below clock gates, and the
   workload failed on the final netlist.
@@ -86,23 +87,36 @@ What changed
 Open items
 ~~~~~~~~~~
 
-- The top's whole sign-off on the layouts of a300fe5, with its DRC and IR
-  drop, and ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
-  commit e775090 had not finished when these notes were written, so release
-  1.1 is not yet signed off at the top and is not tagged.
+- The top's DRC rule M4.W.3 fails on 4,040 markers, every one on a
+  partition's M4 to M5 grid via over an SRAM's M4 supply pin. The SRAMs have
+  no layout, and the sign-off draws their LEF pins only where the design's
+  own DEF places them, which at the top is nowhere, so each via's 0.12 x
+  0.096 um enclosure stands alone there. The partition's own run, with the
+  pins drawn, passes the rule. The row is listed in ``signoff/pending`` as a
+  ``tool:`` row and ``make blackbox-markers`` stands in for it (all 4,040
+  markers on such vias). A release run fails any open row, so the top is not
+  signed off with ``--release``. Tag ``v1.1`` marks this release with the
+  item open.
+- Earlier readings of this rule were wrong. Run ``signoff-top-11a`` blamed a
+  ring that moved the SRAMs off the M4 tracks, but the ring of 0.432 um steps
+  failed the same way. Releases 1.0 and 1.0.1 passed the rule only because
+  none of the windows that their top runs drew held such a via; the same
+  vias are in those layouts, and the ``tool:`` row of 1.0 was removed at
+  commit 63893fb on a wrong reading of that pass.
 - The locked goal on the partition's die area starts about 1 % above a 53 %
   outline of the gated design; the wider ring is area that holds no cells.
 - The budget took each gated flip-flop at its whole 1.0.1 power; the gates
   themselves saved 88 % of it at each level, and the tree made up the rest.
-- The top's mutant check on the gated RTL (run ``signoff-top-11a``) passes
-  its bars with two survivors in ``u_part5`` alone, numbers 96
-  (``ire_psum_store.sv`` line 215) and 103 (``ire_front_sparse_encoder.sv``
-  line 50). Survivor 103 is the mutant that release 1.0.1 listed as
-  ``ire_front_sparse_encoder.sv`` line 35, and its unit bench kills it (a run
-  of ``front_sparse_encoder_tb`` on a copy with the mutant fails with 496
-  errors). Survivor 96 holds ``words_requested`` in the partial-sum store;
-  the unit bench ``back_tb`` passes with it as well, and it has not been
-  analysed further.
+- The top's mutant check on the gated RTL (run ``signoff-top-12``) passes
+  its bars with three survivors, each in one partition. Survivors 103 and 108
+  are one mutant of ``ire_front_sparse_encoder.sv`` line 50 (the mutant that
+  release 1.0.1 listed at line 35) in two instances, and the encoder's unit
+  bench kills it (496 errors on a copy with it). Survivor 96
+  (``ire_psum_store.sv`` line 215) holds ``words_requested`` at 0. A proof in
+  ``make formal-mutants`` shows that it changes no port of the store, and it
+  breaks the store's bypass assertion, which a directed case of ``back_tb``
+  now reaches on every run. The sign-off's check draws on the top's bench
+  alone and still lists all three.
 - The items of version 1.0.1 below stay open, except that the partition's
   survivors are now numbered 25 and 102, and the top's survivor at
   ``ire_front_steps.sv`` line 31 is not drawn on the gated RTL.

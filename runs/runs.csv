@@ -91,3 +91,5 @@ signoff-11,a300fe5,both,own-checks,25.0,0,7.6,0,,,,flat timing 328 of 328 with e
 power-11,a300fe5,both,power,,,,,,,,eight partitions 42.83 to 42.95 mW; gates saved 5.93 mW (partition) and 3.28 mW (top) against budgets of 6.77 and 3.73 mW; tree 2.00 and 2.05 mW more
 release-part-e775090,e775090,ire_part,release,28.1,0,7.0,0,0,15938,26054,make signoff --release on a clean checkout beside the lock: SIGNOFF PASS 29 passed with lock and record; layouts byte-identical to a300fe5
 release-top-e775090,e775090,ire_top,release,28.5,0,7.3,0,4040,177001,,make signoff --release: SIGNOFF FAIL 29 passed; DRC M4.W.3 4040 markers at the partitions' SRAM supply-pin vias (e.g. 321.79 232.66 in u_part4); the ring step of 0.432 um did not clear them; own checks, views and tables passed
+signoff-top-12,a300fe5,ire_top,signoff,28.5,0,7.3,0,4040,177001,12755,SIGNOFF OPEN 29 passed; drc open on the tool: row M4.W.3 (4040 markers; make blackbox-markers finds all on grid vias over SRAM pins); ir VDD 1.21 % VSS 1.36 %; 350.03 mW; runs/signoff-top-12.txt
+tag-v1.0.1-build,78463fe,both,build,,,,,,,,make all from a clean clone of tag v1.0.1 ran through (exit 0) in 29 min on this machine; no sign-off run on it

@@ -27,33 +27,40 @@ the locked workload the partition draws 42.83 mW (goal at most 45.9 mW, 51.04
 mW in 1.0.1) and the block 350.03 mW (goal at most 379.0 mW, 421.13 mW); the
 top's own logic fell from 12.81 to 7.41 mW (`runs/power-11.rst`).
 
-On the layouts of commit a300fe5, the partition is **signed off**: `signoff
-run` gives SIGNOFF PASS with 28 checks passed (run `signoff-part-11`). The
-top's sign-off on these layouts passed its slack, power, levels, size,
-placement and routing checks (run `signoff-top-11`, figures recorded in
-`runs/signoff.csv`); its whole run in `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of commit e775090, beside the lock, passed 29 checks and failed DRC rule
-M4.W.3 with 4,040 markers on the partitions' grid vias over the SRAMs' supply
-pins (`runs/release-e775090.rst`); the partition passed there with the
-release bars and the lock. Release
-1.1 is therefore not yet signed off at the top, and tag `v1.1` is not made.
-Release 1.0.1 stays buildable from tag `v1.0.1`. The releases are described
-in `doc/release_notes.rst`.
+On the layouts of commit a300fe5, the partition is **signed off**: `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit e775090, beside
+the lock, gave SIGNOFF PASS with 29 checks passed (`runs/release-e775090.rst`).
+The top is **not signed off**. Its whole run there passed 29 checks and failed
+DRC rule M4.W.3 with 4,040 markers, every one on a partition's grid via over an
+SRAM's M4 supply pin. The sign-off draws the SRAMs as their LEF pins only where
+the design's own DEF places them, so inside a hardened partition each via's
+enclosure stands alone at the top. The rule is listed in `signoff/pending` as a
+`tool:` row, and `make blackbox-markers` stands in for it: it finds all 4,040
+markers on such vias. A release run fails an open row, so the top cannot give
+SIGNOFF PASS with `--release` while the command reads the partitions so; the
+run without it, `signoff-top-12`, gives SIGNOFF OPEN with 29 checks passed
+and only that row open. Release 1.1 is
+tagged `v1.1` with this item open. Releases 1.0 and 1.0.1 stay buildable from
+tags `v1.0` and `v1.0.1` (`make all` from a clean clone of `v1.0.1` ran through
+in 29 minutes), and their top runs passed this rule only because none of the
+windows that the DRC drew held such a via. The releases are described in
+`doc/release_notes.rst`.
 
-Open items, none of which the sign-off counts against the design:
+Open items:
 
-- The top fails DRC rule M4.W.3 on the release 1.1 layouts (above).
+- The top's DRC rule M4.W.3 stays open as a `tool:` row, with its stand-in
+  (above).
 - Mutants: each level's mutant check passes its bars. The partition's two
   survivors (25 and 102) change no output, by proofs (`make
   formal-mutants`). At the top, `ire_front_steps.sv` line 31 in `u_part0`
   alone moves input beats at `s_axis_in_tready` within what the Interface
   specification allows, so neither a proof nor a test can close it; see
-  `tb/README.rst`. On the gated RTL the top's draw holds two other
-  survivors in `u_part5` alone (`ire_psum_store.sv` line 215 and
-  `ire_front_sparse_encoder.sv` line 50, run `signoff-top-11a`). The
-  second is killed by its unit bench; the first, which holds the store's
-  `words_requested`, passes the unit bench `back_tb` too and is not analysed
-  yet.
+  `tb/README.rst`. On the gated RTL the top's draw holds other survivors
+  in single partitions (run `signoff-top-12`). Survivors 103 and 108 are one
+  mutant of `ire_front_sparse_encoder.sv` line 50, which the encoder's unit
+  bench kills. Survivor 96 (`ire_psum_store.sv` line 215) changes no port of
+  the store, by a proof in `make formal-mutants`, and breaks the store's
+  bypass assertion, which a directed case of `back_tb` reaches on every run.
 - The sign-off's DRC draws its deck on a sample of windows; the rest of each
   die was not checked by DRC. ASAP7 has no LVS deck: the LVS traces metal and
   vias to the cells' pins and extracts no device.
@@ -73,14 +80,14 @@ Open items, none of which the sign-off counts against the design:
 
 | target | specification | measured | run (commit of the layouts) |
 |---|---|---|---|
-| core clock at SS, partition | 941 ps | setup +28.1 ps, hold +7.0 ps (FF), both modes, 5 % OCV | signoff-part-11 (a300fe5) |
-| core clock at SS, top | 941 ps | setup +28.5 ps, hold +7.3 ps (FF), both modes, 5 % OCV | signoff-top-11 (a300fe5) |
+| core clock at SS, partition | 941 ps | setup +28.1 ps, hold +7.0 ps (FF), both modes, 5 % OCV | release-part-e775090 (a300fe5) |
+| core clock at SS, top | 941 ps | setup +28.5 ps, hold +7.3 ps (FF), both modes, 5 % OCV | release-top-e775090 (a300fe5) |
 | flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +63.8 ps | signoff-11 (a300fe5) |
 | broadcast latency | at most 4 cycles, equal for all eight | 4 registers from the port, 3 cycles from the port register, equal for all eight | flat-first |
 | rate | at most 256/N + 4 = 36 cycles a pixel | 34.26 (zeros from data), 33.37 (independent zeros) | bench `test=workload`, `test=independent`, signoff-top-53 |
 | expansion lanes | 6 to 10 | 8 | bench `test=workload` |
 | zeros in the workload | 45 % to 55 % | 50 % expanded, 50 % projection input | bench `test=workload` |
-| partition cells | 27,000 estimated | 22,262 synthesized (28,320 in 1.0.1), 26,054 in the final netlist | signoff-part-11 (a300fe5) |
+| partition cells | 27,000 estimated | 22,262 synthesized (28,320 in 1.0.1), 26,054 in the final netlist | release-part-e775090 (a300fe5) |
 | top cells | 14,000 estimated | 12,755 synthesized (16,076 in 1.0.1) | signoff-top-11 (a300fe5) |
 | SLVT share | at most 25 % | 4.71 % partition, 9.87 % top (final netlists, fill and tap cells left out) | own check, signoff-11 (a300fe5) |
 | partition utilization | 53 % | 53.07 % on the final layout | signoff-part-11 (a300fe5) |
@@ -89,12 +96,12 @@ Open items, none of which the sign-off counts against the design:
 | keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um (floorplan check 14 of 14); the top's LEF leaves both free (views check `lef-free`, `lef-cover`) | signoff-11 (a300fe5) |
 | port edges | inputs and APB west, output east, none north or south | every top pin on its edge and at least 12 um from the north and south edges (`scripts/pin_plan.py`) | signoff-11 (a300fe5) |
 | routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | signoff-part-11, signoff-top-11 (a300fe5) |
-| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.61 % VDD, 0.67 % VSS; top: in the release run | signoff-part-11 (a300fe5) |
-| power | at most 45.9 mW a partition, 379.0 mW the block | 42.83 mW a partition (all eight 42.83 to 42.95 mW), 350.03 mW the block (workload run) | signoff-part-11, signoff-top-11, power-11 (a300fe5) |
+| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.61 % VDD, 0.67 % VSS; top 1.21 % VDD, 1.36 % VSS | release-part-e775090, release-top-e775090 (a300fe5) |
+| power | at most 45.9 mW a partition, 379.0 mW the block | 42.83 mW a partition (all eight 42.83 to 42.95 mW), 350.03 mW the block (workload run) | release-part-e775090, release-top-e775090, power-11 (a300fe5) |
 | scan | 8 chains a partition, 17 at the top; every gate open in shift | all chains pass the shift simulation; capture with `scan_en` low: 41 of 46 gates closed in the partition and 341 of 417 in the block, every register behind them holds its value | signoff-11 (a300fe5) |
-| equivalence | final netlist equal to the RTL | proved for the partition (signoff-part-11, a300fe5); for the top on the previous layout of the same RTL (signoff-top-11a) | signoff-part-11, signoff-top-11a |
-| coverage and mutants | 90 %; the sign-off bars | 100 % lines and branches at both levels; 29 of 30 and 19 of 20 mutants in the partition; the top passed its bars on signoff-top-11a | signoff-part-11, signoff-top-11a |
-| DRC, LVS | clean | partition clean on sampled windows (a300fe5); top LVS clean and DRC failed (M4.W.3) on the previous layout, not yet run on a300fe5 | signoff-part-11, signoff-top-11a |
+| equivalence | final netlist equal to the RTL | proved at both levels (the top: 168 of 168 outputs, 4,540 of 4,540 registers, 1,168 of 1,168 macro inputs) | release-part-e775090, release-top-e775090 (a300fe5) |
+| coverage and mutants | 90 %; the sign-off bars | partition 100 % lines and branches, mutants 29 of 30 and 19 of 20; top 99.81 % lines and 99.75 % branches, mutants 30 of 30 and 17 of 20 | release-part-e775090, release-top-e775090 (a300fe5) |
+| DRC, LVS | clean | partition clean on its sampled windows; top LVS clean, DRC rule M4.W.3 open as a `tool:` row (4,040 markers, all on grid vias over SRAM pins by `make blackbox-markers`), the other rules that the command judges pass on its sampled windows | release-part-e775090, release-top-e775090 (a300fe5) |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, the top's LEF with the keep-out and corridor free; read back and timed against the layouts in each mode at every load index, 2 ps early and late: 396 of 396; 19 of 19 planted cases fail | signoff-11 (a300fe5) |
 
 ## Layout of the repository

@@ -331,6 +331,15 @@ same notes give. The same check reads the top's LEF against the database:
 every free region is empty in both, and every other shape of the layout lies
 under a pin or obstruction of its layer.
 
+The SRAM macros have no layout in the kit, so both GDS files hold them as
+empty cells, and the SoC's merge must place the macros' own layouts there.
+Each partition's grid lands on every SRAM's M4 supply pins with M4 to M5 vias
+whose M4 enclosure is 0.12 x 0.096 um, the pins' height. Without the pins
+drawn, a DRC of the top reads each enclosure as M4.W.3 (an M4 width that is
+an even multiple of the minimum). The project's sign-off draws no pins for
+SRAMs inside a partition, and lists the rule as open at the top
+(release notes, version 1.1).
+
 Every figure that rests on the SRAM macros, which have typical-only timing
 views and a stated power, is an estimate. That includes timing on paths
 through the macros, the block's power and its static drop.

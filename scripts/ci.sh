@@ -1,24 +1,22 @@
 #!/usr/bin/env bash
-# every check that CI runs, in order; a step that cannot run counts as failed
+# every check that CI runs; a step that cannot run counts as failed
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+results=build/ci/results.txt
+: > $results
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a $results
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -15 "build/ci/$name.log" | sed 's/^/    /'
+    { echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+      tail -15 "build/ci/$name.log" | sed 's/^/    /'; } > "build/ci/$name.fail"
+    echo "FAIL $name ($((SECONDS - start)) s)" >> $results
+    cat "build/ci/$name.fail"
   fi
 }
 
@@ -26,15 +24,22 @@ step lint make lint
 step model make model-test
 step unit make unit
 step fourstate make fourstate
+
+# two lanes side by side: the sign-off command's RTL checks on 10 cores, and the
+# simulations, proofs and layout steps, which use 4 threads or fewer each
+(
+  step signoff_part_bench signoff run signoff/ire_part.toml -j 10 --only lock,design,bench --out build/signoff/ci_part_bench
+  step signoff_part_mutants signoff run signoff/ire_part.toml -j 10 --only mutants --out build/signoff/ci_part_mutants
+  step signoff_top_bench signoff run signoff/ire_top.toml -j 10 --only lock,design,bench --out build/signoff/ci_top_bench
+  step signoff_top_mutants signoff run signoff/ire_top.toml -j 10 --only mutants --out build/signoff/ci_top_mutants
+  # coverage joins CI from RTL freeze on
+  step signoff_part_coverage signoff run signoff/ire_part.toml -j 10 --only coverage --out build/signoff/ci_part_coverage
+  step signoff_top_coverage signoff run signoff/ire_top.toml -j 10 --only coverage --out build/signoff/ci_top_coverage
+) &
+signoff_lane=$!
+
 step lockstep make lockstep
-step signoff_part_bench signoff run signoff/ire_part.toml --only lock,design,bench --out build/signoff/ci_part_bench
-step signoff_part_mutants signoff run signoff/ire_part.toml --only mutants --out build/signoff/ci_part_mutants
-step signoff_top_bench signoff run signoff/ire_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
-step signoff_top_mutants signoff run signoff/ire_top.toml --only mutants --out build/signoff/ci_top_mutants
 step formal_mutants make formal-mutants
-# coverage joins CI from RTL freeze on
-step signoff_part_coverage signoff run signoff/ire_part.toml --only coverage --out build/signoff/ci_part_coverage
-step signoff_top_coverage signoff run signoff/ire_top.toml --only coverage --out build/signoff/ci_top_coverage
 step part_place make part-place
 step part_hygiene make part-hygiene
 step part_hygiene_case bash -c '! make part-hygiene CHECK_SDC=$PWD/tests/cases/hygiene_no_input_delay.sdc'
@@ -46,8 +51,8 @@ step part_views make part-views
 step top_place make top-place
 step top_equiv make equiv-top
 step blackbox_markers_cases make blackbox-markers-cases
-step part_early signoff run signoff/ire_part.toml --early build/part_flow/results/asap7/ire_part/base/3_place.def --out build/signoff/ci_part_early
-step top_early signoff run signoff/ire_top.toml --early build/top_flow/results/asap7/ire_top/base/3_place.def --out build/signoff/ci_top_early
+step part_early signoff run signoff/ire_part.toml -j 4 --early build/part_flow/results/asap7/ire_part/base/3_place.def --out build/signoff/ci_part_early
+step top_early signoff run signoff/ire_top.toml -j 4 --early build/top_flow/results/asap7/ire_top/base/3_place.def --out build/signoff/ci_top_early
 step floorplan_check make floorplan-check
 step floorplan_cases make floorplan-cases
 step handoff_tables_cases make handoff-tables-cases
@@ -55,8 +60,16 @@ step vt_share make vt-share
 step vt_share_case bash -c '! python3 scripts/vt_share.py tests/cases/vt_share_over_limit.v'
 step vt_share_fill_case bash -c '! python3 scripts/vt_share.py tests/cases/vt_share_diluted.def'
 
+wait $signoff_lane
+
+passed=$(grep -c '^PASS ' $results)
+failed=$(grep -c '^FAIL ' $results)
 if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+  echo "failed: $(sed -n 's/^FAIL \([^ ]*\) .*/\1/p' $results | tr '\n' ' ')"
+fi
+expected=$(grep -c '^ *step [a-z]' "$0")
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "only $((passed + failed)) of $expected steps reported"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

@@ -48,7 +48,9 @@ SS and FF (worst ``bcast_data`` +63.8 ps). The hand-off views pass their
 check, 396 of 396 items, and the check fails each of its 19 planted cases.
 The eight partitions draw 42.83 to 42.95 mW each (``make power-eight``).
 CI (``.ci/run``) on a clean clone of commit 945dd21 with an empty HOME passed
-31 of 31 steps in 48 minutes (run ``ci-945dd21``).
+31 of 31 steps in 48 minutes (run ``ci-945dd21``). Run in two lanes from
+commit 81b7953, it passed the same 31 steps in 30 minutes (run
+``ci-81b7953``).
 
 What changed
 ~~~~~~~~~~~~

@@ -94,3 +94,4 @@ release-top-e775090,e775090,ire_top,release,28.5,0,7.3,0,4040,177001,,make signo
 signoff-top-12,a300fe5,ire_top,signoff,28.5,0,7.3,0,4040,177001,12755,SIGNOFF OPEN 29 passed; drc open on the tool: row M4.W.3 (4040 markers; make blackbox-markers finds all on grid vias over SRAM pins); ir VDD 1.21 % VSS 1.36 %; 350.03 mW; runs/signoff-top-12.txt
 tag-v1.0.1-build,78463fe,both,build,,,,,,,,make all from a clean clone of tag v1.0.1 ran through (exit 0) in 29 min on this machine; no sign-off run on it
 ci-945dd21,945dd21,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 31 passed 0 failed in 2890 s (formal-mutants 312 s with the store's proof; blackbox_markers_cases passed)
+ci-81b7953,81b7953,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME in two lanes: 31 passed 0 failed in 1778 s (48 min serially at 945dd21)

@@ -24,12 +24,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at 53 % utilization of the design's cells, taps and macros; the lower bound leaves
-# room for an outline derived again after clock gating removes the hold multiplexers
+# outline at 53 % utilization of the gated design's cells, taps and macros: a core of about
+# 15,470 um2 in a 0.54 um ring is 15,743 um2; the bounds hold 52.5 % to 53.5 % with that ring
 [[goal]]
 figure = "die_area_um2"
-min = 15900
-max = 17050
+min = 15450
+max = 16100
 
 # power recovery: at least 10 % below release 1.0.1 (51.04 mW) on the locked workload
 [[goal]]

@@ -14,7 +14,7 @@ TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 include flow/handoff/handoff.mk
 
 .PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-top scan-shift-cases own-checks \
-        floorplan-check floorplan-cases views views-check views-cases power-duty power-eight early signoff-bench lockstep formal-mutants signoff blackbox-markers blackbox-markers-cases clean
+        floorplan-check floorplan-cases views views-check views-cases power-duty power-eight early signoff-bench lockstep formal-mutants signoff blackbox-markers blackbox-markers-cases macro-pin-vias macro-pin-vias-part macro-pin-vias-case clean
 
 all: part-place part-final part-views top-place top-final
 
@@ -195,6 +195,17 @@ blackbox-markers:
 	python3 scripts/check_blackbox_markers.py --violations build/signoff/ire_top/drc/violations.txt --rule M4.W.3 \
 	  --top-def $(TOP_RESULTS)/7_eco.def --part-def $(PART_RESULTS)/6_final.def --part-lef $(PART_RESULTS)/ire_part.lef $(SRAM_LEFS)
 
+# grid vias on macro supply pins: each enclosure on the pin's layer legal on its own (both levels)
+macro-pin-vias: macro-pin-vias-part
+	ODB=$(TOP_RESULTS)/7_eco.odb $(OPENROAD_EXE) -exit scripts/macro_pin_vias.tcl
+
+macro-pin-vias-part:
+	ODB=$(PART_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit scripts/macro_pin_vias.tcl
+
+# the check must fail with one via on an SRAM pin drawn as high as the pin
+macro-pin-vias-case:
+	! ODB=$(PART_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit tests/macro_pin_vias_case.tcl
+
 blackbox-markers-cases:
 	bash tests/check_blackbox_markers_cases.sh
 
@@ -206,6 +217,7 @@ own-checks: fourstate
 	bash scripts/check_floorplan.sh top --odb $(TOP_RESULTS)/7_eco.odb --config flow/ire_top/config.mk --part-lef $(PART_RESULTS)/ire_part.lef --stage final
 	python3 scripts/vt_share.py $(PART_RESULTS)/6_final.def
 	python3 scripts/vt_share.py $(TOP_RESULTS)/7_eco.def
+	$(MAKE) macro-pin-vias
 	# flat timing of both levels, with every partition port against its budget
 	$(MAKE) flat-report
 

@@ -31,6 +31,9 @@ export DEPTHWISE_TAPS ?= *.u_taps.*
 export BIASES ?= *.u_biases.*
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# grid vias on the SRAMs' pins drawn again with an M4 enclosure that is legal without the pin
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
+export MACRO_PIN_VIAS_TCL = $(ROOT)/scripts/macro_pin_vias_procs.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 

@@ -17,18 +17,10 @@ set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 
-# Core inside the die, so that the M4 straps end clear of the pins. The locked goal
-# wants a die of at least 15,900 um2, which a 53 % core with the usual ring of 0.54 um
-# misses (15,743 um2), so the ring widens in x until the die reaches it; the core and
-# its utilization stay as derived. The step of 0.432 um is a whole number of sites and
-# of M4 tracks (0.048 um).
-set die_min 15900.0
-set ring_step 0.432
+# Core inside the die, so that the M4 straps end clear of the pins: the usual ring of
+# 0.54 um on every side, which with the 53 % core gives a die of about 15,740 um2.
 set margin_x 0.54
 set margin_y 0.54
-while {($core_width + 2 * $margin_x) * ($core_height + 2 * $margin_y) < $die_min} {
-  set margin_x [expr {$margin_x + $ring_step}]
-}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

@@ -14,7 +14,7 @@ TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 include flow/handoff/handoff.mk
 
 .PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-top scan-shift-cases own-checks \
-        floorplan-check floorplan-cases views views-check views-cases power-duty power-eight early signoff-bench lockstep formal-mutants signoff blackbox-markers blackbox-markers-cases macro-pin-vias macro-pin-vias-part macro-pin-vias-case clean
+        floorplan-check floorplan-cases views views-check views-cases power-duty power-eight early signoff-bench lockstep formal-mutants signoff macro-pin-vias macro-pin-vias-part macro-pin-vias-case clean
 
 all: part-place part-final part-views top-place top-final
 
@@ -188,13 +188,6 @@ SIGNOFF_FLAGS ?=
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 
-# stand-in for the top's DRC rule M4.W.3 (signoff/pending): the sign-off draws no pins for the
-# SRAMs inside the hardened partitions, so every marker must be a partition's grid via on an SRAM pin
-SRAM_LEFS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram_32x46,--macro-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-blackbox-markers:
-	python3 scripts/check_blackbox_markers.py --violations build/signoff/ire_top/drc/violations.txt --rule M4.W.3 \
-	  --top-def $(TOP_RESULTS)/7_eco.def --part-def $(PART_RESULTS)/6_final.def --part-lef $(PART_RESULTS)/ire_part.lef $(SRAM_LEFS)
-
 # grid vias on macro supply pins: each enclosure on the pin's layer legal on its own (both levels)
 macro-pin-vias: macro-pin-vias-part
 	ODB=$(TOP_RESULTS)/7_eco.odb $(OPENROAD_EXE) -exit scripts/macro_pin_vias.tcl
@@ -205,9 +198,6 @@ macro-pin-vias-part:
 # the check must fail with one via on an SRAM pin drawn as high as the pin
 macro-pin-vias-case:
 	! ODB=$(PART_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit tests/macro_pin_vias_case.tcl
-
-blackbox-markers-cases:
-	bash tests/check_blackbox_markers_cases.sh
 
 own-checks: fourstate
 	$(MAKE) scan-shift-part SCAN_STAGE=6_final

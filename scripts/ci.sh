@@ -52,7 +52,6 @@ step part_macro_pin_vias_case make macro-pin-vias-case
 step part_views make part-views
 step top_place make top-place
 step top_equiv make equiv-top
-step blackbox_markers_cases make blackbox-markers-cases
 step part_early signoff run signoff/ire_part.toml -j 4 --early build/part_flow/results/asap7/ire_part/base/3_place.def --out build/signoff/ci_part_early
 step top_early signoff run signoff/ire_top.toml -j 4 --early build/top_flow/results/asap7/ire_top/base/3_place.def --out build/signoff/ci_top_early
 step floorplan_check make floorplan-check

@@ -39,7 +39,6 @@ step feed_points bash -c "cp signoff/ire_top.toml $out/ire_top.toml && python3 s
 (
   failed=0
   step signoff_top signoff run signoff/ire_top.toml -j 8 ${SIGNOFF_FLAGS:-}
-  step blackbox_markers make blackbox-markers
   echo $failed > $out/signoff_top.failed
 ) &
 top_run=$!

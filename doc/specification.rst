@@ -857,7 +857,7 @@ about 5 % in each direction. The coordinates in the rest of this section are
 the planned ones; the floorplan scripts derive the real ones from the
 partition's abstract.
 
-.. list-table:: Sizes set from the final layout (release 1.1, layouts of commit a300fe5, run signoff-part-11)
+.. list-table:: Sizes set from the final layout (release 1.1.1, layouts of commit b72d452, run signoff-part-111)
    :header-rows: 1
 
    * - quantity
@@ -870,11 +870,11 @@ partition's abstract.
      - 8,199.3 / 0.53, at the aspect of 145.26 x 117.99
      - 138.078 x 112.050 um (2,557 sites by 415 rows), 53.0 %
    * - partition die
-     - core plus a ring of 0.54 um, widened in x by 0.432 um steps to the goal's 15,900 um2
-     - 140.886 x 113.130 um, 15,938 um2 (ring 1.404 um in x, 0.540 um in y)
+     - core plus the usual ring of 0.54 um on every side
+     - 139.158 x 113.130 um, 15,743 um2
    * - final layout
      - cells, taps and macros over the core
-     - 53.07 %
+     - 53.13 %
 
 The first outline was set from an expected placed area of 9,076 um2, which
 the design did not reach, and release 1.0.1 derived the outline from the
@@ -888,13 +888,10 @@ partition's abstract by ``flow/ire_top/outline.tcl``. The top's figures are
 given in the Integration guide, section Outline and floorplan. The final
 layout must lie within half a point of 53 %.
 
-The sign-off's goal on the partition's die area has a lower bound of
-15,900 um2. The 53 % core with the usual ring of 0.54 um gives 15,743 um2, and
-the smallest die of 15,900 um2 or more around a core with the same content
-would hold it at 52.45 %. The outline therefore keeps the 53 % core and widens
-the ring between core and die in x, by 0.432 um at a time, until the die
-reaches the goal. The step is a whole number of sites and of M4 tracks, so
-that the SRAMs keep their place on the M4 tracks. The ring holds no cells.
+The sign-off's goal on the partition's die area is 15,450 to 16,100 um2,
+which the 53 % core in the usual ring of 0.54 um meets. Release 1.1 had a
+floor of 15,900 um2 and widened the ring in x to 1.404 um to reach it; release
+1.1.1 has the ring back at 0.54 um. The ring holds no cells.
 
 Utilization counts cells, taps and macros over the core of the placed design.
 The partition's aspect is chosen for the top's. With vertical channels at the
@@ -1011,6 +1008,17 @@ timing views carry that insertion delay to the top.
      - 2.5 %
      -
      -
+
+The partition's M5 straps pass over the SRAMs and drop onto their M4 supply
+pins with vias of two cuts each. The grid generator sizes such a via's M4 to
+the overlap of strap and pin, 0.12 x 0.096 um, and 0.096 um is an even
+multiple of M4's minimum width of 0.024 um, which the kit's rule M4.W.3
+refuses on its own. The SRAMs have no layout, so at the top, where the
+partition's GDS holds them as empty cells, such an enclosure stands alone.
+Each via on a macro pin is therefore drawn with the same cuts and an M4
+enclosure of the cuts' span plus the default via's 0.011 um on each side,
+rounded up to an odd multiple of the minimum width: 0.12 x 0.072 um, inside
+the pin (``flow/ire_part/pdn_post.tcl``, ``make macro-pin-vias``).
 
 The two levels' drops add, and the 2.5 % limit is shared between them. Over
 the keep-out and the corridor the top's M8 and M9 straps pass over with no

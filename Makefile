@@ -195,9 +195,12 @@ macro-pin-vias: macro-pin-vias-part
 macro-pin-vias-part:
 	ODB=$(PART_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit scripts/macro_pin_vias.tcl
 
-# the check must fail with one via on an SRAM pin drawn as high as the pin
+# the check must fail with one via on an SRAM pin drawn as high as the pin, and on that via alone
 macro-pin-vias-case:
-	! ODB=$(PART_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit tests/macro_pin_vias_case.tcl
+	@mkdir -p build/macro_pin_vias
+	ODB=$(PART_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit tests/macro_pin_vias_case.tcl > build/macro_pin_vias/case.log 2>&1; \
+	  status=$$?; cat build/macro_pin_vias/case.log; \
+	  test $$status -eq 1 && grep -q "^macro-pin vias: FAIL, 1 vias" build/macro_pin_vias/case.log
 
 own-checks: fourstate
 	$(MAKE) scan-shift-part SCAN_STAGE=6_final

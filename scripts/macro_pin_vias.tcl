@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] macro_pin_vias_procs.tcl]
 if {![info exists ::macro_pin_vias_planted]} { read_db $::env(ODB) }
 set block [ord::get_db_block]
 set bad [macro_pin_vias::report $block [$block getName]]
+# a design whose grid reaches no macro pin has nothing to judge, which is no pass
+if {$::macro_pin_vias::found == 0} {
+  puts "macro-pin vias: FAIL, no grid via on a macro supply pin was found"
+  exit 1
+}
 if {$bad > 0} {
   puts "macro-pin vias: FAIL, $bad vias with an enclosure that is not legal on its own"
   exit 1

@@ -123,6 +123,8 @@ proc macro_pin_vias::report {block label} {
     dict set shapes "$via_name $layer" $boxes
   }
   set bad 0
+  set ::macro_pin_vias::found 0
+  foreach key [dict keys $counts] { incr ::macro_pin_vias::found [dict get $counts $key] }
   puts "macro-pin vias ($label): [llength [dict keys $counts]] via definitions on macro supply pins"
   foreach key [lsort [dict keys $counts]] {
     lassign $key via_name layer

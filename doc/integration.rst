@@ -96,9 +96,9 @@ well, which put it 17 ps later on the layout of run ``top-fifo-mux`` (commit
 
 Both levels clock most register groups through clock gates, which sit inside
 the block and need nothing from the SoC. They lengthen the partition's tree by
-about 50 ps, to 266.0 to 282.7 ps from its clock pin on the final layout of
-run ``signoff-part-11`` (commit ``a300fe5``), against 213.0 to 226.3 ps in
-release 1.0.1. The partition's timing views carry that insertion delay to the
+about 40 ps, to 251.6 to 264.6 ps from its clock pin (skew 13.0 ps) on the
+layout of release 1.1.1 (run ``release-part-cf94562``, commit ``b72d452``),
+against 213.0 to 226.3 ps in release 1.0.1. The partition's timing views carry that insertion delay to the
 top.
 
 .. csv-table:: Clock latency from the clock pins, mean over the registers (lowest to highest)
@@ -157,13 +157,13 @@ joins a single strap at one point raised the drop in the top's grid from
 The 2.5 % of the supply that the Specification allows for static drop is
 shared between the levels, 1.5 % in the top's grid, from the pads to the
 partitions' M5 pins and the top's rows, and 1.0 % in each partition's grid.
-The sign-off measured 0.61 % on ``VDD`` and 0.67 % on ``VSS`` in the
-partition of release 1.1 (run ``signoff-part-11``, layout of commit
-``a300fe5``). The top's drop on that layout comes from the release run; on
-release 1.0.1 it was 1.32 % on ``VDD`` and 1.22 % on ``VSS`` (run
-``signoff-top-101``, layout of commit ``d9f2add``). On the workload run the
-partition draws 42.83 mW and the block 350.03 mW, the SRAMs' stated and
-Liberty power included (runs ``signoff-part-11`` and ``signoff-top-11``); the
+The sign-off measured 0.58 % on ``VDD`` and 0.60 % on ``VSS`` in the
+partition and 1.15 % and 1.31 % in the top's grid on the layouts of release
+1.1.1 (runs ``release-part-cf94562`` and ``release-top-cf94562``, commit
+``b72d452``). On the workload run the partition draws 42.95 mW and the block
+351.11 mW as the sign-off counts it, every partition at ``u_part0``'s power,
+the SRAMs' stated and Liberty power included; from the eight partitions
+measured one by one (``make power-eight``) it draws 351.65 mW. The
 clock gates cut the block's figure from 421.13 mW in release 1.0.1
 (``runs/power-11.rst``). Any drop in
 the SoC's grid up to the pads comes on top. The SRAM macros are counted at
@@ -334,11 +334,12 @@ under a pin or obstruction of its layer.
 The SRAM macros have no layout in the kit, so both GDS files hold them as
 empty cells, and the SoC's merge must place the macros' own layouts there.
 Each partition's grid lands on every SRAM's M4 supply pins with M4 to M5 vias
-whose M4 enclosure is 0.12 x 0.096 um, the pins' height. Without the pins
-drawn, a DRC of the top reads each enclosure as M4.W.3 (an M4 width that is
-an even multiple of the minimum). The project's sign-off draws no pins for
-SRAMs inside a partition, and lists the rule as open at the top
-(release notes, version 1.1).
+of two cuts. From release 1.1.1 their M4 enclosure is 0.12 x 0.072 um, inside
+the 0.096 um pin, so that it is legal under the kit's rules whether or not the
+SRAM's pins are drawn (rule M4.W.3 refuses an M4 shape 0.096 um high on its
+own, which release 1.1's 0.12 x 0.096 um enclosures were). The SoC's DRC of
+the merged GDS therefore needs no SRAM layout to pass on these vias; the top's
+own vias land on the partitions' M5 pins, which the partitions' GDS draws.
 
 Every figure that rests on the SRAM macros, which have typical-only timing
 views and a stated power, is an estimate. That includes timing on paths

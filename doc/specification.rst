@@ -857,7 +857,7 @@ about 5 % in each direction. The coordinates in the rest of this section are
 the planned ones; the floorplan scripts derive the real ones from the
 partition's abstract.
 
-.. list-table:: Sizes set from the final layout (release 1.1.1, layouts of commit b72d452, run signoff-part-111)
+.. list-table:: Sizes set from the final layout (release 1.1.1, layouts of commit b72d452, run release-part-cf94562)
    :header-rows: 1
 
    * - quantity
@@ -984,9 +984,9 @@ clock pins hang on leaf buffers of the free clock only, never below a gate.
 
 The gates lengthen the partition's tree by about 45 ps, because the tree
 builder balances the free branches against the gated ones, which pass through
-a gate and a subtree of their own. On the final layout of run
-``signoff-part-11`` (commit a300fe5) the latency is 266.0 to 282.7 ps with a
-skew of 16.8 ps, against 213.0 to 226.3 ps in release 1.0.1. The partition's
+a gate and a subtree of their own. On the final layout of release 1.1.1 (run
+``release-part-cf94562``, commit b72d452) the latency is 251.6 to 264.6 ps
+with a skew of 13.0 ps, against 213.0 to 226.3 ps in release 1.0.1. The partition's
 timing views carry that insertion delay to the top.
 
 .. list-table:: Static drop budget

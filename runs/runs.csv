@@ -95,3 +95,12 @@ signoff-top-12,a300fe5,ire_top,signoff,28.5,0,7.3,0,4040,177001,12755,SIGNOFF OP
 tag-v1.0.1-build,78463fe,both,build,,,,,,,,make all from a clean clone of tag v1.0.1 ran through (exit 0) in 29 min on this machine; no sign-off run on it
 ci-945dd21,945dd21,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 31 passed 0 failed in 2890 s (formal-mutants 312 s with the store's proof; blackbox_markers_cases passed)
 ci-81b7953,81b7953,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME in two lanes: 31 passed 0 failed in 1778 s (48 min serially at 945dd21)
+signoff-part-111,b72d452,ire_part,signoff,49.6,0,8.2,0,0,15743,22262,signoff run --release on the working build: SIGNOFF FAIL 28 passed; record failed (setup +49.6 ps against +28.1 ps recorded); drop 0.58 % VDD 0.60 % VSS; 42.95 mW; ring 0.54 um; grid vias on SRAM pins 0.12 x 0.072 um
+record-111,b72d452,both,signoff-record,,,,,,,,signoff run --record --only slack power placement routing size at both levels (part_rec top_rec): partition +49.6 ps 42.95 mW; top +48.5 ps hold +9.3 ps 351.11 mW die 173543 um2
+top-drc-111-seed1,b72d452,ire_top,drc,,,,,0,,,signoff run --only drc --seed 1 -j 9: PASS; 358 of 1786 windows; no M4.W.3 marker; 3843 s
+top-drc-111-seed2,b72d452,ire_top,drc,,,,,0,,,signoff run --only drc --seed 2 -j 7: PASS; 358 of 1786 windows; no M4.W.3 marker; 5353 s
+release-part-cf94562,cf94562,ire_part,release,49.6,0,8.2,0,0,15743,22262,make signoff --release on a clean clone beside the lock: SIGNOFF PASS 29 passed (lock goals record); drop 0.58 % 0.60 %; 42.95 mW; DRC 36 of 168 windows; layouts of b72d452
+release-top-cf94562,cf94562,ire_top,release,48.5,0,9.3,0,0,173543,12704,make signoff --release on a clean clone beside the lock: SIGNOFF PASS 30 passed; drop 1.15 % 1.31 %; 351.11 mW; DRC 358 of 1786 windows no M4.W.3; own checks views tables passed; total 7894 s
+release-cf94562,cf94562,both,own-checks,,,,,,,,own checks in the release run: scan 8/8 17/17 with capture; floorplan 17/17 14/14; SLVT 5.16 % 10.50 %; macro-pin vias legal; flat 328/328 worst bcast_data +76.9 ps; views 396/396; tables made
+power-eight-111,b72d452,ire_part,power,,,,,,,,make power-eight: u_part0..7 42.953 43.018 43.026 42.969 43.030 43.079 43.047 43.033 mW; sum 344.16; block with the top's own 7.49 mW = 351.65 mW
+macro-pin-vias-111,b72d452,both,own-check,,,,,,,,make macro-pin-vias: partition 1824 vias VIA45_1_2_58_58_M4_72 (M4 0.120 x 0.072) legal; top 10764 V5 vias legal; on a300fe5 1824 x 0.096 FAIL (bad input); planted case fails

@@ -7,7 +7,7 @@ the first review of the plan and rows R13 to R17 from the review of the
 revised plan. Row R18 is a budget that the first flat timing run showed to be
 wrong by construction, changed after the partition was hardened. Rows R19
 to R23 are gaps that the testbench's notes left open at RTL freeze, settled
-in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Row R26 is the top's survivor of the line 31 mutant, which stays open, and row R27 the last step of R25, now proven. Rows R28 to R32 are defects of the release 1.0 hand-off, read as chip integration reads it, and fixed in release 1.0.1. Rows P1 to P5 come from the review of the release 1.1 plan for power recovery. Each row also names the test or run that covers the case. Bench
+in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Row R26 is the top's survivor of the line 31 mutant, which stays open, and row R27 the last step of R25, now proven. Rows R28 to R32 are defects of the release 1.0 hand-off, read as chip integration reads it, and fixed in release 1.0.1. Rows P1 to P5 come from the review of the release 1.1 plan for power recovery. Row R33 is the top's DRC finding of release 1.1, fixed in release 1.1.1. Each row also names the test or run that covers the case. Bench
 runs are selected by the plusarg ``+test=NAME``, and runs without a name given
 here are named by what they do.
 
@@ -205,3 +205,8 @@ here are named by what they do.
      - minor
      - The share is measured again on the final layouts of release 1.1.
      - ``make vt-share`` on the layouts of release 1.1.
+   * - R33
+     - The partition's grid drew each M4 to M5 via on an SRAM's M4 supply pin with the pin's full height, a 0.12 x 0.096 um M4 enclosure. 0.096 um is an even multiple of M4's 0.024 um minimum width, which the kit's rule M4.W.3 refuses on its own. The SRAMs have no layout, so at the top, and in any merge without the SRAMs' pins, each enclosure stood alone: release 1.1's top failed the rule on 4,040 markers and rested on a ``tool:`` row. Releases 1.0 and 1.0.1 had the same vias and passed only because their drawn DRC windows held none.
+     - serious
+     - The grid's hook draws each via on a macro pin again with the same cuts and an M4 enclosure of the cuts' span plus the default via's 0.011 um on each side, rounded up to an odd multiple of the minimum width: 0.12 x 0.072 um, inside the pin. The ``tool:`` row and its stand-in are removed.
+     - ``make macro-pin-vias`` at both levels and its planted case ``make macro-pin-vias-case`` (in CI), the record ``runs/macro-pin-vias-111.rst``, and the top's DRC drawn alone with seeds 1, 2 and 3 and in the release run (runs ``top-drc-111-seed1`` to ``-seed3``, ``release-top-cf94562``).

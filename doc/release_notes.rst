@@ -1,6 +1,108 @@
 Release notes
 =============
 
+Version 1.1.1
+-------------
+
+Version 1.1.1 signs off the top with the release bars. Release 1.1's top
+failed DRC rule M4.W.3 on the M4 enclosures of the partitions' grid vias over
+the SRAMs' M4 supply pins, and rested on a ``tool:`` row. The cause was in the
+layout: the grid gave each via the pin's full height, 0.096 um, an even
+multiple of M4's minimum width, which the rule refuses wherever the SRAM's
+pin is not drawn, as at the top. The figures below come from the layouts of
+commit b72d452, which ``make signoff SIGNOFF_FLAGS=--release`` rebuilt from a
+clean checkout of commit cf94562 beside the lock, with the same netlists, DEF
+files and GDS content (runs ``release-part-cf94562`` and
+``release-top-cf94562``, ``runs/release-cf94562.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ire_part
+     - ire_top
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - power on the workload (goal)
+     - 42.95 mW (45.9 mW); the eight partitions 42.95 to 43.08 mW
+     - 351.11 mW as the sign-off counts it, 351.65 mW from the eight measured partitions (379.0 mW); own logic 7.49 mW (11.5 mW)
+   * - setup at SS, hold at FF
+     - +49.6 ps, +8.2 ps
+     - +48.5 ps, +9.3 ps
+   * - static drop VDD, VSS
+     - 0.58 %, 0.60 %
+     - 1.15 %, 1.31 %
+   * - die
+     - 139.158 x 113.13 um (15,743 um2), ring 0.54 um, 53.13 %
+     - 465.426 x 372.87 um (173,543 um2), aspect 1.2482, channels 8.36 to 11.99 um
+   * - cells (synthesized)
+     - 22,262
+     - 12,704
+   * - own checks
+     - scan shift 8 of 8 chains and capture through 39 closed gates, floorplan 17 of 17, SLVT 5.16 %, grid vias on macro pins 1,824 of 1,824 legal
+     - scan shift 17 of 17 chains and capture through 357 closed gates, floorplan 14 of 14, SLVT 10.50 %, grid vias on macro pins 10,764 of 10,764 legal
+
+Flat timing of both levels passes 328 of 328 checks, with every judged
+partition port pin of all eight instances within its budget in both modes at
+SS and FF (worst ``bcast_data`` +76.9 ps). The hand-off views pass their
+check, 396 of 396 items, and the hand-off tables and pin plan were made again
+(``doc/generated``, run ``release-cf94562``).
+
+What changed
+~~~~~~~~~~~~
+
+- Grid vias on macro pins (review row R33, ``runs/macro-pin-vias-111.rst``):
+  a hook after the power grid, ``flow/ire_part/pdn_post.tcl``, draws each of
+  the partition's 1,824 vias on SRAM supply pins again with the same two V4
+  cuts and the same M5, and an M4 enclosure of 0.12 x 0.072 um: the cuts'
+  0.024 um plus the default via's 0.011 um enclosure on each side, rounded up
+  to an odd multiple of 0.024 um, inside the pin. The size is derived from the
+  technology in the database, and the flow stops if an enclosure on a macro
+  pin is left an even multiple of its layer's minimum width. No other layer
+  has a grid via on a macro pin in the partition; at the top the grid's V5
+  vias on the partitions' M5 pins are 0.12 um wide, legal under M5.W.3.
+- ``make macro-pin-vias`` lists the via definitions on macro supply pins at
+  both levels, with their enclosures, and fails on an illegal one or on none
+  found; it failed on release 1.1's partition (1,824 vias 0.096 um high).
+  ``make macro-pin-vias-case`` plants one such via and must fail. Both run in
+  CI and in the own checks.
+- The ``tool:`` row ``ire_top:drc:rule/M4.W.3`` and its stand-in
+  (``make blackbox-markers``, its script and cases) are removed: with the
+  vias legal on their own there is no marker for it to explain. The top's
+  DRC drawn alone with seeds 1, 2 and 3 found no marker of any judged rule, M4.W.3 included, on 358 of the die's 1,786 windows each, as the release run's own draw did (``runs/top-drc-111.rst``).
+- The partition's ring is back at 0.54 um in x and y, as the lock's new die
+  goal of 15,450 to 16,100 um2 allows; the core stays the 53 % outline. The
+  top's outline, slots, channels, pins, keep-out, corridor, abstract and feed
+  points followed by the existing scripts.
+- The sign-off record (``runs/signoff.csv``) was written again from the new
+  layouts, since setup at both levels moved by more than 2 % of the period.
+- ``make power-eight`` gives the block's power from all eight partitions:
+  351.65 mW, against the sign-off's 351.11 mW, which counts every partition at
+  ``u_part0``'s power, the lowest of the eight (``runs/power-11.rst``).
+- Tag ``v1.1.1`` marks this release. Tags ``v1.0`` (94ff4c4), ``v1.0.1``
+  (78463fe) and ``v1.1`` (d8143ab) were made again, since this repository
+  held none; ``make all`` ran through from a clean clone of ``v1.1`` (run
+  ``tag-v1.1-build``).
+
+Open items
+~~~~~~~~~~
+
+- The sign-off's DRC draws its windows: each run checks 358 of the top's
+  1,786 windows, and the four draws together about 870 distinct windows
+  (fingerprinted by file size), so about half of the die was checked by no
+  draw.
+- The top's mutant check lists survivors 96, 103 and 108 as in release 1.1,
+  with the same proofs and unit benches; the top's survivor at
+  ``ire_front_steps.sv`` line 31 stays a gap that the Interface specification
+  leaves open.
+- No SRAM has a layout; figures that rest on them are estimates. ASAP7 has
+  no LVS deck. The project's own row on planned cell counts stays pending.
+- CI was not rehearsed on a clean clone for this release. Its steps changed
+  by two short ones (``part_macro_pin_vias`` and its case, both run on the
+  working build) and one removed (the stand-in's cases); release 1.1's two
+  lanes took 30 minutes (run ``ci-81b7953``).
+
 Version 1.1
 -----------
 

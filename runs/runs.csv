@@ -104,3 +104,6 @@ release-top-cf94562,cf94562,ire_top,release,48.5,0,9.3,0,0,173543,12704,make sig
 release-cf94562,cf94562,both,own-checks,,,,,,,,own checks in the release run: scan 8/8 17/17 with capture; floorplan 17/17 14/14; SLVT 5.16 % 10.50 %; macro-pin vias legal; flat 328/328 worst bcast_data +76.9 ps; views 396/396; tables made
 power-eight-111,b72d452,ire_part,power,,,,,,,,make power-eight: u_part0..7 42.953 43.018 43.026 42.969 43.030 43.079 43.047 43.033 mW; sum 344.16; block with the top's own 7.49 mW = 351.65 mW
 macro-pin-vias-111,b72d452,both,own-check,,,,,,,,make macro-pin-vias: partition 1824 vias VIA45_1_2_58_58_M4_72 (M4 0.120 x 0.072) legal; top 10764 V5 vias legal; on a300fe5 1824 x 0.096 FAIL (bad input); planted case fails
+views-cases-111,b72d452,both,views-cases,,,,,,,,make views views-cases on the working build: 19 passed 0 failed (every planted case fails the views check); 695 s
+tag-v1.1-build,d8143ab,both,build,,,,,,,,make all from a clean clone of tag v1.1 ran through (exit 0) in 564 s; no sign-off run on it; tags v1.0 v1.0.1 v1.1 were made again at 94ff4c4 78463fe d8143ab since this checkout held none
+top-drc-111-seed3,b72d452,ire_top,drc,,,,,0,,,signoff run --only drc --seed 3 -j 7: PASS; 358 of 1786 windows; no M4.W.3 marker; 4476 s; four draws together about 870 distinct windows by file size

@@ -11,7 +11,7 @@ weights and output, and APB3 for configuration.
 
 ![The routed top level: eight partitions around the centre slot](doc/images/ire_top.png)
 
-The routed top of commit a300fe5 (`make -f flow/ire_top/Makefile picture`):
+The routed top of commit b72d452 (`make -f flow/ire_top/Makefile picture`):
 the eight partitions in their slots and orientations, the top's logic in the
 centre slot with the keep-out at its upper left, the west pins with the APB
 band below the centre slot, and the channels that carry the broadcast and the
@@ -20,89 +20,88 @@ partial sums. The partition's own picture is `doc/images/ire_part.png`
 
 ## Status
 
-Release 1.1 adds clock gating: 46 gates in each partition and 49 in the top's
-own logic, all behind one wrapper (`rtl/common/ire_clock_gate.sv`) on the
-kit's integrated clock gate, with `scan_en` as every gate's test enable. On
-the locked workload the partition draws 42.83 mW (goal at most 45.9 mW, 51.04
-mW in 1.0.1) and the block 350.03 mW (goal at most 379.0 mW, 421.13 mW); the
-top's own logic fell from 12.81 to 7.41 mW (`runs/power-11.rst`).
+Release 1.1.1 signs off both levels with the release bars. Release 1.1's top
+failed DRC rule M4.W.3 on 4,040 markers, each the 0.12 x 0.096 um M4
+enclosure of a partition's grid via over an SRAM's M4 supply pin: 0.096 um
+is an even multiple of M4's minimum width, which the rule refuses on its own,
+and at the top the SRAMs are empty cells, so nothing drawn merged with it.
+The partition's grid now draws each via on a macro pin with the same two cuts
+and a 0.12 x 0.072 um M4 enclosure, legal with or without the pin
+(`runs/macro-pin-vias-111.rst`), and the `tool:` row for the rule and its
+stand-in are gone. The partition's ring is back at the usual 0.54 um (die
+139.158 x 113.13 um, 15,743 um2, within the new goal of 15,450 to 16,100
+um2), and the top follows at 465.426 x 372.87 um.
 
-On the layouts of commit a300fe5, the partition is **signed off**: `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit e775090, beside
-the lock, gave SIGNOFF PASS with 29 checks passed (`runs/release-e775090.rst`).
-The top is **not signed off**. Its whole run there passed 29 checks and failed
-DRC rule M4.W.3 with 4,040 markers, every one on a partition's grid via over an
-SRAM's M4 supply pin. The sign-off draws the SRAMs as their LEF pins only where
-the design's own DEF places them, so inside a hardened partition each via's
-enclosure stands alone at the top. The rule is listed in `signoff/pending` as a
-`tool:` row, and `make blackbox-markers` stands in for it: it finds all 4,040
-markers on such vias. A release run fails an open row, so the top cannot give
-SIGNOFF PASS with `--release` while the command reads the partitions so; the
-run without it, `signoff-top-12`, gives SIGNOFF OPEN with 29 checks passed
-and only that row open. Release 1.1 is
-tagged `v1.1` with this item open. Releases 1.0 and 1.0.1 stay buildable from
-tags `v1.0` and `v1.0.1` (`make all` from a clean clone of `v1.0.1` ran through
-in 29 minutes), and their top runs passed this rule only because none of the
-windows that the DRC drew held such a via. The releases are described in
-`doc/release_notes.rst`.
+On the layouts of commit b72d452, `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit cf94562, beside the lock, gave SIGNOFF PASS at both
+levels: the partition with 29 checks passed and the top with 30, and every own check, the views' check and the tables passed, in 7,894 s (`runs/release-cf94562.rst`). The top's DRC drawn
+alone with seeds 1, 2 and 3 found no marker of any judged rule, M4.W.3 included, on 358 of the die's 1,786 windows each, as the release run's own draw did (`runs/top-drc-111.rst`). Nothing is
+pending in `signoff/pending` but the project's own row on planned cell
+counts. Releases 1.0.1 and 1.1 stay buildable from tags `v1.0.1` and `v1.1`
+(`make all` ran through from a clean clone of `v1.1` in 564 s, run
+`tag-v1.1-build`, and from one of `v1.0.1` in run `tag-v1.0.1-build`); the releases are described in `doc/release_notes.rst`.
+
+The sign-off counts every partition at `u_part0`'s power, 42.95 mW, and
+gives the block 351.11 mW. Measured one by one (`make power-eight`), the
+eight partitions draw 42.95 to 43.08 mW, 344.16 mW together; with the top's
+own logic (7.49 mW, the sign-off's block figure less eight times
+`u_part0`'s) the block draws 351.65 mW (goal at most 379.0 mW).
 
 Open items:
 
-- The top's DRC rule M4.W.3 stays open as a `tool:` row, with its stand-in
-  (above).
 - Mutants: each level's mutant check passes its bars. The partition's two
   survivors (25 and 102) change no output, by proofs (`make
   formal-mutants`). At the top, `ire_front_steps.sv` line 31 in `u_part0`
   alone moves input beats at `s_axis_in_tready` within what the Interface
   specification allows, so neither a proof nor a test can close it; see
-  `tb/README.rst`. On the gated RTL the top's draw holds other survivors
-  in single partitions (run `signoff-top-12`). Survivors 103 and 108 are one
-  mutant of `ire_front_sparse_encoder.sv` line 50, which the encoder's unit
-  bench kills. Survivor 96 (`ire_psum_store.sv` line 215) changes no port of
-  the store, by a proof in `make formal-mutants`, and breaks the store's
-  bypass assertion, which a directed case of `back_tb` reaches on every run.
+  `tb/README.rst`. The top's draw on the gated RTL holds survivors
+  96, 103 and 108 in single partitions, as in release 1.1: 103 and 108 are
+  one mutant of `ire_front_sparse_encoder.sv` line 50, which the encoder's
+  unit bench kills; survivor 96 (`ire_psum_store.sv` line 215) changes no
+  port of the store, by a proof in `make formal-mutants`, and breaks the
+  store's bypass assertion, which a directed case of `back_tb` reaches on
+  every run.
 - The sign-off's DRC draws its deck on a sample of windows; the rest of each
-  die was not checked by DRC. ASAP7 has no LVS deck: the LVS traces metal and
-  vias to the cells' pins and extracts no device.
+  die was not checked by DRC. Four draws of the top's windows (the release
+  run's and seeds 1 to 3) cover 358 of 1,786 windows each, and about 870 distinct windows together
+  (fingerprinted by file size, `runs/top-drc-111.rst`); the other half of the
+  die was checked by no draw. ASAP7 has no LVS deck: the LVS
+  traces metal and vias to the cells' pins and extracts no device.
 - Figures that rest on the SRAMs (their timing, power and drop) are
   estimates, because the SRAMs have typical-only views and a stated power.
 - The locked limits plan 54,000 cells for the partition and 28,000 for the
   top, twice the estimates of the requirements' Scope; `signoff/pending`
   keeps this as the project's own row, and the table below reports the
   counts against the estimates.
-- The locked goal on the partition's die area starts at 15,900 um2, about
-  1 % above a 53 % outline of the gated design with the usual 0.54 um ring
-  (15,743 um2). The outline keeps the 53 % core and widens the ring in x to
-  1.404 um to reach the goal (die 15,938 um2).
 - The views' check times the layout with the router that writes the views,
   compares clock-to-output at the tables' load points only, and is not in CI;
   the partition's abstract still obstructs its whole outline.
 
 | target | specification | measured | run (commit of the layouts) |
 |---|---|---|---|
-| core clock at SS, partition | 941 ps | setup +28.1 ps, hold +7.0 ps (FF), both modes, 5 % OCV | release-part-e775090 (a300fe5) |
-| core clock at SS, top | 941 ps | setup +28.5 ps, hold +7.3 ps (FF), both modes, 5 % OCV | release-top-e775090 (a300fe5) |
-| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +63.8 ps | signoff-11 (a300fe5) |
+| core clock at SS, partition | 941 ps | setup +49.6 ps, hold +8.2 ps (FF), both modes, 5 % OCV | release-part-cf94562 (b72d452) |
+| core clock at SS, top | 941 ps | setup +48.5 ps, hold +9.3 ps (FF), both modes, 5 % OCV | release-top-cf94562 (b72d452) |
+| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +76.9 ps | release-cf94562 (b72d452) |
 | broadcast latency | at most 4 cycles, equal for all eight | 4 registers from the port, 3 cycles from the port register, equal for all eight | flat-first |
 | rate | at most 256/N + 4 = 36 cycles a pixel | 34.26 (zeros from data), 33.37 (independent zeros) | bench `test=workload`, `test=independent`, signoff-top-53 |
 | expansion lanes | 6 to 10 | 8 | bench `test=workload` |
 | zeros in the workload | 45 % to 55 % | 50 % expanded, 50 % projection input | bench `test=workload` |
-| partition cells | 27,000 estimated | 22,262 synthesized (28,320 in 1.0.1), 26,054 in the final netlist | release-part-e775090 (a300fe5) |
-| top cells | 14,000 estimated | 12,755 synthesized (16,076 in 1.0.1) | signoff-top-11 (a300fe5) |
-| SLVT share | at most 25 % | 4.71 % partition, 9.87 % top (final netlists, fill and tap cells left out) | own check, signoff-11 (a300fe5) |
-| partition utilization | 53 % | 53.07 % on the final layout | signoff-part-11 (a300fe5) |
-| partition outline | rectangle, pins in the lower half of the east edge | 140.886 x 113.13 um (15,938 um2; core 138.078 x 112.05 um), 205 pins there | signoff-part-11 (a300fe5) |
-| top aspect and channels | 1.25; at most 12 um | 470.61 x 376.11 um (177,001 um2), 1.2513; 9.19 to 11.99 um | signoff-11 (a300fe5) |
-| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um (floorplan check 14 of 14); the top's LEF leaves both free (views check `lef-free`, `lef-cover`) | signoff-11 (a300fe5) |
-| port edges | inputs and APB west, output east, none north or south | every top pin on its edge and at least 12 um from the north and south edges (`scripts/pin_plan.py`) | signoff-11 (a300fe5) |
-| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | signoff-part-11, signoff-top-11 (a300fe5) |
-| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.61 % VDD, 0.67 % VSS; top 1.21 % VDD, 1.36 % VSS | release-part-e775090, release-top-e775090 (a300fe5) |
-| power | at most 45.9 mW a partition, 379.0 mW the block | 42.83 mW a partition (all eight 42.83 to 42.95 mW), 350.03 mW the block (workload run) | release-part-e775090, release-top-e775090, power-11 (a300fe5) |
-| scan | 8 chains a partition, 17 at the top; every gate open in shift | all chains pass the shift simulation; capture with `scan_en` low: 41 of 46 gates closed in the partition and 341 of 417 in the block, every register behind them holds its value | signoff-11 (a300fe5) |
-| equivalence | final netlist equal to the RTL | proved at both levels (the top: 168 of 168 outputs, 4,540 of 4,540 registers, 1,168 of 1,168 macro inputs) | release-part-e775090, release-top-e775090 (a300fe5) |
-| coverage and mutants | 90 %; the sign-off bars | partition 100 % lines and branches, mutants 29 of 30 and 19 of 20; top 99.81 % lines and 99.75 % branches, mutants 30 of 30 and 17 of 20 | release-part-e775090, release-top-e775090 (a300fe5) |
-| DRC, LVS | clean | partition clean on its sampled windows; top LVS clean, DRC rule M4.W.3 open as a `tool:` row (4,040 markers, all on grid vias over SRAM pins by `make blackbox-markers`), the other rules that the command judges pass on its sampled windows | release-part-e775090, release-top-e775090 (a300fe5) |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, the top's LEF with the keep-out and corridor free; read back and timed against the layouts in each mode at every load index, 2 ps early and late: 396 of 396; 19 of 19 planted cases fail | signoff-11 (a300fe5) |
+| partition cells | 27,000 estimated | 22,262 synthesized (28,320 in 1.0.1), 26,105 in the final layout | release-part-cf94562 (b72d452) |
+| top cells | 14,000 estimated | 12,704 synthesized (16,076 in 1.0.1) | release-top-cf94562 (b72d452) |
+| SLVT share | at most 25 % | 5.16 % partition, 10.50 % top (final netlists, fill and tap cells left out) | own check, release-cf94562 (b72d452) |
+| partition utilization | 53 % | 53.13 % on the final layout | release-part-cf94562 (b72d452) |
+| partition outline | rectangle, pins in the lower half of the east edge | 139.158 x 113.13 um (15,743 um2; core 138.078 x 112.05 um, ring 0.54 um), 205 pins there | release-part-cf94562 (b72d452) |
+| top aspect and channels | 1.25; at most 12 um | 465.426 x 372.87 um (173,543 um2), 1.2482; 8.36 to 11.99 um | release-cf94562 (b72d452) |
+| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um (floorplan check 14 of 14); the top's LEF leaves both free (views check `lef-free`, `lef-cover`) | release-cf94562 (b72d452) |
+| port edges | inputs and APB west, output east, none north or south | every top pin on its edge and at least 12 um from the north and south edges (`scripts/pin_plan.py`) | release-cf94562 (b72d452) |
+| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | release-part-cf94562, release-top-cf94562 (b72d452) |
+| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.58 % VDD, 0.60 % VSS; top 1.15 % VDD, 1.31 % VSS | release-part-cf94562, release-top-cf94562 (b72d452) |
+| power | at most 45.9 mW a partition, 379.0 mW the block | 42.95 mW a partition (`u_part0`; all eight 42.95 to 43.08 mW); the block 351.11 mW as the sign-off counts it, 351.65 mW from the eight measured partitions and the top's own 7.49 mW (workload run) | release-part-cf94562, release-top-cf94562, power-eight-111 (b72d452) |
+| scan | 8 chains a partition, 17 at the top; every gate open in shift | all chains pass the shift simulation; capture with `scan_en` low: 39 of 46 gates closed in the partition and 357 of 417 in the block, every register behind them holds its value | release-cf94562 (b72d452) |
+| equivalence | final netlist equal to the RTL | proved at both levels | release-part-cf94562, release-top-cf94562 (b72d452) |
+| coverage and mutants | 90 %; the sign-off bars | partition 100 % lines and branches, mutants 29 of 30 and 19 of 20; top 99.81 % lines and 99.75 % branches, mutants 30 of 30 and 17 of 20 | release-part-cf94562, release-top-cf94562 (b72d452) |
+| DRC, LVS | clean | both levels clean on their sampled windows (partition 36 of 168 windows; top 358 of 1,786 windows in each of four draws), M4.W.3 included; LVS clean | release-part-cf94562, release-top-cf94562, top-drc-111-seed1 to -seed3 (b72d452) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, the top's LEF with the keep-out and corridor free; read back and timed against the layouts in each mode at every load index, 2 ps early and late: 396 of 396; 19 of 19 planted cases fail | release-cf94562, views-cases-111 (b72d452) |
 
 ## Layout of the repository
 
@@ -131,8 +130,8 @@ sign-off: only its `SIGNOFF PASS` counts as signed off. `make ci` runs lint,
 the model checks, the unit and four-state benches, the bench with the
 partitions' lockstep probe (`make lockstep`), the sign-off command's design,
 bench, mutant and coverage checks at both levels, the partition's flow to GDS
-with the placed-design check, its equivalence check and scan shift
-simulation, the top's flow through placement and its equivalence check, the
+with the placed-design check, its equivalence check, scan shift
+simulation and the check of its grid vias on the SRAM pins with its planted case, the top's flow through placement and its equivalence check, the
 sign-off command's early runs of both levels, the floorplan check, the SLVT
 share and the cases that the own checks must fail on. It prints `N passed, N
 failed`.
@@ -143,7 +142,7 @@ under `/var/cache`), the top through its ECO stage. `make signoff`
 levels, checks that the committed feed points are those of the layout, runs
 the project's own checks on the final layouts (the four-state benches, the
 scan shift simulation of every chain at both levels, the floorplan check, the
-SLVT share and the flat timing of both levels with every partition port
+SLVT share, the grid vias on macro pins (`make macro-pin-vias`) and the flat timing of both levels with every partition port
 against its budget), and builds and checks the hand-off views and tables.
 Each step is timed in `build/signoff_all/summary.txt`. `make signoff
 SIGNOFF_FLAGS=--release` runs the sign-off command with its release bars.
@@ -170,5 +169,5 @@ floorplan, power feed and scan tables and the flat timing report to
   their budgets and edges, clocks, resets, scan, the power feed, the keep-out
   and the hand-off views. Its tables are generated from the final layouts
   (`make handoff-tables`, then `make doc-tables TABLE_RUN=NAME TABLE_LAYOUTS=COMMIT`).
-- `doc/release_notes.rst`: what releases 1.0, 1.0.1 and 1.1 hold, the commit whose figures
+- `doc/release_notes.rst`: what releases 1.0, 1.0.1, 1.1 and 1.1.1 hold, the commit whose figures
   it carries, and its open items.

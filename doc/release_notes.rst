@@ -47,7 +47,9 @@ Flat timing of both levels passes 328 of 328 checks, with every judged
 partition port pin of all eight instances within its budget in both modes at
 SS and FF (worst ``bcast_data`` +76.9 ps). The hand-off views pass their
 check, 396 of 396 items, and the hand-off tables and pin plan were made again
-(``doc/generated``, run ``release-cf94562``).
+(``doc/generated``, run ``release-cf94562``). CI (``.ci/run``) on a clean clone
+of commit f58f7c1 with an empty HOME passed 32 of 32 steps in 1,895 s, with a
+DRC run of 7 cores beside it (run ``ci-f58f7c1``).
 
 What changed
 ~~~~~~~~~~~~
@@ -98,10 +100,6 @@ Open items
   leaves open.
 - No SRAM has a layout; figures that rest on them are estimates. ASAP7 has
   no LVS deck. The project's own row on planned cell counts stays pending.
-- CI was not rehearsed on a clean clone for this release. Its steps changed
-  by two short ones (``part_macro_pin_vias`` and its case, both run on the
-  working build) and one removed (the stand-in's cases); release 1.1's two
-  lanes took 30 minutes (run ``ci-81b7953``).
 
 Version 1.1
 -----------

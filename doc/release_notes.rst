@@ -72,7 +72,7 @@ What changed
 - The ``tool:`` row ``ire_top:drc:rule/M4.W.3`` and its stand-in
   (``make blackbox-markers``, its script and cases) are removed: with the
   vias legal on their own there is no marker for it to explain. The top's
-  DRC drawn alone with seeds 1, 2 and 3 found no marker of any judged rule, M4.W.3 included, on 358 of the die's 1,786 windows each, as the release run's own draw did (``runs/top-drc-111.rst``).
+  DRC drawn alone with seeds 1, 2 and 3 and with the default draw found no marker of any judged rule, M4.W.3 included, on 358 of the die's 1,786 windows each, as the release run's own draw did (``runs/top-drc-111.rst``).
 - The partition's ring is back at 0.54 um in x and y, as the lock's new die
   goal of 15,450 to 16,100 um2 allows; the core stays the 53 % outline. The
   top's outline, slots, channels, pins, keep-out, corridor, abstract and feed

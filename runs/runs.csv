@@ -108,3 +108,4 @@ views-cases-111,b72d452,both,views-cases,,,,,,,,make views views-cases on the wo
 tag-v1.1-build,d8143ab,both,build,,,,,,,,make all from a clean clone of tag v1.1 ran through (exit 0) in 564 s; no sign-off run on it; tags v1.0 v1.0.1 v1.1 were made again at 94ff4c4 78463fe d8143ab since this checkout held none
 top-drc-111-seed3,b72d452,ire_top,drc,,,,,0,,,signoff run --only drc --seed 3 -j 7: PASS; 358 of 1786 windows; no M4.W.3 marker; 4476 s; four draws together about 870 distinct windows by file size
 ci-f58f7c1,f58f7c1,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME in two lanes: 32 passed 0 failed in 1895 s (a 7-core DRC run beside it); new steps part_macro_pin_vias 2 s and its case 4 s
+top-drc-111-default,b72d452,ire_top,drc,,,,,0,,,signoff run --only drc -j 7 (default draw): PASS; 358 of 1786 windows; no M4.W.3 marker; 4748 s

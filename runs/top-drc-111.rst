@@ -37,9 +37,9 @@ alone, each run with its own ``--out``:
      - 5,256 s
    * - ``top-drc-111-default``
      - ``... -j 7 --only drc --out build/signoff/top_drc_default``
-     - see below
-     - see below
-     - see below
+     - 358 of 1,786
+     - PASS, 3 of 3 items; no marker of a judged rule, none of M4.W.3
+     - 4,744 s
 
 Each run also noted 448,088 to 464,283 markers in the 17 rules that stock
 blocks break too, which the command does not judge (the grids' via arrays
@@ -51,5 +51,6 @@ fingerprint, the four finished draws hold about 870 distinct windows of the
 1,786, about half the die; the other half was checked by no draw. This is an
 estimate: two windows of equal size would count once.
 
-The first run of the default draw alone was stopped a minute in, to run the
-seeds first; it was started again after seed 3.
+The default draw alone drew the same windows as the release run's (the
+default draw is fixed), with the same result. Its first start was stopped a
+minute in, to run the seeds first; it ran again after seed 3.

@@ -35,7 +35,7 @@ um2), and the top follows at 465.426 x 372.87 um.
 On the layouts of commit b72d452, `make signoff SIGNOFF_FLAGS=--release` on a
 clean checkout of commit cf94562, beside the lock, gave SIGNOFF PASS at both
 levels: the partition with 29 checks passed and the top with 30, and every own check, the views' check and the tables passed, in 7,894 s (`runs/release-cf94562.rst`). The top's DRC drawn
-alone with seeds 1, 2 and 3 found no marker of any judged rule, M4.W.3 included, on 358 of the die's 1,786 windows each, as the release run's own draw did (`runs/top-drc-111.rst`). Nothing is
+alone with seeds 1, 2 and 3 and with the default draw found no marker of any judged rule, M4.W.3 included, on 358 of the die's 1,786 windows each, as the release run's own draw did (`runs/top-drc-111.rst`). Nothing is
 pending in `signoff/pending` but the project's own row on planned cell
 counts. Releases 1.0.1 and 1.1 stay buildable from tags `v1.0.1` and `v1.1`
 (`make all` ran through from a clean clone of `v1.1` in 564 s, run

@@ -219,3 +219,34 @@ clean:
 
 # hand-off tables from the final layouts: budgets, pin-plan, power-feed, flat-report, doc-tables
 include scripts/handoff_tables.mk
+
+# sample fixes worked through as minimal patches against the released netlists of both
+# levels (ECO_RELEASED: a build folder that holds them), and the table of their counts
+ECO_RELEASED ?= $(CURDIR)/build
+ECO_BUILD := $(CURDIR)/build/eco
+ECO_SAMPLES := part_hold part_saturate part_clamp top_drain top_status top_width
+.PHONY: eco-samples eco-samples-cases
+eco-samples:
+	@mkdir -p $(ECO_BUILD)
+	@fail=0; for sample in $(ECO_SAMPLES); do \
+	  python3 scripts/eco_patch.py --level $${sample%%_*} --patch eco/samples/$$sample.patch --name $$sample \
+	    --build $(ECO_BUILD) --released $(ECO_RELEASED) --threads 4 > $(ECO_BUILD)/$$sample.log 2>&1 || fail=1; \
+	  tail -1 $(ECO_BUILD)/$$sample.log; \
+	done; \
+	python3 scripts/eco_table.py $(ECO_BUILD) $(ECO_SAMPLES) | tee $(ECO_BUILD)/samples.rst; \
+	test $$fail = 0
+
+# the tool must refuse a patch that changes no function, and a proof must fail once a
+# matched net of a real patch is swapped for a wrong one
+eco-samples-cases:
+	@mkdir -p $(ECO_BUILD)/cases
+	@fail=0; \
+	python3 scripts/eco_patch.py --level part --patch eco/cases/no_change.patch --name no_change \
+	  --build $(ECO_BUILD)/cases --released $(ECO_RELEASED) --threads 4 > $(ECO_BUILD)/cases/no_change.log 2>&1; status=$$?; \
+	if [ $$status = 1 ] && grep -q "changes no function: the new netlist is proven equal" $(ECO_BUILD)/cases/no_change.log; then \
+	  echo "PASS a patch that changes nothing is refused"; else echo "FAIL the patch that changes nothing (exit $$status)"; fail=1; fi; \
+	python3 scripts/eco_patch.py --level part --patch eco/samples/part_saturate.patch --name corrupt --corrupt-match \
+	  --build $(ECO_BUILD)/cases --released $(ECO_RELEASED) --threads 4 > $(ECO_BUILD)/cases/corrupt.log 2>&1; status=$$?; \
+	if [ $$status = 1 ] && grep -q "proof 1: .* NOT-EQUIVALENT" $(ECO_BUILD)/cases/corrupt.log; then \
+	  echo "PASS a corrupted match fails the proof"; else echo "FAIL the corrupted match (exit $$status)"; fail=1; fi; \
+	test $$fail = 0

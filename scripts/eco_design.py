@@ -23,7 +23,7 @@ def cell_function(master):
 class Design:
     """A netlist read against its cells: sources, combinational order and the points that are compared."""
 
-    def __init__(self, netlist, cells):
+    def __init__(self, netlist, cells, latches_as_sources=False):
         self.netlist = netlist
         self.cells = cells
         self.driver = {}
@@ -86,6 +86,11 @@ class Design:
                             self.sources[bit] = f"box:{instance.name}/{label}"
                         else:
                             self.points[f"P:{instance.name}/{label}"] = bit
+            elif cell.kind == "latch" and latches_as_sources:
+                # scan lockup latches in a final netlist: only the chains pass through them
+                for pin, bits in instance.pins.items():
+                    if cell.pins[pin] == "output":
+                        self.sources[bits[0]] = f"latch:{instance.name}/{pin}"
             else:
                 raise NetlistError(f"{netlist.path}: {instance.master} ({instance.name}) is a {cell.kind}, which is not read")
         for bit in netlist.port_bits("output"):

@@ -321,6 +321,21 @@ def compile_function(expression, inputs):
 
 
 def random_words(name, words, seed):
+    """Random patterns of one source, the same for the same name and seed.
+
+    Half of the words are uniform, which serve address decodes. In the rest each word of
+    each source leans towards 0 or 1 (a probability of 1/2 to 1/1024), so that a wide AND or
+    a compare with zero, which uniform patterns almost never meet, is met often.
+    """
     digest = hashlib.sha256(f"{seed}:{name}".encode()).digest()
     generator = np.random.default_rng(int.from_bytes(digest[:8], "little"))
-    return generator.integers(0, np.iinfo(np.uint64).max, size=words, dtype=np.uint64, endpoint=True)
+    draws = generator.integers(0, np.iinfo(np.uint64).max, size=(10, words), dtype=np.uint64, endpoint=True)
+    value = draws[0].copy()
+    leaning = generator.integers(0, 2, size=words).astype(bool)
+    depth = generator.integers(0, 10, size=words)
+    for level in range(1, 10):
+        deeper = depth >= level
+        value = np.where(deeper & leaning, value & draws[level], value)
+        value = np.where(deeper & ~leaning, value | draws[level], value)
+    uniform = np.arange(words) % 2 == 0
+    return np.where(uniform, draws[0], value)

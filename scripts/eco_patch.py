@@ -36,6 +36,8 @@ LEVELS = {
         "rtl": ["rtl/common", "rtl/part"],
         "synth": "part_flow/results/asap7/ire_part/base/1_2_yosys.v",
         "final": "part_flow/results/asap7/ire_part/base/6_final.v",
+        "def": "part_flow/results/asap7/ire_part/base/6_final.def",
+        "pitch": 20.0,
         "boxes": ["fakeram_256x64", "fakeram7_128x64", "fakeram_32x46"],
         "clocks": ["clk"],
     },
@@ -45,6 +47,8 @@ LEVELS = {
         "rtl": ["rtl/common", "rtl/top"],
         "synth": "top_flow/results/asap7/ire_top/base/1_2_yosys.v",
         "final": "top_flow/results/asap7/ire_top/base/7_eco.v",
+        "def": "top_flow/results/asap7/ire_top/base/7_eco.def",
+        "pitch": 30.0,
         "boxes": [],
         "clocks": ["clk", "pclk"],
     },
@@ -225,24 +229,26 @@ def cut(new, matches, roots, distrusted):
     return cells, leaves
 
 
-def fan_in(design, net, limit=200000):
-    """Every net in the combinational fan-in of a net, sources included."""
-    nets = set()
-    stack = [net]
-    while stack and len(nets) < limit:
-        current = stack.pop()
-        if current in nets:
-            continue
-        nets.add(current)
-        driver = design.driver.get(current)
-        if driver is None or driver[0] in ("port", "const") or current in design.sources:
-            continue
-        instance = design.netlist.by_name[driver[0]]
-        cell = design.cells[instance.master]
-        for pin, bits in instance.pins.items():
-            if cell.pins[pin] != "output":
-                stack.extend(bits)
-    return nets
+def fan_in(design, net, depth):
+    """Nets in the combinational fan-in of a net, up to depth cells back."""
+    nets = {net: 0}
+    frontier = [net]
+    for level in range(depth):
+        following = []
+        for current in frontier:
+            driver = design.driver.get(current)
+            if driver is None or driver[0] in ("port", "const") or current in design.sources:
+                continue
+            instance = design.netlist.by_name[driver[0]]
+            cell = design.cells[instance.master]
+            for pin, bits in instance.pins.items():
+                if cell.pins[pin] != "output":
+                    for bit in bits:
+                        if bit not in nets:
+                            nets[bit] = level + 1
+                            following.append(bit)
+        frontier = following
+    return set(nets)
 
 
 def substitutions(new, released, new_values, released_values, matches, differing, words, limit, banned):
@@ -388,7 +394,7 @@ class Patch:
         return len(self.cells) + len(self.inverters) + len(self.substitute_inverters)
 
 
-def patched_netlist(patch, path):
+def patched_netlist(patch, path, spares=False):
     """The released synthesized netlist with the patch built in and the changed points rewired."""
     released = patch.released
     new = patch.new
@@ -414,15 +420,20 @@ def patched_netlist(patch, path):
             pins[pin] = [rewire.get((instance.name, pin, index), renamed_ports.get(bit, bit))
                          for index, bit in enumerate(bits)]
         instances.append(Instance(instance.master, register_names.get(instance.name, instance.name), pins))
-    for instance in patch.cells:
-        pins = {pin: [renamed_ports.get(patch.net(bit), patch.net(bit)) for bit in bits]
-                for pin, bits in instance.pins.items()}
-        instances.append(Instance(instance.master, "eco_" + instance.name, pins))
-    for index, (new_net, (released_net, net)) in enumerate(sorted(patch.inverters.items())):
-        instances.append(Instance(SPARE_CELLS["INV"], f"eco_inv_{index}",
-                                  {"A": [renamed_ports.get(released_net, released_net)], "Y": [net]}))
-    for index, (source, net) in enumerate(sorted(patch.substitute_inverters.values())):
-        instances.append(Instance(SPARE_CELLS["INV"], f"eco_invs_{index}", {"A": [source], "Y": [net]}))
+    if spares:
+        for instance in patch.spare_cells:
+            pins = {pin: [renamed_ports.get(bit, bit) for bit in bits] for pin, bits in instance.pins.items()}
+            instances.append(Instance(instance.master, instance.name, pins))
+    else:
+        for instance in patch.cells:
+            pins = {pin: [renamed_ports.get(patch.net(bit), patch.net(bit)) for bit in bits]
+                    for pin, bits in instance.pins.items()}
+            instances.append(Instance(instance.master, "eco_" + instance.name, pins))
+        for index, (new_net, (released_net, net)) in enumerate(sorted(patch.inverters.items())):
+            instances.append(Instance(SPARE_CELLS["INV"], f"eco_inv_{index}",
+                                      {"A": [renamed_ports.get(released_net, released_net)], "Y": [net]}))
+        for index, (source, net) in enumerate(sorted(patch.substitute_inverters.values())):
+            instances.append(Instance(SPARE_CELLS["INV"], f"eco_invs_{index}", {"A": [source], "Y": [net]}))
     for base in patch.added_registers:
         register = new.registers[base]
         clock = proof_clock(patch, base)
@@ -569,6 +580,7 @@ def spare_mapping(args, work, patch):
     source_path = os.path.join(folder, "patch.v")
     with open(source_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    patch.spare_cells = []
     if not body:
         return Counter(), source_path
     mapped = os.path.join(folder, "patch_spares.v")
@@ -579,34 +591,88 @@ def spare_mapping(args, work, patch):
     if run(command, os.path.join(folder, "synth.log")) != 0 or not os.path.exists(mapped):
         raise NetlistError(f"the patch could not be mapped onto spares (see {folder}/synth.log)")
     counts = Counter()
-    for instance in Netlist(mapped).instances:
+    netlist = Netlist(mapped)
+    ports = {port: net for net, port in names.items() if not port.startswith("w")}
+
+    def patch_net(net):
+        return net if net in CONSTANTS else ports.get(net, "eco_spare_net_" + net.replace("[", "_").replace("]", ""))
+
+    for instance in netlist.instances:
         counts[cell_function(instance.master)[0]] += 1
+        patch.spare_cells.append(Instance(instance.master, "eco_spare_" + instance.name,
+                                          {pin: [patch_net(bit) for bit in bits] for pin, bits in instance.pins.items()}))
+    # an output that equals another net takes a buffer
+    for index, (left, right) in enumerate(netlist.assigns):
+        counts["BUF"] += 1
+        patch.spare_cells.append(Instance(SPARE_CELLS["BUF"], f"eco_spare_buffer_{index}",
+                                          {"A": [patch_net(right)], "Y": [patch_net(left)]}))
     return counts, source_path
 
 
 # step f: the patch against the released final netlist
 
-def final_patch(args, patch, final_path, level_name):
-    final = Netlist(final_path)
-    final_driver = {}
-    final_sink = defaultdict(list)
-    for instance in final.instances:
-        for pin, bits in instance.pins.items():
-            for index, bit in enumerate(bits):
-                final_driver.setdefault((instance.name, pin, index), bit)
+class FinalNames:
+    """Where each released synthesized net lies in the released final netlist.
+
+    A net is found through its driving instance and pin, which synthesis names and layout
+    keeps, else by its own name, else by simulated function. Nets that layout rebuilt
+    are in none of these, and the patch must not read them.
+    """
+
+    def __init__(self, args, released, released_values, cells, final_path):
+        self.path = final_path
+        final = Netlist(final_path)
+        final.instances = [instance for instance in final.instances if instance.pins]
+        final.by_name = {instance.name: instance for instance in final.instances}
+        missing = sorted({instance.master for instance in final.instances} - set(cells))
+        if missing:
+            cells.update(read_liberty(cell_libraries(args.level, args.released), set(missing)))
+        design = Design(final, cells, latches_as_sources=True)
+        self.final = final
+        self.sinks = defaultdict(list)
+        pin_at = {}
+        for instance in final.instances:
+            cell = cells[instance.master]
+            for pin, bits in instance.pins.items():
+                for index, bit in enumerate(bits):
+                    pin_at[(instance.name, pin, index)] = bit
+                    if cell.pins[pin] != "output":
+                        self.sinks[bit].append((instance.name, pin, index, len(bits)))
+        index = signature_index(design, design.simulate(args.words, args.seed))
+        self.names = {}
+        self.how = Counter()
+        for net, driver in released.driver.items():
+            if net in CONSTANTS:
+                continue
+            if driver[0] == "port":
+                self.names[net] = net
+                self.how["port"] += 1
+            elif (driver[0], driver[1], driver[2]) in pin_at:
+                self.names[net] = pin_at[(driver[0], driver[1], driver[2])]
+                self.how["driver"] += 1
+            elif net in design.driver:
+                self.names[net] = net
+                self.how["name"] += 1
+            elif released_values[net].tobytes() in index:
+                self.names[net] = index[released_values[net].tobytes()]
+                self.how["function"] += 1
+            else:
+                self.how["none"] += 1
+        self.missing = {net for net in released.driver if net not in self.names and net not in CONSTANTS}
+
+
+def final_patch(args, patch, names, level_name):
+    """The patch in the shared format, on the names of the released final netlist."""
+    final = names.final
     released = patch.released
     unmapped = []
 
     def final_net(released_net):
         if released_net in CONSTANTS:
             return None
-        driver = released.driver.get(released_net)
-        if driver[0] == "port":
-            return released_net
-        key = (driver[0], driver[1], driver[2])
-        if key in final_driver:
-            return final_driver[key]
-        unmapped.append(f"{released_net} (driver {driver[0]}/{driver[1]})")
+        if released_net in names.names:
+            return names.names[released_net]
+        unmapped.append(f"{released_net} (driver {'/'.join(map(str, released.driver[released_net][:2]))})")
         return None
 
     gates = []
@@ -619,24 +685,17 @@ def final_patch(args, patch, final_path, level_name):
             ties.append({"name": tie, "function": "TIELO" if net == "1'b0" else "TIEHI",
                          "pins": {TIE_CELLS[net][1]: f"new:{tie}_net"}})
             return f"new:{tie}_net"
-        if net.startswith("eco_net_"):
+        if net.startswith(("eco_net_", "eco_spare_net_")):
             return "new:" + net
         mapped = final_net(net)
         return f"net:{mapped}" if mapped else f"net:UNMAPPED({net})"
 
-    for index, (new_net, (released_net, net)) in enumerate(sorted(patch.inverters.items())):
-        gates.append({"name": f"eco_inv_leaf_{index}", "function": "INV",
-                      "pins": {"A": reference(released_net), "Y": "new:" + net}})
-    for index, (source, net) in enumerate(sorted(patch.substitute_inverters.values())):
-        gates.append({"name": f"eco_inv_sub_{index}", "function": "INV",
-                      "pins": {"A": reference(source), "Y": "new:" + net}})
-    for instance in patch.cells:
+    # the gates are the patch on spare functions, whose proof passed
+    for instance in patch.spare_cells:
         function = cell_function(instance.master)[0]
-        gates.append({"name": "eco_" + instance.name.replace("\\", ""), "function": function,
-                      "master": instance.master,
-                      "pins": {pin: reference(patch.net(bits[0])) if len(bits) == 1 else
-                               [reference(patch.net(bit)) for bit in bits]
-                               for pin, bits in instance.pins.items() if bits}})
+        item = {"name": instance.name, "function": function,
+                "pins": {pin: reference(bits[0]) for pin, bits in instance.pins.items() if bits}}
+        (ties if function in ("TIELO", "TIEHI") else gates).append(item)
     for base in patch.added_registers:
         register = patch.new.registers[base]
         like = clock_like(patch, base)
@@ -665,19 +724,56 @@ def final_patch(args, patch, final_path, level_name):
         width = len(final.by_name[instance].pins.get(pin, []))
         label = pin if width <= 1 else f"{pin}[{width - 1 - index}]"
         rewires.append({"pin": f"{instance}/{label}", "net": net})
-    rewired_points = {released_point_location(released, point) for point in patch.points if not point.startswith("O:")}
-    for (instance, pin, index), net in sorted(patch.substituted_sinks().items()):
-        if (instance, pin, index) in rewired_points:
+    # a replaced net gives all its loads in the final netlist, buffers that layout added included
+    taken = {rewire["pin"] for rewire in rewires}
+    for released_net in sorted(patch.substitutions):
+        final_name = final_net(released_net)
+        if final_name is None:
             continue
-        if instance not in final_names:
-            unmapped.append(f"sink {instance}/{pin}")
-            continue
-        width = len(final.by_name[instance].pins.get(pin, []))
-        label = pin if width <= 1 else f"{pin}[{width - 1 - index}]"
-        rewires.append({"pin": f"{instance}/{label}", "net": reference(net)})
+        for instance, pin, index, width in names.sinks.get(final_name, []):
+            label = pin if width <= 1 else f"{pin}[{width - 1 - index}]"
+            if f"{instance}/{label}" not in taken:
+                rewires.append({"pin": f"{instance}/{label}", "net": reference(patch.replacement(released_net))})
     unused = unused_cells(patch)
     document = {"level": level_name, "gates": ties + gates, "flops": flops, "rewire": rewires, "unused": unused}
     return document, unmapped
+
+
+def placement_span(def_path, document, pitch):
+    """Where the patch's loads and inputs lie in the final layout, and the groups that span covers."""
+    wanted = {rewire["pin"].rsplit("/", 1)[0] for rewire in document["rewire"]}
+    nets = set()
+    for item in document["gates"] + document["flops"]:
+        for value in item["pins"].values():
+            for reference in value if isinstance(value, list) else [value]:
+                if reference.startswith("net:"):
+                    nets.add(reference[4:])
+    places = {}
+    units = 1000.0
+    section = None
+    with open(def_path) as handle:
+        for line in handle:
+            line = line.lstrip()
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("END COMPONENTS"):
+                section = None
+            elif section == "components" and line.startswith("- "):
+                words = line.split()
+                name = words[1].replace("\\", "")
+                if name in wanted and "(" in words:
+                    position = words.index("(")
+                    places[name] = (float(words[position + 1]) / units, float(words[position + 2]) / units)
+    if not places:
+        return None
+    xs = [x for x, _ in places.values()]
+    ys = [y for _, y in places.values()]
+    columns = int(max(xs) // pitch) - int(min(xs) // pitch) + 1
+    rows = int(max(ys) // pitch) - int(min(ys) // pitch) + 1
+    return {"loads_placed": len(places), "loads": len(wanted), "width_um": round(max(xs) - min(xs), 1),
+            "height_um": round(max(ys) - min(ys), 1), "groups": columns * rows, "pitch_um": pitch}
 
 
 def clock_like(patch, base):
@@ -726,10 +822,10 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--released", required=True, help="build folder of the released layouts")
-    parser.add_argument("--words", type=int, default=128, help="64-bit words of random patterns")
+    parser.add_argument("--words", type=int, default=256, help="64-bit words of random patterns")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--rounds", type=int, default=4, help="proofs, each widening the cut where the last failed")
+    parser.add_argument("--rounds", type=int, default=8, help="proofs, each widening the cut where the last failed")
     parser.add_argument("--plain", action="store_true",
                         help="cut behind the changed points only, without replacing released nets")
     parser.add_argument("--candidates", type=int, default=400,
@@ -763,7 +859,9 @@ def main():
 
         new_values = new.simulate(args.words, args.seed)
         released_values = released.simulate(args.words, args.seed)
-        matches = match_nets(new, released, new_values, released_values, args.words)
+        names = FinalNames(args, released, released_values, cells, final_path)
+        log(f"released nets in the final netlist: {dict(names.how)}")
+        matches = match_nets(new, released, new_values, released_values, args.words, names.missing)
         logic_nets = [net for net in new_values if net not in new.sources and net not in CONSTANTS]
         matched = sum(1 for net in logic_nets if net in matches)
         log(f"matched {matched} of {len(logic_nets)} logic nets by function ({args.words * 64} patterns)")
@@ -776,27 +874,41 @@ def main():
             raise NetlistError(f"points new to the design: {[p for p in added if not p.startswith('D:')][:8]}")
         points = sorted(set(changed) | {point for point in added if point.startswith("D:")})
         log(f"changed points {len(changed)}, new registers {len(added_registers)}, removed points {len(removed)}")
+        extra = set()
         if not points and not removed:
-            summary["error"] = "the patch changes no function: no point differs from the release"
-            raise NetlistError(summary["error"])
+            # the simulation can miss a difference that few patterns reach, so the checker decides
+            proven, verdict, seconds, differences = prove(args, work, new_path, released_path, "proof_0")
+            log(f"no point differs in simulation; the release against the new netlist: {verdict} in {seconds:.0f} s")
+            if proven:
+                summary["error"] = "the patch changes no function: the new netlist is proven equal to the release"
+                raise NetlistError(summary["error"])
+            extra = difference_points(new, differences)
+            if not extra:
+                raise NetlistError(f"the checker finds a difference ({verdict}) at no point that this tool knows")
+            points = sorted(extra)
+            log(f"the checker finds {len(extra)} changed points: {', '.join(points[:6])}")
 
-        plain = Patch(new, released, matches, points, added_registers, set(), {})
+        # matches in the cones of points that the checker found are distrusted a few cells deep,
+        # and deeper in each round that fails
+        depth = 2
+        distrusted = set()
+        for point in extra:
+            distrusted |= fan_in(new, new.points[point], depth)
+        plain = Patch(new, released, matches, points, added_registers, distrusted, {})
         summary["plain_cut_cells"] = plain.gate_count()
         log(f"plain cut behind the changed points: {plain.gate_count()} cells (not proven)")
-
-        distrusted = set()
         banned = set()
-        extra = set()
         rounds = []
         for round_index in range(1, args.rounds + 1):
             replaced, remaining = {}, set(changed)
             if not args.plain:
                 replaced, remaining = substitutions(new, released, new_values, released_values, matches,
-                                                    set(changed) - extra, args.words, args.candidates, banned)
+                                                    set(changed) - extra, args.words, args.candidates, banned | names.missing)
             round_matches = matches
             if replaced:
                 _, excluded = released.fan_out(list(replaced))
-                round_matches = match_nets(new, released, new_values, released_values, args.words, excluded)
+                round_matches = match_nets(new, released, new_values, released_values, args.words,
+                                           excluded | names.missing)
             points = sorted(set(remaining) | extra | {point for point in added if point.startswith("D:")})
             patch = Patch(new, released, round_matches, points, added_registers, distrusted, replaced)
             if args.corrupt_match:
@@ -815,9 +927,12 @@ def main():
             failing = difference_points(new, differences)
             if not failing:
                 break
+            log(f"proof {round_index} fails at {len(failing)} points; the cut is widened there")
+            widened = failing <= extra
             extra |= failing
-            for point in failing:
-                distrusted |= fan_in(new, new.points[point])
+            depth = depth * 2 if widened else depth
+            for point in extra:
+                distrusted |= fan_in(new, new.points[point], depth)
             failing_nets = {released.points[point] for point in failing if point in released.points}
             for released_net in replaced:
                 if released.fan_out([released_net])[1] & failing_nets:
@@ -828,7 +943,14 @@ def main():
 
         counts = patch.counts()
         spare_counts, patch_source = spare_mapping(args, work, patch)
-        document, unmapped = final_patch(args, patch, final_path, level["top"])
+        spare_path = os.path.join(work, "patched_spares.v")
+        patched_netlist(patch, spare_path, spares=True)
+        proven, verdict, seconds, differences = prove(args, work, new_path, spare_path, "proof_spares")
+        summary["spare_proof"] = {"verdict": verdict, "seconds": round(seconds, 1)}
+        log(f"proof of the patch on spare cells: {sum(spare_counts.values())} cells, {verdict} in {seconds:.0f} s")
+        if not proven:
+            raise NetlistError(f"the patch on spare cells is not proven equal to the new netlist ({verdict})")
+        document, unmapped = final_patch(args, patch, names, level["top"])
         with open(os.path.join(work, f"{args.name}.json"), "w") as handle:
             json.dump(document, handle, indent=2)
         summary.update({
@@ -846,9 +968,11 @@ def main():
             "leaves": len(patch.leaves),
             "unused": len(document["unused"]),
             "unmapped": unmapped,
+            "final_names": dict(names.how),
             "rewires": len(document["rewire"]),
             "seconds": round(time.time() - started, 1),
         })
+        summary["span"] = placement_span(os.path.join(args.released, level["def"]), document, level["pitch"])
         if unmapped:
             summary["error"] = f"{len(unmapped)} released nets or pins have no name in the final netlist"
     except NetlistError as error:

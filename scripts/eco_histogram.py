@@ -43,19 +43,21 @@ def main():
     thresholds = Counter()
     groups = Counter()
     macros = 0
+    physical = 0
     for instance in netlist.instances:
         function, drive, threshold = cell_function(instance.master)
-        if not threshold:
+        if "_ASAP7_" not in instance.master:
             macros += 1
             continue
-        if function.startswith(PHYSICAL):
+        if not threshold or function.startswith(PHYSICAL):
+            physical += 1
             continue
         functions[(function, drive, threshold)] += 1
         drives[drive] += 1
         thresholds[threshold] += 1
         groups[group(function)] += 1
     total = sum(thresholds.values())
-    print(f"{args.netlist}: {total} logic cells, {macros} macros or blocks")
+    print(f"{args.netlist}: {total} logic cells, {macros} macros or blocks, {physical} tap and fill cells")
     print("\nthreshold")
     for name, count in thresholds.most_common():
         print(f"  {name:6s} {count:7d} {100 * count / total:5.1f} %")

@@ -250,7 +250,7 @@ into four groups with a margin of 25 %, function by function.
      - in every second group
    * - cell area
      - 1.76 um2, and 0.36 um2 for a flip-flop
-     - 1.35 um2, and 0.36 um2 for a flip-flop
+     - 1.49 um2, and 0.36 um2 for a flip-flop
 
 In four partition groups this gives INV 24, NAND2 12, NOR2 8, AOI21 4 and
 OAI21 16 against the 20, 10, 6, 3 and 13 of ``part_clamp``, and 76 cells against

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Minimal patch of an RTL change against the released netlist of one level.
-
-The changed RTL is synthesized as the release was, its nets are matched with the
-released synthesized netlist (registers and ports by name, the rest by simulated
-function), and only the logic behind the changed points that has no equal in the
-release becomes the patch. The patched release is then proven equal to the new
-netlist, and the patch is counted, mapped onto the spare functions and written
-against the released final netlist.
-"""
+"""Minimal patch of an RTL change against the released netlists of one level."""
 
 import argparse
 import json

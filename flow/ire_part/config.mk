@@ -19,9 +19,29 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: the outline at 53 % of the measured content
-export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl die)
-export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core)
+# spare cells: one group of this mix (master:count) within reach of every register, the flop
+# in every group (1) or every second one (2); the expected group count sizes the outline
+export SPARE_MIX = INVx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1
+export SPARE_MIX += OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 XOR2x2_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1
+export SPARE_MIX += SDFHx1_ASAP7_75t_R:1
+export SPARE_FLOP_EVERY = 1
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_GROUPS = 38
+export SPARE_PITCH = 20
+export SPARE_REACH = 20
+# the stage places for 1 um less, which legalization and the later stages' moves use up
+export SPARE_MARGIN = 1.0
+export SPARE_BANK_MASTER = fakeram_256x64
+export SPARE_PIN_BAND = 6
+export SPARE_PROCS_TCL = $(ROOT)/scripts/spares_procs.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+
+# floorplan: the outline at 53 % of the measured content and the spare groups
+SPARE_OUTLINE = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  "$(SPARE_MIX) $(SPARE_TIE_LOW):1 $(SPARE_TIE_HIGH):1" $(SPARE_FLOP_EVERY) $(SPARE_GROUPS)
+export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl die $(SPARE_OUTLINE))
+export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core $(SPARE_OUTLINE))
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

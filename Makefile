@@ -14,7 +14,7 @@ TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 include flow/handoff/handoff.mk
 
 .PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-top scan-shift-cases own-checks \
-        floorplan-check floorplan-cases views views-check views-cases power-duty power-eight early signoff-bench lockstep formal-mutants signoff macro-pin-vias macro-pin-vias-part macro-pin-vias-case clean
+        floorplan-check floorplan-cases spares spares-part spares-top spares-cases views views-check views-cases power-duty power-eight early signoff-bench lockstep formal-mutants signoff macro-pin-vias macro-pin-vias-part macro-pin-vias-case clean
 
 all: part-place part-final part-views top-place top-final
 
@@ -86,6 +86,21 @@ scan-shift-top:
 
 scan-shift-cases:
 	bash scripts/scan_shift_cases.sh
+
+# spare cells of both levels on the final databases: mix, ties, chains, dont_touch and the
+# distance rule; the cases edit scratch copies of the partition's and must fail
+spares: spares-part spares-top
+
+spares-part:
+	bash scripts/check_spares.sh part $(PART_RESULTS)/6_final.odb flow/ire_part/config.mk \
+	  $(PART_RESULTS)/scan_chains.txt $(PART_RESULTS)/spare_groups.txt build/spares/part.rpt
+
+spares-top:
+	bash scripts/check_spares.sh top $(TOP_RESULTS)/7_eco.odb flow/ire_top/config.mk \
+	  $(TOP_RESULTS)/scan_chains.txt $(TOP_RESULTS)/spare_groups.txt build/spares/top.rpt
+
+spares-cases:
+	bash tests/spares_cases.sh part
 
 vt-share:
 	python3 scripts/vt_share.py $(PART_RESULTS)/3_place.def

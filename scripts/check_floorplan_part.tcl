@@ -302,6 +302,8 @@ item scan_chains 8 {
   set scan_flops {}
   set plain_flops 0
   foreach inst [$block getInsts] {
+    # spare flops stay off the chains until an ECO takes them; the spare check holds them there
+    if {[string match spare_* [$inst getName]]} continue
     switch [dict get $kinds [[$inst getMaster] getName]] {
       scan { lappend scan_flops $inst }
       flop { incr plain_flops }

@@ -13,6 +13,23 @@ with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoin
 # the kit's fast Liberty lacks a few arcs' groups (STA-1122); that is a note
 # on the library, not a timing check
 set findings [lsearch -all -inline -not -regexp [split $setup_text "\n"] {STA-1122|^\s*$}]
+# spare flops have their clock pins tied low, so their unclocked pins are left out, and a
+# warning goes with them when no other pin stays under it
+set kept {}
+set header ""
+foreach line $findings {
+  if {[regexp {^\s+\S} $line]} {
+    if {[regexp {^\s*spare_g[0-9]+_[a-z0-9]+_[0-9]+/CLK$} $line]} continue
+    if {$header ne ""} { lappend kept $header; set header "" }
+    lappend kept $line
+  } elseif {[regexp {unclocked register/latch pins} $line]} {
+    set header $line
+  } else {
+    set header ""
+    lappend kept $line
+  }
+}
+set findings $kept
 if {[llength $findings]} {
   set setup_text [join $findings "\n"]
   puts "FAIL constrained: check_setup reports\n$setup_text"

@@ -46,6 +46,21 @@ export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_trunk.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# spare cells: one group of this mix (master:count) within reach of every register of the top,
+# the flop in every group (1) or every second one (2), in the regions before legalization
+export SPARE_MIX = INVx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1
+export SPARE_MIX += OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 XOR2x2_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1
+export SPARE_MIX += SDFHx1_ASAP7_75t_R:1
+export SPARE_FLOP_EVERY = 1
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_PITCH = 30
+export SPARE_REACH = 30
+# the stage places for 1 um less, which legalization and the later stages' moves use up
+export SPARE_MARGIN = 1.0
+export SPARE_PROCS_TCL = $(ROOT)/scripts/spares_procs.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+
 # repair margins: the stream inputs lost 25 to 30 ps from the global routes to extraction
 export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10

@@ -21,10 +21,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # spare cells: one group of this mix (master:count) within reach of every register, the flop
 # in every group (1) or every second one (2); the expected group count sizes the outline
-export SPARE_MIX = INVx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1
-export SPARE_MIX += OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 XOR2x2_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1
+export SPARE_MIX = INVx1_ASAP7_75t_R:6 NAND2x1_ASAP7_75t_R:3 NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1
+export SPARE_MIX += OAI21x1_ASAP7_75t_R:4 AOI22x1_ASAP7_75t_R:1 XOR2x2_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1
 export SPARE_MIX += SDFHx1_ASAP7_75t_R:1
-export SPARE_FLOP_EVERY = 1
+export SPARE_FLOP_EVERY = 2
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
 export SPARE_GROUPS = 38

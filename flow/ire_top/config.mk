@@ -48,10 +48,10 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # spare cells: one group of this mix (master:count) within reach of every register of the top,
 # the flop in every group (1) or every second one (2), in the regions before legalization
-export SPARE_MIX = INVx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1
-export SPARE_MIX += OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 XOR2x2_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1
+export SPARE_MIX = INVx1_ASAP7_75t_R:3 NAND2x1_ASAP7_75t_R:3 NOR2x1_ASAP7_75t_R:3 AOI21x1_ASAP7_75t_R:1
+export SPARE_MIX += OAI21x1_ASAP7_75t_R:2 AOI22x1_ASAP7_75t_R:1 XOR2x2_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:1
 export SPARE_MIX += SDFHx1_ASAP7_75t_R:1
-export SPARE_FLOP_EVERY = 1
+export SPARE_FLOP_EVERY = 2
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
 export SPARE_PITCH = 30

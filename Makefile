@@ -226,6 +226,8 @@ own-checks: fourstate
 	python3 scripts/vt_share.py $(PART_RESULTS)/6_final.def
 	python3 scripts/vt_share.py $(TOP_RESULTS)/7_eco.def
 	$(MAKE) macro-pin-vias
+	# spare groups of both levels: ties, open outputs, no clock or chain, the distance rule
+	$(MAKE) spares
 	# flat timing of both levels, with every partition port against its budget
 	$(MAKE) flat-report
 

@@ -104,6 +104,8 @@ set bare [dict create]
 foreach line [lrange [split $annotation \n] 1 end] {
   set name [string trim $line]
   if {$name eq ""} continue
+  # spare cells drive nothing by design, so their open outputs do not count
+  if {[regexp {(^|/)spare_g[0-9]+_[^/]*/[^/]+$} $name]} continue
   set scope [expr {[regexp {^(u_part[0-7])/} $name -> instance] ? $instance : "top"}]
   dict incr bare $scope
 }

@@ -2,6 +2,7 @@
 include tools/flow.mk
 include tools/sim.mk
 -include tools/equiv.mk
+include tools/eco.mk
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_PART := $(sort $(wildcard rtl/part/*.sv))
@@ -219,3 +220,6 @@ clean:
 
 # hand-off tables from the final layouts: budgets, pin-plan, power-feed, flat-report, doc-tables
 include scripts/handoff_tables.mk
+
+# metal-only ECO stage: base-layer digests, patches from spares and the held-wiring route
+include flow/eco/eco.mk

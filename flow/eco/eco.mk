@@ -65,3 +65,58 @@ eco-base-case:
 	  echo "PASS the digest check fails on $$moved moved by one site"; \
 	else echo "FAIL the digest check missed the moved cell $$moved"; exit 1; fi
 
+# A patch on a copy of the partition: plan, edits, the changed nets routed alone, fill as
+# released, then netlist, parasitics, GDS and timing views, each compared with the release.
+ECO_NAME ?= rehearsal
+ECO_PART_PATCH ?= eco/rehearsal_part.json
+ECO_PART_SOURCE ?= $(PART_RESULTS)
+ECO_PART_WORK = $(ECO_BUILD)/ire_part/$(ECO_NAME)
+ECO_PART_RESULTS = $(ECO_PART_WORK)/results/asap7/ire_part/base
+ECO_PART_STAGE = $(ECO_PART_WORK)/stage
+ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+ECO_PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ire_part/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_PART_WORK) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(ECO_DONT_USE)" \
+  -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.sdc
+ECO_PART_COPIES := 1_2_yosys.v 1_2_yosys.sdc 6_final.sdc ire_part_views.sdc scan_chains.txt
+
+.PHONY: eco-part eco-part-route
+
+eco-part:
+	rm -rf $(ECO_PART_WORK)
+	mkdir -p $(ECO_PART_RESULTS) $(ECO_PART_STAGE)
+	cd $(ECO_PART_SOURCE) && cp -p $(ECO_PART_COPIES) $(CURDIR)/$(ECO_PART_RESULTS)/
+	ECO_ODB=$(ECO_PART_SOURCE)/6_final.odb ECO_DUMP=$(ECO_PART_STAGE)/design.tsv $(ECO_RUN) flow/eco/dump.tcl \
+	  > $(ECO_PART_STAGE)/dump.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/dump.log; exit 1; }
+	python3 flow/eco/plan.py $(ECO_PART_PATCH) $(ECO_PART_STAGE)/design.tsv \
+	  --edits $(ECO_PART_STAGE)/edits.tsv --report $(ECO_PART_STAGE)/taken.rpt
+	ECO_ODB=$(ECO_PART_SOURCE)/6_final.odb ECO_EDITS=$(ECO_PART_STAGE)/edits.tsv ECO_PATCHED=$(ECO_PART_STAGE)/patched.odb \
+	  ECO_PATCHED_DEF=$(ECO_PART_STAGE)/patched.def ECO_CHANGED=$(ECO_PART_STAGE)/changed_nets.txt \
+	  ECO_DONT_TOUCH=$(ECO_PART_STAGE)/dont_touch.txt ECO_ADDED=$(ECO_PART_STAGE)/added_pins.txt \
+	  $(ECO_RUN) flow/eco/apply.tcl > $(ECO_PART_STAGE)/apply.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/apply.log; exit 1; }
+	@grep "^apply.tcl" $(ECO_PART_STAGE)/apply.log
+	$(MAKE) eco-part-route
+
+eco-part-route:
+	$(ECO_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route_extended ECO_ROUTE_KINDS=extended \
+	  ECO_PATCHED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/patched.def ECO_CHANGED=$(CURDIR)/$(ECO_PART_STAGE)/changed_nets.txt \
+	  ECO_ROUTED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/routed_extended.def ECO_ROUTE_DRC=$(CURDIR)/$(ECO_PART_STAGE)/route_extended_drc.rpt \
+	  ECO_FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl > $(ECO_PART_STAGE)/route_extended.log 2>&1 \
+	  || { tail -20 $(ECO_PART_STAGE)/route_extended.log; exit 1; }
+	@grep "^route.tcl" $(ECO_PART_STAGE)/route_extended.log
+	python3 flow/eco/branch.py $(ECO_PART_STAGE)/patched.def $(ECO_PART_STAGE)/routed_extended.def \
+	  --added $(ECO_PART_STAGE)/added_pins.txt --out $(ECO_PART_STAGE)/branched.def
+	$(ECO_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route ECO_ROUTE_KINDS="new reduced" \
+	  ECO_PATCHED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/branched.def ECO_CHANGED=$(CURDIR)/$(ECO_PART_STAGE)/changed_nets.txt \
+	  ECO_ROUTED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/routed.def ECO_ROUTE_DRC=$(CURDIR)/$(ECO_PART_STAGE)/route_drc.rpt \
+	  ECO_FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl > $(ECO_PART_STAGE)/route.log 2>&1 \
+	  || { tail -20 $(ECO_PART_STAGE)/route.log; exit 1; }
+	@grep "^route.tcl" $(ECO_PART_STAGE)/route.log
+	python3 flow/eco/splice.py $(ECO_PART_STAGE)/branched.def $(ECO_PART_STAGE)/routed.def \
+	  --nets $(ECO_PART_STAGE)/changed_nets.txt --kinds new reduced --out $(ECO_PART_STAGE)/spliced.def
+	$(ECO_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=eco_finish ECO_STEM=6_final \
+	  ECO_SPLICED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/spliced.def ECO_DONT_TOUCH=$(CURDIR)/$(ECO_PART_STAGE)/dont_touch.txt \
+	  ECO_FINAL_DRC=$(CURDIR)/$(ECO_PART_STAGE)/final_drc.rpt ECO_ANTENNAS=$(CURDIR)/$(ECO_PART_STAGE)/antennas.log \
+	  > $(ECO_PART_STAGE)/finish.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/finish.log; exit 1; }
+	@grep "^finish.tcl" $(ECO_PART_STAGE)/finish.log
+	python3 scripts/eco_wiring_compare.py $(ECO_PART_SOURCE)/6_final.def $(ECO_PART_RESULTS)/6_final.def \
+	  --nets $(ECO_PART_STAGE)/changed_nets.txt --report $(ECO_PART_STAGE)/wiring.rpt

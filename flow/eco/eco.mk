@@ -118,5 +118,16 @@ eco-part-route:
 	  ECO_FINAL_DRC=$(CURDIR)/$(ECO_PART_STAGE)/final_drc.rpt ECO_ANTENNAS=$(CURDIR)/$(ECO_PART_STAGE)/antennas.log \
 	  > $(ECO_PART_STAGE)/finish.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/finish.log; exit 1; }
 	@grep "^finish.tcl" $(ECO_PART_STAGE)/finish.log
+	$(ECO_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=eco_extract ECO_STEM=6_final \
+	  > $(ECO_PART_STAGE)/extract.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/extract.log; exit 1; }
 	python3 scripts/eco_wiring_compare.py $(ECO_PART_SOURCE)/6_final.def $(ECO_PART_RESULTS)/6_final.def \
 	  --nets $(ECO_PART_STAGE)/changed_nets.txt --report $(ECO_PART_STAGE)/wiring.rpt
+	$(call eco_table,$(ECO_PART_RESULTS)/6_final.odb,$(ECO_PART_STAGE)/base.table)
+	python3 scripts/eco_base_digest.py check $(ECO_PART_STAGE)/base.table --level ire_part --ignore-names \
+	  $(eco_digest_args) --threads $(ECO_PART_THREADS) --digest $(ECO_DIGESTS)/ire_part
+	$(ECO_PART_ORFS) do-gds > $(ECO_PART_STAGE)/gds.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/gds.log; exit 1; }
+	@ls -l $(ECO_PART_RESULTS)/6_final.gds
+	$(MAKE) -C flow/ire_part views WORK=$(CURDIR)/$(ECO_PART_WORK) THREADS=$(ECO_THREADS) > $(ECO_PART_STAGE)/views.log 2>&1 \
+	  || { tail -20 $(ECO_PART_STAGE)/views.log; exit 1; }
+	python3 scripts/eco_views_compare.py $(foreach corner,slow fast typical,\
+	  --corner $(ECO_PART_SOURCE)/ire_part_$(corner).lib $(ECO_PART_RESULTS)/ire_part_$(corner).lib) | tee $(ECO_PART_STAGE)/views.rpt

@@ -1,4 +1,4 @@
-# the spliced DEF as the ECO's database, then its DEF, netlist and parasitics as the final stage writes them
+# the spliced DEF as the ECO's database, then its DEF and netlist as the final stage writes them
 source $::env(SCRIPTS_DIR)/util.tcl
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
@@ -35,7 +35,9 @@ set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "finish.tcl: $violations routing violations in the whole layout"
 if {$violations > 0} { error "finish.tcl: $violations routing violations" }
-check_antennas -report_file $::env(ECO_ANTENNAS)
+set antenna_nets [check_antennas -report_file $::env(ECO_ANTENNAS)]
+puts "finish.tcl: $antenna_nets nets with antenna violations"
+if {$antenna_nets > 0} { error "finish.tcl: $antenna_nets nets break antenna rules" }
 
 set results $::env(RESULTS_DIR)
 set stem $::env(ECO_STEM)
@@ -44,7 +46,3 @@ source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $results/$stem.def
 write_verilog $results/$stem.v -remove_cells [find_physical_only_masters]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/$stem.spef

@@ -123,13 +123,53 @@ def label(key):
     return f"{related}->{pin} {kind}" + (f" ({sense})" if sense else "") + (" early" if condition else "")
 
 
+def abstract(path):
+    """SIZE and the shapes of every pin of an abstract, and its obstructions."""
+    size, pins, obstructions = None, {}, []
+    pin = None
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = " ".join(words[1:])
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = []
+            elif words[0] == "OBS":
+                pin = "OBS"
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif pin == "OBS":
+                obstructions.append(" ".join(words))
+            elif pin is not None and words[0] in ("LAYER", "RECT", "POLYGON", "DIRECTION", "USE"):
+                pins[pin].append(" ".join(words))
+    if size is None or not pins:
+        fail(f"{path} has no SIZE or no PIN")
+    return size, pins, obstructions
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corner", action="append", nargs=2, metavar=("RELEASED", "ECO"), required=True)
     parser.add_argument("--limit-ps", type=float, default=1.0)
+    parser.add_argument("--lef", nargs=2, metavar=("RELEASED", "ECO"), help="abstracts, whose size and pins must be equal")
     args = parser.parse_args()
 
     failures = 0
+    if args.lef:
+        size, pins, obstructions = abstract(args.lef[0])
+        eco_size, eco_pins, eco_obstructions = abstract(args.lef[1])
+        differing = sorted(name for name in set(pins) | set(eco_pins) if pins.get(name) != eco_pins.get(name))
+        print(f"eco_views_compare: {args.lef[1]} against {args.lef[0]}: size {eco_size}, {len(eco_pins)} pins, "
+              f"{len(differing)} differ, obstructions {'as released' if obstructions == eco_obstructions else 'changed'}")
+        if size != eco_size:
+            print(f"  FAIL size {eco_size}, released {size}")
+            failures += 1
+        for name in differing[:20]:
+            print(f"  FAIL pin {name} differs")
+        failures += len(differing)
     for released_path, eco_path in args.corner:
         unit, released = arcs(released_path)
         eco_unit, eco = arcs(eco_path)

@@ -65,69 +65,118 @@ eco-base-case:
 	  echo "PASS the digest check fails on $$moved moved by one site"; \
 	else echo "FAIL the digest check missed the moved cell $$moved"; exit 1; fi
 
-# A patch on a copy of the partition: plan, edits, the changed nets routed alone, fill as
-# released, then netlist, parasitics, GDS and timing views, each compared with the release.
+
+# A patch on a copy of a level: plan, edits, the changed nets routed alone, fill as released,
+# then netlist, parasitics and GDS, each compared with the release.
 ECO_NAME ?= rehearsal
+ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+
+# $(1) released database, $(2) stage folder, $(3) patch
+define eco_patch
+	ECO_ODB=$(1) ECO_DUMP=$(2)/design.tsv $(ECO_RUN) flow/eco/dump.tcl > $(2)/dump.log 2>&1 || { tail -20 $(2)/dump.log; exit 1; }
+	python3 flow/eco/plan.py $(3) $(2)/design.tsv --edits $(2)/edits.tsv --report $(2)/taken.rpt
+	ECO_ODB=$(1) ECO_EDITS=$(2)/edits.tsv ECO_PATCHED=$(2)/patched.odb ECO_PATCHED_DEF=$(2)/patched.def \
+	  ECO_CHANGED=$(2)/changed_nets.txt ECO_DONT_TOUCH=$(2)/dont_touch.txt ECO_ADDED=$(2)/added_pins.txt \
+	  $(ECO_RUN) flow/eco/apply.tcl > $(2)/apply.log 2>&1 || { tail -20 $(2)/apply.log; exit 1; }
+	@grep "^apply.tcl" $(2)/apply.log
+endef
+
+# $(1) stage folder, $(2) flow command, $(3) global route settings, $(4) result stem, $(5) its SDC
+define eco_route
+	$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route_extended ECO_ROUTE_KINDS=extended \
+	  ECO_PATCHED_DEF=$(CURDIR)/$(1)/patched.def ECO_CHANGED=$(CURDIR)/$(1)/changed_nets.txt \
+	  ECO_ROUTED_DEF=$(CURDIR)/$(1)/routed_extended.def ECO_ROUTE_DRC=$(CURDIR)/$(1)/route_extended_drc.rpt \
+	  ECO_FASTROUTE_TCL=$(3) > $(1)/route_extended.log 2>&1 || { tail -20 $(1)/route_extended.log; exit 1; }
+	@grep "^route.tcl" $(1)/route_extended.log
+	python3 flow/eco/branch.py $(1)/patched.def $(1)/routed_extended.def --added $(1)/added_pins.txt --out $(1)/branched.def
+	$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route ECO_ROUTE_KINDS="new reduced" \
+	  ECO_PATCHED_DEF=$(CURDIR)/$(1)/branched.def ECO_CHANGED=$(CURDIR)/$(1)/changed_nets.txt \
+	  ECO_ROUTED_DEF=$(CURDIR)/$(1)/routed.def ECO_ROUTE_DRC=$(CURDIR)/$(1)/route_drc.rpt \
+	  ECO_FASTROUTE_TCL=$(3) > $(1)/route.log 2>&1 || { tail -20 $(1)/route.log; exit 1; }
+	@grep "^route.tcl" $(1)/route.log
+	python3 flow/eco/splice.py $(1)/branched.def $(1)/routed.def --nets $(1)/changed_nets.txt --kinds new reduced --out $(1)/spliced.def
+	$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=eco_finish ECO_STEM=$(4) \
+	  ECO_SPLICED_DEF=$(CURDIR)/$(1)/spliced.def ECO_DONT_TOUCH=$(CURDIR)/$(1)/dont_touch.txt \
+	  ECO_FINAL_DRC=$(CURDIR)/$(1)/final_drc.rpt ECO_ANTENNAS=$(CURDIR)/$(1)/antennas.log \
+	  > $(1)/finish.log 2>&1 || { tail -20 $(1)/finish.log; exit 1; }
+	@grep "^finish.tcl" $(1)/finish.log
+	$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=eco_extract ECO_STEM=$(4) ECO_SDC=$(5) \
+	  > $(1)/extract.log 2>&1 || { tail -20 $(1)/extract.log; exit 1; }
+endef
+
+# $(1) level, $(2) released DEF, $(3) ECO results, $(4) result stem, $(5) stage folder, $(6) pinned threads
+define eco_compare
+	python3 scripts/eco_wiring_compare.py $(2) $(3)/$(4).def --nets $(5)/changed_nets.txt --report $(5)/wiring.rpt
+	$(call eco_table,$(3)/$(4).odb,$(5)/base.table)
+	python3 scripts/eco_base_digest.py check $(5)/base.table --level $(1) --ignore-names \
+	  $(eco_digest_args) --threads $(6) --digest $(ECO_DIGESTS)/$(1)
+endef
+
 ECO_PART_PATCH ?= eco/rehearsal_part.json
 ECO_PART_SOURCE ?= $(PART_RESULTS)
 ECO_PART_WORK = $(ECO_BUILD)/ire_part/$(ECO_NAME)
 ECO_PART_RESULTS = $(ECO_PART_WORK)/results/asap7/ire_part/base
 ECO_PART_STAGE = $(ECO_PART_WORK)/stage
-ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 ECO_PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ire_part/config.mk \
   WORK_HOME=$(CURDIR)/$(ECO_PART_WORK) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(ECO_DONT_USE)" \
   -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.sdc
 ECO_PART_COPIES := 1_2_yosys.v 1_2_yosys.sdc 6_final.sdc ire_part_views.sdc scan_chains.txt
 
-.PHONY: eco-part eco-part-route
+.PHONY: eco-part eco-top eco-rehearsal-part eco-rehearsal-top
 
+# the partition: its views again, each corner in a session of its own, within 1 ps of the release
 eco-part:
 	rm -rf $(ECO_PART_WORK)
 	mkdir -p $(ECO_PART_RESULTS) $(ECO_PART_STAGE)
 	cd $(ECO_PART_SOURCE) && cp -p $(ECO_PART_COPIES) $(CURDIR)/$(ECO_PART_RESULTS)/
-	ECO_ODB=$(ECO_PART_SOURCE)/6_final.odb ECO_DUMP=$(ECO_PART_STAGE)/design.tsv $(ECO_RUN) flow/eco/dump.tcl \
-	  > $(ECO_PART_STAGE)/dump.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/dump.log; exit 1; }
-	python3 flow/eco/plan.py $(ECO_PART_PATCH) $(ECO_PART_STAGE)/design.tsv \
-	  --edits $(ECO_PART_STAGE)/edits.tsv --report $(ECO_PART_STAGE)/taken.rpt
-	ECO_ODB=$(ECO_PART_SOURCE)/6_final.odb ECO_EDITS=$(ECO_PART_STAGE)/edits.tsv ECO_PATCHED=$(ECO_PART_STAGE)/patched.odb \
-	  ECO_PATCHED_DEF=$(ECO_PART_STAGE)/patched.def ECO_CHANGED=$(ECO_PART_STAGE)/changed_nets.txt \
-	  ECO_DONT_TOUCH=$(ECO_PART_STAGE)/dont_touch.txt ECO_ADDED=$(ECO_PART_STAGE)/added_pins.txt \
-	  $(ECO_RUN) flow/eco/apply.tcl > $(ECO_PART_STAGE)/apply.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/apply.log; exit 1; }
-	@grep "^apply.tcl" $(ECO_PART_STAGE)/apply.log
-	$(MAKE) eco-part-route
-
-eco-part-route:
-	$(ECO_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route_extended ECO_ROUTE_KINDS=extended \
-	  ECO_PATCHED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/patched.def ECO_CHANGED=$(CURDIR)/$(ECO_PART_STAGE)/changed_nets.txt \
-	  ECO_ROUTED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/routed_extended.def ECO_ROUTE_DRC=$(CURDIR)/$(ECO_PART_STAGE)/route_extended_drc.rpt \
-	  ECO_FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl > $(ECO_PART_STAGE)/route_extended.log 2>&1 \
-	  || { tail -20 $(ECO_PART_STAGE)/route_extended.log; exit 1; }
-	@grep "^route.tcl" $(ECO_PART_STAGE)/route_extended.log
-	python3 flow/eco/branch.py $(ECO_PART_STAGE)/patched.def $(ECO_PART_STAGE)/routed_extended.def \
-	  --added $(ECO_PART_STAGE)/added_pins.txt --out $(ECO_PART_STAGE)/branched.def
-	$(ECO_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route ECO_ROUTE_KINDS="new reduced" \
-	  ECO_PATCHED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/branched.def ECO_CHANGED=$(CURDIR)/$(ECO_PART_STAGE)/changed_nets.txt \
-	  ECO_ROUTED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/routed.def ECO_ROUTE_DRC=$(CURDIR)/$(ECO_PART_STAGE)/route_drc.rpt \
-	  ECO_FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl > $(ECO_PART_STAGE)/route.log 2>&1 \
-	  || { tail -20 $(ECO_PART_STAGE)/route.log; exit 1; }
-	@grep "^route.tcl" $(ECO_PART_STAGE)/route.log
-	python3 flow/eco/splice.py $(ECO_PART_STAGE)/branched.def $(ECO_PART_STAGE)/routed.def \
-	  --nets $(ECO_PART_STAGE)/changed_nets.txt --kinds new reduced --out $(ECO_PART_STAGE)/spliced.def
-	$(ECO_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=eco_finish ECO_STEM=6_final \
-	  ECO_SPLICED_DEF=$(CURDIR)/$(ECO_PART_STAGE)/spliced.def ECO_DONT_TOUCH=$(CURDIR)/$(ECO_PART_STAGE)/dont_touch.txt \
-	  ECO_FINAL_DRC=$(CURDIR)/$(ECO_PART_STAGE)/final_drc.rpt ECO_ANTENNAS=$(CURDIR)/$(ECO_PART_STAGE)/antennas.log \
-	  > $(ECO_PART_STAGE)/finish.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/finish.log; exit 1; }
-	@grep "^finish.tcl" $(ECO_PART_STAGE)/finish.log
-	$(ECO_PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=eco_extract ECO_STEM=6_final \
-	  > $(ECO_PART_STAGE)/extract.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/extract.log; exit 1; }
-	python3 scripts/eco_wiring_compare.py $(ECO_PART_SOURCE)/6_final.def $(ECO_PART_RESULTS)/6_final.def \
-	  --nets $(ECO_PART_STAGE)/changed_nets.txt --report $(ECO_PART_STAGE)/wiring.rpt
-	$(call eco_table,$(ECO_PART_RESULTS)/6_final.odb,$(ECO_PART_STAGE)/base.table)
-	python3 scripts/eco_base_digest.py check $(ECO_PART_STAGE)/base.table --level ire_part --ignore-names \
-	  $(eco_digest_args) --threads $(ECO_PART_THREADS) --digest $(ECO_DIGESTS)/ire_part
+	$(call eco_patch,$(ECO_PART_SOURCE)/6_final.odb,$(ECO_PART_STAGE),$(ECO_PART_PATCH))
+	$(call eco_route,$(ECO_PART_STAGE),$(ECO_PART_ORFS),$(FLOW_HOME)/platforms/asap7/fastroute.tcl,6_final,6_final.sdc)
+	$(call eco_compare,ire_part,$(ECO_PART_SOURCE)/6_final.def,$(ECO_PART_RESULTS),6_final,$(ECO_PART_STAGE),$(ECO_PART_THREADS))
 	$(ECO_PART_ORFS) do-gds > $(ECO_PART_STAGE)/gds.log 2>&1 || { tail -20 $(ECO_PART_STAGE)/gds.log; exit 1; }
 	@ls -l $(ECO_PART_RESULTS)/6_final.gds
 	$(MAKE) -C flow/ire_part views WORK=$(CURDIR)/$(ECO_PART_WORK) THREADS=$(ECO_THREADS) > $(ECO_PART_STAGE)/views.log 2>&1 \
 	  || { tail -20 $(ECO_PART_STAGE)/views.log; exit 1; }
-	python3 scripts/eco_views_compare.py $(foreach corner,slow fast typical,\
-	  --corner $(ECO_PART_SOURCE)/ire_part_$(corner).lib $(ECO_PART_RESULTS)/ire_part_$(corner).lib) | tee $(ECO_PART_STAGE)/views.rpt
+	python3 scripts/eco_views_compare.py --lef $(ECO_PART_SOURCE)/ire_part.lef $(ECO_PART_RESULTS)/ire_part.lef \
+	  $(foreach corner,slow fast typical,--corner $(ECO_PART_SOURCE)/ire_part_$(corner).lib $(ECO_PART_RESULTS)/ire_part_$(corner).lib) \
+	  > $(ECO_PART_STAGE)/views.rpt; status=$$?; cat $(ECO_PART_STAGE)/views.rpt; exit $$status
+
+# The top: a copy of its released database takes the changed partition's GDS, netlist and views,
+# a patch of its own if ECO_TOP_PATCH names one, and its GDS merged again.
+ECO_TOP_PATCH ?=
+ECO_TOP_SOURCE ?= $(TOP_RESULTS)
+ECO_TOP_PART ?= $(ECO_PART_RESULTS)
+ECO_TOP_WORK = $(ECO_BUILD)/ire_top/$(ECO_NAME)
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/ire_top/base
+ECO_TOP_STAGE = $(ECO_TOP_WORK)/stage
+ECO_TOP_VIEWS = $(ECO_TOP_WORK)/part_views
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ire_top/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(ECO_DONT_USE)" \
+  PART_VIEWS=$(CURDIR)/$(ECO_TOP_VIEWS) PART_LEF=$(CURDIR)/$(ECO_TOP_VIEWS)/ire_part.lef \
+  PART_SLOW_LIB=$(CURDIR)/$(ECO_TOP_VIEWS)/ire_part_slow.lib PART_FAST_LIB=$(CURDIR)/$(ECO_TOP_VIEWS)/ire_part_fast.lib \
+  -o $(CURDIR)/$(ECO_TOP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ECO_TOP_RESULTS)/1_2_yosys.sdc
+ECO_TOP_COPIES := 1_2_yosys.v 1_2_yosys.sdc 6_final.sdc scan_chains.txt
+
+eco-top:
+	rm -rf $(ECO_TOP_WORK)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_STAGE) $(ECO_TOP_VIEWS)
+	cd $(ECO_TOP_SOURCE) && cp -p $(ECO_TOP_COPIES) $(CURDIR)/$(ECO_TOP_RESULTS)/
+	cp -p $(ECO_TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/7_eco.sdc
+	$(MAKE) -f flow/ire_top/Makefile part-views PART_SOURCE=$(CURDIR)/$(ECO_TOP_PART) PART_VIEWS=$(CURDIR)/$(ECO_TOP_VIEWS)
+	cp -p $(ECO_TOP_PART)/ire_part_typical.lib $(ECO_TOP_PART)/6_final.spef $(ECO_TOP_VIEWS)/
+ifneq ($(ECO_TOP_PATCH),)
+	$(call eco_patch,$(ECO_TOP_SOURCE)/7_eco.odb,$(ECO_TOP_STAGE),$(ECO_TOP_PATCH))
+	$(call eco_route,$(ECO_TOP_STAGE),$(ECO_TOP_ORFS),$(CURDIR)/flow/ire_top/fastroute.tcl,7_eco,7_eco.sdc)
+	$(call eco_compare,ire_top,$(ECO_TOP_SOURCE)/7_eco.def,$(ECO_TOP_RESULTS),7_eco,$(ECO_TOP_STAGE),$(ECO_TOP_THREADS))
+else
+	cd $(ECO_TOP_SOURCE) && cp -p 7_eco.odb 7_eco.def 7_eco.v 7_eco.spef $(CURDIR)/$(ECO_TOP_RESULTS)/
+endif
+	$(ECO_TOP_ORFS) do-klayout_tech do-klayout > $(ECO_TOP_STAGE)/gds_tech.log 2>&1 || { tail -20 $(ECO_TOP_STAGE)/gds_tech.log; exit 1; }
+	$(ECO_TOP_ORFS) -f $(CURDIR)/flow/ire_top/eco.mk eco-gds
+	@ls -l $(ECO_TOP_RESULTS)/7_eco.gds
+
+# the rehearsal at both levels, on copies; the partition's is carried through the top
+eco-rehearsal-part: eco-base-part
+	$(MAKE) eco-part ECO_NAME=rehearsal ECO_PART_PATCH=eco/rehearsal_part.json
+
+eco-rehearsal-top: eco-rehearsal-part eco-base-top
+	$(MAKE) eco-top ECO_NAME=rehearsal ECO_TOP_PATCH=eco/rehearsal_top.json

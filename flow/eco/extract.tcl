@@ -1,6 +1,6 @@
 # parasitics of the ECO's database, read as the final stage reads its own
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_STEM).odb $::env(ECO_STEM).sdc
+load_design $::env(ECO_STEM).odb $::env(ECO_SDC)
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 define_process_corner -ext_model_index 0 X

@@ -122,7 +122,7 @@ ECO_PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.sdc
 ECO_PART_COPIES := 1_2_yosys.v 1_2_yosys.sdc 6_final.sdc ire_part_views.sdc scan_chains.txt
 
-.PHONY: eco-part eco-top eco-rehearsal-part eco-rehearsal-top
+.PHONY: eco-part eco-top eco-rehearsal-part eco-rehearsal-top eco-cases
 
 # the partition: its views again, each corner in a session of its own, within 1 ps of the release
 eco-part:
@@ -180,3 +180,7 @@ eco-rehearsal-part: eco-base-part
 
 eco-rehearsal-top: eco-rehearsal-part eco-base-top
 	$(MAKE) eco-top ECO_NAME=rehearsal ECO_TOP_PATCH=eco/rehearsal_top.json
+
+# the stage's checks must fail on a moved wire, a slower arc and a spare edited under dont_touch
+eco-cases:
+	bash tests/eco_cases.sh $(ECO_PART_WORK) $(ECO_PART_SOURCE) $(OPENROAD_EXE)

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# The ECO stage's own checks on bad inputs, from a finished ECO of the partition: one untouched
-# net moved by one track, one view arc 2 ps slower, and an edit on a spare that is still dont_touch.
+# usage: eco_cases.sh ECO_WORK RELEASED_RESULTS ROUTER, after make eco-part
 set -u
 work=${1:?ECO work folder of the partition}
 release=${2:?released results of the partition}

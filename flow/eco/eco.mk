@@ -139,6 +139,9 @@ eco-part:
 	python3 scripts/eco_views_compare.py --lef $(ECO_PART_SOURCE)/ire_part.lef $(ECO_PART_RESULTS)/ire_part.lef \
 	  $(foreach corner,slow fast typical,--corner $(ECO_PART_SOURCE)/ire_part_$(corner).lib $(ECO_PART_RESULTS)/ire_part_$(corner).lib) \
 	  > $(ECO_PART_STAGE)/views.rpt; status=$$?; cat $(ECO_PART_STAGE)/views.rpt; exit $$status
+	$(MAKE) -C flow/ire_part report_final WORK=$(CURDIR)/$(ECO_PART_WORK) THREADS=$(ECO_THREADS) > $(ECO_PART_STAGE)/timing.log 2>&1 \
+	  || { tail -20 $(ECO_PART_STAGE)/timing.log; exit 1; }
+	@grep "^final " $(ECO_PART_STAGE)/timing.log
 
 # The top: a copy of its released database takes the changed partition's GDS, netlist and views,
 # a patch of its own if ECO_TOP_PATCH names one, and its GDS merged again.
@@ -173,6 +176,10 @@ endif
 	$(ECO_TOP_ORFS) do-klayout_tech do-klayout > $(ECO_TOP_STAGE)/gds_tech.log 2>&1 || { tail -20 $(ECO_TOP_STAGE)/gds_tech.log; exit 1; }
 	$(ECO_TOP_ORFS) -f $(CURDIR)/flow/ire_top/eco.mk eco-gds
 	@ls -l $(ECO_TOP_RESULTS)/7_eco.gds
+	$(MAKE) -f flow/ire_top/Makefile report-7_eco-func report-7_eco-shift WORK=$(CURDIR)/$(ECO_TOP_WORK) \
+	  PART_VIEWS=$(CURDIR)/$(ECO_TOP_VIEWS) THREADS=$(ECO_THREADS) > $(ECO_TOP_STAGE)/timing.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_STAGE)/timing.log; exit 1; }
+	@grep "^report 7_eco" $(ECO_TOP_STAGE)/timing.log
 
 # the rehearsal at both levels, on copies; the partition's is carried through the top
 eco-rehearsal-part: eco-base-part

@@ -38,6 +38,19 @@ proc find_iterm {name pin} {
   return $iterm
 }
 
+# A dont_touch net (the spares' tie nets are) takes the edit with its dont_touch lifted for
+# that edit alone; a dont_touch cell must have lost it by an untouch edit first.
+proc on_net {net script} {
+  set held [$net isDoNotTouch]
+  if {$held} {
+    $net setDoNotTouch 0
+    dict incr ::held_nets [$net getName]
+  }
+  uplevel 1 $script
+  if {$held} { $net setDoNotTouch 1 }
+}
+set held_nets [dict create]
+
 set file [open $::env(ECO_EDITS)]
 set count 0
 foreach line [split [read $file] \n] {
@@ -59,8 +72,10 @@ foreach line [split [read $file] \n] {
     }
     disconnect {
       set iterm [find_iterm {*}$args]
-      if {[$iterm getNet] eq "NULL"} { error "apply.tcl: [join $args /] is not connected" }
-      $iterm disconnect
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { error "apply.tcl: [join $args /] is not connected" }
+      on_net $net { $iterm disconnect }
+      if {[$iterm getNet] ne "NULL"} { error "apply.tcl: [join $args /] is still connected" }
     }
     connect {
       lassign $args name pin net_name
@@ -68,7 +83,8 @@ foreach line [split [read $file] \n] {
       if {[$iterm getNet] ne "NULL"} { error "apply.tcl: $name/$pin is still on [[$iterm getNet] getName]" }
       set net [$block findNet $net_name]
       if {$net eq "NULL"} { error "apply.tcl: no net $net_name" }
-      $iterm connect $net
+      on_net $net { $iterm connect $net }
+      if {[$iterm getNet] ne $net} { error "apply.tcl: $name/$pin did not join $net_name" }
     }
     default {
       error "apply.tcl: unknown edit '$line'"
@@ -78,6 +94,9 @@ foreach line [split [read $file] \n] {
 }
 close $file
 puts "apply.tcl: $count edits"
+dict for {name edits} $held_nets {
+  puts "apply.tcl: dont_touch net $name took $edits edits and keeps dont_touch"
+}
 
 # masters, places and orientations as released
 dict for {inst place} $places {

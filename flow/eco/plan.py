@@ -125,6 +125,7 @@ class Design:
 
         # spare groups: ties by their output net, spares by the function of their master
         self.ties = collections.defaultdict(dict)
+        self.tie_places = []
         self.spares = collections.defaultdict(list)
         for name, inst in self.insts.items():
             if not name.startswith(prefix):
@@ -132,9 +133,11 @@ class Design:
             group = re.match(re.escape(prefix) + r"g(\d+)_", name)
             group = group.group(1) if group else ""
             if inst["master"].startswith(("TIELO", "TIEHI")):
+                value = 0 if inst["master"].startswith("TIELO") else 1
                 for pin in self.pins[name].values():
                     if pin["net"]:
-                        self.ties[group][0 if inst["master"].startswith("TIELO") else 1] = pin["net"]
+                        self.ties[group][value] = pin["net"]
+                        self.tie_places.append((inst["x"], inst["y"], value, pin["net"]))
                 continue
             match = MASTER_FUNCTION.match(inst["master"])
             if not match:
@@ -196,9 +199,29 @@ def main():
     design = Design(args.dump, args.spare_prefix)
     units = design.units
 
+    # A tie gate of the patch makes no cell: its net stands for the constant, which a spare
+    # takes from its own group's tie cell and a rewired pin from the nearest group's.
+    constants = {}
+    kept = []
+    for gate in patch.get("gates", []):
+        if gate.get("function") in ("TIELO", "TIEHI"):
+            references = list(gate.get("pins", {}).values())
+            if len(references) != 1 or not references[0].startswith("new:"):
+                fail(f"tie {gate.get('name')}: one pin on a new net is expected")
+            constants[references[0]] = 0 if gate["function"] == "TIELO" else 1
+        else:
+            kept.append(gate)
+    patch["gates"] = kept
+    for item in patch["gates"] + patch.get("flops", []):
+        for pin, reference in item["pins"].items():
+            if reference in constants:
+                item["pins"][pin] = f"tie:{constants[reference]}"
+
     # nets named by the patch: released ones must exist, new ones must not
     def check_net(reference, where):
         kind, _, net = reference.partition(":")
+        if kind == "tie":
+            return reference
         if kind == "net":
             net = resolve(net, design.nets) or net
             if net not in design.nets:
@@ -226,8 +249,16 @@ def main():
             fail(f"rewire: {entry['pin']} is no pin of the released database")
         if design.pins[inst][pin]["io"] != "INPUT":
             fail(f"rewire: {entry['pin']} is not an input")
-        net = check_net(entry["net"], f"rewire {entry['pin']}").partition(":")[2]
         old = design.pins[inst][pin]
+        if entry["net"] in constants:
+            value = constants[entry["net"]]
+            ties = [(abs(old["x"] - x) + abs(old["y"] - y), net) for x, y, tie_value, net in design.tie_places
+                    if tie_value == value]
+            if not ties:
+                fail(f"rewire {entry['pin']}: no tie-{'high' if value else 'low'} cell in any group")
+            rewires.append((inst, pin, min(ties)[1]))
+            continue
+        net = check_net(entry["net"], f"rewire {entry['pin']}").partition(":")[2]
         points.setdefault(net, []).append((old["x"], old["y"]))
         rewires.append((inst, pin, net))
 
@@ -242,6 +273,8 @@ def main():
             fail(f"gate {gate['name']}: pins {sorted(gate['pins'])}, {function} has {sorted(inputs + [output])}")
         for pin, reference in gate["pins"].items():
             gate["pins"][pin] = check_net(reference, f"gate {gate['name']} pin {pin}")
+        if gate["pins"][output].startswith("tie:"):
+            fail(f"gate {gate['name']}: its output is a constant")
         pins = {pin: gate["pins"][pin] for pin in inputs}
         result = expand(function, pins, gate["pins"][output], gate["name"], free)
         if result is None:

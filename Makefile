@@ -2,7 +2,7 @@
 include tools/flow.mk
 include tools/sim.mk
 -include tools/equiv.mk
-include tools/eco.mk
+include tools/eco_versions.mk
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_PART := $(sort $(wildcard rtl/part/*.sv))

@@ -1,7 +1,3 @@
-# versions that the base-layer digest records; the tool's own name is left out of each
-ECO_ROUTER_VERSION := $(shell $(OPENROAD_EXE) -version 2>/dev/null | head -1 | sed 's/ *laypnr *\b/ /; s/^ *//')
-ECO_SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>/dev/null | head -1 | sed 's/^gatesyn *//')
-
 # proof of a patched netlist against the changed design, and the patch mapped onto spares;
 # scripts/eco_patch.py sets every ECO_* variable
 ECO_TOOLS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))

@@ -1,6 +1,6 @@
 # ECO stage for changes in metal only, on copies of the released databases
 ECO_DIGESTS ?= eco/base
-ECO_BUILD := build/eco
+ECO_ROOT := build/eco
 ECO_THREADS := 4
 ECO_PART_THREADS := $(shell sed -n 's/^THREADS := *//p' flow/ire_part/Makefile)
 ECO_TOP_THREADS := $(shell sed -n 's/^THREADS := *//p' flow/ire_top/Makefile)
@@ -20,31 +20,31 @@ eco_digest_args = --router "$(ECO_ROUTER_VERSION)" --synthesis "$(ECO_SYNTH_VERS
 # digests of the released layouts, committed in eco/base at each release
 eco-digest-part:
 	@mkdir -p $(ECO_DIGESTS)
-	$(call eco_table,$(PART_RESULTS)/6_final.odb,$(ECO_BUILD)/base/ire_part.table)
-	python3 scripts/eco_base_digest.py write $(ECO_BUILD)/base/ire_part.table --level ire_part \
+	$(call eco_table,$(PART_RESULTS)/6_final.odb,$(ECO_ROOT)/base/ire_part.table)
+	python3 scripts/eco_base_digest.py write $(ECO_ROOT)/base/ire_part.table --level ire_part \
 	  $(eco_digest_args) --threads $(ECO_PART_THREADS) --out $(ECO_DIGESTS)/ire_part
 
 eco-digest-top:
 	@mkdir -p $(ECO_DIGESTS)
-	$(call eco_table,$(TOP_RESULTS)/7_eco.odb,$(ECO_BUILD)/base/ire_top.table)
-	python3 scripts/eco_base_digest.py write $(ECO_BUILD)/base/ire_top.table --level ire_top \
+	$(call eco_table,$(TOP_RESULTS)/7_eco.odb,$(ECO_ROOT)/base/ire_top.table)
+	python3 scripts/eco_base_digest.py write $(ECO_ROOT)/base/ire_top.table --level ire_top \
 	  $(eco_digest_args) --threads $(ECO_TOP_THREADS) --out $(ECO_DIGESTS)/ire_top
 
 # first step of every ECO: make rebuilds the released database, which must equal the digest
 eco-base-part:
 	$(MAKE) part-place part-final
-	$(call eco_table,$(PART_RESULTS)/6_final.odb,$(ECO_BUILD)/base/ire_part.rebuilt.table)
-	python3 scripts/eco_base_digest.py check $(ECO_BUILD)/base/ire_part.rebuilt.table --level ire_part \
+	$(call eco_table,$(PART_RESULTS)/6_final.odb,$(ECO_ROOT)/base/ire_part.rebuilt.table)
+	python3 scripts/eco_base_digest.py check $(ECO_ROOT)/base/ire_part.rebuilt.table --level ire_part \
 	  $(eco_digest_args) --threads $(ECO_PART_THREADS) --digest $(ECO_DIGESTS)/ire_part
 
 eco-base-top:
 	$(MAKE) all
-	$(call eco_table,$(TOP_RESULTS)/7_eco.odb,$(ECO_BUILD)/base/ire_top.rebuilt.table)
-	python3 scripts/eco_base_digest.py check $(ECO_BUILD)/base/ire_top.rebuilt.table --level ire_top \
+	$(call eco_table,$(TOP_RESULTS)/7_eco.odb,$(ECO_ROOT)/base/ire_top.rebuilt.table)
+	python3 scripts/eco_base_digest.py check $(ECO_ROOT)/base/ire_top.rebuilt.table --level ire_top \
 	  $(eco_digest_args) --threads $(ECO_TOP_THREADS) --digest $(ECO_DIGESTS)/ire_top
 
 # the check must fail on a copy of the partition with one cell moved by one site, and name that cell
-ECO_CASE := $(ECO_BUILD)/base_case
+ECO_CASE := $(ECO_ROOT)/base_case
 eco-base-case:
 	@mkdir -p $(ECO_CASE)
 	$(call eco_table,$(PART_RESULTS)/6_final.odb,$(ECO_CASE)/start.table)
@@ -114,7 +114,7 @@ endef
 
 ECO_PART_PATCH ?= eco/rehearsal_part.json
 ECO_PART_SOURCE ?= $(PART_RESULTS)
-ECO_PART_WORK = $(ECO_BUILD)/ire_part/$(ECO_NAME)
+ECO_PART_WORK = $(ECO_ROOT)/ire_part/$(ECO_NAME)
 ECO_PART_RESULTS = $(ECO_PART_WORK)/results/asap7/ire_part/base
 ECO_PART_STAGE = $(ECO_PART_WORK)/stage
 ECO_PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ire_part/config.mk \
@@ -148,7 +148,7 @@ eco-part:
 ECO_TOP_PATCH ?=
 ECO_TOP_SOURCE ?= $(TOP_RESULTS)
 ECO_TOP_PART ?= $(ECO_PART_RESULTS)
-ECO_TOP_WORK = $(ECO_BUILD)/ire_top/$(ECO_NAME)
+ECO_TOP_WORK = $(ECO_ROOT)/ire_top/$(ECO_NAME)
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/ire_top/base
 ECO_TOP_STAGE = $(ECO_TOP_WORK)/stage
 ECO_TOP_VIEWS = $(ECO_TOP_WORK)/part_views

@@ -2,6 +2,7 @@
 include tools/flow.mk
 include tools/sim.mk
 -include tools/equiv.mk
+include tools/eco_versions.mk
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_PART := $(sort $(wildcard rtl/part/*.sv))
@@ -236,6 +237,9 @@ clean:
 
 # hand-off tables from the final layouts: budgets, pin-plan, power-feed, flat-report, doc-tables
 include scripts/handoff_tables.mk
+
+# metal-only ECO stage: base-layer digests, patches from spares and the held-wiring route
+include flow/eco/eco.mk
 
 # sample fixes worked through as minimal patches against the released netlists of both
 # levels (ECO_RELEASED: a build folder that holds them), and the table of their counts

@@ -156,18 +156,33 @@ def compare_pins(item, reference, found, what):
         report(True, item, f"{what}: the netlist's {len(reference)} ports, same directions")
 
 
+SPARE_PIN = re.compile(r"(^|/)spare_g\d+_[^/]*/[^/]+$")
+
+
 def annotation(log):
-    """Drivers without parasitics and with part of them, from the session's annotation report."""
+    """Drivers without parasitics and with part of them, from the session's annotation report.
+
+    Spare cells drive nothing by design, so their pins are left out. A section whose listed
+    drivers do not add up to its count is not read."""
     inside = False
     counts = {}
+    listed = {}
+    section = None
     for line in open(log, errors="replace"):
         if line.startswith("@@ annotation"):
             inside = "begin" in line
+            section = None
         elif inside:
             match = re.match(r"Found (\d+) (partially )?unannotated drivers", line)
             if match:
-                counts[bool(match.group(2))] = int(match.group(1))
-    return (counts[False], counts[True]) if len(counts) == 2 else None
+                section = bool(match.group(2))
+                counts[section] = int(match.group(1))
+                listed[section] = []
+            elif section is not None and line.strip():
+                listed[section].append(line.strip())
+    if len(counts) != 2 or any(len(listed[key]) != counts[key] for key in counts):
+        return None
+    return tuple(sum(1 for name in listed[key] if not SPARE_PIN.search(name)) for key in (False, True))
 
 
 def log_lines(log, begin, end):

@@ -30,7 +30,7 @@ if {$role ne "liberty"} {
   puts "@@ spef end"
   emit cells [llength [get_cells *]]
   puts "@@ annotation begin"
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   puts "@@ annotation end"
 }
 

@@ -43,6 +43,9 @@ class Design:
         for left, right in netlist.assigns:
             raise NetlistError(f"{netlist.path}: assign statements are not read ({left} = {right})")
         for instance in netlist.instances:
+            # spare cells hold no logic; the ECO stage takes them, not the patch
+            if re.match(r"spare_g\d+_", instance.name):
+                continue
             cell = cells.get(instance.master)
             if cell is None:
                 raise NetlistError(f"{netlist.path}: no Liberty cell {instance.master} ({instance.name})")

@@ -49,6 +49,8 @@ step scan_shift_cases make scan-shift-cases
 step part_final make part-final
 step part_spares make spares-part
 step part_spares_cases make spares-cases
+step part_eco_base_case make eco-base-case
+step part_eco_samples_cases make eco-samples-cases
 step part_macro_pin_vias make macro-pin-vias-part
 step part_macro_pin_vias_case make macro-pin-vias-case
 step part_views make part-views

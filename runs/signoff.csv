@@ -6,18 +6,18 @@ ire_part,bench_independent_pixel_cycles,33.37
 ire_part,bench_independent_projection_zero_pct,50
 ire_part,bench_pixel_cycles,34.26
 ire_part,bench_projection_zero_pct,50
-ire_part,cell_area_um2,4482.13
-ire_part,core_area_um2,15471.6
-ire_part,die_area_um2,15742.9
+ire_part,cell_area_um2,4556.03
+ire_part,core_area_um2,15607
+ire_part,die_area_um2,15879.5
 ire_part,excepted_endpoints,0
 ire_part,exceptions,2
-ire_part,hold_slack_ns,0.008188
+ire_part,hold_slack_ns,0.009824
 ire_part,period_ns,0.941
-ire_part,power_mw,42.953
-ire_part,setup_slack_ns,0.049621
+ire_part,power_mw,42.9596
+ire_part,setup_slack_ns,0.054668
 ire_part,synth_cells,22262
 ire_part,timed_endpoints,35894
-ire_part,wire_length_um,171069
+ire_part,wire_length_um,171280
 ire_top,bench_expanded_zero_pct,50
 ire_top,bench_expansion_lanes,8
 ire_top,bench_independent_expanded_zero_pct,50
@@ -25,17 +25,17 @@ ire_top,bench_independent_pixel_cycles,33.37
 ire_top,bench_independent_projection_zero_pct,50
 ire_top,bench_pixel_cycles,34.26
 ire_top,bench_projection_zero_pct,50
-ire_top,cell_area_um2,3307.34
-ire_top,core_area_um2,173091
-ire_top,die_area_um2,173543
+ire_top,cell_area_um2,3414.27
+ire_top,core_area_um2,173946
+ire_top,die_area_um2,174400
 ire_top,excepted_endpoints,10364
 ire_top,exceptions,17
-ire_top,hold_slack_ns,0.009254
+ire_top,hold_slack_ns,0.009698
 ire_top,max_delays_ns,15.941
 ire_top,period_ns,0.941
 ire_top,pixel_overhead_cycles,2.26
-ire_top,power_mw,351.115
-ire_top,setup_slack_ns,0.048549
-ire_top,synth_cells,12704
+ire_top,power_mw,351.22
+ire_top,setup_slack_ns,0.03192
+ire_top,synth_cells,12689
 ire_top,timed_endpoints,25532
-ire_top,wire_length_um,426610
+ire_top,wire_length_um,431557

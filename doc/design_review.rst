@@ -7,7 +7,7 @@ the first review of the plan and rows R13 to R17 from the review of the
 revised plan. Row R18 is a budget that the first flat timing run showed to be
 wrong by construction, changed after the partition was hardened. Rows R19
 to R23 are gaps that the testbench's notes left open at RTL freeze, settled
-in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Row R26 is the top's survivor of the line 31 mutant, which stays open, and row R27 the last step of R25, now proven. Rows R28 to R32 are defects of the release 1.0 hand-off, read as chip integration reads it, and fixed in release 1.0.1. Rows P1 to P5 come from the review of the release 1.1 plan for power recovery. Row R33 is the top's DRC finding of release 1.1, fixed in release 1.1.1. Each row also names the test or run that covers the case. Bench
+in the documents and the bench without a change of the RTL. Rows R24 and R25 are the survivors of the partition's mutant check, which change no output. Row R26 is the top's survivor of the line 31 mutant, which stays open, and row R27 the last step of R25, now proven. Rows R28 to R32 are defects of the release 1.0 hand-off, read as chip integration reads it, and fixed in release 1.0.1. Rows P1 to P5 come from the review of the release 1.1 plan for power recovery. Row R33 is the top's DRC finding of release 1.1, fixed in release 1.1.1. Rows S1 to S6 come from the review of the release 1.2 plan for spare cells and changes in metal. Each row also names the test or run that covers the case. Bench
 runs are selected by the plusarg ``+test=NAME``, and runs without a name given
 here are named by what they do.
 
@@ -210,3 +210,33 @@ here are named by what they do.
      - serious
      - The grid's hook draws each via on a macro pin again with the same cuts and an M4 enclosure of the cuts' span plus the default via's 0.011 um on each side, rounded up to an odd multiple of the minimum width: 0.12 x 0.072 um, inside the pin. The ``tool:`` row and its stand-in are removed.
      - ``make macro-pin-vias`` at both levels and its planted case ``make macro-pin-vias-case`` (in CI), the record ``runs/macro-pin-vias-111.rst``, and the top's DRC drawn alone with seeds 1, 2 and 3 and in the release run (runs ``top-drc-111-seed1`` to ``-seed3``, ``release-top-cf94562``).
+   * - S1
+     - A patch that rebuilds each changed register's whole fan-in cone from spares makes ordinary fixes impossible. One changed condition in the depthwise start rebuilds four bank flags, the slot counter and a 7-bit compare, 80 to 150 spares and up to a third of the partition's pool, 40 to 60 um away. A rounding fix in a requantizer would rebuild the adder behind it, where the real difference is one carry-in.
+     - serious
+     - The patch is only the logic of the changed design that has no equal net in the released netlist. Nets are matched by name and by simulated function, each patch is proven equal to the resynthesized design by the equivalence check, and only the remainder is mapped onto spares. The group's mix is sized from three sample fixes at each level, each counted as such a minimal patch.
+     - ``make eco-samples`` and its cases ``make eco-samples-cases``, the record ``runs/eco-samples.rst`` (the depthwise start fix is 4 cells where the plain cut has 832), and the rehearsal's ``equiv`` at both levels.
+   * - S2
+     - The rehearsal of an inverter pair takes no flip-flop, and a ``[frozen]`` table with a taken flip-flop under ``except`` but without ``clock_tree`` kept fails, because each ``except`` name must match a change in a kept item.
+     - serious
+     - ``keep`` holds the clock tree as well, with each taken spare flip-flop under ``except``. The rehearsal also makes a spare flip-flop a clone of one register on the same clock net.
+     - The rehearsal's sign-off at both levels (``frozen``, ``equiv``, timing, DRC, LVS).
+   * - S3
+     - Nothing proves that a rebuilt start database has the base layers of the wafers held. A rebuild with another thread count or tool version can place one cell elsewhere, the metal then lands on a base that does not exist, and ``[frozen]`` still passes against the rebuild.
+     - serious
+     - A digest of each level's base layers (every instance's master, place and orientation, taps and fill included) with the tool versions and the pinned thread count is committed at the release. The ECO stage rebuilds the released database, compares it with the digest and stops on any difference.
+     - The digest check of the ECO stage, and its case with one cell moved by one site, which must fail it.
+   * - S4
+     - A partition's change never reaches the top, which reads the partition's released GDS, netlist and views, so its merged GDS, LVS and flat timing miss the change. The router also moves neighbouring wires and clock trunks, which shifts the insertion delay that the top is balanced to, against 8.2 ps of partition hold.
+     - serious
+     - Every net that the change does not touch keeps its wiring, clock nets first. The partition's stage writes its timing views again and compares insertion delay and port arcs with the released views within 1 ps. The top takes the changed partition's files, merges its GDS again and is signed off again with flat timing in all eight contexts.
+     - The partition's rehearsal carried through the top's sign-off and flat timing.
+   * - S5
+     - The spare count does not follow from the distance rule. A whole group within 15 um routed needs a 12 um pitch, about 85 groups and 5.2 % of the partition's cells, which puts the 53 % die at about 16,020 um2, close under the former bound of 16,100 um2 with run-to-run moves of 47 um2. At the top a 25 um rule needs about 110 groups.
+     - serious
+     - The rule is a group's centre within 20 um Manhattan of every register in the partition (a pitch of about 20 um) and within 30 um at the top, whose count follows from the rule. The partition's die goal is 15,450 to 16,250 um2.
+     - The distance table of ``make spares`` at both levels, the floorplan check's utilization, and the goals of ``signoff run``.
+   * - S6
+     - Minor points. An ``[[allow]]`` entry for spares would fail, because the logic checks concern ports and an unmatched name fails. A taken spare must lose ``dont_touch`` before its pins change. A taken spare flip-flop is renamed to its RTL register and its loss of scan coverage recorded. The partition's rehearsal avoids registers behind ports. No group sits in the row banks' pin band. A register of a gated group hangs on the gate's output net. Spares use the design's main threshold (RVT).
+     - minor
+     - All are in the plan. The sign-off has no entry for the spares.
+     - ``make spares`` at both levels and the rehearsal's records.

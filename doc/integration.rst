@@ -271,6 +271,42 @@ and only ``u_part0``'s ``psum_valid`` is loaded.
 Every port of every instance is listed in ``flat_ports.csv`` and the worst of
 each port and instance in ``flat_worst.csv`` (``build/handoff/tables``).
 
+Spare cells and changes in metal
+--------------------------------
+
+From release 1.2 both levels hold groups of spare cells (the specification's
+sections Spare cells and Changes in metal), so that a functional fix after
+tape-out can be made in the metal masks alone. The spares are placed cells
+with their inputs on ties and their outputs open. They add leakage only,
+sit on no clock net and in no chain, and appear in the netlist, the DEF and
+the GDS like any other cell. The SoC needs no setting for them.
+
+A change in metal leaves the base layers as released, which
+``eco/base`` holds as a digest of each level. What it does to each view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - after a change in metal
+   * - GDS
+     - new metal and vias above the base layers; every cell, tap and fill cell in its released place
+   * - LEF
+     - unchanged: outline, pins and obstructions stay as released, and the views' comparison of a partition fails on any change of size or pin
+   * - Liberty
+     - written again; a partition's insertion delay and every port arc within 1 ps of the released views, or the change is not released
+   * - netlist, SPEF
+     - written again, with the taken spares renamed into the logic and their nets extracted
+   * - SDC
+     - unchanged
+
+A partition's change serves all eight instances, because the top places one
+hardened partition eight times. The top therefore takes the changed
+partition's GDS, netlist and views, merges its GDS again and is signed off
+again, with flat timing in all eight contexts, before the change is
+released. A spare flip-flop taken into the logic stays outside the scan
+chains, so a change that takes one lowers the scan coverage by that register.
+
 Hand-off views
 --------------
 

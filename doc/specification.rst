@@ -1089,6 +1089,123 @@ pattern in, gives one clock with ``scan_en`` at 0 and shifts it out. Every
 register behind a gate that is closed at the capture edge must shift out what
 was shifted in, and at least one gate must be closed, or the case fails.
 
+Spare cells
+-----------
+
+Both levels hold groups of unused cells, so that a functional fix after
+tape-out can be made in the metal masks alone. A group contains the cells
+below, all at the design's main threshold (RVT), with one ``TIELOx1`` and one
+``TIEHIx1`` that hold every spare input. Spare outputs are unconnected. The
+mix comes from each level's final netlist and from three sample fixes a level,
+each counted as a minimal patch (section Changes in metal, record
+``runs/eco-samples.rst``): the largest sample of each level fits into its four
+nearest groups with 25 % margin, function by function. No sample adds a
+register, so every second group holds a scan flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - partition group
+     - top group
+   * - ``INVx1``
+     - 6
+     - 3
+   * - ``NAND2x1``
+     - 3
+     - 3
+   * - ``NOR2x1``
+     - 2
+     - 3
+   * - ``AOI21x1``
+     - 1
+     - 1
+   * - ``OAI21x1``
+     - 4
+     - 2
+   * - ``AOI22x1``
+     - 1
+     - 1
+   * - ``XOR2x2``
+     - 1
+     - 1
+   * - ``BUFx2``
+     - 1
+     - 1
+   * - ``SDFHx1``
+     - 1 in every second group
+     - 1 in every second group
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 1 each
+
+Every register must have a group's centre within 20 um (Manhattan) in the
+partition and within 30 um at the top. The groups are placed on a regular
+grid of that pitch over the level's standard-cell area, and a grid point is
+kept only where a register lies within reach; a register left uncovered
+gets a group of its own at the free point nearest to it. In the partition
+the area is every row between and around the macros, except a band of 6 um
+in front of each row bank's pin edge, where the hold buffers and the
+one-cycle bank read need the room. At the top it is the placement regions
+(the centre slot, the west and east strips and the channel segments at the
+partitions' pin fields). No group lies on a placement blockage, so none is in
+the keep-out or its 2 um margin.
+
+The groups are made by a stage after global placement and before
+legalization (``PRE_DETAIL_PLACE_TCL``), so they are legalized with the rest
+and the clock tree and the repairs see them. Cells are named
+``spare_gNN_FUNCTIONk`` and the ties ``spare_gNN_tielo`` and
+``spare_gNN_tiehi``. Combinational spares, ties and their nets are
+``dont_touch``. Spare flip-flops are not, because a ``dont_touch`` flip-flop
+stops the tree builder. Their clock, data, scan input and scan enable pins
+are on the tie-low, so no tree reaches them and no chain includes them. The
+scan chains, clock gates and trees are those of the design alone. The
+partition's 53 % utilization includes the spares, so its outline grows by
+about twice their area. ``make spares`` checks both final layouts.
+
+Changes in metal
+----------------
+
+A change in metal must land on the base layers of the wafers held. At each
+release a digest of each level's base layers is committed in ``eco/base``:
+every instance's name, master, origin and orientation, taps, fill and spares
+included, with the router's and synthesis's versions and the flow's pinned
+thread count. The stage's first step rebuilds the released database by make
+and stops on any difference from the digest.
+
+The released RTL and scripts stay as they are. A change of the RTL is a
+patch in ``eco/`` that make applies to a copy. The changed copy is
+synthesized with the release's own script, its nets are matched with the
+released netlist by name (registers and ports) and by simulated function
+(every other net), and the changed points are cut back to the nets that have
+an equal. Only that remainder is built from spares, and the equivalence check
+proves the patched netlist equal to the changed design, register by register.
+The patch is written against the released final database's nets.
+
+Each gate of a patch takes the nearest free spare of its function, or a
+composition of free spares where none is left. A taken spare loses
+``dont_touch`` before any pin changes, and its inputs leave the tie for their
+nets. A taken spare flip-flop is renamed to its RTL register, joins the clock
+net of its register group (a leaf net of the tree, or a clock gate's output)
+and stays outside the chains, a loss of scan coverage that the stage reports.
+A gate that the change no longer needs is disconnected and its inputs tied.
+No cell is moved or removed.
+
+Only the changed nets are routed. In a scratch session read from the DEF
+every other net, the clock nets first, is made special with its shapes as
+special wires. Nets that only gain pins keep their released wiring and get a
+branch to each new pin. The new wiring is spliced into the patched DEF, the
+fill stays as released, and every untouched net's wiring is compared with the
+release. A partition's change serves all eight instances: its timing views
+are written again, a corner a session, and their insertion delay and port
+arcs must lie within 1 ps of the released views. The top then takes the
+changed partition's GDS, netlist and views, merges its GDS again and is signed
+off again with flat timing in all eight contexts. Each change has its own
+sign-off configuration with the release's limits and a ``[frozen]`` table:
+``start`` is the released routed DEF, ``keep`` holds the base layers, the
+clock tree, the ports, the pins and the outline, and each taken spare
+flip-flop is listed under ``except`` with its reason.
+
 Size
 ----
 

@@ -122,7 +122,7 @@ ECO_PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.sdc
 ECO_PART_COPIES := 1_2_yosys.v 1_2_yosys.sdc 6_final.sdc ire_part_views.sdc scan_chains.txt
 
-.PHONY: eco-part eco-top eco-rehearsal-part eco-rehearsal-top eco-cases
+.PHONY: eco-part eco-top eco-rehearsal-part eco-rehearsal-top eco-cases eco-flat
 
 # the partition: its views again, each corner in a session of its own, within 1 ps of the release
 eco-part:
@@ -191,3 +191,9 @@ eco-rehearsal-top: eco-rehearsal-part eco-base-top
 # the stage's checks must fail on a moved wire, a slower arc and a spare edited under dont_touch
 eco-cases:
 	bash tests/eco_cases.sh $(ECO_PART_WORK) $(ECO_PART_SOURCE) $(OPENROAD_EXE)
+
+# flat timing of the changed top with the changed partition in all eight instances, every
+# partition port against its budget, as for the release
+eco-flat:
+	$(MAKE) flat-report PART_RESULTS=$(ECO_PART_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	  FLAT_BUILD=$(ECO_ROOT)/flat/$(ECO_NAME) TABLES=$(ECO_ROOT)/tables/$(ECO_NAME)

@@ -122,7 +122,7 @@ ECO_PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ECO_PART_RESULTS)/1_2_yosys.sdc
 ECO_PART_COPIES := 1_2_yosys.v 1_2_yosys.sdc 6_final.sdc ire_part_views.sdc scan_chains.txt
 
-.PHONY: eco-part eco-top eco-rehearsal-part eco-rehearsal-top eco-cases eco-flat
+.PHONY: eco-part eco-top eco-rehearsal-part eco-rehearsal-top eco-cases eco-flat eco-clone-check eco-clone-check-case
 
 # the partition: its views again, each corner in a session of its own, within 1 ps of the release
 eco-part:
@@ -197,3 +197,16 @@ eco-cases:
 eco-flat:
 	$(MAKE) flat-report PART_RESULTS=$(ECO_PART_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
 	  FLAT_BUILD=$(ECO_ROOT)/flat/$(ECO_NAME) TABLES=$(ECO_ROOT)/tables/$(ECO_NAME)
+
+# The sign-off's rtl check starts a cloned flip-flop apart from its register, so the rehearsal's
+# clone stands on this check: it shares its register's data and clock nets, its scan pins tied.
+# The case names another register as the clone's and must fail.
+eco-clone-check:
+	python3 scripts/eco_clone_check.py eco/rehearsal_part.json $(ECO_PART_RESULTS)/6_final.def
+	python3 scripts/eco_clone_check.py eco/rehearsal_top.json $(ECO_TOP_RESULTS)/7_eco.def
+
+eco-clone-check-case:
+	@mkdir -p $(ECO_ROOT)/cases
+	sed 's/"clock_like": "u_back.u_store.writeback\[12\]/"clock_like": "u_back.u_store.writeback[13]/' eco/rehearsal_part.json > $(ECO_ROOT)/cases/clone_other_register.json
+	grep -q 'writeback\[13\]' $(ECO_ROOT)/cases/clone_other_register.json
+	! python3 scripts/eco_clone_check.py $(ECO_ROOT)/cases/clone_other_register.json $(ECO_PART_RESULTS)/6_final.def

@@ -15,8 +15,8 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "$release/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "outline"]
-except = ["u_back.u_store.writeback[12]$_DFF_P__clone", "spare_g30_sdfh_1"]
-reason = "the rehearsal's clone of u_back.u_store.writeback[12] is the spare flip-flop spare_g30_sdfh_1, renamed and taken onto the register's own gated clock leaf, so the tree gains the clone's name and loses the spare's; the cell stays in its place and outside the scan chains"
+except = ["u_back.u_project.work_bitmap[0]$_DFFE_PP__clone", "spare_g16_sdfh_1"]
+reason = "the rehearsal's clone of u_back.u_project.work_bitmap[0] is the spare flip-flop spare_g16_sdfh_1, renamed and taken onto the register's own free clock leaf, so the tree gains the clone's name and loses the spare's; the cell stays in its place and outside the scan chains"
 
 [[mode]]
 name = "func"

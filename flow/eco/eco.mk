@@ -207,6 +207,6 @@ eco-clone-check:
 
 eco-clone-check-case:
 	@mkdir -p $(ECO_ROOT)/cases
-	sed 's/"clock_like": "u_back.u_store.writeback\[12\]/"clock_like": "u_back.u_store.writeback[13]/' eco/rehearsal_part.json > $(ECO_ROOT)/cases/clone_other_register.json
-	grep -q 'writeback\[13\]' $(ECO_ROOT)/cases/clone_other_register.json
+	sed 's/"clock_like": "u_back.u_project.work_bitmap\[0\]/"clock_like": "u_back.u_project.work_bitmap[1]/' eco/rehearsal_part.json > $(ECO_ROOT)/cases/clone_other_register.json
+	grep -q 'work_bitmap\[1\]' $(ECO_ROOT)/cases/clone_other_register.json
 	! python3 scripts/eco_clone_check.py $(ECO_ROOT)/cases/clone_other_register.json $(ECO_PART_RESULTS)/6_final.def

@@ -109,3 +109,17 @@ tag-v1.1-build,d8143ab,both,build,,,,,,,,make all from a clean clone of tag v1.1
 top-drc-111-seed3,b72d452,ire_top,drc,,,,,0,,,signoff run --only drc --seed 3 -j 7: PASS; 358 of 1786 windows; no M4.W.3 marker; 4476 s; four draws together about 870 distinct windows by file size
 ci-f58f7c1,f58f7c1,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME in two lanes: 32 passed 0 failed in 1895 s (a 7-core DRC run beside it); new steps part_macro_pin_vias 2 s and its case 4 s
 top-drc-111-default,b72d452,ire_top,drc,,,,,0,,,signoff run --only drc -j 7 (default draw): PASS; 358 of 1786 windows; no M4.W.3 marker; 4748 s
+spares-12,2bf67c5,both,6_final,,,,,,,,spare stage at both levels: partition 37 groups 795 cells 71.30 um2 worst register 19.44 um (rule 20); top 45 groups 787 cells 74.29 um2 worst 27.05 um (rule 30); make spares PASS; die 15879.5 um2 53.14 %
+top-rec-12,2bf67c5,ire_top,signoff,31.9,0,9.7,,0,174400,21710,signoff run --only slack,placement,routing,size --record then --only power --record: 351.22 mW; setup 16.6 ps below release 1.1.1
+release-part-2722b9f,2722b9f,ire_part,signoff,54.7,0,9.8,,0,15879.5,26925,make signoff --release on a clean clone: SIGNOFF PASS 29 passed; drop 0.59/0.59 %; 42.96 mW; 1668 s
+release-top-2722b9f,2722b9f,ire_top,signoff,31.9,0,9.7,,0,174399.6,21710,make signoff --release on a clean clone: SIGNOFF PASS 30 passed; drop 1.18/1.38 %; 351.22 mW; 4836 s; total 7070 s with own checks views and tables all passing
+rehearsal-part-12a,3ff83e7,ire_part,eco,54.7,0,9.8,,0,,,first partition rehearsal (clone of writeback[12] on a gated leaf): signoff 28 passed; FAIL rtl (SRAM wd_in[12] in cycle 0) and record (no row); frozen 1 added 1 removed 0 moved 9 nets rerouted
+rtl-clone-name,3ff83e7,ire_part,eco,,,,,,,,the same clone named writeback[12]_clone: --only rtl FAIL the same way
+rtl-stage-clone,3ff83e7,ire_part,eco,,,,,,,,clone of stage[116] on a gated leaf: --only rtl FAIL at stage[68] in cycle 333; views scan_out[7] indices moved
+rtl-free-clone,3ff83e7,ire_part,eco,,,,,,,,clone of slot_valid[1] on a free leaf: --only rtl PASS; views FAIL part_ready +11.3 ps (the leaf clocks a port register)
+ci-ece069d,ece069d,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 36 passed 0 failed in 1680 s beside two sign-off runs; new steps part_spares part_spares_cases part_eco_base_case part_eco_samples_cases
+power-eight-12,2722b9f,ire_part,power,,,,,,,,make power-eight: u_part0 to u_part7 42.960 43.022 43.032 42.973 43.036 43.085 43.052 43.038 mW; 344.20 mW together; own logic 7.54 mW; block 351.74 mW
+rehearsal-flat-12,ed3dca8,both,eco,,,,,,,,make eco-flat on the final rehearsal (partition clone of work_bitmap[0]): 328 of 328; worst bcast_data +83.9 ps
+rehearsal-part-12,ed3dca8,ire_part,eco,54.7,0,10.0,,0,,,final partition rehearsal (clone of work_bitmap[0] on a free leaf): signoff run --record SIGNOFF PASS 29 passed; frozen 1 added 1 removed 0 resized 0 moved 9 nets rerouted; views within 0.01 ps
+rehearsal-top-12,3ff83e7,ire_top,eco,29.4,0,9.7,,0,,,top rehearsal beside the first partition rehearsal: 29 passed; FAIL levels (that partition run said FAIL); frozen 1 added 1 removed 0 moved 9 nets rerouted; drc 358 windows 6968 s
+rehearsal-top-12-levels,ed3dca8,ire_top,eco,,,,,,,,--only levels with the final partition rehearsal and its passing run: PASS; the top's full sign-off not repeated

@@ -98,7 +98,9 @@ Both levels clock most register groups through clock gates, which sit inside
 the block and need nothing from the SoC. They lengthen the partition's tree by
 about 40 ps, to 251.6 to 264.6 ps from its clock pin (skew 13.0 ps) on the
 layout of release 1.1.1 (run ``release-part-cf94562``, commit ``b72d452``),
-against 213.0 to 226.3 ps in release 1.0.1. The partition's timing views carry that insertion delay to the
+against 213.0 to 226.3 ps in release 1.0.1. On the layout of release 1.2 the
+mean arrival at the partition's port registers is 239.2 ps at SS (run
+``release-part-2722b9f``). The partition's timing views carry that insertion delay to the
 top.
 
 .. csv-table:: Clock latency from the clock pins, mean over the registers (lowest to highest)
@@ -157,13 +159,13 @@ joins a single strap at one point raised the drop in the top's grid from
 The 2.5 % of the supply that the Specification allows for static drop is
 shared between the levels, 1.5 % in the top's grid, from the pads to the
 partitions' M5 pins and the top's rows, and 1.0 % in each partition's grid.
-The sign-off measured 0.58 % on ``VDD`` and 0.60 % on ``VSS`` in the
-partition and 1.15 % and 1.31 % in the top's grid on the layouts of release
-1.1.1 (runs ``release-part-cf94562`` and ``release-top-cf94562``, commit
-``b72d452``). On the workload run the partition draws 42.95 mW and the block
-351.11 mW as the sign-off counts it, every partition at ``u_part0``'s power,
+The sign-off measured 0.59 % on ``VDD`` and 0.59 % on ``VSS`` in the
+partition and 1.18 % and 1.38 % in the top's grid on the layouts of release
+1.2 (runs ``release-part-2722b9f`` and ``release-top-2722b9f``, commit
+``2722b9f``). On the workload run the partition draws 42.96 mW and the block
+351.22 mW as the sign-off counts it, every partition at ``u_part0``'s power,
 the SRAMs' stated and Liberty power included; from the eight partitions
-measured one by one (``make power-eight``) it draws 351.65 mW. The
+measured one by one (``make power-eight``) it draws 351.74 mW. The
 clock gates cut the block's figure from 421.13 mW in release 1.0.1
 (``runs/power-11.rst``). Any drop in
 the SoC's grid up to the pads comes on top. The SRAM macros are counted at

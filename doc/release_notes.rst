@@ -1,6 +1,134 @@
 Release notes
 =============
 
+Each release is marked by a tag. A checkout may come without tags, so each
+tag's commit is given here, with the commit of the layouts that its figures
+come from and the clean checkout that rebuilt and signed them off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - tag
+     - tagged commit
+     - layouts
+     - release run on a clean checkout of
+   * - 1.2
+     - ``v1.2``
+     - the commit that adds this table's row (``git log --grep "^Release 1.2:"``)
+     - 2722b9f
+     - 2722b9f
+   * - 1.1.1
+     - ``v1.1.1``
+     - b499b0a
+     - b72d452
+     - cf94562
+   * - 1.1
+     - ``v1.1``
+     - d8143ab
+     - a300fe5
+     - e775090
+   * - 1.0.1
+     - ``v1.0.1``
+     - 78463fe
+     - d9f2add
+     - 6cb7e86
+   * - 1.0
+     - ``v1.0``
+     - 94ff4c4
+     - c95bc59
+     - a5ccb56
+
+Version 1.2
+-----------
+
+Version 1.2 places spare cells in both levels for changes in metal only, and
+adds the stage that makes such a change on a copy of the released database.
+The RTL, the testbench, the clocks, the port budgets and every limit but the
+partition's die goal are those of release 1.1.1. The figures below come from
+the layouts of commit 2722b9f, which ``make signoff SIGNOFF_FLAGS=--release``
+built from a clean checkout beside the lock (runs ``release-part-2722b9f``
+and ``release-top-2722b9f``, ``runs/release-2722b9f.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ire_part
+     - ire_top
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - power on the workload (goal)
+     - 42.96 mW (45.9 mW); the eight partitions 42.96 to 43.09 mW
+     - 351.22 mW as the sign-off counts it, 351.74 mW from the eight measured partitions (379.0 mW); own logic 7.54 mW (11.5 mW)
+   * - setup at SS, hold at FF
+     - +54.7 ps, +9.8 ps
+     - +31.9 ps, +9.7 ps
+   * - die
+     - 139.698 x 113.67 um (15,879.5 um2), 53.14 %
+     - 467.046 x 373.41 um (174,400 um2), aspect 1.2508, channels 8.08 to 11.99 um
+   * - spare groups (``make spares``)
+     - 37 groups, 795 cells, 71.3 um2, every register within 19.44 um (rule 20 um)
+     - 45 groups, 787 cells, 74.3 um2, every register within 27.05 um (rule 30 um)
+   * - own checks
+     - scan shift 8 of 8 chains and capture through 40 closed gates, floorplan 17 of 17, SLVT 6.53 %
+     - scan shift 17 of 17 chains and capture through 330 closed gates, floorplan 14 of 14, SLVT 8.18 %
+
+What changed
+~~~~~~~~~~~~
+
+- Spare groups (review rows S5 and S6, ``runs/spares-12.rst``): a stage
+  after global placement and before legalization places groups of RVT
+  spares, tied and with open outputs, on a grid over each level's
+  standard-cell area, so that every register has a group's centre within
+  20 um in the partition and 30 um at the top. ``make spares`` checks the
+  final layouts and ``make spares-cases`` plants three faults it must find.
+- The mix (review row S1, ``runs/eco-samples.rst``): three sample fixes a
+  level in ``eco/samples``, each worked through as a minimal patch by ``make
+  eco-samples`` and proven equal to its resynthesized design. The largest,
+  a clamp field in the partition, takes 52 spare cells.
+- The partition's outline is derived at 53 % with the spares; the lock's
+  die goal is now 15,450 to 16,250 um2. The top followed by the existing
+  scripts, with new feed points.
+- The stage for changes in metal (review rows S1 to S4, ``flow/eco``): the
+  base-layer digests of both levels in ``eco/base`` and their check, the
+  patch applied to the nearest free spares, the changed nets routed with
+  every other net held, the partition's views compared with the release
+  within 1 ps, and the top's take-over of a changed partition. Its
+  rehearsal on copies is recorded in ``runs/eco-rehearsal-12.rst``: no untouched net
+  moved, the partition's views stayed within 0.01 ps, flat timing passed 328
+  of 328, and the partition's rehearsal signed off (SIGNOFF PASS).
+- ``make eco-clone-check`` holds each cloned flip-flop of a change to its
+  register's data and clock nets, and fails on its case.
+- The flat timing and the views check leave the spares' open outputs out of
+  their counts of drivers without parasitics.
+- The partition's timing views were already written one corner a session,
+  as the sign-off's corrected notes ask, so that the fast view does not take
+  the slow corner's delays.
+
+Open items
+~~~~~~~~~~
+
+- The top's setup fell from +48.5 ps to +31.9 ps with the spares, and the
+  cause was not traced.
+- A taken spare flip-flop stays outside the scan chains; the rehearsal's
+  clone costs one register of coverage at each level.
+- The top's rehearsal sign-off ran beside the first partition rehearsal,
+  whose clone sat on a gated leaf and failed the comparison with the RTL:
+  it passed 29 checks and failed ``levels``. With the final partition
+  rehearsal the top was carried through by ``make eco-top`` and ``make
+  eco-flat``, and ``levels`` alone passed; the top's full sign-off was not
+  repeated.
+- The minimal patches of the samples are proven on the synthesized
+  netlists, not on the final ones, and the search for a replacement net is
+  greedy (``runs/eco-samples.rst``).
+- The sign-off's DRC draws its windows; the rest of each die was checked by
+  no draw. ASAP7 has no LVS deck. No SRAM has a layout; figures that rest on
+  them are estimates. The project's own row on planned cell counts stays
+  pending. The top's mutant survivors and the ``ire_front_steps.sv`` line 31
+  gap stay as in release 1.1.1.
+
 Version 1.1.1
 -------------
 

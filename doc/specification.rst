@@ -857,7 +857,7 @@ about 5 % in each direction. The coordinates in the rest of this section are
 the planned ones; the floorplan scripts derive the real ones from the
 partition's abstract.
 
-.. list-table:: Sizes set from the final layout (release 1.1.1, layouts of commit b72d452, run release-part-cf94562)
+.. list-table:: Sizes set from the final layout (release 1.2, layouts of commit 2722b9f, run release-part-2722b9f)
    :header-rows: 1
 
    * - quantity
@@ -866,15 +866,18 @@ partition's abstract.
    * - measured content
      - cells, taps and macros in the final gated layout on an outline at 52.7 %
      - 8,199.3 um2
+   * - spare cells
+     - 38 expected groups of the partition's mix (section Spare cells)
+     - 73.4 um2
    * - partition core at 53 %
-     - 8,199.3 / 0.53, at the aspect of 145.26 x 117.99
-     - 138.078 x 112.050 um (2,557 sites by 415 rows), 53.0 %
+     - (8,199.3 + 73.4) / 0.53, at the aspect of 145.26 x 117.99
+     - 138.618 x 112.590 um (2,567 sites by 417 rows), 53.0 %
    * - partition die
      - core plus the usual ring of 0.54 um on every side
-     - 139.158 x 113.130 um, 15,743 um2
+     - 139.698 x 113.670 um, 15,879.5 um2
    * - final layout
-     - cells, taps and macros over the core
-     - 53.13 %
+     - cells, spares, taps and macros over the core
+     - 53.14 %
 
 The first outline was set from an expected placed area of 9,076 um2, which
 the design did not reach, and release 1.0.1 derived the outline from the
@@ -888,10 +891,11 @@ partition's abstract by ``flow/ire_top/outline.tcl``. The top's figures are
 given in the Integration guide, section Outline and floorplan. The final
 layout must lie within half a point of 53 %.
 
-The sign-off's goal on the partition's die area is 15,450 to 16,100 um2,
-which the 53 % core in the usual ring of 0.54 um meets. Release 1.1 had a
+The sign-off's goal on the partition's die area is 15,450 to 16,250 um2,
+which the 53 % core with the spares in the usual ring of 0.54 um meets. Release 1.1 had a
 floor of 15,900 um2 and widened the ring in x to 1.404 um to reach it; release
-1.1.1 has the ring back at 0.54 um. The ring holds no cells.
+1.1.1 has the ring back at 0.54 um. The ring holds no cells. The stage placed
+37 groups on this outline, one fewer than it was sized for.
 
 Utilization counts cells, taps and macros over the core of the placed design.
 The partition's aspect is chosen for the top's. With vertical channels at the
@@ -986,7 +990,10 @@ The gates lengthen the partition's tree by about 45 ps, because the tree
 builder balances the free branches against the gated ones, which pass through
 a gate and a subtree of their own. On the final layout of release 1.1.1 (run
 ``release-part-cf94562``, commit b72d452) the latency is 251.6 to 264.6 ps
-with a skew of 13.0 ps, against 213.0 to 226.3 ps in release 1.0.1. The partition's
+with a skew of 13.0 ps, against 213.0 to 226.3 ps in release 1.0.1. On that
+of release 1.2 (run ``release-part-2722b9f``) the mean arrival at the port
+registers is 239.2 ps at SS and 142.9 ps at FF; the spare flip-flops are on
+no clock net. The partition's
 timing views carry that insertion delay to the top.
 
 .. list-table:: Static drop budget
@@ -1189,7 +1196,12 @@ nets. A taken spare flip-flop is renamed to its RTL register, joins the clock
 net of its register group (a leaf net of the tree, or a clock gate's output)
 and stays outside the chains, a loss of scan coverage that the stage reports.
 A gate that the change no longer needs is disconnected and its inputs tied.
-No cell is moved or removed.
+No cell is moved or removed. A flip-flop that copies a register (a clone)
+must hang on a leaf of the free clock that clocks no port register. A clone
+powers up on its own and on a gated leaf keeps that value until the gate
+first opens, which the sign-off's comparison with the RTL finds, and the
+branch to a clone moves its leaf's arrival, which a port register would
+carry into the timing views.
 
 Only the changed nets are routed. In a scratch session read from the DEF
 every other net, the clock nets first, is made special with its shapes as

@@ -20,32 +20,42 @@ partial sums. The partition's own picture is `doc/images/ire_part.png`
 
 ## Status
 
-Release 1.1.1 signs off both levels with the release bars. Release 1.1's top
-failed DRC rule M4.W.3 on 4,040 markers, each the 0.12 x 0.096 um M4
-enclosure of a partition's grid via over an SRAM's M4 supply pin: 0.096 um
-is an even multiple of M4's minimum width, which the rule refuses on its own,
-and at the top the SRAMs are empty cells, so nothing drawn merged with it.
-The partition's grid now draws each via on a macro pin with the same two cuts
-and a 0.12 x 0.072 um M4 enclosure, legal with or without the pin
-(`runs/macro-pin-vias-111.rst`), and the `tool:` row for the rule and its
-stand-in are gone. The partition's ring is back at the usual 0.54 um (die
-139.158 x 113.13 um, 15,743 um2, within the new goal of 15,450 to 16,100
-um2), and the top follows at 465.426 x 372.87 um.
+Release 1.2 places spare cells in both levels, so that a functional fix
+after tape-out can be made in the metal masks alone, and adds the stage that
+makes such a change on a copy of the released database (`flow/eco/`, the
+specification's sections Spare cells and Changes in metal). The partition
+holds 37 groups of RVT spares (795 cells, 71.3 um2) and the top 45 (787
+cells, 74.3 um2); every register has a group's centre within 19.44 um in the
+partition (rule 20 um) and 27.05 um at the top (rule 30 um) (`make spares`,
+`runs/spares-12.rst`). The mix comes from three sample fixes at each level,
+each worked through as a minimal patch and proven equal to its resynthesized
+design (`make eco-samples`, `runs/eco-samples.rst`). The partition's outline
+is derived at 53 % with the spares: 139.698 x 113.67 um (15,879.5 um2, goal
+15,450 to 16,250 um2), and the top follows at 467.046 x 373.41 um.
 
-On the layouts of commit b72d452, `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit cf94562, beside the lock, gave SIGNOFF PASS at both
-levels: the partition with 29 checks passed and the top with 30, and every own check, the views' check and the tables passed, in 7,894 s (`runs/release-cf94562.rst`). The top's DRC drawn
-alone with seeds 1, 2 and 3 and with the default draw found no marker of any judged rule, M4.W.3 included, on 358 of the die's 1,786 windows each, as the release run's own draw did (`runs/top-drc-111.rst`). Nothing is
-pending in `signoff/pending` but the project's own row on planned cell
-counts. Releases 1.0.1 and 1.1 stay buildable from tags `v1.0.1` and `v1.1`
-(`make all` ran through from a clean clone of `v1.1` in 564 s, run
-`tag-v1.1-build`, and from one of `v1.0.1` in run `tag-v1.0.1-build`); the releases are described in `doc/release_notes.rst`.
+On the layouts of commit 2722b9f, `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of that commit, beside the lock, gave SIGNOFF PASS at both levels: the partition with 29 checks passed and the top with 30, and every own check, the views' check and the tables passed, in 7,070 s
+(`runs/release-2722b9f.rst`). The base layers of both levels are committed
+as digests in `eco/base`, and the stage's first step rebuilds the release and
+stops on any difference. Its rehearsal on copies (an inverter pair into one
+register's data input and a spare flip-flop cloning one register, at each
+level, the partition's carried through the top) moved no untouched net,
+kept the partition's views within 0.01 ps of the release, and timed flat
+328 of 328. Its sign-off passed at the partition (SIGNOFF PASS, 29 passed);
+the top's full run passed 29 checks and failed only `levels`, because it ran
+beside the first partition rehearsal, whose clone on a gated leaf failed the
+sign-off's comparison with the RTL, and it was not repeated with the final
+one (`runs/eco-rehearsal-12.rst`). Nothing is pending in `signoff/pending` but the
+project's own row on planned cell counts. Each release's commit is named
+beside its tag in `doc/release_notes.rst`, since a checkout may come without
+tags.
 
-The sign-off counts every partition at `u_part0`'s power, 42.95 mW, and
-gives the block 351.11 mW. Measured one by one (`make power-eight`), the
-eight partitions draw 42.95 to 43.08 mW, 344.16 mW together; with the top's
-own logic (7.49 mW, the sign-off's block figure less eight times
-`u_part0`'s) the block draws 351.65 mW (goal at most 379.0 mW).
+The sign-off counts every partition at `u_part0`'s power, 42.96 mW, and
+gives the block 351.22 mW (goal at most 379.0 mW); the spares add leakage
+only. Measured one by one (`make power-eight`, run
+`power-eight-12`), the eight partitions draw 42.96 to 43.09 mW, 344.20 mW
+together; with the top's own logic (7.54 mW, the sign-off's block figure less
+eight times `u_part0`'s) the block draws 351.74 mW.
 
 Open items:
 
@@ -73,35 +83,42 @@ Open items:
   top, twice the estimates of the requirements' Scope; `signoff/pending`
   keeps this as the project's own row, and the table below reports the
   counts against the estimates.
+- The top's setup fell from +48.5 ps to +31.9 ps with the spares, on the
+  weight input path; the cause was not traced (`runs/spares-12.rst`).
+- The rehearsal (`runs/eco-rehearsal-12.rst`): the top's full sign-off with the final partition rehearsal is not done, so the rehearsal's sign-off has passed at the partition only. A taken spare
+  flip-flop stays outside the scan chains. The sample patches are proven on
+  the synthesized netlists, not on the final ones (`runs/eco-samples.rst`).
 - The views' check times the layout with the router that writes the views,
   compares clock-to-output at the tables' load points only, and is not in CI;
   the partition's abstract still obstructs its whole outline.
 
 | target | specification | measured | run (commit of the layouts) |
 |---|---|---|---|
-| core clock at SS, partition | 941 ps | setup +49.6 ps, hold +8.2 ps (FF), both modes, 5 % OCV | release-part-cf94562 (b72d452) |
-| core clock at SS, top | 941 ps | setup +48.5 ps, hold +9.3 ps (FF), both modes, 5 % OCV | release-top-cf94562 (b72d452) |
-| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +76.9 ps | release-cf94562 (b72d452) |
+| core clock at SS, partition | 941 ps | setup +54.7 ps, hold +9.8 ps (FF), both modes, 5 % OCV | release-part-2722b9f (2722b9f) |
+| core clock at SS, top | 941 ps | setup +31.9 ps, hold +9.7 ps (FF), both modes, 5 % OCV | release-top-2722b9f (2722b9f) |
+| flat timing, both levels | every partition port within its budget in all eight contexts | 328 of 328 checks; every judged port pin within budget in func and shift at SS and FF, worst `bcast_data` +83.9 ps | release-2722b9f (2722b9f) |
 | broadcast latency | at most 4 cycles, equal for all eight | 4 registers from the port, 3 cycles from the port register, equal for all eight | flat-first |
 | rate | at most 256/N + 4 = 36 cycles a pixel | 34.26 (zeros from data), 33.37 (independent zeros) | bench `test=workload`, `test=independent`, signoff-top-53 |
 | expansion lanes | 6 to 10 | 8 | bench `test=workload` |
 | zeros in the workload | 45 % to 55 % | 50 % expanded, 50 % projection input | bench `test=workload` |
-| partition cells | 27,000 estimated | 22,262 synthesized (28,320 in 1.0.1), 26,105 in the final layout | release-part-cf94562 (b72d452) |
-| top cells | 14,000 estimated | 12,704 synthesized (16,076 in 1.0.1) | release-top-cf94562 (b72d452) |
-| SLVT share | at most 25 % | 5.16 % partition, 10.50 % top (final netlists, fill and tap cells left out) | own check, release-cf94562 (b72d452) |
-| partition utilization | 53 % | 53.13 % on the final layout | release-part-cf94562 (b72d452) |
-| partition outline | rectangle, pins in the lower half of the east edge | 139.158 x 113.13 um (15,743 um2; core 138.078 x 112.05 um, ring 0.54 um), 205 pins there | release-part-cf94562 (b72d452) |
-| top aspect and channels | 1.25; at most 12 um | 465.426 x 372.87 um (173,543 um2), 1.2482; 8.36 to 11.99 um | release-cf94562 (b72d452) |
-| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um (floorplan check 14 of 14); the top's LEF leaves both free (views check `lef-free`, `lef-cover`) | release-cf94562 (b72d452) |
-| port edges | inputs and APB west, output east, none north or south | every top pin on its edge and at least 12 um from the north and south edges (`scripts/pin_plan.py`) | release-cf94562 (b72d452) |
-| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | release-part-cf94562, release-top-cf94562 (b72d452) |
-| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.58 % VDD, 0.60 % VSS; top 1.15 % VDD, 1.31 % VSS | release-part-cf94562, release-top-cf94562 (b72d452) |
-| power | at most 45.9 mW a partition, 379.0 mW the block | 42.95 mW a partition (`u_part0`; all eight 42.95 to 43.08 mW); the block 351.11 mW as the sign-off counts it, 351.65 mW from the eight measured partitions and the top's own 7.49 mW (workload run) | release-part-cf94562, release-top-cf94562, power-eight-111 (b72d452) |
-| scan | 8 chains a partition, 17 at the top; every gate open in shift | all chains pass the shift simulation; capture with `scan_en` low: 39 of 46 gates closed in the partition and 357 of 417 in the block, every register behind them holds its value | release-cf94562 (b72d452) |
-| equivalence | final netlist equal to the RTL | proved at both levels | release-part-cf94562, release-top-cf94562 (b72d452) |
-| coverage and mutants | 90 %; the sign-off bars | partition 100 % lines and branches, mutants 29 of 30 and 19 of 20; top 99.81 % lines and 99.75 % branches, mutants 30 of 30 and 17 of 20 | release-part-cf94562, release-top-cf94562 (b72d452) |
-| DRC, LVS | clean | both levels clean on their sampled windows (partition 36 of 168 windows; top 358 of 1,786 windows in each of four draws), M4.W.3 included; LVS clean | release-part-cf94562, release-top-cf94562, top-drc-111-seed1 to -seed3 (b72d452) |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, the top's LEF with the keep-out and corridor free; read back and timed against the layouts in each mode at every load index, 2 ps early and late: 396 of 396; 19 of 19 planted cases fail | release-cf94562, views-cases-111 (b72d452) |
+| partition cells | 27,000 estimated | 22,262 synthesized (28,320 in 1.0.1), 26,925 in the final layout, 795 of them spares | release-part-2722b9f (2722b9f) |
+| top cells | 14,000 estimated | 12,689 synthesized (16,076 in 1.0.1), 21,710 in the final layout, 787 of them spares | release-top-2722b9f (2722b9f) |
+| SLVT share | at most 25 % | 6.53 % partition, 8.18 % top (final netlists, fill and tap cells left out) | own check, release-2722b9f (2722b9f) |
+| partition utilization | 53 % | 53.14 % on the final layout, spares included | release-part-2722b9f (2722b9f) |
+| partition outline | rectangle, pins in the lower half of the east edge | 139.698 x 113.67 um (15,879.5 um2; core 138.618 x 112.59 um, ring 0.54 um), 205 pins there | release-part-2722b9f (2722b9f) |
+| top aspect and channels | 1.25; at most 12 um | 467.046 x 373.41 um (174,400 um2), 1.2508; 8.08 to 11.99 um | release-2722b9f (2722b9f) |
+| keep-out and corridor | no cells or M1-M7 within 2 um; M6-M7 corridor north | blockages in place, no cell within 2 um (floorplan check 14 of 14); the top's LEF leaves both free (views check `lef-free`, `lef-cover`) | release-2722b9f (2722b9f) |
+| port edges | inputs and APB west, output east, none north or south | every top pin on its edge and at least 12 um from the north and south edges (`scripts/pin_plan.py`) | release-2722b9f (2722b9f) |
+| routing layers | partition M1-M5, top M2-M7, M8-M9 power | as specified, 0 router violations at both levels | release-part-2722b9f, release-top-2722b9f (2722b9f) |
+| static IR drop | 1.0 % partition, 1.5 % top, 2.5 % in all | partition 0.59 % VDD, 0.59 % VSS; top 1.18 % VDD, 1.38 % VSS | release-part-2722b9f, release-top-2722b9f (2722b9f) |
+| power | at most 45.9 mW a partition, 379.0 mW the block | 42.96 mW a partition (`u_part0`; all eight 42.96 to 43.09 mW); the block 351.22 mW as the sign-off counts it, 351.74 mW from the eight measured partitions and the top's own 7.54 mW (workload run) | release-part-2722b9f, release-top-2722b9f, power-eight-12 (2722b9f) |
+| scan | 8 chains a partition, 17 at the top; every gate open in shift | all chains pass the shift simulation; capture with `scan_en` low: 40 of 46 gates closed in the partition and 330 of 417 in the block, every register behind them holds its value; spare flip-flops are in no chain | release-2722b9f (2722b9f) |
+| equivalence | final netlist equal to the RTL | proved at both levels | release-part-2722b9f, release-top-2722b9f (2722b9f) |
+| coverage and mutants | 90 %; the sign-off bars | partition 100 % lines and branches, mutants 29 of 30 and 19 of 20; top 99.81 % lines and 99.75 % branches, mutants 30 of 30 and 17 of 20 | release-part-2722b9f, release-top-2722b9f (2722b9f) |
+| DRC, LVS | clean | both levels clean on their sampled windows (partition 36 of 168 windows; top 358 of 1,786 windows); LVS clean | release-part-2722b9f, release-top-2722b9f (2722b9f) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, the top's LEF with the keep-out and corridor free; read back and timed against the layouts in each mode at every load index, 2 ps early and late: 396 of 396; 19 of 19 planted cases fail | release-2722b9f, views-cases-12 (2722b9f) |
+| spare cells | a group within 20 um of every register in the partition, 30 um at the top | 37 groups (795 cells, 71.3 um2), worst register 19.44 um; 45 groups (787 cells, 74.3 um2), worst 27.05 um; ties on every input, outputs open, no flop on a clock or chain (`make spares`) | spares-12 (2722b9f) |
+| change in metal | base layers as released, untouched wiring held, views within 1 ps | rehearsal at both levels: digests equal, 0 untouched nets moved, views within 0.01 ps, `frozen` 1 added, 1 removed, 0 moved, 9 nets rerouted at each level, flat 328 of 328; sign-off PASS at the partition, the top 29 passed and `levels` failed on the first partition rehearsal | rehearsal-part-12, rehearsal-top-12 (2722b9f) |
 
 ## Layout of the repository
 
@@ -113,7 +130,8 @@ Open items:
 | `model/` | Python reference model and cycle model |
 | `tests/` | unit benches, four-state benches, model checks and cases the own checks must fail on |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and each level's layout SDC |
-| `flow/` | each level's layout scripts for OpenROAD-flow-scripts, the top's ECO stage, the hand-off views |
+| `flow/` | each level's layout scripts for OpenROAD-flow-scripts, the spare stage, the top's repair stage (`7_eco`), the stage for changes in metal (`flow/eco`), the hand-off views |
+| `eco/` | the base-layer digests of the release, the sample fixes and the rehearsal's patches |
 | `tools/` | everything that names the installed synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `scripts/` | the project's own checks (floorplan, placed design, SLVT share, scan shift, flat timing, CI) |
@@ -131,7 +149,7 @@ the model checks, the unit and four-state benches, the bench with the
 partitions' lockstep probe (`make lockstep`), the sign-off command's design,
 bench, mutant and coverage checks at both levels, the partition's flow to GDS
 with the placed-design check, its equivalence check, scan shift
-simulation and the check of its grid vias on the SRAM pins with its planted case, the top's flow through placement and its equivalence check, the
+simulation, the check of its grid vias on the SRAM pins, the spare check, the base-layer digest check and the minimal-patch tool, each with its planted cases, the top's flow through placement and its equivalence check, the
 sign-off command's early runs of both levels, the floorplan check, the SLVT
 share and the cases that the own checks must fail on. It prints `N passed, N
 failed`.
@@ -142,10 +160,17 @@ under `/var/cache`), the top through its ECO stage. `make signoff`
 levels, checks that the committed feed points are those of the layout, runs
 the project's own checks on the final layouts (the four-state benches, the
 scan shift simulation of every chain at both levels, the floorplan check, the
-SLVT share, the grid vias on macro pins (`make macro-pin-vias`) and the flat timing of both levels with every partition port
+SLVT share, the grid vias on macro pins (`make macro-pin-vias`), the spare groups (`make spares`) and the flat timing of both levels with every partition port
 against its budget), and builds and checks the hand-off views and tables.
 Each step is timed in `build/signoff_all/summary.txt`. `make signoff
 SIGNOFF_FLAGS=--release` runs the sign-off command with its release bars.
+
+`make eco-samples` works the sample fixes of `eco/samples` through as minimal
+patches. The stage for changes in metal is described in `flow/eco/README.rst`:
+`make eco-base-part` and `make eco-base-top` rebuild the release and compare
+it with the committed digests, `make eco-rehearsal-top` runs the rehearsal on
+copies at both levels, `make eco-flat` times it flat, and
+`signoff/ire_part_eco.toml` and `signoff/ire_top_eco.toml` sign it off.
 
 `make views` writes the hand-off views of both levels to `build/handoff/`
 (database, GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF and
@@ -169,5 +194,5 @@ floorplan, power feed and scan tables and the flat timing report to
   their budgets and edges, clocks, resets, scan, the power feed, the keep-out
   and the hand-off views. Its tables are generated from the final layouts
   (`make handoff-tables`, then `make doc-tables TABLE_RUN=NAME TABLE_LAYOUTS=COMMIT`).
-- `doc/release_notes.rst`: what releases 1.0, 1.0.1, 1.1 and 1.1.1 hold, the commit whose figures
+- `doc/release_notes.rst`: what releases 1.0, 1.0.1, 1.1, 1.1.1 and 1.2 hold, each tag's commit, the commit whose figures
   it carries, and its open items.

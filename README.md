@@ -11,7 +11,7 @@ weights and output, and APB3 for configuration.
 
 ![The routed top level: eight partitions around the centre slot](doc/images/ire_top.png)
 
-The routed top of commit b72d452 (`make -f flow/ire_top/Makefile picture`):
+The routed top of commit 2722b9f (`make -f flow/ire_top/Makefile picture`):
 the eight partitions in their slots and orientations, the top's logic in the
 centre slot with the keep-out at its upper left, the west pins with the APB
 band below the centre slot, and the channels that carry the broadcast and the

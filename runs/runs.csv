@@ -123,3 +123,5 @@ rehearsal-flat-12,ed3dca8,both,eco,,,,,,,,make eco-flat on the final rehearsal (
 rehearsal-part-12,ed3dca8,ire_part,eco,54.7,0,10.0,,0,,,final partition rehearsal (clone of work_bitmap[0] on a free leaf): signoff run --record SIGNOFF PASS 29 passed; frozen 1 added 1 removed 0 resized 0 moved 9 nets rerouted; views within 0.01 ps
 rehearsal-top-12,3ff83e7,ire_top,eco,29.4,0,9.7,,0,,,top rehearsal beside the first partition rehearsal: 29 passed; FAIL levels (that partition run said FAIL); frozen 1 added 1 removed 0 moved 9 nets rerouted; drc 358 windows 6968 s
 rehearsal-top-12-levels,ed3dca8,ire_top,eco,,,,,,,,--only levels with the final partition rehearsal and its passing run: PASS; the top's full sign-off not repeated
+port-trace-12,2722b9f,ire_top,7_eco,27.3,,52.8,,,,,make -f flow/ire_top/Makefile port-trace on s_axis_wgt_tdata[62]: setup at SS +27.3 ps with the flow's extraction (sign-off +31.9); hold at FF +52.8 ps; first hold buffer 19 um from the pin
+port-trace-111,b499b0a,ire_top,7_eco,48.6,,53.2,,,,,the same on a rebuild of release 1.1.1: setup at SS +48.6 ps (sign-off +48.5); hold at FF +53.2 ps; first hold buffer at the pin

@@ -76,8 +76,8 @@ stage then placed 37 groups on it. The top followed by the existing scripts:
 The top's setup lost 16.6 ps, and stays positive with the sign-off's 5 %
 OCV. Its worst path runs from the weight input ``s_axis_wgt_tdata[62]`` to
 ``u_wgt_buffer.entry[62]``, a port path, as in release 1.1.1 (sign-off
-run ``top-rec-12``, ``timing/func/SS``). The cause of the loss was not
-traced. A variant of the top's stage that spreads the channel groups over
+run ``top-rec-12``, ``timing/func/SS``). The cause is traced below
+(section "The top's setup loss"). A variant of the top's stage that spreads the channel groups over
 whole channel segments and places for 2 um less (49 groups, with the
 provisional mix of two inverters a group) gave +23.8 ps in the flow's report
 and was not taken; nothing in it is needed for the rule on this layout.
@@ -95,3 +95,64 @@ change for the spares: the placed design's hygiene check and the floorplan
 check's scan coverage leave the spare flip-flops out, and the flat timing and
 the views check leave the spares' open outputs out of their counts of drivers
 without parasitics (758 in the partition, over their 1 % bound).
+
+The top's setup loss
+--------------------
+
+``make -f flow/ire_top/Makefile port-trace`` reports one port's setup and
+hold paths in full at one corner (``TRACE_CORNER``), one corner a session,
+on the routed top with the flow's extraction and the sign-off constraints of
+mode func (``flow/ire_top/port_trace.tcl``). It was run on this release's
+build and on a rebuild of release 1.1.1 from commit b499b0a (``make all``
+in a checkout of its own, ``WORK`` pointed at that build), for
+``s_axis_wgt_tdata[62]`` (runs ``port-trace-12`` and ``port-trace-111``).
+The flow's extraction reads 20 to 21 ps less setup slack than the
+sign-off's on this path in both builds.
+
+.. list-table:: ``s_axis_wgt_tdata[62]`` to ``u_wgt_buffer.entry[62]``, setup at SS (ps)
+   :header-rows: 1
+
+   * - part of the path
+     - 1.1.1 (b499b0a)
+     - 1.2 (2722b9f layouts)
+     - change
+   * - clock arrival at the budget's reference register (the mean), plus the 520 ps budget
+     - 479.4 + 520
+     - 519.8 + 520
+     - +40.4 later
+   * - port net to the first cell
+     - 1.1
+     - 8.9
+     - +7.8
+   * - hold chain and input buffer
+     - 242.9 (BUFx2, three BUFx4, BUFx2, input buffer BUFx2 SLVT)
+     - 256.1 (five BUFx4, input buffer BUFx4)
+     - +13.2
+   * - capture clock at ``entry[62]`` (gated branch)
+     - 407.1
+     - 445.9
+     - +38.8 later
+   * - setup time
+     - 26.1
+     - 24.7
+     - -1.4
+   * - slack
+     - +48.6
+     - +27.3
+     - -21.3
+
+The clock tree moved the budget's reference and the capture register
+alike (+40.4 and +38.8 ps), so the tree is not the cause. The loss is in
+the data path: the hold chain's first buffer now sits 19 um from the pin
+(x 0.32 um, y 133.4 um, pin at y 152.5 um), where in 1.1.1 it sat at the
+pin, and the chain came out in larger cells. The strip beside the weight
+pins is full in both builds (about 120 um2 of cells in the 8 x 15 um next
+to the pin), so legalization put the chain where room was; the nearest
+spare group, ``g17`` (17 cells), lies about 15 um from the pin, and no spare
+is on the path. The five buffers are more than the fast corner needs in
+both builds: hold at FF reads +53.2 ps (1.1.1) and +52.8 ps (1.2) at
+``entry[127]``, about 17 ps a buffer there against 41 ps at SS. Removing one
+would give back about 40 ps of setup at SS. The released layout keeps them:
+a change of the layout after sign-off would be an ECO with a sign-off of
+its own, and the slack meets the bar.
+

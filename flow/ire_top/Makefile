@@ -132,6 +132,17 @@ report-%:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/report.tcl REPORT_STAGE=$(word 1,$(subst -, ,$*)) \
 	  REPORT_MODE=$(word 2,$(subst -, ,$*)) CONSTRAINTS_DIR=$(ROOT)/constraints RUN_LOG_NAME_STEM=report_$*
 
+# one port's setup and hold paths in full at one corner, on a routed stage with the flow's
+# extraction and the sign-off constraints of one mode
+TRACE_PORT ?= s_axis_wgt_tdata[62]
+TRACE_STAGE ?= 7_eco
+TRACE_MODE ?= func
+TRACE_CORNER ?= slow
+port-trace:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ire_top/port_trace.tcl CORNERS=$(TRACE_CORNER) TRACE_STAGE=$(TRACE_STAGE) \
+	  TRACE_MODE=$(TRACE_MODE) TRACE_PORT='$(TRACE_PORT)' CONSTRAINTS_DIR=$(ROOT)/constraints \
+	  RUN_LOG_NAME_STEM=port_trace_$(TRACE_MODE)_$(TRACE_CORNER)
+
 # the chains traced in the database against their list; the same check with two scan inputs
 # swapped must fail
 CHECK_STAGE ?= 6_final

@@ -106,8 +106,9 @@ mode func (``flow/ire_top/port_trace.tcl``). It was run on this release's
 build and on a rebuild of release 1.1.1 from commit b499b0a (``make all``
 in a checkout of its own, ``WORK`` pointed at that build), for
 ``s_axis_wgt_tdata[62]`` (runs ``port-trace-12`` and ``port-trace-111``).
-The flow's extraction reads 20 to 21 ps less setup slack than the
-sign-off's on this path in both builds.
+With the flow's extraction the path reads +27.3 ps in 1.2 (sign-off
++31.9 ps) and +48.6 ps in 1.1.1 (sign-off +48.5 ps), so it shows 21.3 ps of
+loss where the sign-off shows 16.6 ps; the parts below are the flow's.
 
 .. list-table:: ``s_axis_wgt_tdata[62]`` to ``u_wgt_buffer.entry[62]``, setup at SS (ps)
    :header-rows: 1

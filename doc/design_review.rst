@@ -219,7 +219,7 @@ here are named by what they do.
      - The rehearsal of an inverter pair takes no flip-flop, and a ``[frozen]`` table with a taken flip-flop under ``except`` but without ``clock_tree`` kept fails, because each ``except`` name must match a change in a kept item.
      - serious
      - ``keep`` holds the clock tree as well, with each taken spare flip-flop under ``except``. The rehearsal also makes a spare flip-flop a clone of one register on the same clock net.
-     - The rehearsal's sign-off at both levels (``frozen``, ``equiv``, timing, DRC, LVS).
+     - The rehearsal's sign-off at both levels (``frozen``, ``equiv``, timing, DRC, LVS): SIGNOFF PASS in runs ``rehearsal-part-12b`` and ``rehearsal-top-12b`` (``runs/eco-rehearsal-12.rst``).
    * - S3
      - Nothing proves that a rebuilt start database has the base layers of the wafers held. A rebuild with another thread count or tool version can place one cell elsewhere, the metal then lands on a base that does not exist, and ``[frozen]`` still passes against the rebuild.
      - serious
@@ -229,7 +229,7 @@ here are named by what they do.
      - A partition's change never reaches the top, which reads the partition's released GDS, netlist and views, so its merged GDS, LVS and flat timing miss the change. The router also moves neighbouring wires and clock trunks, which shifts the insertion delay that the top is balanced to, against 8.2 ps of partition hold.
      - serious
      - Every net that the change does not touch keeps its wiring, clock nets first. The partition's stage writes its timing views again and compares insertion delay and port arcs with the released views within 1 ps. The top takes the changed partition's files, merges its GDS again and is signed off again with flat timing in all eight contexts.
-     - The partition's rehearsal carried through the top's sign-off and flat timing.
+     - The partition's rehearsal carried through the top's sign-off (run ``rehearsal-top-12b``, ``levels`` against the partition's run ``rehearsal-part-12b``) and flat timing (run ``rehearsal-flat-12b``).
    * - S5
      - The spare count does not follow from the distance rule. A whole group within 15 um routed needs a 12 um pitch, about 85 groups and 5.2 % of the partition's cells, which puts the 53 % die at about 16,020 um2, close under the former bound of 16,100 um2 with run-to-run moves of 47 um2. At the top a 25 um rule needs about 110 groups.
      - serious

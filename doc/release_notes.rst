@@ -98,7 +98,10 @@ What changed
   within 1 ps, and the top's take-over of a changed partition. Its
   rehearsal on copies is recorded in ``runs/eco-rehearsal-12.rst``: no untouched net
   moved, the partition's views stayed within 0.01 ps, flat timing passed 328
-  of 328, and the partition's rehearsal signed off (SIGNOFF PASS).
+  of 328, and the rehearsal signed off at both levels, the partition's run
+  read by the top's (SIGNOFF PASS, 30 and 31 passed, runs
+  ``rehearsal-part-12b`` and ``rehearsal-top-12b``, made after the tag at
+  its commit, with no change to the stage).
 - ``make eco-clone-check`` holds each cloned flip-flop of a change to its
   register's data and clock nets, and fails on its case.
 - The flat timing and the views check leave the spares' open outputs out of
@@ -110,16 +113,19 @@ What changed
 Open items
 ~~~~~~~~~~
 
-- The top's setup fell from +48.5 ps to +31.9 ps with the spares, and the
-  cause was not traced.
+- The top's setup fell from +48.5 ps to +31.9 ps with the spares. Traced
+  after the tag (``make -f flow/ire_top/Makefile port-trace``,
+  ``runs/spares-12.rst``): the weight input's hold chain, whose first buffer
+  now sits 19 um from the pin, in larger cells; the clock tree moved
+  reference and capture alike. The chain leaves +52.8 ps of hold at FF, as
+  in 1.1.1, more than the fast corner needs; the released layout keeps it.
 - A taken spare flip-flop stays outside the scan chains; the rehearsal's
   clone costs one register of coverage at each level.
-- The top's rehearsal sign-off ran beside the first partition rehearsal,
-  whose clone sat on a gated leaf and failed the comparison with the RTL:
-  it passed 29 checks and failed ``levels``. With the final partition
-  rehearsal the top was carried through by ``make eco-top`` and ``make
-  eco-flat``, and ``levels`` alone passed; the top's full sign-off was not
-  repeated.
+- The first partition rehearsal's clone sat on a gated leaf and failed the
+  comparison with the RTL, and the top's run beside it failed ``levels``;
+  the final rehearsal's clone sits on a free leaf that clocks no port
+  register (``runs/eco-rehearsal-12.rst``). The rule for a clone is in the
+  specification's section Changes in metal.
 - The minimal patches of the samples are proven on the synthesized
   netlists, not on the final ones, and the search for a replacement net is
   greedy (``runs/eco-samples.rst``).

@@ -58,7 +58,7 @@ Digest, wiring and views
      - the top took the changed partition's GDS, netlist and views
    * - flat timing, all eight instances (``make eco-flat``)
      -
-     - 328 of 328; every judged partition port within budget, worst ``bcast_data`` +83.9 ps, as released
+     - 328 of 328; every judged partition port within budget, worst ``bcast_data`` +83.9 ps, as released (runs ``rehearsal-flat-12`` and, on the run of both levels in order, ``rehearsal-flat-12b``, 16 min)
 
 The first two ways of routing a change were not kept. A plain incremental
 route moved 7 neighbouring nets. With every other net held as special wiring,
@@ -162,44 +162,90 @@ since it had no row in ``runs/signoff.csv`` yet (run
 new name), none resized or moved, and 9 nets rerouted. Setup is +54.7 ps and
 hold +10.0 ps (release +54.7 and +9.8 ps), power 42.96 mW and drop 0.59 %.
 
-The top's configuration (``signoff/ire_top_eco.toml``) was run in full while
-the first partition rehearsal was in place (run ``rehearsal-top-12``,
-``--record``, 2 h 0 min at ``-j 6`` beside the release run). It passed 29
-checks and failed one:
+The top's configuration (``signoff/ire_top_eco.toml``) was first run in
+full while the first partition rehearsal was in place (run
+``rehearsal-top-12``, ``--record``, 2 h 0 min at ``-j 6`` beside the release
+run). It passed 29 checks and failed ``levels`` only, because ``levels``
+needs the partition's own run to say PASS and that run was the first
+partition rehearsal's:
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed, 308 s
-           note: clock_tree: frozen.except allows 2 changes
-   PASS  equiv        6 of 6 items passed, 749 s
-   PASS  slack        42 of 42 items passed, 757 s
-   PASS  lvs          7 of 7 items passed, 1428 s
-   PASS  rtl          7 of 7 items passed, 1734 s
-   PASS  drc          3 of 3 items passed, 6968 s
    FAIL  levels       0 of 1 items passed, 0 s
            fail ire_part: build/signoff/ire_part_eco/report.json says FAIL
    SIGNOFF FAIL ire_top_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
 
-``levels`` needs the partition's own run to say PASS, and that run was the
-first partition rehearsal's. ``frozen`` counted 1 cell added, 1 removed,
-none resized or moved and 9 nets rerouted. Setup is +29.4 ps (release
-+31.9 ps) and hold +9.7 ps; power 351.23 mW and drop 1.38 %. With the final
-partition rehearsal, ``make eco-top`` and ``make eco-flat`` carried it
-through the top (no untouched net moved, flat 328 of 328), and ``levels``
-alone passed against the partition's passing run (run
-``rehearsal-top-12-levels``, ``--only levels`` with ``-D`` for the two
-rehearsal folders and the partition's run). The top's full sign-off was not
-repeated with the final partition rehearsal, so the rehearsal's sign-off has
-passed at the partition and not yet at the top.
+Both levels were then run again in order from the committed patches, at
+commit d6a8fb0 with no change to the stage: ``make eco-rehearsal-top``
+(7 min: the released partition and top rebuilt and compared with their
+digests, the partition's patch with the clone of ``work_bitmap[0]``, its
+views, then the top's patch on a copy that takes that partition), the
+partition's sign-off (run ``rehearsal-part-12b``, ``signoff run
+signoff/ire_part_eco.toml -j 12``, 1,542 s) and after it the top's (run
+``rehearsal-top-12b``, ``-j 14``, 3,142 s), each with its default folders,
+so that the top's ``levels`` and power read the partition run just made.
+The partition rehearsal of this run is byte for byte the one signed off as
+``rehearsal-part-12`` (DEF and netlist compared).
 
+.. code-block:: text
 
+   rehearsal-part-12b (ire_part_eco)
+   PASS  frozen       6 of 6 items passed, 136 s
+           note: clock_tree: frozen.except allows 2 changes
+   PASS  equiv        6 of 6 items passed, 487 s
+   PASS  slack        36 of 36 items passed, 168 s
+   PASS  lvs          7 of 7 items passed, 261 s
+   PASS  drc          3 of 3 items passed, 730 s
+   PASS  rtl          7 of 7 items passed, 1224 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ire_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   rehearsal-top-12b (ire_top_eco)
+   PASS  slack        42 of 42 items passed, 199 s
+   PASS  frozen       6 of 6 items passed, 241 s
+           note: clock_tree: frozen.except allows 2 changes
+   PASS  equiv        6 of 6 items passed, 328 s
+   PASS  power        4 of 4 items passed, 678 s
+   PASS  rtl          7 of 7 items passed, 832 s
+   PASS  lvs          7 of 7 items passed, 1101 s
+   PASS  ir           2 of 2 items passed, 1436 s
+   PASS  drc          3 of 3 items passed, 3125 s
+           note: the deck ran on 358 of the die's 1786 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ire_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table:: Sign-off figures of the rehearsal against the release
+   :header-rows: 1
+
+   * - figure
+     - partition, rehearsal (release)
+     - top, rehearsal (release)
+   * - ``frozen``: cells added, removed, resized, moved; nets rerouted
+     - 1, 1, 0, 0; 9
+     - 1, 1, 0, 0; 9
+   * - setup at SS, hold at FF
+     - +54.7 ps, +10.0 ps (+54.7, +9.8)
+     - +29.4 ps, +9.7 ps (+31.9, +9.7)
+   * - power, drop
+     - 42.96 mW, 0.59 % (42.96 mW, 0.59 %)
+     - 351.25 mW, 1.38 % (351.22 mW, 1.38 %)
+   * - DRC, LVS
+     - pass, pass
+     - pass (358 of 1,786 windows drawn), pass
+
+The top's setup is 2.5 ps below the release's on the same path
+(``s_axis_wgt_tdata[62]`` to ``u_wgt_buffer.entry[62]``, ``timing/func/SS``):
+the port budget counts from the register nearest the mean clock arrival,
+which moved from 525.1 to 527.8 ps with the top's clone on
+``clknet_leaf_154_clk``, while the capture clock moved 0.2 ps. The flat
+timing of the whole (``make eco-flat``, run ``rehearsal-flat-12b``) is in
+the table above.
 
 Not done
 --------
 
-- The top's sign-off ran with the first partition rehearsal (the clone of
-  ``writeback[12]``). With the final one the top was carried through by
-  ``make eco-top`` and ``make eco-flat`` only, not signed off again.
 - A net that loses a pin is routed again whole (the tie nets of the taken
   spares, up to 37 pins), not trimmed.
 - The patches name nets of this build (for example ``net11508`` at the top,

@@ -125,3 +125,6 @@ rehearsal-top-12,3ff83e7,ire_top,eco,29.4,0,9.7,,0,,,top rehearsal beside the fi
 rehearsal-top-12-levels,ed3dca8,ire_top,eco,,,,,,,,--only levels with the final partition rehearsal and its passing run: PASS; the top's full sign-off not repeated
 port-trace-12,2722b9f,ire_top,7_eco,27.3,,52.8,,,,,make -f flow/ire_top/Makefile port-trace on s_axis_wgt_tdata[62]: setup at SS +27.3 ps with the flow's extraction (sign-off +31.9); hold at FF +52.8 ps; first hold buffer 19 um from the pin
 port-trace-111,b499b0a,ire_top,7_eco,48.6,,53.2,,,,,the same on a rebuild of release 1.1.1: setup at SS +48.6 ps (sign-off +48.5); hold at FF +53.2 ps; first hold buffer at the pin
+rehearsal-part-12b,d6a8fb0,ire_part,eco,54.7,0,10.0,,0,,,make eco-rehearsal-top then signoff run signoff/ire_part_eco.toml -j 12: SIGNOFF PASS 30 passed (record within 2 %) in 1542 s; frozen 1 added 1 removed 0 resized 0 moved 9 nets rerouted; DEF and netlist equal to rehearsal-part-12
+rehearsal-top-12b,d6a8fb0,ire_top,eco,29.4,0,9.7,,0,,,signoff run signoff/ire_top_eco.toml -j 14 after rehearsal-part-12b: SIGNOFF PASS 31 passed; levels reads rehearsal-part-12b; frozen 1 added 1 removed 0 moved 9 nets rerouted; drc 358 windows 3125 s; 3142 s in all
+rehearsal-flat-12b,d6a8fb0,both,eco,,,,,,,,make eco-flat on rehearsal-part-12b and rehearsal-top-12b: 328 of 328; every judged partition port within budget

@@ -41,11 +41,12 @@ stops on any difference. Its rehearsal on copies (an inverter pair into one
 register's data input and a spare flip-flop cloning one register, at each
 level, the partition's carried through the top) moved no untouched net,
 kept the partition's views within 0.01 ps of the release, and timed flat
-328 of 328. Its sign-off passed at the partition (SIGNOFF PASS, 29 passed);
-the top's full run passed 29 checks and failed only `levels`, because it ran
-beside the first partition rehearsal, whose clone on a gated leaf failed the
-sign-off's comparison with the RTL, and it was not repeated with the final
-one (`runs/eco-rehearsal-12.rst`). Nothing is pending in `signoff/pending` but the
+328 of 328. Its sign-off passed at both levels, run from the committed
+patches in order, the partition's run read by the top's: SIGNOFF PASS at
+the partition (30 passed, run `rehearsal-part-12b`) and at the top (31
+passed, `levels` against that partition run, run `rehearsal-top-12b`),
+`frozen` counting 1 cell added, 1 removed, none moved and 9 nets rerouted
+at each level (`runs/eco-rehearsal-12.rst`). Nothing is pending in `signoff/pending` but the
 project's own row on planned cell counts. Each release's commit is named
 beside its tag in `doc/release_notes.rst`, since a checkout may come without
 tags.
@@ -84,8 +85,14 @@ Open items:
   keeps this as the project's own row, and the table below reports the
   counts against the estimates.
 - The top's setup fell from +48.5 ps to +31.9 ps with the spares, on the
-  weight input path; the cause was not traced (`runs/spares-12.rst`).
-- The rehearsal (`runs/eco-rehearsal-12.rst`): the top's full sign-off with the final partition rehearsal is not done, so the rehearsal's sign-off has passed at the partition only. A taken spare
+  weight input path `s_axis_wgt_tdata[62]`. Traced with `make -f
+  flow/ire_top/Makefile port-trace` on this release and a rebuild of 1.1.1
+  (`runs/spares-12.rst`): the clock tree moved reference and capture alike;
+  the loss is in the input's hold chain, whose first buffer now sits 19 um
+  from the pin, and its larger cells. The chain's five buffers leave +52.8 ps
+  of hold at FF, more than needed, in both releases; the released layout
+  keeps them.
+- The rehearsal (`runs/eco-rehearsal-12.rst`): a taken spare
   flip-flop stays outside the scan chains. The sample patches are proven on
   the synthesized netlists, not on the final ones (`runs/eco-samples.rst`).
 - The views' check times the layout with the router that writes the views,
@@ -118,7 +125,7 @@ Open items:
 | DRC, LVS | clean | both levels clean on their sampled windows (partition 36 of 168 windows; top 358 of 1,786 windows); LVS clean | release-part-2722b9f, release-top-2722b9f (2722b9f) |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | both levels, a Liberty for each mode and corner, the top's LEF with the keep-out and corridor free; read back and timed against the layouts in each mode at every load index, 2 ps early and late: 396 of 396; 19 of 19 planted cases fail | release-2722b9f, views-cases-12 (2722b9f) |
 | spare cells | a group within 20 um of every register in the partition, 30 um at the top | 37 groups (795 cells, 71.3 um2), worst register 19.44 um; 45 groups (787 cells, 74.3 um2), worst 27.05 um; ties on every input, outputs open, no flop on a clock or chain (`make spares`) | spares-12 (2722b9f) |
-| change in metal | base layers as released, untouched wiring held, views within 1 ps | rehearsal at both levels: digests equal, 0 untouched nets moved, views within 0.01 ps, `frozen` 1 added, 1 removed, 0 moved, 9 nets rerouted at each level, flat 328 of 328; sign-off PASS at the partition, the top 29 passed and `levels` failed on the first partition rehearsal | rehearsal-part-12, rehearsal-top-12 (2722b9f) |
+| change in metal | base layers as released, untouched wiring held, views within 1 ps | rehearsal at both levels: digests equal, 0 untouched nets moved, views within 0.01 ps, `frozen` 1 added, 1 removed, 0 moved, 9 nets rerouted at each level, flat 328 of 328; sign-off PASS at the partition (30 passed) and at the top (31 passed, `levels` against that partition run) | rehearsal-part-12b, rehearsal-top-12b, rehearsal-flat-12b (2722b9f) |
 
 ## Layout of the repository
 
@@ -170,7 +177,10 @@ patches. The stage for changes in metal is described in `flow/eco/README.rst`:
 `make eco-base-part` and `make eco-base-top` rebuild the release and compare
 it with the committed digests, `make eco-rehearsal-top` runs the rehearsal on
 copies at both levels, `make eco-flat` times it flat, and
-`signoff/ire_part_eco.toml` and `signoff/ire_top_eco.toml` sign it off.
+`signoff/ire_part_eco.toml` and `signoff/ire_top_eco.toml` sign it off:
+`signoff run signoff/ire_part_eco.toml` first and `signoff run
+signoff/ire_top_eco.toml` after it, since the top's `levels` and power read
+the partition's run in `build/signoff/ire_part_eco`.
 
 `make views` writes the hand-off views of both levels to `build/handoff/`
 (database, GDS, LEF, Liberty of each mode at SS and FF, netlist, SPEF and

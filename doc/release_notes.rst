@@ -109,6 +109,9 @@ What changed
 - The partition's timing views were already written one corner a session,
   as the sign-off's corrected notes ask, so that the fast view does not take
   the slow corner's delays.
+- Release 1.1.1 stays buildable from its commit: ``make all`` on a
+  checkout of b499b0a rebuilt both of its levels after the tag, in about 25
+  minutes (its top is the 1.1.1 side of run ``port-trace-111``).
 
 Open items
 ~~~~~~~~~~

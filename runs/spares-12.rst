@@ -110,6 +110,15 @@ With the flow's extraction the path reads +27.3 ps in 1.2 (sign-off
 +31.9 ps) and +48.6 ps in 1.1.1 (sign-off +48.5 ps), so it shows 21.3 ps of
 loss where the sign-off shows 16.6 ps; the parts below are the flow's.
 
+.. code-block:: text
+
+   1.1.1 (b499b0a), TRACE_CORNER=slow and fast
+   port_trace 7_eco func slow s_axis_wgt_tdata[62]: setup slack 48.6 ps to u_wgt_buffer.entry[62]$_DFF_P_/D
+   port_trace 7_eco func fast s_axis_wgt_tdata[62]: hold slack 53.2 ps to u_wgt_buffer.entry[127]$_DFF_P_/D
+   1.2 (2722b9f layouts)
+   port_trace 7_eco func slow s_axis_wgt_tdata[62]: setup slack 27.3 ps to u_wgt_buffer.entry[62]$_DFF_P_/D
+   port_trace 7_eco func fast s_axis_wgt_tdata[62]: hold slack 52.8 ps to u_wgt_buffer.entry[127]$_DFF_P_/D
+
 .. list-table:: ``s_axis_wgt_tdata[62]`` to ``u_wgt_buffer.entry[62]``, setup at SS (ps)
    :header-rows: 1
 

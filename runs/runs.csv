@@ -128,3 +128,4 @@ port-trace-111,b499b0a,ire_top,7_eco,48.6,,53.2,,,,,the same on a rebuild of rel
 rehearsal-part-12b,d6a8fb0,ire_part,eco,54.7,0,10.0,,0,,,make eco-rehearsal-top then signoff run signoff/ire_part_eco.toml -j 12: SIGNOFF PASS 30 passed (record within 2 %) in 1542 s; frozen 1 added 1 removed 0 resized 0 moved 9 nets rerouted; DEF and netlist equal to rehearsal-part-12
 rehearsal-top-12b,d6a8fb0,ire_top,eco,29.4,0,9.7,,0,,,signoff run signoff/ire_top_eco.toml -j 14 after rehearsal-part-12b: SIGNOFF PASS 31 passed; levels reads rehearsal-part-12b; frozen 1 added 1 removed 0 moved 9 nets rerouted; drc 358 windows 3125 s; 3142 s in all
 rehearsal-flat-12b,d6a8fb0,both,eco,,,,,,,,make eco-flat on rehearsal-part-12b and rehearsal-top-12b: 328 of 328; every judged partition port within budget
+ci-46bb1f9,46bb1f9,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 36 passed 0 failed in 1887 s

@@ -134,8 +134,8 @@ Open items
   greedy (``runs/eco-samples.rst``).
 - The sign-off's DRC draws its windows; the rest of each die was checked by
   no draw. ASAP7 has no LVS deck. No SRAM has a layout; figures that rest on
-  them are estimates. The project's own row on planned cell counts stays
-  pending. The top's mutant survivors and the ``ire_front_steps.sv`` line 31
+  them are estimates. The project's own row on planned cell counts stayed
+  pending (closed in release 1.3). The top's mutant survivors and the ``ire_front_steps.sv`` line 31
   gap stay as in release 1.1.1.
 
 Version 1.1.1
@@ -236,7 +236,8 @@ Open items
   ``ire_front_steps.sv`` line 31 stays a gap that the Interface specification
   leaves open.
 - No SRAM has a layout; figures that rest on them are estimates. ASAP7 has
-  no LVS deck. The project's own row on planned cell counts stays pending.
+  no LVS deck. The project's own row on planned cell counts stayed pending
+  (closed in release 1.3).
 
 Version 1.1
 -----------
@@ -459,8 +460,8 @@ open or unchecked:
   traces metal and vias to the cells' pins and extracts no device.
 - The SRAMs have typical-only views and a stated power, so the figures that
   rest on them are estimates.
-- The locked limits plan 54,000 and 28,000 cells, twice the requirements'
-  estimates; ``signoff/pending`` keeps this as the project's own row.
+- The project's own row on the locked cell plans stayed pending (closed in
+  release 1.3).
 - The views' check compares clock-to-output at the tables' load indices only,
   not between them. The layout's timing in the check comes from the router
   that also writes the views, so a fault that both share is not seen. With
@@ -547,8 +548,8 @@ open or unchecked:
   traces metal and vias to the cells' pins and extracts no device.
 - The SRAMs have typical-only views and a stated power, so the figures that
   rest on them are estimates.
-- The locked limits plan 54,000 and 28,000 cells, twice the requirements'
-  estimates; ``signoff/pending`` keeps this as the project's own row.
+- The project's own row on the locked cell plans stayed pending (closed in
+  release 1.3).
 - The views' check allows a late clock-to-output up to the table's step
   between two loads (up to 208 ps at the top's ``scan_out[0]``); too-early
   errors are held to 2 ps. The top's Liberty has no arc at ``scan_in``, and

@@ -1226,9 +1226,9 @@ makes 230,000 cells in all. The counts are taken from the first synthesis with
 ``N = 8``. Because that is the only value in the accepted range that reaches
 the rate, a count that differs from the estimate changes the planned sizes
 above and is reported with its figure, and no logic is added or removed to
-match it. The sign-off configuration plans 54,000 cells for the partition and
-28,000 for the top, twice these estimates. SLVT cells are at most 25 % of the
-cells at each level.
+match it. The sign-off configuration plans these estimates, 27,000 cells for
+the partition and 14,000 for the top, and its size check allows 1.5 times
+the plan. SLVT cells are at most 25 % of the cells at each level.
 
 In release 1.1 synthesis gives 22,270 cells for the partition, 6,910 of them
 registers, against 28,320 in release 1.0.1 (run ``part-gates-11``). The top

@@ -129,3 +129,4 @@ rehearsal-part-12b,d6a8fb0,ire_part,eco,54.7,0,10.0,,0,,,make eco-rehearsal-top 
 rehearsal-top-12b,d6a8fb0,ire_top,eco,29.4,0,9.7,,0,,,signoff run signoff/ire_top_eco.toml -j 14 after rehearsal-part-12b: SIGNOFF PASS 31 passed; levels reads rehearsal-part-12b; frozen 1 added 1 removed 0 moved 9 nets rerouted; drc 358 windows 3125 s; 3142 s in all
 rehearsal-flat-12b,d6a8fb0,both,eco,,,,,,,,make eco-flat on rehearsal-part-12b and rehearsal-top-12b: 328 of 328; every judged partition port within budget
 ci-46bb1f9,46bb1f9,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 36 passed 0 failed in 1887 s
+size-part-13,0bf285e,ire_part,synth,,,,,,,22262,signoff run signoff/ire_part.toml --only lock,size after the lock's cell plans of 27000 and 14000: lock 3 of 3 and size 2 of 2 passed (22262 synthesized cells against 40500 allowed)

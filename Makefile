@@ -14,7 +14,7 @@ PART_RESULTS := build/part_flow/results/asap7/ire_part/base
 TOP_RESULTS := build/top_flow/results/asap7/ire_top/base
 include flow/handoff/handoff.mk
 
-.PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-top scan-shift-cases own-checks \
+.PHONY: all ci lint unit fourstate model-test vt-share part-place part-final part-views top-place top-final part-hygiene scan-shift-part scan-shift-top scan-shift-cases own-checks reset-crossings reset-crossings-cases \
         floorplan-check floorplan-cases spares spares-part spares-top spares-cases views views-check views-cases power-duty power-eight early signoff-bench lockstep formal-mutants signoff macro-pin-vias macro-pin-vias-part macro-pin-vias-case clean
 
 all: part-place part-final part-views top-place top-final
@@ -27,11 +27,16 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module ire_top $(RTL) $(MODELS) 2>&1 | tee build/lint.log | grep -E "^%(Error|Warning)" | head -50; \
 	! grep -q "^%Error" build/lint.log
 
+# these benches take synchronizer models with skewed wires and metastable first stages
+SKEW_BENCHES := top_apb_reset_skew_tb
+SKEW_RTL := $(filter-out rtl/common/ire_sync.sv rtl/common/ire_reset_sync.sv,$(RTL)) tests/unit/sync_skew_models.sv
+
 unit:
 	@mkdir -p build/unit
 	@fail=0; for bench in $(UNIT_BENCHES); do \
-	  name=$$(basename $$bench .sv); \
-	  if $(SIM_RUN) $(RTL) $(MODELS) $$bench $(SIM_TOP) $$name > build/unit/$$name.log 2>&1 && ! grep -q "FAIL" build/unit/$$name.log; then \
+	  name=$$(basename $$bench .sv); rtl="$(RTL)"; \
+	  case " $(SKEW_BENCHES) " in *" $$name "*) rtl="$(SKEW_RTL)";; esac; \
+	  if $(SIM_RUN) $$rtl $(MODELS) $$bench $(SIM_TOP) $$name > build/unit/$$name.log 2>&1 && ! grep -q "FAIL" build/unit/$$name.log; then \
 	    echo "PASS $$name"; else echo "FAIL $$name (build/unit/$$name.log)"; fail=1; fi; \
 	done; exit $$fail
 
@@ -231,6 +236,31 @@ own-checks: fourstate
 	$(MAKE) spares
 	# flat timing of both levels, with every partition port against its budget
 	$(MAKE) flat-report
+
+# registers of one domain fed by a synchronizer that the other domain's reset clears,
+# on the RTL in functional mode, and on two small cases: the foreign one must fail on
+# its state register alone, the clean one must pass
+RESET_CROSSINGS_BUILD ?= build/reset_crossings
+RESET_CROSSINGS = python3 scripts/check_reset_crossings.py
+reset-crossings:
+	@mkdir -p $(RESET_CROSSINGS_BUILD)
+	@$(RESET_CROSSINGS) --top ire_top --build $(RESET_CROSSINGS_BUILD) $(RTL) $(MODELS) > $(RESET_CROSSINGS_BUILD)/report.txt 2>&1; \
+	  status=$$?; cat $(RESET_CROSSINGS_BUILD)/report.txt; exit $$status
+
+reset-crossings-cases:
+	@mkdir -p $(RESET_CROSSINGS_BUILD)/cases
+	@fail=0; for case in foreign clean; do \
+	  $(RESET_CROSSINGS) --top reset_crossing_$$case --tie test_mode --build $(RESET_CROSSINGS_BUILD)/cases/$$case \
+	    tests/cases/reset_crossing_$$case.sv > $(RESET_CROSSINGS_BUILD)/cases/$$case.txt 2>&1; \
+	  echo "$$case: exit $$?, $$(tail -1 $(RESET_CROSSINGS_BUILD)/cases/$$case.txt)"; \
+	done; \
+	foreign=$(RESET_CROSSINGS_BUILD)/cases/foreign.txt; clean=$(RESET_CROSSINGS_BUILD)/cases/clean.txt; \
+	if [ $$(grep -c "^    FAIL " $$foreign) = 1 ] && grep -q "^    FAIL running, cleared by rst_n (sync), not by presetn" $$foreign \
+	  && grep -q "^reset-crossings: FAIL (1 of 2 registers .*, from u_request_sync)$$" $$foreign; then \
+	  echo "PASS the foreign case fails on running alone"; else echo "FAIL the foreign case ($$foreign)"; fail=1; fi; \
+	if grep -q "^reset-crossings: PASS (2 synchronizers cleared by a foreign reset, 1 registers reached" $$clean; then \
+	  echo "PASS the clean case passes"; else echo "FAIL the clean case ($$clean)"; fail=1; fi; \
+	exit $$fail
 
 clean:
 	rm -rf build/part_flow build/top_flow build/unit build/fourstate build/signoff

@@ -1,8 +1,9 @@
 set period 10000
 source [file join [file dirname [info script]] ire_part.common.sdc]
 
-# Scan shift holds test_mode high, as the top drives it. The partition leaves
-# test_mode unread, so this changes no path here. scan_en stays free, since it
+# Scan shift holds test_mode high, as the top drives it. test_mode only opens the
+# AND gate at the end of every chain, which holds scan_out at 0 outside test mode,
+# so this changes no other path here. scan_en stays free, since it
 # switches between shift and capture; it opens every clock gate, and its paths to
 # the scan multiplexers and the gates' test enables are timed in this mode.
 set_case_analysis 1 [get_ports test_mode]

@@ -60,8 +60,14 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # The resets assert asynchronously and are synchronized where they are received, so each path
 # is bounded by one period of the receiving clock instead of a recovery check, with no hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [get_clocks clk]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [get_clocks pclk]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# rst_n reaches pclk only at the first stage of the core state synchronizer. The core drops the
+# start acknowledge at a clk edge after rst_n falls, and the acknowledge synchronizer has one
+# stage more, so STATUS.CORE_RESET rises no later than the acknowledge falls while rst_n arrives
+# within a pclk period, less setup and hold, of the acknowledge. One clk period bounds it.
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
 
 # Every path between clk and pclk ends in a synchronizer or in a configuration word that the
 # start handshake holds steady, so it is bounded by the shorter period and has no hold check.

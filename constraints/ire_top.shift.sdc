@@ -4,9 +4,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Test mode selects the bypass of all five reset synchronizers (core, APB, west and east
-# strips, and the core state seen on pclk), so rst_n and presetn drive the registers'
-# resets directly. The scan enable stays free, because it switches between shift and
+# Test mode selects the bypass of all four reset synchronizers (core, APB, west and east
+# strips), so rst_n and presetn drive the registers' resets directly. The scan enable stays free, because it switches between shift and
 # capture, and its buffer tree to the scan multiplexers and the clock gates' test enables
 # is timed here.
 set_case_analysis 1 [get_ports test_mode]

@@ -117,8 +117,9 @@ be applied in any order and may overlap, and both clocks must run while either
 is low. After ``rst_n`` rises the streams accept beats from the ninth ``clk``
 cycle on, and after ``presetn`` rises APB transfers complete from the third
 ``pclk`` cycle on. The resets have no input delay. In ``func`` their paths are
-bounded by one period of the receiving clock, and in ``shift`` by one shift
-period, with no hold check in either mode.
+bounded by one period of the receiving clock, except ``rst_n`` into the
+``pclk`` domain, which is bounded by one ``clk`` period, and in ``shift`` by
+one shift period, with no hold check in either mode.
 
 Test
 ----

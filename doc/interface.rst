@@ -234,8 +234,9 @@ transfer, which then changes nothing. A read of an unmapped address returns
 Bits outside the fields read as 0 and ignore writes.
 
 ``STATUS.CORE_RESET`` is 1 while the core is in reset, as seen through a
-synchronized copy of the core reset in the ``pclk`` domain (it follows
-``rst_n`` within 3 ``pclk`` cycles). ``STATUS.BUSY`` is 1 from an accepted
+two-stage synchronizer of ``rst_n`` in the ``pclk`` domain: from the second
+or third rising ``pclk`` edge after ``rst_n`` falls until the second or third
+after it rises. ``STATUS.BUSY`` is 1 from an accepted
 start until the layer is done, or until the start is cancelled by a reset.
 
 A write of 1 to ``CTRL.START`` is refused with ``apb_pslverr`` when
@@ -286,7 +287,10 @@ acknowledged by the core runs to its end on the values it sampled, and its
 outputs are sent as usual; ``STATUS.BUSY`` reads 1 until it is done, and
 ``IRQ_STATUS.DONE`` is not set by it. A start whose request the core had
 not yet acknowledged is cancelled: the core sees the request fall before its
-3-cycle wait ends and discards its sample.
+3-cycle wait ends and discards its sample. Whatever the phase of
+``presetn``, the start is either cancelled, with the core idle and no
+acknowledge, or acknowledged and run whole on the values written before the
+reset.
 
 A core reset that falls within 5 ``pclk`` cycles after the last output beat
 of a layer races the report of that layer's end, which crosses into the
@@ -295,17 +299,16 @@ be set by it. A core reset that falls later leaves ``IRQ_STATUS.DONE`` set.
 The order is free; every output beat before the reset was sent whole.
 
 The bound follows from the synchronizer depths. The core drops the start
-acknowledge a few ``clk`` cycles after the last output beat. The fall is
-sampled at the next ``pclk`` edge, passes the second stage of the two-stage
-acknowledge synchronizer at the edge after it, and sets ``IRQ_STATUS.DONE``
-at a third edge. That is at most 4 ``pclk`` cycles after the fall, and the
-fifth covers the ``clk`` cycles before it. A core reset clears the
-acknowledge synchronizer and raises ``STATUS.CORE_RESET`` at once, so a
-reset within that time may stop the report. The core drops the acknowledge
-only once the request is low, so the bound holds when the ``pclk`` side has
-taken the request back before the last output beat. At the nominal periods
-every layer does so, because its first output beat comes hundreds of ``clk``
-cycles after the start.
+acknowledge 2 ``clk`` cycles after the last output beat. The fall passes the
+three stages of the acknowledge synchronizer and sets ``IRQ_STATUS.DONE`` at
+the fourth ``pclk`` edge after it, within 5 ``pclk`` cycles of the last output
+beat, unless ``STATUS.CORE_RESET`` has risen by then. A core reset reaches
+``STATUS.CORE_RESET`` through two stages, so one that falls more than 3
+``pclk`` cycles after the last output beat can no longer stop the report. The
+core drops the acknowledge only once the request is low, so the bound holds
+when the ``pclk`` side has taken the request back before the last output beat.
+At the nominal periods every layer does so, because its first output beat
+comes hundreds of ``clk`` cycles after the start.
 
 Both resets together return the whole engine to its reset state.
 
@@ -496,7 +499,7 @@ Broadcast beats
      - bits 10:4 width, 22:11 height, 30:23 ``c_e``, 38:31 ``c_d``; starts a layer and frees both step slots
    * - 2
      - ``STEP``
-     - a step with no input pixel (the last ``min(H, 2)`` rows of steps)
+     - a step with no input pixel, which only takes and frees a slot; the top sends none
    * - 3
      - ``DRAIN``
      - send the oldest finished pixel's 16 partial sums
@@ -506,17 +509,21 @@ Other kinds and opcodes are ignored.
 Steps
 ~~~~~
 
-A layer of ``W x H`` takes ``(H + min(H, 2)) x W`` steps. Step ``s`` expands
-input pixel ``s`` if ``s < W x H`` (a pixel beat), and is otherwise a
-``STEP`` command. Step ``s`` also computes output pixel ``s - min(H, 2) x W``
-when ``s >= min(H, 2) x W``. The partition counts steps from ``LAYER`` and
-needs no other information.
+The top sends ``W x H`` steps in a layer, each a pixel beat that carries the
+next input pixel in row-major order, and no ``STEP`` command. A partition
+expands the pixel of each step in order. It finishes output pixel ``(y, x)``
+as soon as it has expanded the input pixels of its window, up to
+``(min(y+1, H-1), min(x+1, W-1))``, whatever steps follow. The partition
+counts pixels from ``LAYER`` and needs no other information.
 
 A partition has two step slots. After ``LAYER`` both are free; each step beat
 takes one, and ``part_ready`` pulses once when the partition starts that step
 and frees its slot. The top keeps a credit count for each partition, sets it
 to 2 at ``LAYER``, spends one credit in every partition for each step beat,
-and sends a step beat only when every partition has a credit.
+and sends a step beat only when every partition has a credit. The top ends a
+layer only when every credit has returned, so that none reaches the next
+layer's count.
+
 
 ``psum_ready`` pulses once for each finished pixel, in order, when its 16
 partial sums can be sent. The top keeps a second count for each partition and

@@ -714,15 +714,15 @@ that behaviour.
    * - start request
      - ``pclk``
      - ``clk``
-     - ``ire_sync``, two stages, cleared by ``presetn`` itself
+     - ``ire_sync``, two stages, no reset
    * - start acknowledge
      - ``clk``
      - ``pclk``
-     - ``ire_sync``, two stages, cleared by ``rst_n`` itself
+     - ``ire_sync``, three stages, no reset
    * - core reset state (``STATUS.CORE_RESET``)
      - ``rst_n``
      - ``pclk``
-     - ``ire_reset_sync``, asserts at once and releases after two ``pclk`` edges
+     - ``ire_sync``, two stages, no reset, with ``rst_n`` as its data
    * - interrupt level (``IRQ_STATUS.DONE`` and ``IRQ_ENABLE.DONE``)
      - ``pclk``
      - ``clk``
@@ -740,17 +740,41 @@ The acknowledge register in the core is set at the end of the three-cycle wait
 if the synchronized request is still high, and cleared once that request is
 low and the layer is done.
 
-Each synchronizer is cleared by the reset of the domain that drives it, not by
-the reset of the domain it samples in. An APB reset therefore shows at the
-core as a falling request at once, and a sample taken while the configuration
-registers were being reset is discarded within the wait. A core reset clears
-the acknowledge at the APB side at once, while an APB reset alone leaves it,
-and ``STATUS.BUSY`` stays valid through an APB reset of a running layer. The
-release of such a clear cannot upset a synchronizer, because the same reset
-holds the signal that it carries low. The paths from the configuration
-registers to the core's sample registers are bounded at 941 ps. That is well
-under the two synchronizer stages that the request passes, and the sample
-never catches a bit in transit.
+No reset clears the synchronizers of the start handshake or of the core
+reset state. Each of them changes only at an edge of the clock it samples
+in, so a reset of the other domain reaches the registers behind it through
+every stage, never between two edges. A reset that cleared such a
+synchronizer asynchronously would leave those registers, which it does not
+clear, to take its fall at any phase of their clock.
+
+An APB reset clears the request register at a ``pclk`` edge. The
+configuration registers reset only while the request register is low, one
+``pclk`` edge or more after it, so they stay as sampled until the request's
+fall has been registered. The core samples them when it sees the request and
+acknowledges only if the request is still high after its three-cycle wait.
+A sample that could catch a configuration register while it resets is taken
+a ``pclk`` period or more after the request fell, and the request's fall
+passes the two stages within three ``clk`` cycles of it, so such a sample is
+always discarded. Every decision of the wait reads the same registered
+request, so the start is either cancelled, with the core in ``IDLE`` and no
+acknowledge, or acknowledged and run on the programmed values. The paths
+from the configuration registers to the core's sample registers are bounded
+at 941 ps, well under the two synchronizer stages that the request passes,
+so the sample never catches a bit in transit.
+
+A core reset drops the acknowledge at the first ``clk`` edge after ``rst_n``
+falls. ``rst_n`` reaches the first stage of the core reset state synchronizer
+within 941 ps (a maximum delay of the constraints), which is less than a
+``pclk`` period minus the first stage's setup and hold. The acknowledge has
+three stages and the core reset state two, so ``STATUS.CORE_RESET`` rises at
+the latest at the ``pclk`` edge at which the synchronized acknowledge falls,
+even when one of the two first stages resolves late. Since the APB side takes
+the fall of the acknowledge as the end of a layer only while
+``STATUS.CORE_RESET`` is 0, a reset never sets ``IRQ_STATUS.DONE``. Both
+``STATUS.BUSY`` and the refusal of a write are decided from these registered
+values, so a transfer's ``apb_pslverr`` and whether the write is taken always
+agree. An APB reset alone leaves the synchronizers running, and
+``STATUS.BUSY`` stays valid through an APB reset of a running layer.
 
 The core also keeps an armed flag, which the core reset clears and which is
 set when the synchronized request is seen low. A request is taken only while
@@ -760,6 +784,12 @@ the synchronized acknowledge. The APB side sets ``IRQ_STATUS.DONE`` on that
 fall only for a start that it raised itself since its own last reset, and only
 while ``STATUS.CORE_RESET`` is 0. A layer cut short by a core reset, or
 started before an APB reset, sets nothing.
+
+The interrupt synchronizer is the one that a reset clears across domains.
+``presetn`` clears its three stages at once, so ``irq`` falls with the APB
+reset, and its output feeds no register but the ``irq`` pin. The release
+cannot upset it, because the APB reset holds the interrupt level low until two
+``pclk`` edges after ``presetn`` rises.
 
 ``rst_n`` enters a two-stage ``ire_reset_sync`` in the ``clk`` domain, whose
 output resets the top's registers synchronously. Two more synchronizers of the
@@ -1083,7 +1113,7 @@ and a ``DLLx1`` lockup latch clocked by ``clk`` follows each partition chain.
 Chain 16 holds the ``pclk`` flip-flops. Each ``scan_out`` is the AND of the
 chain's last output with ``test_mode``, so it is 0 in functional operation
 and no path runs from ``scan_en`` to it. With ``test_mode`` at 1 each of the
-top's five reset synchronizers hands its input directly to its output, which
+top's four reset synchronizers hands its input directly to its output, which
 puts the resets under scan control. That is all that ``test_mode`` does, and
 the partition leaves it unread.
 

@@ -24,6 +24,8 @@ step lint make lint
 step model make model-test
 step unit make unit
 step fourstate make fourstate
+step reset_crossings make reset-crossings
+step reset_crossings_cases make reset-crossings-cases
 
 # two lanes side by side: the sign-off command's RTL checks on 10 cores, and the
 # simulations, proofs and layout steps, which use 4 threads or fewer each

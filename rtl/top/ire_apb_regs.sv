@@ -2,7 +2,6 @@ module ire_apb_regs (
   input  logic        pclk,
   input  logic        apb_rst_n,
   input  logic        rst_n,
-  input  logic        test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_paddr,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -59,21 +58,25 @@ module ire_apb_regs (
   logic       start_write;
 
   // crossings from the core
-  // the acknowledge synchronizer clears with the core reset, not the APB
-  // reset, so BUSY stays true through a reset of pclk alone and is already
-  // valid in the first transfer after it
-  ire_sync u_acknowledge_sync (
+  // Neither synchronizer has a reset, so both change only at pclk edges and
+  // BUSY stays true through a reset of pclk alone. A core reset drops the
+  // acknowledge at a clk edge after rst_n falls, and the acknowledge takes
+  // one stage more than rst_n, so CORE_RESET rises no later than the
+  // acknowledge falls and a reset never looks like a layer's end.
+  ire_sync #(
+    .STAGES (3)
+  ) u_acknowledge_sync (
     .clk      (pclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (start_acknowledge),
     .sync_out (acknowledge_sync)
   );
 
-  ire_reset_sync u_core_state_sync (
-    .clk         (pclk),
-    .async_rst_n (rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (core_running)
+  ire_sync u_core_state_sync (
+    .clk      (pclk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (core_running)
   );
 
   assign core_reset = ~core_running;
@@ -135,11 +138,14 @@ module ire_apb_regs (
   end
 
   // writes, taken at the end of the access phase
+  // the configuration resets a pclk cycle after the request has fallen, so
+  // that the core, whose sample waits for the request through its
+  // synchronizer, cannot sample a word while it resets
   assign access_write = apb_psel & apb_penable & apb_pready & write_allowed;
   assign start_write = access_write & (word == ADDR_CTRL) & apb_pwdata[0];
 
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
+    if (!apb_rst_n && !start_request) begin
       width      <= 7'd0;
       height     <= 12'd0;
       zero_point <= 16'd0;

@@ -2,7 +2,6 @@ module ire_layer_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en = 1'b0,
-  input  logic        presetn,
   input  logic        start_request,
   input  logic [6:0]  apb_width,
   input  logic [11:0] apb_height,
@@ -20,8 +19,7 @@ module ire_layer_ctrl (
   output logic [7:0]  expansion_clamp,
   output logic [7:0]  depthwise_clamp,
   output logic [8:0]  zero_offset,
-  output logic [18:0] total_pixels,
-  output logic [18:0] total_steps
+  output logic [18:0] total_pixels
 );
 
   typedef enum logic [1:0] {
@@ -42,14 +40,16 @@ module ire_layer_ctrl (
   logic        streams_enable;
   logic [7:0]  residual_zero;
   logic [7:0]  output_zero;
-  logic [12:0] step_rows;
   logic        gclk_config;
   logic        gclk_sizes;
 
-  // the request clears with the APB reset, so the core sees it fall at once
+  // no reset clears the request synchronizer, so the request reaches the
+  // state and acknowledge only through both stages, and a reset of either
+  // domain cannot make it fall between clk edges. An APB reset drops the
+  // request at a pclk edge, and the configuration a pclk cycle later.
   ire_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (presetn),
+    .rst_n    (1'b1),
     .async_in (start_request),
     .sync_out (request_sync)
   );
@@ -94,7 +94,10 @@ module ire_layer_ctrl (
           end
         end
         RUN: begin
-          if (layer_done) begin
+          if (layer_done && !request_sync) begin
+            state             <= IDLE;
+            start_acknowledge <= 1'b0;
+          end else if (layer_done) begin
             state <= FINISH;
           end
         end
@@ -131,8 +134,6 @@ module ire_layer_ctrl (
   end
 
   // layer sizes
-  assign step_rows = {1'b0, height} + ((height == 12'd1) ? 13'd1 : 13'd2);
-
   ire_clock_gate u_gate_sizes (
     .clk     (clk),
     .enable  (state == WAIT),
@@ -143,7 +144,6 @@ module ire_layer_ctrl (
 
   always_ff @(posedge gclk_sizes) begin
     total_pixels <= 19'(width) * 19'(height);
-    total_steps  <= 19'(width) * 19'(step_rows);
     zero_offset  <= {1'b0, output_zero} - {1'b0, residual_zero};
   end
 

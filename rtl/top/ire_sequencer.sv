@@ -10,7 +10,6 @@ module ire_sequencer #(
   input  logic [7:0]       expansion_clamp,
   input  logic [7:0]       depthwise_clamp,
   input  logic [18:0]      total_pixels,
-  input  logic [18:0]      total_steps,
   input  logic             pixel_valid,
   input  logic [127:0]     pixel_data,
   output logic             pixel_pop,
@@ -28,17 +27,16 @@ module ire_sequencer #(
   localparam logic [1:0] KIND_PIXEL   = 2'd0;
   localparam logic [1:0] KIND_COMMAND = 2'd2;
   localparam logic [3:0] OPCODE_LAYER = 4'd1;
-  localparam logic [3:0] OPCODE_STEP  = 4'd2;
   localparam logic [3:0] OPCODE_DRAIN = 4'd3;
 
   logic             layer_active;
   logic             layer_pending;
-  logic [18:0]      steps_left;
   logic [18:0]      pixels_left;
   logic [18:0]      drains_left;
   logic [1:0]       step_credit [PARTS];
   logic [4:0]       psum_credit [PARTS];
   logic [PARTS-1:0] step_room;
+  logic [PARTS-1:0] step_idle;
   logic [PARTS-1:0] psum_waiting;
   logic [2:0]       drain_gap;
   logic [1:0]       output_credit;
@@ -51,27 +49,29 @@ module ire_sequencer #(
 
   for (genvar p = 0; p < PARTS; p++) begin : gen_credit
     assign step_room[p] = step_credit[p] != 2'd0;
+    assign step_idle[p] = step_credit[p] == 2'd2;
     assign psum_waiting[p] = psum_credit[p] != 5'd0;
   end
 
   // issue
   // a drain goes first when both are ready, because it frees a partial-sum
-  // slot, while a partition already holds its next step in its second slot
+  // slot, while a partition already holds its next step in its second slot.
+  // Every step carries an input pixel: a partition finishes an output pixel
+  // once its window's pixels are expanded, so steps without a pixel would
+  // only hold the layer's end back.
   assign issue_layer = layer_pending;
   assign issue_drain = layer_active & ~layer_pending & (drains_left != 19'd0) & (&psum_waiting)
                      & (drain_gap == 3'd0) & (output_credit != 2'd0) & (residual_count > residual_reserved);
-  assign issue_step = layer_active & ~layer_pending & ~issue_drain & (steps_left != 19'd0) & (&step_room)
-                    & ((pixels_left == 19'd0) | pixel_valid);
-  assign pixel_pop = issue_step & (pixels_left != 19'd0);
+  assign issue_step = layer_active & ~layer_pending & ~issue_drain & (pixels_left != 19'd0) & (&step_room)
+                    & pixel_valid;
+  assign pixel_pop = issue_step;
 
   always_comb begin
     command = 39'd0;
     if (issue_layer) begin
       command = {depthwise_clamp, expansion_clamp, height, width, OPCODE_LAYER};
-    end else if (issue_drain) begin
-      command[3:0] = OPCODE_DRAIN;
     end else begin
-      command[3:0] = OPCODE_STEP;
+      command[3:0] = OPCODE_DRAIN;
     end
   end
 
@@ -80,23 +80,22 @@ module ire_sequencer #(
   assign beat_data = pixel_pop ? pixel_data : {89'd0, command};
 
   // layer progress
-  assign finished = layer_active & ~layer_pending & (steps_left == 19'd0) & (drains_left == 19'd0)
-                  & (output_credit == OUTPUT_CREDITS);
+  // the layer ends only with every step credit home, so that none reaches
+  // the next layer's count
+  assign finished = layer_active & ~layer_pending & (pixels_left == 19'd0) & (drains_left == 19'd0)
+                  & (output_credit == OUTPUT_CREDITS) & (&step_idle);
+  assign layer_done = finished;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       layer_active  <= 1'b0;
       layer_pending <= 1'b0;
-      layer_done    <= 1'b0;
-      steps_left    <= 19'd0;
       pixels_left   <= 19'd0;
       drains_left   <= 19'd0;
     end else begin
-      layer_done <= finished;
       if (layer_start) begin
         layer_active  <= 1'b1;
         layer_pending <= 1'b1;
-        steps_left    <= total_steps;
         pixels_left   <= total_pixels;
         drains_left   <= total_pixels;
       end else begin
@@ -105,9 +104,6 @@ module ire_sequencer #(
         end
         if (issue_layer) begin
           layer_pending <= 1'b0;
-        end
-        if (issue_step) begin
-          steps_left <= steps_left - 19'd1;
         end
         if (pixel_pop) begin
           pixels_left <= pixels_left - 19'd1;

@@ -68,7 +68,6 @@ module ire_top (
   logic [7:0]   depthwise_clamp;
   logic [8:0]   zero_offset;
   logic [18:0]  total_pixels;
-  logic [18:0]  total_steps;
 
   logic         in_ready;
   logic         in_push;
@@ -169,7 +168,6 @@ module ire_top (
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
     .apb_paddr         (apb_paddr),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
@@ -191,7 +189,6 @@ module ire_top (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .presetn           (presetn),
     .start_request     (start_request),
     .apb_width         (apb_width),
     .apb_height        (apb_height),
@@ -209,8 +206,7 @@ module ire_top (
     .expansion_clamp   (expansion_clamp),
     .depthwise_clamp   (depthwise_clamp),
     .zero_offset       (zero_offset),
-    .total_pixels      (total_pixels),
-    .total_steps       (total_steps)
+    .total_pixels      (total_pixels)
   );
 
   // interrupt, the third synchronizer stage is the output register
@@ -345,7 +341,6 @@ module ire_top (
     .expansion_clamp (expansion_clamp),
     .depthwise_clamp (depthwise_clamp),
     .total_pixels    (total_pixels),
-    .total_steps     (total_steps),
     .pixel_valid     (pixel_valid),
     .pixel_data      (pixel_data),
     .pixel_pop       (pixel_pop),

@@ -14,7 +14,6 @@ module top_sequencer_tb;
   logic [6:0]       width;
   logic [11:0]      height;
   logic [18:0]      total_pixels;
-  logic [18:0]      total_steps;
   logic             pixel_valid = 1'b0;
   logic [127:0]     pixel_data = '0;
   logic             pixel_pop;
@@ -47,6 +46,7 @@ module top_sequencer_tb;
   int started [PARTS];
   int finished [PARTS];
   int computing [PARTS];
+  int tail_left [PARTS];
   int steps_seen;
   int pixels_seen;
   int drains_seen;
@@ -68,7 +68,6 @@ module top_sequencer_tb;
     .expansion_clamp (8'd6),
     .depthwise_clamp (8'd7),
     .total_pixels    (total_pixels),
-    .total_steps     (total_steps),
     .pixel_valid     (pixel_valid),
     .pixel_data      (pixel_data),
     .pixel_pop       (pixel_pop),
@@ -169,14 +168,14 @@ module top_sequencer_tb;
         started[p] = 0;
         finished[p] = 0;
         computing[p] = 0;
+        tail_left[p] = 0;
       end
     end else if (kind == 2'd0 || (kind == 2'd2 && data[3:0] == 4'd2)) begin
-      if (steps_seen < width * height) begin
-        check(kind == 2'd0, "STEP command where a pixel was due");
+      check(kind == 2'd0, "STEP command, every step carries a pixel");
+      check(steps_seen < width * height, "step beat after the last pixel");
+      if (kind == 2'd0) begin
         check(data == 128'(pixels_seen), "pixel out of order");
         pixels_seen++;
-      end else begin
-        check(kind == 2'd2, "pixel beat after the last pixel");
       end
       steps_seen++;
       for (int p = 0; p < PARTS; p++) begin
@@ -195,30 +194,41 @@ module top_sequencer_tb;
     end
   endtask
 
+  task automatic compute_output(input int part);
+    fork
+      automatic int length = $urandom_range(step_min, step_max);
+      begin
+        computing[part]++;
+        repeat (length) @(posedge clk);
+        computing[part]--;
+        finished[part]++;
+        pulse_later(RETURN_DELAY, 1, part);
+      end
+    join_none
+  endtask
+
   // partitions: each runs its queued steps one at a time, with its own length
   always @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < PARTS; p++) begin
+        int fill;
+        fill = ((height < 2) ? height : 2) * width;
         if (queued[p] > 0 && cycle >= busy_until[p] && finished[p] + computing[p] < 16) begin
-          int fill;
           queued[p]--;
           free_slots[p]++;
           pulse_later(RETURN_DELAY, 0, p);
-          fill = ((height < 2) ? height : 2) * width;
           if (started[p] >= fill) begin
-            fork
-              automatic int part = p;
-              automatic int length = $urandom_range(step_min, step_max);
-              begin
-                computing[part]++;
-                repeat (length) @(posedge clk);
-                computing[part]--;
-                finished[part]++;
-                pulse_later(RETURN_DELAY, 1, part);
-              end
-            join_none
+            compute_output(p);
           end
           started[p]++;
+          busy_until[p] = cycle + $urandom_range(step_min, step_max);
+          // with the last pixel in, the rows below need no more steps
+          if (started[p] == width * height) begin
+            tail_left[p] = fill;
+          end
+        end else if (tail_left[p] > 0 && cycle >= busy_until[p] && finished[p] + computing[p] < 16) begin
+          compute_output(p);
+          tail_left[p]--;
           busy_until[p] = cycle + $urandom_range(step_min, step_max);
         end
       end
@@ -260,7 +270,6 @@ module top_sequencer_tb;
     width = 7'(w);
     height = 12'(h);
     total_pixels = 19'(w * h);
-    total_steps = 19'(w * (h + ((h < 2) ? h : 2)));
     step_min = shortest;
     step_max = longest;
     pixel_chance = pixels;
@@ -291,7 +300,7 @@ module top_sequencer_tb;
     join_any
     disable fork;
     repeat (BROADCAST_DELAY + 1) @(posedge clk);
-    check(steps_seen == w * (h + ((h < 2) ? h : 2)), $sformatf("%0d steps", steps_seen));
+    check(steps_seen == w * h, $sformatf("%0d steps", steps_seen));
     check(pixels_seen == w * h, "pixel count");
     check(drains_seen == w * h, $sformatf("%0d drains", drains_seen));
     check(outputs_waiting == 0, "outputs left over");

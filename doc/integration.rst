@@ -114,12 +114,12 @@ Resets
 through two-stage synchronizers inside. ``rst_n`` must stay low for at least
 32 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. The two may
 be applied in any order and may overlap, and both clocks must run while either
-is low. After ``rst_n`` rises the streams accept beats from the ninth ``clk``
-cycle on, and after ``presetn`` rises APB transfers complete from the third
-``pclk`` cycle on. The resets have no input delay. In ``func`` their paths are
-bounded by one period of the receiving clock, except ``rst_n`` into the
-``pclk`` domain, which is bounded by one ``clk`` period, and in ``shift`` by
-one shift period, with no hold check in either mode.
+is low. The first stream beat and the first APB transfer after each reset are
+given in the Interface specification, section Resets. The resets have no
+input delay. In ``func`` their paths are bounded by one period of the
+receiving clock, except ``rst_n`` into the ``pclk`` domain, which is bounded
+by one ``clk`` period, and in ``shift`` by one shift period, with no hold
+check in either mode.
 
 Test
 ----

@@ -146,12 +146,12 @@ and ``irq`` rises if ``IRQ_ENABLE.DONE`` is set.
 
 The input, residual and output streams are independent. Output pixel
 ``(y, x)`` needs input pixels up to ``(min(y+1, H-1), min(x+1, W-1))`` and its
-own residual pixel. The engine needs input pixels up to two rows and a few
-pixels ahead of an output to produce it, and takes more as its row banks,
-queues and partial-sum stores allow (about three and a half rows at width 80)
-before it stops taking them (``s_axis_in_tready`` low). The residual stream
-must therefore be offered without waiting for input pixels more than two rows
-ahead of it.
+own residual pixel. The engine sends each output pixel once those input
+pixels and its residual pixel have been taken, and takes more input as its row
+banks, queues and partial-sum stores allow (about three and a half rows at
+width 80) before it stops taking them (``s_axis_in_tready`` low). Residual
+pixel ``(y, x)`` may wait until input row ``min(y+2, H-1)`` has been taken,
+and no longer.
 Back-pressure on ``m_axis_out_tready`` stops the engine without loss; so does
 a residual pixel that arrives late. The layer's results do not depend on the
 timing of any stream.
@@ -160,7 +160,8 @@ Width ``W`` is 1 to 80 and height ``H`` is 1 to 4095. The rate of one output
 pixel per 36 ``clk`` cycles (``256/N + 4`` at ``N = 8``) is specified from
 width 3 up, measured from the first output beat to the last, with every stream
 always ready, on a layer whose expanded and depthwise activations are about
-half zeros. Widths 1 and 2 are slower, because a row is finished only a few
+half zeros in every partition. The densest partition sets the pace, so
+software balances the partitions by permuting the expanded channels. Widths 1 and 2 are slower, because a row is finished only a few
 steps before it is read.
 
 APB registers
@@ -168,9 +169,12 @@ APB registers
 
 APB3 transfers take no wait states: ``apb_pready`` is high in the access
 phase, except during ``presetn`` and the 2 ``pclk`` cycles after it rises,
-when it is low. ``apb_pslverr`` is high in the access phase of a refused
-transfer, which then changes nothing. A read of an unmapped address returns
-0 with ``apb_pslverr`` high, as does a write to one.
+when it is low. ``apb_psel`` must be low while ``presetn`` is low.
+``apb_pslverr`` is high in the access phase of a refused transfer, which then
+changes nothing. A read of an unmapped address returns 0 with ``apb_pslverr``
+high, as does a write to one. A read samples the registers, and a transfer
+is refused or not, at the rising ``pclk`` edge that ends its setup phase, and
+a write takes effect at the edge that ends its access phase.
 
 .. list-table::
    :header-rows: 1
@@ -245,12 +249,14 @@ above 80, or when ``HEIGHT`` is 0. A write to ``WIDTH``, ``HEIGHT``,
 ``ZERO_POINT`` or ``RELU6`` while ``STATUS.BUSY`` is 1 is refused with
 ``apb_pslverr``, so the values that a layer runs on cannot change under it.
 Writes to ``IRQ_STATUS`` and ``IRQ_ENABLE`` are always taken. A write of 0 to
-``CTRL`` does nothing.
+``CTRL`` does nothing. Writes to ``ID``, ``HWCFG`` and ``STATUS`` are
+ignored, without ``apb_pslverr``.
 
 ``irq`` is ``IRQ_STATUS.DONE`` and ``IRQ_ENABLE.DONE``, carried into the
 ``clk`` domain through a synchronizer and an output register. It follows a
 change of either bit within 4 ``clk`` cycles after the ``pclk`` edge that
-made it.
+made it. If a layer's end sets ``DONE`` at the edge at which a write of 1 to
+``IRQ_STATUS`` is taken, ``DONE`` stays set.
 
 Start handshake
 ~~~~~~~~~~~~~~~
@@ -278,8 +284,9 @@ side drops a pending request when it sees ``STATUS.CORE_RESET``, so
 request low, so a request that was raised before or during the reset never
 starts a layer. The configuration registers keep their values. Weight memories,
 including the output requantizer table, keep their contents through either
-reset; a packet that was open is abandoned, and its words already written
-stay.
+reset, or both together. A packet that was open is abandoned. The data beat
+taken at the last rising ``clk`` edge before ``rst_n`` falls is lost, and
+every earlier one is written.
 
 A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high) returns every
 register to its reset value and holds ``apb_pready`` low. A layer already
@@ -312,9 +319,10 @@ comes hundreds of ``clk`` cycles after the start.
 
 Both resets together return the whole engine to its reset state.
 
-After ``rst_n`` rises, the streams accept beats from the ninth ``clk`` cycle
-on. After ``presetn`` rises, APB transfers complete from the third ``pclk``
-cycle on.
+After ``rst_n`` rises, the first stream beat can transfer at the ninth rising
+``clk`` edge, and after ``presetn`` rises, an APB transfer can first complete
+at the third rising ``pclk`` edge. A release within the setup time of the
+first edge can add one cycle.
 
 Weight stream
 -------------
@@ -330,6 +338,8 @@ beat has ``tlast`` high.
      - field
    * - 2:0
      - memory: 0 expansion weights, 1 projection weights, 2 depthwise taps, 3 biases and requantizer parameters of the partitions, 4 output requantizer table of the top; 5 to 7 are reserved
+   * - 7:3
+     - reserved, ignored
    * - 15:8
      - partition mask: bit ``p`` writes partition ``p`` (memories 0 to 3)
    * - 22:16
@@ -524,7 +534,6 @@ and sends a step beat only when every partition has a credit. The top ends a
 layer only when every credit has returned, so that none reaches the next
 layer's count.
 
-
 ``psum_ready`` pulses once for each finished pixel, in order, when its 16
 partial sums can be sent. The top keeps a second count for each partition and
 sends ``DRAIN`` only when every partition has a finished pixel. A partition
@@ -543,7 +552,7 @@ Test
 In mode ``shift`` ``test_mode`` is 1 and ``scan_en`` switches between shift
 (1) and capture (0); ``scan_en`` is timed in that mode. ``test_mode`` makes
 every reset synchronizer of the top pass its reset input straight through,
-and the partition leaves it unread. ``scan_en`` is the test enable of every
+and in the partition it only holds ``scan_out`` at 0. ``scan_en`` is the test enable of every
 clock gate, so every gate is open during shift, and at the capture edge each
 gate follows its functional enable. Both are 0 in functional operation; the
 RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread, and the chains are

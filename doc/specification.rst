@@ -156,7 +156,9 @@ Rate and limits
 The engine must deliver an output pixel every ``256/N + 4`` cycles (36 cycles
 for ``N = 8``) on the reference layer, which has 16 channels in, 128 expanded
 and 16 out, when about half of its expanded and depthwise activations are
-zero. The measurement conditions are those of the Interface specification,
+zero in every partition. The densest partition sets the pace (Models, section
+Cycle model), so software balances the partitions by permuting the expanded
+channels. The measurement conditions are those of the Interface specification,
 section Layer operation.
 
 Of the accepted values 6 to 10, only ``N = 8`` has both ``N`` and ``N/2``
@@ -1114,8 +1116,8 @@ Chain 16 holds the ``pclk`` flip-flops. Each ``scan_out`` is the AND of the
 chain's last output with ``test_mode``, so it is 0 in functional operation
 and no path runs from ``scan_en`` to it. With ``test_mode`` at 1 each of the
 top's four reset synchronizers hands its input directly to its output, which
-puts the resets under scan control. That is all that ``test_mode`` does, and
-the partition leaves it unread.
+puts the resets under scan control. That is all that ``test_mode`` does at the
+top, and in the partition it only holds ``scan_out`` at 0.
 
 ``scan_en`` is also the test enable of every clock gate. During shift every
 gate is open, so every flip-flop shifts. At the capture edge, with ``scan_en``

@@ -263,9 +263,9 @@ Start handshake
 
 An accepted start raises a request in the ``pclk`` domain. The core, through
 a synchronizer, sees the request, samples ``WIDTH``, ``HEIGHT``,
-``ZERO_POINT`` and ``RELU6``, waits 3 cycles, and, only if the request is
-still high, acknowledges it and begins the layer; otherwise it discards the
-sample. The ``pclk`` side drops the request once it sees the acknowledge, and
+``ZERO_POINT`` and ``RELU6``, waits 6 cycles, and, only if the request is
+still high and no APB reset has reached it, acknowledges it and begins the
+layer; otherwise it discards the sample. The ``pclk`` side drops the request once it sees the acknowledge, and
 the core drops the acknowledge when the request is low and the layer is done.
 ``STATUS.BUSY`` is the request or the synchronized acknowledge. The start
 waits, unacknowledged, while a weight packet is open (between its header and
@@ -292,12 +292,13 @@ A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high) returns every
 register to its reset value and holds ``apb_pready`` low. A layer already
 acknowledged by the core runs to its end on the values it sampled, and its
 outputs are sent as usual; ``STATUS.BUSY`` reads 1 until it is done, and
-``IRQ_STATUS.DONE`` is not set by it. A start whose request the core had
-not yet acknowledged is cancelled: the core sees the request fall before its
-3-cycle wait ends and discards its sample. Whatever the phase of
-``presetn``, the start is either cancelled, with the core idle and no
-acknowledge, or acknowledged and run whole on the values written before the
-reset.
+``IRQ_STATUS.DONE`` is not set by it. A start whose request the core had not
+yet acknowledged is cancelled: the core sees the reset before its 6-cycle wait
+ends and discards its sample. An APB reset that falls before the sixth rising
+``clk`` edge after the ``pclk`` edge that takes the ``START`` always cancels
+it. Whatever the phase of ``presetn``, the start is either cancelled, with the
+core idle and no acknowledge, or acknowledged and run whole on the values
+written before the reset.
 
 A core reset that falls within 5 ``pclk`` cycles after the last output beat
 of a layer races the report of that layer's end, which crosses into the

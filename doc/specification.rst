@@ -725,6 +725,10 @@ that behaviour.
      - ``rst_n``
      - ``pclk``
      - ``ire_sync``, two stages, no reset, with ``rst_n`` as its data
+   * - APB reset state
+     - ``presetn``
+     - ``clk``
+     - ``ire_sync``, two stages, no reset, with ``presetn`` as its data
    * - interrupt level (``IRQ_STATUS.DONE`` and ``IRQ_ENABLE.DONE``)
      - ``pclk``
      - ``clk``
@@ -738,28 +742,30 @@ The start handshake at the ports is given in the Interface specification,
 section Start handshake. It is built from two registers. The request register
 in the ``pclk`` domain is set by an accepted start, and cleared by the
 synchronized acknowledge, by the synchronized core reset and by the APB reset.
-The acknowledge register in the core is set at the end of the three-cycle wait
-if the synchronized request is still high, and cleared once that request is
-low and the layer is done.
+The acknowledge register in the core is set at the end of the six-cycle wait
+if the synchronized request is still high and the synchronized APB reset is
+not asserted, and cleared once that request is low and the layer is done.
 
-No reset clears the synchronizers of the start handshake or of the core
-reset state. Each of them changes only at an edge of the clock it samples
+No reset clears the synchronizers of the start handshake or of the two reset
+states. Each of them changes only at an edge of the clock it samples
 in, so a reset of the other domain reaches the registers behind it through
 every stage, never between two edges. A reset that cleared such a
 synchronizer asynchronously would leave those registers, which it does not
 clear, to take its fall at any phase of their clock.
 
-An APB reset clears the request register at a ``pclk`` edge. The
-configuration registers reset only while the request register is low, one
-``pclk`` edge or more after it, so they stay as sampled until the request's
-fall has been registered. The core samples them when it sees the request and
-acknowledges only if the request is still high after its three-cycle wait.
-A sample that could catch a configuration register while it resets is taken
-a ``pclk`` period or more after the request fell, and the request's fall
-passes the two stages within three ``clk`` cycles of it, so such a sample is
-always discarded. Every decision of the wait reads the same registered
-request, so the start is either cancelled, with the core in ``IDLE`` and no
-acknowledge, or acknowledged and run on the programmed values. The paths
+An APB reset reaches the core through the APB reset state synchronizer,
+which shows it within three ``clk`` edges of the fall of ``presetn``. The
+core enters its wait at the third ``clk`` edge after the request rose and
+acknowledges at the sixth edge of the wait, so an APB reset that falls before
+the sixth edge after the request rose always cancels the start. It also clears the request register
+at a ``pclk`` edge. The configuration registers reset only while the request
+register is low, one ``pclk`` edge or more after it, so they stay as sampled
+until the request's fall has been registered. A sample that could catch a
+configuration register while it resets is taken a ``pclk`` period or more
+after ``presetn`` fell, so it is always discarded. Every decision of the wait
+reads the same two registered signals, so the start is either cancelled,
+with the core in ``IDLE`` and no acknowledge, or acknowledged and run on the
+programmed values. The paths
 from the configuration registers to the core's sample registers are bounded
 at 941 ps, well under the two synchronizer stages that the request passes,
 so the sample never catches a bit in transit.

@@ -2,6 +2,7 @@ module ire_apb_regs (
   input  logic        pclk,
   input  logic        apb_rst_n,
   input  logic        rst_n,
+  input  logic        test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_paddr,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -38,6 +39,7 @@ module ire_apb_regs (
   localparam logic [31:0] HWCFG_VALUE = 32'h0005_0848;
 
   logic       acknowledge_sync;
+  logic       core_running_sync;
   logic       core_running;
   logic       core_reset;
   logic       busy;
@@ -76,9 +78,11 @@ module ire_apb_regs (
     .clk      (pclk),
     .rst_n    (1'b1),
     .async_in (rst_n),
-    .sync_out (core_running)
+    .sync_out (core_running_sync)
   );
 
+  // test mode shows the core reset pin itself, as it bypasses the reset synchronizers
+  assign core_running = test_mode ? rst_n : core_running_sync;
   assign core_reset = ~core_running;
   assign busy = start_request | acknowledge_sync;
 

@@ -2,6 +2,7 @@ module ire_layer_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en = 1'b0,
+  input  logic        presetn,
   input  logic        start_request,
   input  logic [6:0]  apb_width,
   input  logic [11:0] apb_height,
@@ -32,10 +33,15 @@ module ire_layer_ctrl (
   // beats are taken from the ninth cycle after the core reset ends
   localparam logic [2:0] WAKE_CYCLES = 3'd5;
 
+  // an APB reset that falls before the sixth clk edge after the request rose
+  // cancels the start, and its synchronizer takes up to three edges to show it
+  localparam logic [2:0] WAIT_LAST = 3'd5;
+
   state_t      state;
   logic        request_sync;
+  logic        apb_running;
   logic        request_seen_low;
-  logic [1:0]  wait_count;
+  logic [2:0]  wait_count;
   logic [2:0]  wake_count;
   logic        streams_enable;
   logic [7:0]  residual_zero;
@@ -43,15 +49,23 @@ module ire_layer_ctrl (
   logic        gclk_config;
   logic        gclk_sizes;
 
-  // no reset clears the request synchronizer, so the request reaches the
-  // state and acknowledge only through both stages, and a reset of either
-  // domain cannot make it fall between clk edges. An APB reset drops the
-  // request at a pclk edge, and the configuration a pclk cycle later.
+  // start crossings
+  // No reset clears these synchronizers, so the request and the APB reset
+  // reach the state, acknowledge and start registers only through both
+  // stages, never between clk edges. The configuration resets a pclk cycle
+  // after the request has fallen.
   ire_sync u_request_sync (
     .clk      (clk),
     .rst_n    (1'b1),
     .async_in (start_request),
     .sync_out (request_sync)
+  );
+
+  ire_sync u_apb_state_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (presetn),
+    .sync_out (apb_running)
   );
 
   assign streams_enable = wake_count == WAKE_CYCLES;
@@ -62,7 +76,7 @@ module ire_layer_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state             <= IDLE;
-      wait_count        <= 2'd0;
+      wait_count        <= 3'd0;
       wake_count        <= 3'd0;
       request_seen_low  <= 1'b0;
       start_acknowledge <= 1'b0;
@@ -77,20 +91,20 @@ module ire_layer_ctrl (
       end
       case (state)
         IDLE: begin
-          if (start_pending & weights_quiet & streams_enable) begin
+          if (start_pending & apb_running & weights_quiet & streams_enable) begin
             state      <= WAIT;
-            wait_count <= 2'd0;
+            wait_count <= 3'd0;
           end
         end
         WAIT: begin
-          if (!request_sync) begin
+          if (!request_sync || !apb_running) begin
             state <= IDLE;
-          end else if (wait_count == 2'd2) begin
+          end else if (wait_count == WAIT_LAST) begin
             state             <= RUN;
             start_acknowledge <= 1'b1;
             layer_start       <= 1'b1;
           end else begin
-            wait_count <= wait_count + 2'd1;
+            wait_count <= wait_count + 3'd1;
           end
         end
         RUN: begin
@@ -118,7 +132,7 @@ module ire_layer_ctrl (
   // registers have no reset, so their gates take none and hold through one.
   ire_clock_gate u_gate_config (
     .clk     (clk),
-    .enable  ((state == IDLE) & start_pending & weights_quiet & streams_enable),
+    .enable  ((state == IDLE) & start_pending & apb_running & weights_quiet & streams_enable),
     .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (gclk_config)

@@ -65,6 +65,7 @@ module top_apb_tb;
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .apb_paddr         (apb_paddr),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
@@ -85,6 +86,7 @@ module top_apb_tb;
   ire_layer_ctrl u_layer_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .presetn           (presetn),
     .start_request     (start_request),
     .apb_width         (apb_width),
     .apb_height        (apb_height),
@@ -393,20 +395,16 @@ module top_apb_tb;
     read_expect(12'h010, 32'd1, 1'b0);
 
     // APB reset right after the request rose
-    // the request falls at a pclk edge and crosses two stages, so the core may
-    // acknowledge it first; that layer runs to its end and leaves DONE clear
     earlier = starts;
     write_expect(12'h008, 32'd1, 1'b0);
     presetn <= 1'b0;
     repeat (4) @(posedge pclk);
     presetn <= 1'b1;
+    read_expect(12'h00C, 32'd0, 1'b0);
     read_expect(12'h010, 32'd0, 1'b0);
     read_expect(12'h020, 32'd0, 1'b0);
-    wait_not_busy(40);
-    read_expect(12'h010, 32'd0, 1'b0);
-    check(starts <= earlier + 1, "more than one start around an APB reset");
-    check(starts == earlier || (width == 7'd80 && height == 12'd4095), "a start run on values not written before the APB reset");
-    check(u_layer_ctrl.start_acknowledge == 1'b0, "acknowledge left high after an APB reset");
+    repeat (100) @(posedge clk);
+    check(starts == earlier, "a start survived an APB reset before its acknowledge");
 
     // APB reset in every phase of the wait
     for (int delay = 0; delay < 12; delay++) begin

@@ -15,7 +15,7 @@ come from and the clean checkout that rebuilt and signed them off.
      - release run on a clean checkout of
    * - 1.2
      - ``v1.2``
-     - the commit that adds this table's row (``git log --grep "^Release 1.2:"``)
+     - d6a8fb0
      - 2722b9f
      - 2722b9f
    * - 1.1.1
@@ -38,6 +38,87 @@ come from and the clean checkout that rebuilt and signed them off.
      - 94ff4c4
      - c95bc59
      - a5ccb56
+
+Version 1.3
+-----------
+
+Version 1.3 mends three defects of the top's own logic and lays the top out
+again. The partition, its layout and the testbench are those of release 1.2,
+and the lock now plans 27,000 cells for the partition and 14,000 for the
+top. The figures below come from the layouts of commit 6cbf9e4 (runs
+``signoff-part-13`` and ``signoff-top-13``, ``runs/signoff-6cbf9e4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ire_part
+     - ire_top
+   * - ``signoff run``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - power on the workload (goal)
+     - 42.95 mW (45.9 mW)
+     - 350.80 mW as the sign-off counts it (379.0 mW); own logic 7.21 mW
+   * - setup at SS, hold at FF
+     - +54.7 ps, +9.8 ps
+     - +44.9 ps, +10.3 ps
+   * - synthesized cells (at most 1.5 times the plan)
+     - 22,254 (40,500)
+     - 12,185 (21,000)
+   * - spare groups (``make spares``)
+     - 37 groups, every register within 19.44 um (rule 20 um)
+     - 44 groups, 770 cells, 72.81 um2, every register within 29.33 um (rule 30 um)
+   * - own checks
+     - scan shift 8 of 8 chains, capture through 40 closed gates, SLVT 6.53 %
+     - scan shift 17 of 17 chains, capture through 333 closed gates, SLVT 10.51 %, flat timing 328 of 328 (worst ``bcast_data`` +76.9 ps)
+
+What changed
+~~~~~~~~~~~~
+
+- A layer ends with its last drain (``runs/top-rtl-mends-13.rst``). The
+  top sends one step beat with each input pixel and no ``STEP`` command, and
+  ends the layer once every pixel, drain, output credit and step credit is
+  through. ``IRQ_STATUS.DONE`` is set 3.5 to 4.3 ``pclk`` cycles after the
+  last output beat for every shape, where single-row layers of width 56 or
+  more took up to 22 (``tests/unit/top_layer_end_tb.sv``).
+- No reset clears a synchronizer across domains. The request, acknowledge
+  and core-state synchronizers lost their resets, the acknowledge has three
+  stages, the core sees an APB reset through a synchronizer of its own, and
+  the start's wait is six cycles. A core reset no longer sets ``DONE``, an
+  APB reset at the end of the wait no longer hangs the engine, and a
+  transfer's ``apb_pslverr`` and its effect always agree
+  (``tests/unit/top_apb_reset_skew_tb.sv``, ``make reset-crossings``).
+- The Interface specification closes eleven gaps (first beat and transfer
+  after a reset, ``apb_psel`` during ``presetn``, writes to read-only
+  registers, the deciding edge of a transfer, reserved header bits, the
+  residual stream's limit, the rate's conditions, ``DONE`` against a clear,
+  the lost weight beat, memories through both resets) and states what the
+  partition does with ``test_mode``.
+- The lock plans the requirements' estimates, and the project's pending row
+  on cell plans is gone.
+- The base-layer digest of the top in ``eco/base`` is the new layout's. The
+  sample fixes and the rehearsal of changes in metal were made for release
+  1.2's RTL and layouts and run at commit d6a8fb0; ``top_drain.patch`` no
+  longer applies to the mended sequencer.
+
+Open items
+~~~~~~~~~~
+
+- The top's worst setup path is still the weight input
+  (``s_axis_wgt_tdata[53]``), whose hold chain release 1.2 traced; setup is
+  +44.9 ps on the new layout.
+- The skew bench draws each synchronizer's wire skews once a run (16 lanes),
+  and the structural check of reset crossings counts only resets that
+  elaboration turns into a reset pin. ``top_sequencer_tb`` cannot see the
+  step-credit term of the layer's end, which ``top_layer_end_tb`` and the
+  sequencer's assertions cover only from outside.
+- ``top_apb_tb`` keeps a start pending when ``pclk`` stands still through a
+  whole core reset, which the clock rules do not allow.
+- The sign-off's DRC draws its windows, ASAP7 has no LVS deck, no SRAM has
+  a layout, the eight partitions' power was last measured one by one at
+  release 1.2 (``power-eight-12``), and the top's mutant survivors and the
+  ``ire_front_steps.sv`` line 31 gap stay as in release 1.1.1.
 
 Version 1.2
 -----------

@@ -130,3 +130,11 @@ rehearsal-top-12b,d6a8fb0,ire_top,eco,29.4,0,9.7,,0,,,signoff run signoff/ire_to
 rehearsal-flat-12b,d6a8fb0,both,eco,,,,,,,,make eco-flat on rehearsal-part-12b and rehearsal-top-12b: 328 of 328; every judged partition port within budget
 ci-46bb1f9,46bb1f9,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 36 passed 0 failed in 1887 s
 size-part-13,0bf285e,ire_part,synth,,,,,,,22262,signoff run signoff/ire_part.toml --only lock,size after the lock's cell plans of 27000 and 14000: lock 3 of 3 and size 2 of 2 passed (22262 synthesized cells against 40500 allowed)
+eco-base-part-13,28f4051,ire_part,eco,,,,,,,,make eco-base-part on the partition rebuilt after the SDC comment change: base layers equal to release 1.2's digest (70593 instances)
+signoff-part-9e8984d,9e8984d,ire_part,signoff,54.7,,9.8,,,,22262,make signoff SIGNOFF_FLAGS=--record stopped: partition SIGNOFF FAIL 24 passed; bench failed test=apb seed 6 (CORE_RESET lagged rst_n in test mode) and test=reset_apb seed 8 (a START ran after an APB reset before the sixth clk edge); mutants and gatesim on the same runs
+so-bench-r2,6cbf9e4,ire_top,bench,,,,,,,,signoff run signoff/ire_top.toml --only lock,design,bench on the RTL of 6cbf9e4: bench 16 of 16
+top-6cbf9e4,6cbf9e4,ire_top,7_eco,40.04,0,10.46,0,0,,12204,make all: the flow's own figures after the top's repair stage
+signoff-part-13,6cbf9e4,ire_part,signoff,54.7,0,9.8,,0,15879,22262,make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS 28 passed; 42.95 mW; drop 0.59 %; 1209 s
+signoff-top-13,6cbf9e4,ire_top,signoff,44.9,0,10.3,,0,174400,12204,make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS 29 passed; 350.80 mW; drop 1.18 % VDD 1.38 % VSS; levels against signoff-part-13; drc 3643 s; 3650 s
+flat-13,6cbf9e4,both,flat,,,,,,,,own checks of make signoff: flat timing 328 of 328; worst u_part5/bcast_data[78] +76.9 ps (budget 329.4 ps); SLVT 6.53 % and 10.51 %; top spares 44 groups 770 cells worst register 29.33 um
+eco-digest-top-13,6cbf9e4,ire_top,eco,,,,,,,,make eco-digest-top: 174976 instances; eco/base/ire_top digest written for release 1.3

@@ -13,7 +13,7 @@ ire_part,excepted_endpoints,0
 ire_part,exceptions,2
 ire_part,hold_slack_ns,0.009824
 ire_part,period_ns,0.941
-ire_part,power_mw,42.9596
+ire_part,power_mw,42.9493
 ire_part,setup_slack_ns,0.054668
 ire_part,synth_cells,22262
 ire_part,timed_endpoints,35894
@@ -44,20 +44,20 @@ ire_top,bench_independent_pixel_cycles,33.37
 ire_top,bench_independent_projection_zero_pct,50
 ire_top,bench_pixel_cycles,34.26
 ire_top,bench_projection_zero_pct,50
-ire_top,cell_area_um2,3414.27
+ire_top,cell_area_um2,3333.53
 ire_top,core_area_um2,173946
 ire_top,die_area_um2,174400
-ire_top,excepted_endpoints,10364
-ire_top,exceptions,17
-ire_top,hold_slack_ns,0.009698
+ire_top,excepted_endpoints,10252
+ire_top,exceptions,18
+ire_top,hold_slack_ns,0.010289
 ire_top,max_delays_ns,15.941
 ire_top,period_ns,0.941
 ire_top,pixel_overhead_cycles,2.26
-ire_top,power_mw,351.22
-ire_top,setup_slack_ns,0.03192
-ire_top,synth_cells,12689
-ire_top,timed_endpoints,25532
-ire_top,wire_length_um,431557
+ire_top,power_mw,350.801
+ire_top,setup_slack_ns,0.044928
+ire_top,synth_cells,12204
+ire_top,timed_endpoints,25365
+ire_top,wire_length_um,414835
 ire_top_eco,bench_expanded_zero_pct,50
 ire_top_eco,bench_expansion_lanes,8
 ire_top_eco,bench_independent_expanded_zero_pct,50

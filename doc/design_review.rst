@@ -103,7 +103,7 @@ here are named by what they do.
    * - R17
      - An APB reset just after a start lets the core sample default or partly reset configuration values.
      - serious
-     - The core samples, waits three cycles and acknowledges only if the request is still high. Configuration writes are refused while a layer runs.
+     - The core samples, waits six cycles and acknowledges only if the request is still high and no APB reset has reached it through its synchronizer. Configuration writes are refused while a layer runs, and the configuration resets a ``pclk`` cycle after the request has fallen.
      - The bench's run ``test=reset_apb``, which sweeps an APB reset over the start handshake and checks that no layer starts on default values.
    * - R18
      - The first flat timing run held the partition's scan ports in mode ``shift`` to 35 % of the period outside, as every other port. ``scan_en`` arrived at the partitions 3.8 to 4.5 ns after the mean clock, since the top's own port already takes 3.5 ns, and the lockup latches launched ``scan_in`` at about 5.1 ns and took ``scan_out`` about 5 ns before the edge, against 3.5 ns. Every shift path still had 250 ps or more of slack.
@@ -178,7 +178,7 @@ here are named by what they do.
    * - R32
      - The partition's ``func`` and ``shift`` constraints and the top's ``shift`` constraints described clock gates that the design of release 1.0.1 did not have.
      - minor
-     - The comments say what the case analysis does in the design as built: the partition leaves ``test_mode`` unread, and at the top it selects the bypass of the five reset synchronizers. In release 1.1 they also say that every clock gate follows its enable with ``scan_en`` at 0, and that in mode ``shift`` ``scan_en`` opens every gate and its paths to the gates' test enables are timed.
+     - The comments say what the case analysis does in the design as built: in the partition ``test_mode`` only holds ``scan_out`` at 0, and at the top it selects the bypass of the four reset synchronizers. In release 1.1 they also say that every clock gate follows its enable with ``scan_en`` at 0, and that in mode ``shift`` ``scan_en`` opens every gate and its paths to the gates' test enables are timed.
      - The partition rebuilt from the commented constraints gives the same netlist and final DEF as before (run ``top-pins-101``).
    * - P1
      - The partition's bar does not add up to the block's. Eight partitions at 45.9 mW and the top's own 12.81 mW make 380.0 mW, 1.0 mW over the goal of 379.0 mW, and the plan gave the top's own logic no figure.

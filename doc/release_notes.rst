@@ -13,6 +13,11 @@ come from and the clean checkout that rebuilt and signed them off.
      - tagged commit
      - layouts
      - release run on a clean checkout of
+   * - 1.3
+     - ``v1.3``
+     - the commit that adds this table's row (``git log --grep "^Release 1.3:"``)
+     - 6cbf9e4
+     - ac39c6a
    * - 1.2
      - ``v1.2``
      - d6a8fb0
@@ -47,6 +52,11 @@ again. The partition, its layout and the testbench are those of release 1.2,
 and the lock now plans 27,000 cells for the partition and 14,000 for the
 top. The figures below come from the layouts of commit 6cbf9e4 (runs
 ``signoff-part-13`` and ``signoff-top-13``, ``runs/signoff-6cbf9e4.rst``).
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+ac39c6a, beside the lock, rebuilt them byte for byte and gave SIGNOFF PASS at
+both levels with the release bars, 29 and 30 checks passed, and every own
+check, the views' check and the tables passed (runs ``release-part-ac39c6a``
+and ``release-top-ac39c6a``, ``runs/release-ac39c6a.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +64,9 @@ top. The figures below come from the layouts of commit 6cbf9e4 (runs
    * - check
      - ire_part
      - ire_top
-   * - ``signoff run``
-     - SIGNOFF PASS, 28 passed
+   * - ``signoff run --release``
      - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
    * - power on the workload (goal)
      - 42.95 mW (45.9 mW)
      - 350.80 mW as the sign-off counts it (379.0 mW); own logic 7.21 mW

@@ -138,3 +138,7 @@ signoff-part-13,6cbf9e4,ire_part,signoff,54.7,0,9.8,,0,15879,22262,make signoff 
 signoff-top-13,6cbf9e4,ire_top,signoff,44.9,0,10.3,,0,174400,12204,make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS 29 passed; 350.80 mW; drop 1.18 % VDD 1.38 % VSS; levels against signoff-part-13; drc 3643 s; 3650 s
 flat-13,6cbf9e4,both,flat,,,,,,,,own checks of make signoff: flat timing 328 of 328; worst u_part5/bcast_data[78] +76.9 ps (budget 329.4 ps); SLVT 6.53 % and 10.51 %; top spares 44 groups 770 cells worst register 29.33 um
 eco-digest-top-13,6cbf9e4,ire_top,eco,,,,,,,,make eco-digest-top: 174976 instances; eco/base/ire_top digest written for release 1.3
+eco-base-top-13,ac39c6a,ire_top,eco,,,,,,,,make eco-base-top: the rebuilt top's base layers equal the committed digest (174976 instances)
+ci-ac39c6a,ac39c6a,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: 38 passed 0 failed in 2663 s
+release-part-ac39c6a,ac39c6a,ire_part,signoff,54.7,0,9.8,,0,15879,22262,make signoff SIGNOFF_FLAGS=--release on a clean clone beside the lock: SIGNOFF PASS 29 passed incl. record; layouts byte-identical to the working build; 1460 s
+release-top-ac39c6a,ac39c6a,ire_top,signoff,44.9,0,10.3,,0,174400,12204,same run: SIGNOFF PASS 30 passed incl. record and levels; 350.80 mW; own checks views and tables pass; 3757 s; 5708 s in all

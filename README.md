@@ -38,7 +38,11 @@ On the layouts of commit 6cbf9e4, `make signoff SIGNOFF_FLAGS=--record`
 gave SIGNOFF PASS at both levels, the partition with 28 checks passed and
 the top with 29, and every own check, the views' check and the tables
 passed, in 4,961 s (`runs/signoff-6cbf9e4.rst`). Flat timing passed 328 of
-328 with every partition port within its budget. No sign-off row is
+328 with every partition port within its budget. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit ac39c6a, beside the
+lock, rebuilt the same layouts byte for byte and gave SIGNOFF PASS at both
+levels with the release bars (29 and 30 passed), in 5,708 s
+(`runs/release-ac39c6a.rst`). No sign-off row is
 pending. Each release's commit is named beside its tag in
 `doc/release_notes.rst`, since a checkout may come without tags.
 

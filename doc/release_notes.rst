@@ -92,8 +92,10 @@ What changed
   through. ``IRQ_STATUS.DONE`` is set 3.5 to 4.3 ``pclk`` cycles after the
   last output beat for every shape, where single-row layers of width 56 or
   more took up to 22 (``tests/unit/top_layer_end_tb.sv``).
-- No reset clears a synchronizer across domains. The request, acknowledge
-  and core-state synchronizers lost their resets, the acknowledge has three
+- No register takes the output of a synchronizer that the other domain's
+  reset clears; the interrupt synchronizer, still cleared by ``presetn``,
+  feeds only the ``irq`` pin. The request, acknowledge and core-state
+  synchronizers lost their resets, the acknowledge has three
   stages, the core sees an APB reset through a synchronizer of its own, and
   the start's wait is six cycles. A core reset no longer sets ``DONE``, an
   APB reset at the end of the wait no longer hangs the engine, and a

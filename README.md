@@ -24,10 +24,11 @@ Release 1.3 mends three defects of the top's own logic and lays the top out
 again; the partition's layout is release 1.2's, its base layers equal to the
 committed digest. A layer now ends with its last drain, so
 `IRQ_STATUS.DONE` is set within 5 `pclk` cycles of the last output beat for
-every shape (single-row layers of width 56 or more took up to 22). No reset
-clears a synchronizer across the two clock domains any longer, so a core
-reset never sets `DONE` for an abandoned layer and an APB reset at the end
-of the start's wait never hangs the engine (`runs/top-rtl-mends-13.rst`,
+every shape (single-row layers of width 56 or more took up to 22). No
+register takes the output of a synchronizer that the other domain's reset
+clears (the interrupt synchronizer, still cleared by `presetn`, feeds only
+the `irq` pin), so a core reset never sets `DONE` for an abandoned layer and
+an APB reset at the end of the start's wait never hangs the engine (`runs/top-rtl-mends-13.rst`,
 Specification, section Clock domains and resets). New tests catch each
 defect on the old RTL: `tests/unit/top_layer_end_tb.sv`,
 `tests/unit/top_apb_reset_skew_tb.sv` and the structural check `make

@@ -285,8 +285,8 @@ request low, so a request that was raised before or during the reset never
 starts a layer. The configuration registers keep their values. Weight memories,
 including the output requantizer table, keep their contents through either
 reset, or both together. A packet that was open is abandoned. The data beat
-taken at the last rising ``clk`` edge before ``rst_n`` falls is lost, and
-every earlier one is written.
+taken at the last rising ``clk`` edge before ``rst_n`` falls is lost for
+memories 0 to 3 and written for memory 4, and every earlier one is written.
 
 A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high) returns every
 register to its reset value and holds ``apb_pready`` low. A layer already

@@ -142,3 +142,4 @@ eco-base-top-13,ac39c6a,ire_top,eco,,,,,,,,make eco-base-top: the rebuilt top's 
 ci-ac39c6a,ac39c6a,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: 38 passed 0 failed in 2663 s
 release-part-ac39c6a,ac39c6a,ire_part,signoff,54.7,0,9.8,,0,15879,22262,make signoff SIGNOFF_FLAGS=--release on a clean clone beside the lock: SIGNOFF PASS 29 passed incl. record; layouts byte-identical to the working build; 1460 s
 release-top-ac39c6a,ac39c6a,ire_top,signoff,44.9,0,10.3,,0,174400,12204,same run: SIGNOFF PASS 30 passed incl. record and levels; 350.80 mW; own checks views and tables pass; 3757 s; 5708 s in all
+ci-31dc816,31dc816,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 38 passed 0 failed in 2199 s
